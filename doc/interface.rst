@@ -1,0 +1,399 @@
+.. ==============================================================================
+.. interface.rst: ports, protocols and registers of mse
+.. ==============================================================================
+
+======================================
+Bawku-MSE interface specification
+======================================
+
+1. Function
+===========
+
+Bawku-MSE (block ``mse``) sits between the home agent of one coherent-link
+port and the link controller of that port. For every far-memory read that
+misses the last-level cache, the home agent sends a request and probes the
+host caches in parallel. The engine either issues the read to the link at once
+(a speculative issue) or holds it until the probe result arrives. When the
+probe misses, a held read is issued then (a demand issue). When the probe hits,
+a held read is dropped. For every accepted request the engine sends exactly one
+release to the home agent, which says whether a read for that request went to
+the link or is committed to go.
+
+The rules that every transfer obeys are these:
+
+- Every accepted request is released exactly once.
+- A request is issued to the link at most once, as one flit.
+- A request whose probe missed is issued exactly once, and its release has
+  ``rel_issued`` = 1.
+- A request whose probe hit is issued only if it was speculated, and its
+  release has ``rel_issued`` = 1 exactly when it was issued.
+- Reads of one line leave on ``lnk_flit`` in acceptance order.
+
+Which requests are speculated is decided by a stream tracker (section 5). The
+decision is a hint and never affects the rules above.
+
+2. Ports
+========
+
+All ports are registered at the block edge, with no logic between the port and
+its flip-flop. The table lists every port.
+
+=====================  ====  =====  ==========  ================================
+Port                   Dir   Width  Clock       Function
+=====================  ====  =====  ==========  ================================
+fab_clk                in    1      clock       fabric clock, 900 MHz
+lnk_clk_f              in    1      clock       link clock, full rate, 1 GHz
+lnk_clk_h              in    1      clock       link clock, half rate, 500 MHz
+reg_clk                in    1      clock       register port clock, 100 MHz
+scan_clk               in    1      clock       scan shift clock, 100 MHz
+fab_rst_n              in    1      async       core reset, active low
+lnk_rst_n              in    1      async       link-side reset, active low
+reg_rst_n              in    1      async       register-port reset, active low
+req_valid              in    1      fab_clk     request valid
+req_ready              out   1      fab_clk     engine can accept a request
+req_data               in    96     fab_clk     request body (section 3.1)
+prb_valid              in    1      fab_clk     probe result valid
+prb_txn_id             in    16     fab_clk     transaction id of the result
+prb_hit                in    1      fab_clk     1: a host cache holds the line
+rel_valid              out   1      fab_clk     release valid
+rel_txn_id             out   16     fab_clk     transaction id released
+rel_issued             out   1      fab_clk     1: a read went or will go out
+lnk_flit_valid         out   1      lclk        flit valid, one flit a cycle
+lnk_flit               out   128    lclk        request flit (section 3.4)
+lnk_credit_valid       in    1      lclk        credit return valid
+lnk_credit_count       in    2      lclk        credits returned (0 to 3)
+lnk_hdr_valid          in    1      lclk        response header valid
+lnk_hdr                in    64     lclk        response header (section 3.5)
+lnk_rate_half          in    1      async       1: link runs at half rate
+lnk_retrain            in    1      async       1: link is retraining
+lnk_rate_ack           out   1      lclk        rate now applied to lclk
+reg_req                in    1      reg_clk     register request (four-phase)
+reg_write              in    1      reg_clk     1: write, 0: read
+reg_addr               in    12     reg_clk     byte address
+reg_wdata              in    32     reg_clk     write data
+reg_ack                out   1      reg_clk     register acknowledge
+reg_rdata              out   32     reg_clk     read data, valid with reg_ack
+scan_mode              in    1      static      1: every tree runs on scan_clk
+scan_en                in    1      scan_clk    scan shift enable
+scan_in                in    8      scan_clk    scan chain inputs
+scan_out               out   8      scan_clk    scan chain outputs
+=====================  ====  =====  ==========  ================================
+
+``lclk`` is the clock of the link side: ``lnk_clk_f`` at full rate and
+``lnk_clk_h`` at half rate. The link controller samples ``lnk_flit_valid``,
+``lnk_flit`` and ``lnk_rate_ack`` on the rising edge of the clock of the rate in
+force, and drives ``lnk_credit_*`` and ``lnk_hdr*`` from it. The port timing is
+given in the implementation document, section Constraints.
+
+3. Transfers
+============
+
+3.1 Request
+-----------
+
+A request is transferred on a rising edge of ``fab_clk`` at which both
+``req_valid`` and ``req_ready`` are 1. This edge is called the acceptance edge
+(edge 0) of the request. ``req_ready`` is a registered output. It is 0 while
+``fab_rst_n`` is asserted, during the 256 cycles of the tracker sweep that
+follow the release of ``fab_rst_n``, and while fewer than two pending entries
+are free. The home agent may hold ``req_valid`` high with changing data while
+``req_ready`` is 0; nothing is accepted then.
+
+The request body has the fields below.
+
+==============  ==========  ==============================================
+Field           Bits        Meaning
+==============  ==========  ==============================================
+line            [45:0]      line address, physical address bits [51:6]
+txn_id          [61:46]     home-agent transaction id
+attributes      [95:62]     carried to the flit unchanged
+==============  ==========  ==============================================
+
+The home agent never reuses a transaction id before its release has been
+sampled.
+
+3.2 Probe result
+----------------
+
+A probe result is sampled on a rising edge of ``fab_clk`` at which
+``prb_valid`` is 1. It refers to the accepted request with the same
+transaction id that has had no probe result yet. The home agent starts the
+probe at the acceptance edge, so the result comes at the earliest on edge 1.
+A result sampled at the acceptance edge of its own request, or one that
+matches no waiting request, is dropped and counted in ``UNMATCHED_PROBES``.
+One probe result can be sampled in every cycle.
+
+3.3 Release
+-----------
+
+When a probe result is sampled at edge P, the release for that request is
+driven from edge P+2 for exactly one cycle: ``rel_valid`` = 1, ``rel_txn_id``
+equal to the request's id, and ``rel_issued`` as below. The home agent samples
+it at edge P+3. Releases leave in the order of their probe results, one per
+cycle at most, and never wait for the link.
+
+=======================  ========  =========================================
+Case                     rel_issued  Flit on the link
+=======================  ========  =========================================
+speculated, probe miss   1         the speculative flit (spec bit 1)
+speculated, probe hit    1         the speculative flit (spec bit 1)
+held, probe miss         1         one demand flit (spec bit 0), later
+held, probe hit          0         none
+=======================  ========  =========================================
+
+A request is speculated only when the decision that its pipeline makes at edge
+5 is to speculate and no probe result for it has been sampled by edge 4. A probe
+result sampled at edges 1 to 4 therefore always makes the request held, so the
+release and the link agree. The speculative flit is written to the speculative
+FIFO at edge 6.
+
+3.4 Flits
+---------
+
+A flit is driven for one ``lclk`` cycle with ``lnk_flit_valid`` = 1. Every
+cycle in which ``lnk_flit_valid`` is 1 carries one new flit, and a flit once
+driven counts as sent. Each flit uses one credit. The flit fields are listed
+below.
+
+==============  ==========  ==============================================
+Field           Bits        Meaning
+==============  ==========  ==============================================
+line            [45:0]      from the request
+txn_id          [61:46]     from the request
+attributes      [95:62]     from the request
+speculative     [96]        1: issued before its probe result
+reserved        [127:97]    0
+==============  ==========  ==============================================
+
+Demand flits and speculative flits wait in two separate queues inside the
+engine. In each ``lclk`` cycle the link side sends at most one flit, chosen as
+follows, where C is the credit count before the cycle and R the effective
+reserve (section 3.6):
+
+1. A speculative flit that has been ready for 16 cycles while C > R, and has
+   been passed over for demand flits, is sent first.
+2. Otherwise a demand flit is sent when C >= 1.
+3. Otherwise a speculative flit is sent when C > R.
+
+Except for reads of one line, whose flits leave in acceptance order, the order
+of flits is free. No flit is driven while ``lnk_retrain`` is 1, while the
+link side is in reset, or while a rate switch is in progress.
+
+3.5 Credits and headers
+-----------------------
+
+On a rising edge of ``lclk`` with ``lnk_credit_valid`` = 1, ``lnk_credit_count``
+credits (0 to 3) are returned. The credit count starts at 0 after
+``lnk_rst_n`` and never exceeds 255; the link controller must never have more
+than 255 credits outstanding. A credit returned in cycle N can be used by a
+flit driven in cycle N+2.
+
+On a rising edge of ``lclk`` with ``lnk_hdr_valid`` = 1, a response header is
+taken. Only bits [15:0], the number of bytes returned, are used. Headers are
+used for bandwidth accounting alone. A header that finds the 64-entry back FIFO
+full is dropped and counted in ``HEADER_DROPS``.
+
+3.6 Speculation throttle
+------------------------
+
+The engine sums the bytes of the headers that it takes over a window of
+``WINDOW`` ``fab_clk`` cycles. At the end of each window the reserve R is set to
+the sum shifted right by ``RESERVE.shift``, clamped to the range
+``RESERVE.min`` to ``RESERVE.max``, and sent to the link side. A speculative
+flit leaves only while the credit count exceeds the effective reserve, which is
+the smaller of R and one less than the credits granted since the last link reset
+(counted up to 255). A speculative flit at the head of its queue therefore
+always leaves once the link controller has returned all of its credits.
+
+3.7 Rate switch
+---------------
+
+The link controller changes ``lnk_rate_half`` only while ``lnk_retrain`` is 1,
+and sends no credits or headers while ``lnk_retrain`` is 1. The sequence is:
+
+1. The link controller raises ``lnk_retrain``, keeps its clock, and goes on
+   sampling flits on the clock of the old rate.
+2. The engine stops driving flits within 4 cycles of the slower of ``lclk``
+   and ``fab_clk`` after it samples ``lnk_retrain``.
+3. The link controller sets ``lnk_rate_half`` to the new rate. The engine
+   then stops ``lclk`` low, restarts it on the new source, and sets
+   ``lnk_rate_ack`` to the new rate. No phase of ``lclk`` is shorter than
+   500 ps.
+4. After ``lnk_rate_ack`` equals ``lnk_rate_half``, the link controller moves
+   to the clock of the new rate and then lowers ``lnk_retrain``.
+5. The engine resumes issue after it samples ``lnk_retrain`` low.
+
+``lnk_rate_ack`` is driven by an ``lclk`` register. The link controller may
+treat it as asynchronous. Queued flits and credits are kept across the switch,
+and ``fab_clk`` keeps running. A switch takes at most 40 ``fab_clk`` cycles from
+the change of ``lnk_rate_half`` to the change of ``lnk_rate_ack``, plus the time
+in step 2.
+
+3.8 Register port
+-----------------
+
+The register port uses a four-phase request and acknowledge handshake on
+``reg_clk``:
+
+1. The controller drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. They stay stable until ``reg_ack`` rises.
+2. The engine performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The controller lowers ``reg_req``.
+4. The engine lowers ``reg_ack``. The next request may start on the edge
+   after ``reg_ack`` is sampled low.
+
+An access takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``
+while ``fab_clk`` runs. While the core is in reset, ``reg_ack`` does not rise;
+the access is performed once the core leaves reset. Reads have no side effect,
+and a write repeated after a register-port reset leaves the same state.
+Addresses are byte addresses of 32-bit registers; bits [1:0] are ignored.
+
+4. Registers
+============
+
+The table lists the registers. Counters are 32 bits, saturate at their
+maximum, count in the core, and are cleared by a write of any value and by
+``fab_rst_n``. Configuration registers are cleared to their reset values only
+by ``fab_rst_n``. Unlisted addresses read as 0 and ignore writes.
+
+=======  ==================  ====  ===========  =================================
+Address  Name                Type  Reset        Contents
+=======  ==================  ====  ===========  =================================
+0x000    ID                  RO    0x4D534501   block identifier
+0x004    CONTROL             RW    0x00000005   [0] speculation enable, [3:1]
+                                                confidence threshold (1 to 7)
+0x008    WINDOW              RW    0x00000400   [15:0] throttle window in
+                                                fab_clk cycles, at least 16
+0x00C    RESERVE             RW    0x000A0801   [7:0] min, [15:8] max, [19:16]
+                                                shift of the reserve
+0x010    STATUS              RO    --           [0] half rate applied, [15:8]
+                                                reserve R, [23:16] live
+                                                pending entries
+0x020    UNMATCHED_PROBES    RC    0            probe results dropped
+0x024    UPDATE_DROPS        RC    0            tracker updates not made
+0x028    OUTCOME_DROPS       RC    0            outcome updates dropped
+0x02C    HEADER_DROPS        RC    0            headers dropped, back FIFO full
+0x030    SPEC_FLITS          RC    0            speculative flits queued
+0x034    DEMAND_FLITS        RC    0            demand flits queued
+0x038    HELD_REQUESTS       RC    0            requests held by an eviction
+0x03C    ACCEPTED            RC    0            requests accepted
+=======  ==================  ====  ===========  =================================
+
+RC means read, and cleared by a write. ``HEADER_DROPS`` is counted on ``lclk``
+and reaches the register within 10 ``fab_clk`` cycles. A write of 0 to the
+threshold field is taken as 1, and a window below 16 as 16.
+
+5. Speculation decision
+=======================
+
+The tracker learns address streams per 4 KiB region (line address bits
+[45:6], the region number r, and bits [5:0], the offset o). It keeps four ways
+in each of 256 sets. The set is r reduced modulo x^8 + x^3 + 1 over GF(2), by
+the trinomial reduction of "A Design of Multiplier Over GF(2^m) using the
+Irreducible Trinomial", section II (bit i of r is the coefficient of x^i). The
+tag is r[39:8]. Degree 8 has no irreducible trinomial; the hash needs only the
+reduction rule. A way holds the tag, the last offset L, a stride S (-64 to
+63 lines), a confidence C (0 to 7), and two 8-bit counters of probe misses (M)
+and probe hits (H) of speculated or held requests of the stream.
+
+For each request, in acceptance order:
+
+- Hit (a valid way with the tag): d = o - L. If d = 0 nothing changes.
+  Otherwise, if d = S and S != 0, C becomes min(C+1, 7); else S becomes d and C
+  becomes 0. L becomes o. The request is speculated when d = S, S != 0, the new
+  C is at least the threshold, H <= M, and speculation is enabled.
+- Miss: the first invalid way is allocated, else the way named by a two-bit
+  counter that steps at each such eviction. The evicted stream's tag, S and C
+  move to the region history of the set, in history way tag[0]. The new stream
+  starts with L = o, M = H = 0, and S and C from the history when one of the
+  two history ways holds tag[23:0], else 0. A new stream's request is not
+  speculated.
+- Outcome: when a release is sent, M or H of the request's stream is
+  incremented, if that way still holds the stream. When one counter reaches
+  255, both are halved.
+
+A request that matches the line of a live pending entry is never speculated
+(section 6). Neither is a request held because an eviction took its way's
+read slot; it makes no tracker update and is counted in ``HELD_REQUESTS``.
+Updates and outcomes that find no free slot are dropped and counted in
+``UPDATE_DROPS`` and ``OUTCOME_DROPS``. With one stream, or streams in
+distinct sets, at up to one request per cycle, no update or outcome is
+dropped or held, and the decisions are exactly those above. With a unit-stride
+stream at one request per cycle, the request at offset k (k >= 3 from a new
+stream with no history) is speculated at the default threshold of 2.
+
+6. Collisions and order
+=======================
+
+Where requests meet on one address or resource, the outcome is as follows.
+
+=====================================  ======================================
+Case                                   Outcome
+=====================================  ======================================
+Two requests for one line, any gap     The younger is never speculated. Its
+                                       demand flit, if any, leaves after the
+                                       flit of every older request of that
+                                       line has been driven.
+Same set and way, back to back         The younger sees the older's update.
+Probe result at edges 1 to 4           The request is held (section 3.3).
+Probe result in the cycle of another   Independent; both are handled.
+request's acceptance or release
+Transaction id reused after release    The new request is matched only by
+                                       probe results after its acceptance.
+Demand and speculative flits ready     Section 3.4.
+Credits below the reserve              Speculative flits wait; demand flits
+                                       leave while a credit is left.
+Register access during any reset       Section 7.
+=====================================  ======================================
+
+7. Resets
+=========
+
+Each reset is asserted asynchronously and may be released at any time; the
+engine synchronizes both edges into every clock that it reaches. At power-up
+all three resets must be asserted together, with every clock running and
+``scan_mode`` = 0, for the longest minimum below. A reset of one domain alone
+has the effect in the table.
+
+==========  =================  ================================================
+Reset       Minimum length     Effect
+==========  =================  ================================================
+fab_rst_n   64 fab_clk cycles  Clears the core: pending entries, tracker
+                               pipeline, throttle, configuration and counters.
+                               Both FIFOs are emptied, so queued flits and
+                               headers are discarded. ``req_ready`` stays 0
+                               until 256 cycles after release (tracker sweep).
+                               The home agent must discard every request that
+                               was outstanding; no release comes for it. The
+                               link side stops issue before the FIFO pointers
+                               are cleared and keeps its credits and rate.
+lnk_rst_n   16 lnk_clk_h       Clears the link side: the credit count and
+            cycles             granted count become 0, and issue stops. Queued
+                               flits are kept; a flit that was driven counts
+                               as sent, and none is sent twice. During the
+                               reset ``lclk`` follows ``lnk_rate_half``
+                               through the glitch-free mux, and the link side
+                               stays in reset until a switch is complete.
+reg_rst_n   8 reg_clk cycles   Clears the register-port handshake only.
+                               ``reg_ack`` falls; an access in flight is
+                               abandoned, and a write may or may not have
+                               taken effect.
+==========  =================  ================================================
+
+No port accepts a transfer while the logic behind it is in reset: ``req_ready``
+is 0 during ``fab_rst_n``, probe results sampled then are ignored, no flit is
+driven and no credit or header is taken during ``lnk_rst_n``, and ``reg_ack``
+stays 0 during ``reg_rst_n`` and ``fab_rst_n``. The first transfer after a
+reset may start in the first cycle after the reset ends, and is accepted as
+soon as the port's ready condition holds.
+
+8. Scan
+=======
+
+``scan_mode`` = 1 switches all three clock trees to ``scan_clk``. It may change
+only while every clock runs, and shifting may start 8 ``scan_clk`` cycles after
+it changes. With ``scan_en`` = 1 the eight chains shift from ``scan_in[i]`` to
+``scan_out[i]``, one bit per ``scan_clk`` cycle. Chain lengths are given in the
+implementation document. Reset synchronizers and clock-mux select flip-flops
+are not on a chain.

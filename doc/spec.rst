@@ -1,0 +1,362 @@
+.. ==============================================================================
+.. spec.rst: Bawku-MSE design specification
+.. ==============================================================================
+
+=================================
+Bawku-MSE design specification
+=================================
+
+1. Design
+=========
+
+Bawku-MSE is the memory speculation engine of one coherent-link port of the
+far-memory controller. What it does at its ports, its registers and its
+ordering rules are given in the interface specification; this document gives
+the design behind them. The block is one flat ASAP7 block, ``mse``, with a
+900 MHz core clock, a 1 GHz or 500 MHz link clock, a 100 MHz register port and
+scan. It holds about 48,000 placed cell instances and 15 SRAM macros.
+Partitioning was rejected because a flat layout of this size builds in minutes
+and no part needs a timing model of its own.
+
+Every input port feeds a flip-flop and every output port is driven by one. All
+flip-flops use synchronous reset from per-domain synchronizers, because no
+ASAP7 scan flip-flop has an asynchronous reset.
+
+2. Units
+========
+
+The RTL has one module per file. SRAMs, clock gates, clock muxes and
+synchronizers stand behind wrappers. The units are listed below.
+
+================  ========  ==================================================
+Unit              Clock     Function
+================  ========  ==================================================
+mse_front         core      request port registers, ``req_ready``, index hash
+mse_tracker       core      tracker macros, read registers, same-set bypass,
+                            write-back buffers, outcome queue, decision
+mse_pending       core      entry state, line hazard compare, probe lookup,
+                            release, demand flit selection, two body macros
+mse_issue         core      speculative flit write at edge 6, demand flit
+                            write, retirement of flits that have left
+mse_throttle      core      returned bytes per window, reserve
+mse_spec_fifo     both      speculative flits, 8 x 96 bits in flip-flops
+mse_async_fifo    both      demand flits (64 x 128) and headers (64 x 64) on
+                            fakeregfile_64x64 macros, Gray pointers
+mse_link          lclk      flit arbitration, credits, headers, rate handshake
+mse_rate_ctrl     core      link rate select and switch sequence
+mse_csr           core      configuration and status registers
+mse_regport       reg       register-port handshake
+================  ========  ==================================================
+
+The clock of each unit comes from one of three glitch-free muxes: the core tree
+(``fab_clk`` or ``scan_clk``), the link tree ``lclk`` (``lnk_clk_f``,
+``lnk_clk_h`` or ``scan_clk``) and the register tree (``reg_clk`` or
+``scan_clk``).
+
+3. Request pipeline
+===================
+
+3.1 Stages
+----------
+
+The pipeline takes one request per cycle and never stalls. Its edges count from
+the acceptance edge (edge 0), as in the table.
+
+====  =======================================================================
+Edge  Step
+====  =======================================================================
+0     The request is registered at the port (``s0_*``).
+0-1   The region number is hashed to the set (``s0_set``), which addresses
+      the four tag macros and the two history macros at edge 1. The line is
+      compared with every live pending entry, a free entry is picked, and its
+      valid bit, line, transaction id and hazard link are written at edge 1.
+      The attributes are written to the body macros at edge 1.
+1-2   The macros are read. Their outputs are registered at edge 2 with no
+      logic after the macro.
+2-3   Tag stage. Older posted updates are merged, the tag write-back
+      register of the request just ahead is taken when the set matches, the
+      tags are compared, a way is chosen, and the new tag and last offset
+      are registered at edge 3.
+3-4   The counter macro of the chosen way alone is read. Its output is
+      registered at edge 4.
+4-5   Decision stage. The counter write-back register of the request just
+      ahead is taken when set and way match, stride and confidence are
+      updated and the decision is made. The decision and the request are
+      registered at edge 5 (``d5_*``).
+5-6   The speculative flit is written to the speculative FIFO at edge 6,
+      unless a probe result for the request was looked up by edge 5, the
+      FIFO is full, or the decision was to hold. The rest of the pending
+      entry (set, way, partial tag, speculative flag) is written at edge 6.
+====  =======================================================================
+
+Acceptance to the FIFO write takes 6 cycles, within the specification's 7.
+
+3.2 Read-modify-write loops
+---------------------------
+
+Two loops close in one cycle, so an update reaches the very next request. The
+tag loop runs from the tag write-back register through the tag compare back
+into that register. The counter loop does the same in the decision stage. All
+other inputs of both stages come from registers. The counter loop lies behind
+the 218 ps macro read only through the edge-4 register.
+
+3.3 Tracker macros and write-back buffers
+-----------------------------------------
+
+The tracker macros are single-port, and each allows one access per cycle. The
+four tag macros and the two history macros are read by every request at edge 1,
+except a way whose buffer or write-back register holds the set: that way takes
+its data from there and skips the read, which leaves its slot free. The counter
+macros are read only for the chosen way, which leaves three of four free in
+each cycle.
+
+Updates are posted into a write-back buffer of four entries per way and macro
+kind, which merges updates to one set, so an active stream holds one entry. An
+entry is written to its macro when it is evicted or when its macro has a free
+slot. An eviction that finds no free slot takes the read slot of the next
+request; that request is held (never speculated) and makes no update. An
+outcome update carries the set, the way and a 6-bit partial tag. It merges into
+the counter buffer when its entry is there, and otherwise waits in an
+eight-entry queue for a free slot of that way's counter macro, where it is read
+and merged. A full queue drops its oldest update. Tracker state is a hint and
+never decides correctness, but every drop is counted.
+
+The macro words are laid out as below.
+
+============  ===========  ======================================================
+Macro         Bits         Field
+============  ===========  ======================================================
+256x64 tag    [31:0]       tag, region bits [39:8]
+              [32]         valid
+              [38:33]      last offset L
+              [63:39]      0
+256x32 ctr    [6:0]        stride S, two's complement
+              [9:7]        confidence C
+              [17:10]      probe misses M
+              [25:18]      probe hits H
+              [31:26]      partial tag, tag bits [5:0]
+256x34 hist   [23:0]       tag bits [23:0]
+              [30:24]      stride
+              [33:31]      confidence
+============  ===========  ======================================================
+
+After ``fab_rst_n`` the tracker writes zero to every word of all ten macros, one
+set per cycle (256 cycles), with ``req_ready`` low.
+
+3.4 Decision
+------------
+
+The decision rule, the hash and the replacement rule are given in the interface
+specification, section Speculation decision. The history macro of a set is
+written when a valid stream is evicted, in the cycle after its counter word is
+read.
+
+4. Pending table
+================
+
+4.1 Entries
+-----------
+
+``PENDING_ENTRIES`` entries (80 by default, 64 to 96 usable) are held in
+flip-flops. An entry holds the fields below.
+
+=============  =====  ========================================================
+Field          Bits   Meaning
+=============  =====  ========================================================
+valid          1      entry is live
+line           46     line address, compared by every new request
+txn            16     transaction id, compared by every probe result
+in_pipe        1      request has not passed edge 6
+probe_done     1      probe result looked up
+spec           1      speculative flit written
+owes_demand    1      probe missed, not speculated, demand flit not yet written
+in_flight      1      flit written to a FIFO, not yet driven on the link
+has_pred       1      an older entry of the same line is live
+pred           7      that older entry
+tail           1      youngest live entry of its line
+tracked        1      set, way and partial tag are valid
+set, way       10     tracker location for the outcome update
+ptag           6      partial tag for the outcome update
+=============  =====  ========================================================
+
+The attributes (34 bits) are kept in the two fakeregfile_64x64 body macros,
+used as 128 rows of 64 bits (entry e at row e).
+
+An entry is freed when it is valid, ``probe_done`` is set and ``in_pipe``,
+``owes_demand`` and ``in_flight`` are clear. ``req_ready`` is registered from
+"at least two entries free".
+
+4.2 Line hazard
+---------------
+
+At allocation the new line is compared with every live entry. A match with the
+entry whose ``tail`` bit is set gives ``has_pred`` and ``pred``; that entry
+loses its ``tail`` bit and the new entry gets it. An entry with ``has_pred`` at
+allocation is never speculated (``p1_nospec``). When an entry is freed, every
+entry whose ``pred`` names it clears ``has_pred``, in the same cycle. A demand
+flit is written only for an entry without ``has_pred``. Because an entry stays
+live until its flit has been driven on the link, the flits of one line leave in
+acceptance order, although speculative and demand flits use separate queues.
+
+4.3 Probe lookup and release
+----------------------------
+
+The probe result is registered at the port (edge P). In the next cycle its
+transaction id is compared with every valid entry that has no ``probe_done``,
+and the match is registered at edge P+1, which sets ``probe_done``. In the
+cycle after, the release is computed and registered at edge P+2:
+``rel_issued`` = ``spec`` or not ``prb_hit``. If the probe missed and the
+entry is not speculated, ``owes_demand`` is set. The spec write at edge 6 is
+cancelled when ``probe_done`` is already set at edge 5, so the release and the
+flit always agree. A result that matches no entry raises ``ev_unmatched``. At
+the release the outcome (set, way, partial tag, hit) goes to the tracker when
+the entry is tracked.
+
+4.4 Demand flits
+----------------
+
+Among entries with ``owes_demand`` and no ``has_pred``, one is picked in
+round-robin order of entry index. Its body is read from the body macro, and the
+demand flit (line, transaction id, attributes, speculative bit 0) is offered to
+the issue unit with ``dem_valid``. The issue unit takes it with ``dem_take``
+when the demand FIFO has room.
+
+5. Issue and link side
+======================
+
+5.1 Core side
+-------------
+
+At edge 6 the issue unit writes a speculative flit when ``d5_valid``,
+``d5_spec``, not ``d5_cancel`` and the speculative FIFO is not full. It reports
+the write to the pending table combinationally in the same cycle
+(``spec_write``), so that the entry's ``spec`` bit is set at edge 6.
+Demand flits are written to the demand FIFO. The issue unit remembers which
+entry wrote each FIFO row, follows the synchronized commit pointer of each FIFO
+(the rows whose flits have been driven on the link), and reports each flit
+that has left (``retire_*``), one per FIFO per cycle.
+
+5.2 FIFOs
+---------
+
+Both two-clock FIFOs use Gray pointers with two-flop synchronizers. The read
+side keeps two pointers: the fetch pointer, which reads rows ahead into the
+link side's holding registers, and the commit pointer, which advances only when
+a flit is driven on the port. The commit pointer is the one that goes back to
+the write side, so a row is freed only when its flit has been driven. On a link
+reset the fetch pointer returns to the commit pointer (``rd_rewind``), so no
+queued flit is lost and none is sent twice. On ``fab_rst_n`` both pointers of
+every FIFO are cleared: the link side first stops issue, since its reset
+copy of ``fab_rst_n`` also blocks the flit output, and the pointers clear on
+the same edge. The back FIFO is popped as it is read.
+
+The demand FIFO is 64 rows of 128 bits on two fakeregfile_64x64 macros (write
+on the core clock, read on ``lclk``); the back FIFO is one macro. The
+speculative FIFO is 8 rows of 96 bits in flip-flops, written on the core clock
+and read on ``lclk`` through a multiplexer whose select comes from the
+synchronized write pointer.
+
+5.3 Link side
+-------------
+
+The link side holds the head of each FIFO in a holding register and sends at
+most one flit per ``lclk`` cycle, by the rule in the interface specification,
+section Flits. The credit count is updated and compared with the reserve in
+one ``lclk`` cycle. Headers are registered at the port and written to the back
+FIFO in the next cycle; one that finds it full is dropped and counted in an
+8-bit Gray counter that the CSR unit synchronizes. The reserve reaches
+``lclk`` by a toggle handshake (``thr_req``, ``thr_ack``), with the value held
+stable from the toggle until the acknowledge.
+
+6. Clocks, rate switch and resets
+=================================
+
+6.1 Clock muxes
+---------------
+
+Each mux samples its select with two falling-edge flip-flops in the domain of
+each source, and an AND gate passes each source only while its enable is set.
+The enable of a source is set only after the enables of the other sources have
+been seen clear, so no output phase is shorter than the shorter source phase
+(500 ps). The gates are kit cells instantiated by name, so that constraints can
+refer to them. The select flip-flops have no reset: from any start state they
+settle within two cycles of each source once the selects are defined.
+
+6.2 Rate switch
+---------------
+
+The rate controller runs on the core clock, which keeps running during a link
+retrain. It synchronizes ``lnk_rate_half``, ``lnk_retrain`` and the link side's
+``link_stopped`` flag. When the synchronized rate differs from the current
+select and either the link side has stopped for a retrain or the link side is
+in reset, it changes the select of the link mux and counts 20 core cycles, which
+covers two falling edges of the old and of the new source at 500 MHz. During
+the count ``link_hold`` keeps the link side in reset. After the count the
+applied rate is updated, and the link side drives it on ``lnk_rate_ack``.
+During ``lnk_rst_n`` the select follows ``lnk_rate_half`` through the mux
+interlock and the count restarts, so the link side leaves reset only on a
+settled clock. ``fab_rst_n`` does not reset the rate controller.
+
+6.3 Resets
+----------
+
+Each reset port is synchronized by two flip-flops in every clock that it
+reaches (assertion and release), as listed below.
+
+==============  ==========  ===================================================
+Copy            Clock       Clears
+==============  ==========  ===================================================
+core_rst        core        front, tracker, pending, issue, throttle, CSR, the
+                            write side of the demand and speculative FIFOs
+                            and the read side of the back FIFO
+core_link_rst   core        rate controller
+link_fab_rst    lclk        read side of the demand and speculative FIFOs,
+                            write side of the back FIFO; blocks flit output
+link_rst        lclk        link side (``lnk_rst_n`` or ``link_hold``)
+regs_rst        reg         register-port handshake
+==============  ==========  ===================================================
+
+The minimum lengths in the interface specification follow from these paths.
+``fab_rst_n`` must reach ``lclk`` (two cycles of up to 2 ns, plus up to 20 core
+cycles with ``lclk`` stopped for a switch) and hold it long enough for the
+synchronized pointers to settle at zero on both sides (three cycles of each
+clock): 64 core cycles cover this with margin. ``lnk_rst_n`` needs two ``lclk``
+cycles to enter the link side and three core cycles to reach the rate
+controller: 16 cycles of ``lnk_clk_h``. ``reg_rst_n`` needs two ``reg_clk``
+cycles, and the core side of the handshake returns to idle within four more.
+
+7. Memories
+===========
+
+The 15 macros are the ASAP7 fake memories below. Their Liberty views are
+typical only (read 218 ps, setup and hold 50 ps), so they are derated by 10%,
+and figures that rest on them are estimates.
+
+=========================  =====  ==================  ============
+Use                        Count  Macro               Size (um)
+=========================  =====  ==================  ============
+Tracker tags               4      fakeram_256x64      16.72 x 42.0
+Tracker counters           4      fakeram7_256x32     8.36 x 42.0
+Region history             2      fakeram7_256x34     8.93 x 42.0
+Request bodies             2      fakeregfile_64x64   8.36 x 28.0
+Demand FIFO                2      fakeregfile_64x64   8.36 x 28.0
+Back FIFO                  1      fakeregfile_64x64   8.36 x 28.0
+=========================  =====  ==================  ============
+
+The kit ships no simulation model of fakeregfile_64x64 with the LEF's ports, and
+its fakeram models OR each write into the old word, so the project keeps its
+own models of all four macros under rtl/macros. A read returns the word at
+the address sampled on the clock edge, one edge later, and a write replaces the
+word.
+
+8. Sizing
+=========
+
+``PENDING_ENTRIES`` sets the size most, at about 190 cells an entry. An entry
+lives from edge 1 to its probe lookup (about 58 cycles with the 56-cycle probe
+round trip), or until its flit has been driven on the link and the commit
+pointer has come back, whichever is later. A demand flit adds about 12 core
+cycles after the lookup (write, synchronization, macro read, drive and the way
+back), so an entry lives up to about 70 cycles, and one request per cycle
+needs about 72 entries. The default of 80 leaves margin for bursts of demand
+flits and link retrains.
