@@ -1,0 +1,170 @@
+.. ==============================================================================
+.. design_review.rst: faults found in the plan and their fixes
+.. ==============================================================================
+
+===========================
+Bawku-MSE design review
+===========================
+
+1. Scope
+========
+
+The plan was reviewed against the requirements before design work began, in
+independent passes that worked concrete cases through it: ordinary operation,
+limits and errors, mode changes, and budgets. A second pass over the plan
+added the cases S1 to S6. Each fault below was fixed in the plan or in the
+specification, and each names the run or check that covers it. Bench runs are
+named by their plusargs (``test=NAME``).
+
+2. Findings
+===========
+
+The table lists every finding with its severity and status.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Request A at edge 0 and B of the same set at edge 1: B compared tags
+       before A's update was written, doubled the stride and overwrote A's
+       update, so a unit-stride stream never built confidence.
+     - serious
+     - Two one-cycle read-modify-write loops (tag stage, decision stage) that
+       take the write-back register of the request just ahead.
+     - ``test=stride`` (decision per request against the reference model);
+       pipeline model; timing of both loops at placement.
+   * - R2
+     - Every request read all four ways of both macro kinds, so no write slot
+       was left at one request per cycle; with 16 streams about 97% of
+       updates were dropped.
+     - serious
+     - Counter macros read only for the chosen way; merging write-back
+       buffers; reads skipped for buffered sets; an eviction takes a read slot
+       and holds its request; drops counted.
+     - ``test=stride`` (interleaved streams build confidence); drop figures of
+       ``test=workload``.
+   * - R3
+     - Entries were freed at release; at half rate with missing probes the out
+       FIFO filled, a freed entry was reused, and its flit left with another
+       request's body (one read lost, one issued twice).
+     - serious
+     - An entry lives until its flit has been driven; demand flits have their
+       own FIFO; ``req_ready`` falls when fewer than two entries are free;
+       ``rel_issued`` means issued or committed.
+     - ``test=half_miss``, ``test=credit_starve`` (scoreboard of exactly one
+       read per committed request); message model.
+   * - R4
+     - A held at edge 0 and B of the same line at edge 1: A's entry was
+       written at edge 4, so B missed it, was speculated and overtook A.
+     - serious
+     - Valid bit, line and transaction id written at edge 1; a hazard chain
+       (``pred``, ``tail``) keeps each line's flits in acceptance order.
+     - ``test=hazard`` (gaps of 1, 2 and 3 cycles and in the cycle of the
+       older release); pipeline model.
+   * - R5
+     - ``PENDING_ENTRIES`` failed at both ends: 64 bodies of 128 bits held
+       only 64 entries, and 48 entries allowed 0.83 requests per cycle.
+     - serious
+     - Only the attributes go to the body macros, as 128 rows of 64 bits;
+       usable range 64 to 96, default 80.
+     - Synthesis and a short simulation at 64 and 96 entries; throughput
+       figure of ``test=workload``.
+   * - R6
+     - A flit left valid when the rate switch stopped ``lclk`` was sampled
+       several times; a flit popped just before ``lnk_rst_n`` was lost.
+     - serious
+     - The link side stops issue before the select reaches the mux; fetch and
+       commit pointers, with the fetch pointer rewound on a link reset.
+     - ``test=rate_switch`` with a link model on its own clock;
+       ``test=reset_link``; own phase check of ``lclk``.
+   * - R7
+     - Case analysis on ports stops at the mux select flip-flops, so the
+       unselected clocks reached the trees in every mode.
+     - serious
+     - Each sign-off SDC sets case analysis on the select flip-flops' outputs.
+     - ``signoff run --early`` in every mode; clocks per tree in each mode.
+   * - R8
+     - After ``fab_rst_n`` alone the home agent's probes found no entry and
+       their requests were never released.
+     - serious
+     - Entries exist from edge 1; unmatched results are counted; after
+       ``fab_rst_n`` the home agent discards what was outstanding.
+     - Unmatched count checked in every run; ``test=reset_fab``.
+   * - M1
+     - An entry that owes no flit stayed live after its lookup.
+     - minor
+     - Freed when the lookup is registered, unless its flit is still queued.
+     - Throughput figure.
+   * - M2
+     - An outcome update could land on another stream after the way was
+       reused.
+     - minor
+     - The update carries a 6-bit partial tag.
+     - ``test=stride`` (interleaved streams).
+   * - M3
+     - Mux select flip-flops forced at reset could cut an ``lclk`` phase.
+     - minor
+     - No reset on the select flip-flops; ``scan_mode`` changes only with both
+       sources running.
+     - Reset runs; own scan shift simulation.
+   * - M4
+     - Tracker channels of 12 um were 62% full before halos.
+     - minor
+     - Channels of about 16 um; the history pair has its own.
+     - Utilization per region at placement.
+   * - M5
+     - ``fab_clk`` insertion delay at SS is tight.
+     - minor
+     - Pin at the middle of the west edge; root placed by design.
+     - Own insertion-delay check.
+   * - S1
+     - A probe result 2 to 4 cycles after acceptance was looked up before the
+       decision, so a missed probe gave a demand flit and a speculative one,
+       and a hit freed an entry whose speculative flit still went out.
+     - serious
+     - The edge-6 write is cancelled when the lookup is registered by edge 5;
+       no entry is freed before edge 6 (``in_pipe``).
+     - ``test=hazard`` (probe delays 1 to 5); pipeline model.
+   * - S2
+     - Rewinding the read pointer to the last driven flit sent that flit
+       again, and under load the core had already reused its row.
+     - serious
+     - Commit pointer advanced only when a flit is driven; rows freed only
+       then; the fetch pointer rewinds to the commit pointer.
+     - ``test=reset_link``; message model.
+   * - S3
+     - The link could not tell when ``lclk`` changed rate, so it sampled
+       flits twice or missed them.
+     - serious
+     - ``lnk_retrain`` and ``lnk_rate_ack`` added; no flit is driven during a
+       retrain; the link moves to the new clock after the acknowledge.
+     - ``test=rate_switch``.
+   * - S4
+     - A link reset at half rate restarted ``lclk`` on the full-rate clock and
+       double counted credits.
+     - serious
+     - During ``lnk_rst_n`` the mux follows ``lnk_rate_half`` through its
+       interlock, and the link side stays in reset until the switch is done.
+     - ``test=reset_link`` at half rate.
+   * - S5
+     - A speculative flit at the head of the shared FIFO blocked demand flits
+       despite reserved credits, and with all probes missing speculation never
+       restarted.
+     - serious
+     - Speculative flits get their own flip-flop FIFO; demand flits go first,
+       with a 16-cycle bound on a passed-over speculative flit; lines stay in
+       the hazard chain until their flits leave; default of 80 entries.
+     - ``test=credit_starve``, ``test=half_miss``; message model.
+   * - S6
+     - A reset's asynchronous assertion reached pointer bits in a running
+       domain at different edges, so a stale flit was sent.
+     - serious
+     - Assertion and release both synchronized; the link side blocks issue on
+       the same edge at which its pointers clear.
+     - ``test=reset_fab``; crossings check.
