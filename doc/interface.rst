@@ -373,8 +373,10 @@ lnk_rst_n   16 lnk_clk_h       Clears the link side: the credit count and
                                flits are kept; a flit that was driven counts
                                as sent, and none is sent twice. During the
                                reset ``lclk`` follows ``lnk_rate_half``
-                               through the glitch-free mux, and the link side
-                               stays in reset until a switch is complete.
+                               through the glitch-free mux. The link side
+                               leaves reset 32 fab_clk cycles after
+                               ``lnk_rst_n`` rises, on a settled clock, and
+                               ignores credits and headers until then.
 reg_rst_n   8 reg_clk cycles   Clears the register-port handshake only.
                                ``reg_ack`` falls; an access in flight is
                                abandoned, and a write may or may not have
@@ -386,7 +388,9 @@ is 0 during ``fab_rst_n``, probe results sampled then are ignored, no flit is
 driven and no credit or header is taken during ``lnk_rst_n``, and ``reg_ack``
 stays 0 during ``reg_rst_n`` and ``fab_rst_n``. The first transfer after a
 reset may start in the first cycle after the reset ends, and is accepted as
-soon as the port's ready condition holds.
+soon as the port's ready condition holds. For the link side the reset ends 32
+``fab_clk`` cycles after ``lnk_rst_n`` rises, so the link controller returns its
+first credits no earlier.
 
 8. Scan
 =======

@@ -169,9 +169,7 @@ module mse_link (
   assign send_demand = issue_allowed & demand_held_q & credit_left & ~spec_urgent;
   assign send_any    = send_spec | send_demand;
 
-  // A link reset during a rate switch keeps the credits, because the link
-  // controller keeps them too and returns none while retraining.
-  assign clear_credits = rst & ~retrain_seen;
+  assign clear_credits = rst;
 
   always_ff @(posedge clk) begin
     if (clear_credits) begin

@@ -41,6 +41,8 @@ module mse_rate_ctrl (
   );
 
   // switch sequence
+  // Only a switch made during a link reset holds the link side, because a
+  // retrain already keeps it stopped, and its credits must survive the switch.
   always_ff @(posedge clk) begin
     if (link_rst) begin
       rate_half_sel <= rate_seen;
@@ -55,7 +57,6 @@ module mse_rate_ctrl (
     end else if (rate_seen != rate_half_sel && retrain_seen && stopped_seen) begin
       rate_half_sel <= rate_seen;
       settle_q      <= SETTLE_CYCLES;
-      link_hold     <= 1'b1;
     end
   end
 
