@@ -290,12 +290,20 @@ retrain. It synchronizes ``lnk_rate_half``, ``lnk_retrain`` and the link side's
 ``link_stopped`` flag. When the synchronized rate differs from the current
 select and either the link side has stopped for a retrain or the link side is
 in reset, it changes the select of the link mux and counts 20 core cycles, which
-covers two falling edges of the old and of the new source at 500 MHz. During
-the count ``link_hold`` keeps the link side in reset. After the count the
-applied rate is updated, and the link side drives it on ``lnk_rate_ack``.
-During ``lnk_rst_n`` the select follows ``lnk_rate_half`` through the mux
-interlock and the count restarts, so the link side leaves reset only on a
-settled clock. ``fab_rst_n`` does not reset the rate controller.
+covers two falling edges of the old and of the new source at 500 MHz. After the
+count the applied rate is updated, and the link side drives it on
+``lnk_rate_ack``. During a retrain the link side is already stopped, so it keeps
+its credits through the switch. During ``lnk_rst_n`` the select follows
+``lnk_rate_half`` through the mux interlock and the count restarts in every
+cycle, and ``link_hold`` keeps the link side in reset until the count after the
+reset has ended, so the link side leaves reset only on a settled clock (about
+24 core cycles after ``lnk_rst_n`` rises, plus two ``lclk`` cycles).
+``fab_rst_n`` does not reset the rate controller.
+
+On ``fab_rst_n`` the link side's copy of the reset reaches ``lclk`` two
+``lclk`` cycles after the raw reset, while the cleared write pointer of the
+core takes two core cycles, a register and two ``lclk`` cycles to arrive. Issue
+is therefore blocked before the read side can see the write pointer jump.
 
 6.3 Resets
 ----------
