@@ -345,7 +345,6 @@ module mse_pending #(
   logic                  read_valid_q;
   logic [ENTRY_BITS-1:0] read_index_q;
   logic [45:0]           read_line_q;
-  logic [15:0]           read_txn_q;
   logic [33:0]           flit_attr_q;
   logic [45:0]           flit_line_q;
   logic [15:0]           flit_txn_q;
@@ -386,14 +385,11 @@ module mse_pending #(
   end
 
   logic [45:0] select_line;
-  logic [15:0] select_txn;
 
   always_comb begin
     select_line = '0;
-    select_txn  = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       select_line = select_line | ({46{select_grant_q[e]}} & line_q[e]);
-      select_txn  = select_txn  | ({16{select_grant_q[e]}} & txn_q[e]);
     end
   end
 
@@ -405,7 +401,6 @@ module mse_pending #(
     if (read_load) begin
       read_index_q <= select_index_q;
       read_line_q  <= select_line;
-      read_txn_q   <= select_txn;
     end
   end
 
@@ -414,11 +409,17 @@ module mse_pending #(
   // ============================================================================
 
   // Entry e sits at row e of 128: rows 0-63 in macro 0, rows 64-127 in macro 1.
+  // The row also keeps a copy of the transaction id, which spares a wide
+  // entry multiplexer on the demand path.
   logic [6:0]  write_row;
   logic [6:0]  read_row;
   logic [6:0]  held_row;
   logic [63:0] body_rdata_0;
   logic [63:0] body_rdata_1;
+  logic [63:0] body_wdata;
+  logic [63:0] body_rdata;
+
+  assign body_wdata = {14'd0, s0_txn, s0_attr};
 
   assign write_row = 7'(pick_index_q);
   assign read_row  = 7'(select_index_q);
@@ -428,7 +429,7 @@ module mse_pending #(
     .wclk   (clk),
     .wen    (s0_valid & ~write_row[6]),
     .waddr  (write_row[5:0]),
-    .wdata  ({30'd0, s0_attr}),
+    .wdata  (body_wdata),
     .rclk   (clk),
     .ren    (read_load & ~read_row[6]),
     .raddr  (read_row[5:0]),
@@ -439,19 +440,21 @@ module mse_pending #(
     .wclk   (clk),
     .wen    (s0_valid & write_row[6]),
     .waddr  (write_row[5:0]),
-    .wdata  ({30'd0, s0_attr}),
+    .wdata  (body_wdata),
     .rclk   (clk),
     .ren    (read_load & read_row[6]),
     .raddr  (read_row[5:0]),
     .rdata  (body_rdata_1)
   );
 
+  assign body_rdata = held_row[6] ? body_rdata_1 : body_rdata_0;
+
   always_ff @(posedge clk) begin
     if (flit_load) begin
       dem_entry   <= read_index_q;
       flit_line_q <= read_line_q;
-      flit_txn_q  <= read_txn_q;
-      flit_attr_q <= held_row[6] ? body_rdata_1[33:0] : body_rdata_0[33:0];
+      flit_txn_q  <= body_rdata[49:34];
+      flit_attr_q <= body_rdata[33:0];
     end
   end
 
@@ -495,19 +498,49 @@ module mse_pending #(
     tracked_q     <= ((tracked_q & ~d5_write) | (d5_write & {ENTRIES{d5_tracked}})) & ~alloc;
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc[e]) begin
-        line_q[e] <= s0_line;
-        txn_q[e]  <= s0_txn;
-        pred_q[e] <= alloc_pred;
-      end
-      if (d5_write[e]) begin
-        set_q[e]  <= d5_set;
-        way_q[e]  <= d5_way;
-        ptag_q[e] <= d5_ptag;
-      end
+  // Request and tracker fields load through one clock gate each per entry.
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                  alloc_clk;
+    logic                  d5_clk;
+    logic [45:0]           entry_line_q;
+    logic [15:0]           entry_txn_q;
+    logic [ENTRY_BITS-1:0] entry_pred_q;
+    logic [7:0]            entry_set_q;
+    logic [1:0]            entry_way_q;
+    logic [5:0]            entry_ptag_q;
+
+    mse_clock_gate u_alloc_gate (
+      .clk          (clk),
+      .enable       (alloc[e]),
+      .test_enable  (scan_en),
+      .gated_clk    (alloc_clk)
+    );
+
+    mse_clock_gate u_d5_gate (
+      .clk          (clk),
+      .enable       (d5_write[e]),
+      .test_enable  (scan_en),
+      .gated_clk    (d5_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      entry_line_q <= s0_line;
+      entry_txn_q  <= s0_txn;
+      entry_pred_q <= alloc_pred;
     end
+
+    always_ff @(posedge d5_clk) begin
+      entry_set_q  <= d5_set;
+      entry_way_q  <= d5_way;
+      entry_ptag_q <= d5_ptag;
+    end
+
+    assign line_q[e] = entry_line_q;
+    assign txn_q[e]  = entry_txn_q;
+    assign pred_q[e] = entry_pred_q;
+    assign set_q[e]  = entry_set_q;
+    assign way_q[e]  = entry_way_q;
+    assign ptag_q[e] = entry_ptag_q;
   end
 
   // ============================================================================
