@@ -183,8 +183,18 @@ The attributes (34 bits) are kept in the two fakeregfile_64x64 body macros,
 used as 128 rows of 64 bits (entry e at row e).
 
 An entry is freed when it is valid, ``probe_done`` is set and ``in_pipe``,
-``owes_demand`` and ``in_flight`` are clear. ``req_ready`` is registered from
-"at least two entries free".
+``owes_demand``, ``in_flight`` and ``has_pred`` are clear. The last condition
+keeps a line's chain intact: without it, the youngest entry of a line whose
+probe hit could be freed while an older entry of the line is live, and the next
+request of that line would find no tail, be speculated and overtake the older
+flit. ``req_ready`` is registered from "at least two entries free after this
+cycle's allocation", with the free pick registered a cycle ahead.
+
+A ``queued`` bit marks an entry whose demand flit is in the three-stage demand
+pipeline (pick, body read, flit register), so that it is never picked twice.
+Each body row holds the attributes in bits [33:0] and a copy of the
+transaction id in bits [49:34], which keeps a wide multiplexer off the demand
+path.
 
 4.2 Line hazard
 ---------------
@@ -206,7 +216,10 @@ transaction id is compared with every valid entry that has no ``probe_done``,
 and the match is registered at edge P+1, which sets ``probe_done``. In the
 cycle after, the release is computed and registered at edge P+2:
 ``rel_issued`` = ``spec`` or not ``prb_hit``. If the probe missed and the
-entry is not speculated, ``owes_demand`` is set. The spec write at edge 6 is
+entry is not speculated, ``owes_demand`` is set at the lookup edge (P+1),
+taking account of a speculative write in the same cycle. A request whose
+probe result is looked up before edge 6 has no tracker fields yet, so its
+release sends no outcome update. The spec write at edge 6 is
 cancelled when ``probe_done`` is already set at edge 5, so the release and the
 flit always agree. A result that matches no entry raises ``ev_unmatched``. At
 the release the outcome (set, way, partial tag, hit) goes to the tracker when
