@@ -310,7 +310,8 @@ For each request, in acceptance order:
   two history ways holds tag[23:0], else 0. A new stream's request is not
   speculated.
 - Outcome: when a release is sent, M or H of the request's stream is
-  incremented, if that way still holds the stream. When one counter reaches
+  incremented, if that way still holds the stream. A request whose probe
+  result was sampled at edges 1 to 4 gives no outcome. When one counter reaches
   255, both are halved.
 
 A request that matches the line of a live pending entry is never speculated
