@@ -91,6 +91,7 @@ module mse_tracker #(
 
   logic                  s3_valid;
   logic                  s3_held;
+  logic                  s3_lost;
   logic [7:0]            s3_set;
   logic [1:0]            s3_way;
   logic                  s3_hit;
@@ -107,6 +108,7 @@ module mse_tracker #(
 
   logic                  s4_valid;
   logic                  s4_held;
+  logic                  s4_lost;
   logic [7:0]            s4_set;
   logic [1:0]            s4_way;
   logic                  s4_hit;
@@ -152,6 +154,8 @@ module mse_tracker #(
   logic [3:0]  tag_evict;
   logic [3:0]  tag_view_hit;
   logic [38:0] tag_view_word   [4];
+  logic [3:0]  tag_early_hit_q;
+  logic [38:0] tag_early_word_q [4];
   logic [3:0]  tag_write_valid;
   logic [7:0]  tag_write_set   [4];
   logic [38:0] tag_write_word  [4];
@@ -170,7 +174,7 @@ module mse_tracker #(
       .rst          (rst),
       .skip_set     (s0_set),
       .skip_hit     (tag_skip_hit[w]),
-      .view_set     (s2_set),
+      .view_set     (s1_set),
       .view_hit     (tag_view_hit[w]),
       .view_word    (tag_view_word[w]),
       .post_valid   (tag_wb_valid & (tag_wb_way == 2'(w))),
@@ -199,8 +203,16 @@ module mse_tracker #(
       .rdata  (tag_rdata[w])
     );
 
+    // Buffered words are looked up a cycle early, together with the update
+    // posted at edge 2, to keep the tag loop short.
+    logic early_wb;
+
+    assign early_wb = tag_wb_valid & (tag_wb_way == 2'(w)) & (tag_wb_set == s1_set);
+
     always_ff @(posedge clk) begin
-      tag_read_q[w] <= tag_rdata[w][38:0];
+      tag_read_q[w]       <= tag_rdata[w][38:0];
+      tag_early_hit_q[w]  <= early_wb | tag_view_hit[w];
+      tag_early_word_q[w] <= early_wb ? tag_wb_word : tag_view_word[w];
     end
   end
 
@@ -215,6 +227,8 @@ module mse_tracker #(
   logic [1:0]  hist_evict;
   logic [1:0]  hist_view_hit;
   logic [33:0] hist_view_word  [2];
+  logic [1:0]  hist_early_hit_q;
+  logic [33:0] hist_early_word_q [2];
   logic [1:0]  hist_write_valid;
   logic [7:0]  hist_write_set  [2];
   logic [33:0] hist_write_word [2];
@@ -233,7 +247,7 @@ module mse_tracker #(
       .rst          (rst),
       .skip_set     (s0_set),
       .skip_hit     (hist_skip_hit[h]),
-      .view_set     (s2_set),
+      .view_set     (s1_set),
       .view_hit     (hist_view_hit[h]),
       .view_word    (hist_view_word[h]),
       .post_valid   (hist_wb_valid & (hist_wb_way == 1'(h))),
@@ -262,8 +276,14 @@ module mse_tracker #(
       .rdata  (hist_rdata[h])
     );
 
+    logic early_wb;
+
+    assign early_wb = hist_wb_valid & (hist_wb_way == 1'(h)) & (hist_wb_set == s1_set);
+
     always_ff @(posedge clk) begin
-      hist_read_q[h] <= hist_rdata[h];
+      hist_read_q[h]       <= hist_rdata[h];
+      hist_early_hit_q[h]  <= early_wb | hist_view_hit[h];
+      hist_early_word_q[h] <= early_wb ? hist_wb_word : hist_view_word[h];
     end
   end
 
@@ -319,8 +339,8 @@ module mse_tracker #(
     for (int w = 0; w < 4; w++) begin
       if (tag_wb_valid && tag_wb_set == s2_set && tag_wb_way == 2'(w)) begin
         way_word[w] = tag_wb_word;
-      end else if (tag_view_hit[w]) begin
-        way_word[w] = tag_view_word[w];
+      end else if (tag_early_hit_q[w]) begin
+        way_word[w] = tag_early_word_q[w];
       end else begin
         way_word[w] = tag_read_q[w];
       end
@@ -372,8 +392,8 @@ module mse_tracker #(
     for (int h = 0; h < 2; h++) begin
       if (hist_wb_valid && hist_wb_set == s2_set && hist_wb_way == 1'(h)) begin
         hist_word[h] = hist_wb_word;
-      end else if (hist_view_hit[h]) begin
-        hist_word[h] = hist_view_word[h];
+      end else if (hist_early_hit_q[h]) begin
+        hist_word[h] = hist_early_word_q[h];
       end else begin
         hist_word[h] = hist_read_q[h];
       end
@@ -415,10 +435,10 @@ module mse_tracker #(
   logic [3:0]  ctr_skip_hit;
   logic [3:0]  ctr_read;
   logic [3:0]  ctr_evict_needed;
+  logic [3:0]  ctr_evict;
   logic [3:0]  ctr_post_dropped;
   logic [3:0]  ctr_view_hit;
   logic [31:0] ctr_view_word  [4];
-  logic [3:0]  ctr_probe_hit;
   logic [3:0]  ctr_op_valid;
   logic [3:0]  ctr_op_done;
   logic [3:0]  ctr_write_valid;
@@ -436,6 +456,7 @@ module mse_tracker #(
   logic        queue_head_valid;
   logic [16:0] queue_head;
   logic        queue_issue;
+  logic        queue_pop;
   logic        read1_valid;
   logic [16:0] read1_item;
   logic        read2_valid;
@@ -444,6 +465,8 @@ module mse_tracker #(
   for (genvar w = 0; w < 4; w++) begin : g_ctr
     logic       macro_we;
     logic [7:0] macro_addr;
+    logic [7:0] spare_addr;
+    logic       queue_slot;
     logic       op_direct;
 
     assign ctr_read[w] = active2 & (chosen_way == 2'(w)) & ~ctr_skip_hit[w]
@@ -460,13 +483,12 @@ module mse_tracker #(
       .view_set         (s4_set),
       .view_hit         (ctr_view_hit[w]),
       .view_word        (ctr_view_word[w]),
-      .probe_set        (oc_q_set),
-      .probe_hit        (ctr_probe_hit[w]),
       .post_valid       (ctr_wb_valid & (ctr_wb_way == 2'(w))),
       .post_new         (ctr_wb_new),
       .post_set         (ctr_wb_set),
       .post_word        (ctr_wb_word),
       .evict_needed     (ctr_evict_needed[w]),
+      .evict            (ctr_evict[w]),
       .post_dropped     (ctr_post_dropped[w]),
       .op_valid         (ctr_op_valid[w]),
       .op_may_allocate  (~op_direct),
@@ -488,13 +510,16 @@ module mse_tracker #(
       .write_word       (ctr_write_word[w])
     );
 
-    assign queue_read[w] = queue_issue & (queue_head[9:8] == 2'(w)) & ~sweep_q
-                         & ~ctr_read[w] & ~ctr_evict_needed[w];
+    assign queue_slot    = queue_issue & (queue_head[9:8] == 2'(w)) & ~sweep_q & ~ctr_evict_needed[w];
+    assign queue_read[w] = queue_slot & ~ctr_read[w];
 
+    // The counter read is the latest select, so the address of every other
+    // access is formed from registers alone.
+    assign spare_addr = queue_slot ? queue_head[7:0] : ctr_write_set[w];
     assign macro_we   = sweep_q | ctr_write_valid[w];
-    assign macro_addr = sweep_q         ? sweep_addr_q :
-                        ctr_read[w]     ? s2_set :
-                        ctr_write_valid[w] ? ctr_write_set[w] : queue_head[7:0];
+    assign macro_addr = sweep_q      ? sweep_addr_q :
+                        ctr_evict[w] ? ctr_write_set[w] :
+                        ctr_read[w]  ? s2_set : spare_addr;
 
     mse_sram_256x32 u_ctr_sram (
       .clk    (clk),
@@ -526,6 +551,7 @@ module mse_tracker #(
 
   always_ff @(posedge clk) begin
     s3_held       <= s2_held;
+    s3_lost       <= |(ctr_read & ctr_evict);
     s3_set        <= s2_set;
     s3_way        <= chosen_way;
     s3_hit        <= any_hit;
@@ -540,6 +566,7 @@ module mse_tracker #(
     s3_entry      <= s2_entry;
     s3_nospec     <= s2_nospec;
     s4_held       <= s3_held;
+    s4_lost       <= s3_lost;
     s4_set        <= s3_set;
     s4_way        <= s3_way;
     s4_hit        <= s3_hit;
@@ -572,7 +599,9 @@ module mse_tracker #(
   logic [5:0]  s4_ptag;
   logic [31:0] counters_next;
 
-  assign active4 = s4_valid & ~s4_held;
+  // A request whose counter read went to an eviction has already written
+  // its tag word, and is held from here on.
+  assign active4 = s4_valid & ~s4_held & ~s4_lost;
   assign s4_ptag = s4_line[19:14];
 
   // counter word: request just ahead, then buffer, then macro
@@ -638,7 +667,7 @@ module mse_tracker #(
       ev_held  <= 1'b0;
     end else begin
       d5_valid <= s4_valid;
-      ev_held  <= s4_valid & s4_held;
+      ev_held  <= s4_valid & (s4_held | s4_lost);
     end
   end
 
@@ -673,29 +702,36 @@ module mse_tracker #(
     oc_q_hit  <= oc_hit;
   end
 
-  // An outcome whose word is buffered, or is being posted, merges at once,
-  // unless a queued outcome merges into the same way in this cycle.
-  assign oc_direct = oc_q_valid
-                   & (ctr_probe_hit[oc_q_way]
-                      | (ctr_wb_valid & (ctr_wb_way == oc_q_way) & (ctr_wb_set == oc_q_set)))
-                   & ~(read2_valid & (read2_item[9:8] == oc_q_way));
+  // An outcome tries its buffered or just posted word at once, unless a
+  // queued outcome merges into the same way in this cycle, and is queued
+  // when the word is not there.
+  logic oc_merged;
+
+  assign oc_direct = oc_q_valid & ~(read2_valid & (read2_item[9:8] == oc_q_way));
+  assign oc_merged = oc_direct & ctr_op_done[oc_q_way];
 
   logic queue_dropped;
 
   mse_tracker_outcome_queue u_outcome_queue (
     .clk         (clk),
     .rst         (rst),
-    .push        (oc_q_valid & ~oc_direct),
+    .push        (oc_q_valid & ~oc_merged),
     .push_item   ({oc_q_hit, oc_q_ptag, oc_q_way, oc_q_set}),
-    .pop         (queue_issue & |queue_read),
+    .pop         (queue_pop),
     .head_valid  (queue_head_valid),
     .head_item   (queue_head),
     .dropped     (queue_dropped)
   );
 
-  assign queue_issue = queue_head_valid;
-
   // queued outcome: read at a free slot, merge two edges later
+  // The head is popped at the edge after its read, because the read itself
+  // is decided late in the tag stage. One read is issued every other cycle,
+  // and a head dropped in the read cycle is not popped a second time.
+  logic read1_dropped;
+
+  assign queue_issue = queue_head_valid & ~read1_valid;
+  assign queue_pop   = read1_valid & ~read1_dropped;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read1_valid <= 1'b0;
@@ -707,16 +743,15 @@ module mse_tracker #(
   end
 
   always_ff @(posedge clk) begin
-    read1_item <= queue_head;
-    read2_item <= read1_item;
+    read1_dropped <= queue_dropped;
+    read1_item    <= queue_head;
+    read2_item    <= read1_item;
   end
 
   // drop counts
-  logic direct_lost;
   logic read_lost;
 
-  assign direct_lost = oc_direct & ~ctr_op_done[oc_q_way];
-  assign read_lost   = read2_valid & ~ctr_op_done[read2_item[9:8]];
+  assign read_lost = read2_valid & ~ctr_op_done[read2_item[9:8]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -724,7 +759,7 @@ module mse_tracker #(
       ev_outcome_drop <= 1'b0;
     end else begin
       ev_update_drop  <= |ctr_post_dropped;
-      ev_outcome_drop <= queue_dropped | direct_lost | read_lost;
+      ev_outcome_drop <= queue_dropped | read_lost;
     end
   end
 

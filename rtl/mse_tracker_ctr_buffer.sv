@@ -12,8 +12,6 @@ module mse_tracker_ctr_buffer (
   input  logic [7:0]  view_set,
   output logic        view_hit,
   output logic [31:0] view_word,
-  input  logic [7:0]  probe_set,
-  output logic        probe_hit,
 
   // posted update: a new stream writes the whole word, a hit only S and C
   input  logic        post_valid,
@@ -21,6 +19,7 @@ module mse_tracker_ctr_buffer (
   input  logic [7:0]  post_set,
   input  logic [31:0] post_word,
   output logic        evict_needed,
+  output logic        evict,
   output logic        post_dropped,
 
   // outcome
@@ -58,7 +57,6 @@ module mse_tracker_ctr_buffer (
 
   logic [3:0] skip_match;
   logic [3:0] view_match;
-  logic [3:0] probe_match;
   logic [3:0] post_match;
   logic [3:0] op_match;
   logic [3:0] excluded;
@@ -67,7 +65,6 @@ module mse_tracker_ctr_buffer (
     for (int e = 0; e < 4; e++) begin
       skip_match[e]  = valid_q[e] & (set_q[e] == skip_set);
       view_match[e]  = valid_q[e] & (set_q[e] == view_set);
-      probe_match[e] = valid_q[e] & (set_q[e] == probe_set);
       post_match[e]  = post_valid & valid_q[e] & (set_q[e] == post_set);
       op_match[e]    = op_valid & valid_q[e] & (set_q[e] == op_set);
       excluded[e]    = (pin0_valid & (set_q[e] == pin0_set))
@@ -80,7 +77,6 @@ module mse_tracker_ctr_buffer (
 
   assign skip_hit  = |skip_match;
   assign view_hit  = |view_match;
-  assign probe_hit = |probe_match;
 
   always_comb begin
     view_word = '0;
@@ -113,16 +109,15 @@ module mse_tracker_ctr_buffer (
     end
   end
 
-  // The eviction needs the macro slot of this edge. When the tag stage reads
-  // the macro in it, the update is dropped rather than holding the request.
+  // An eviction takes the macro slot of this edge even from a counter read,
+  // because the read request is known too late for this decision.
   logic merge;
   logic allocate;
-  logic evict;
   logic drain;
 
   assign merge        = |post_match;
   assign evict_needed = post_valid & ~merge & (&valid_q);
-  assign evict        = evict_needed & ~read_busy & (|candidate);
+  assign evict        = evict_needed & (|candidate);
   assign post_dropped = evict_needed & ~evict;
   assign allocate     = post_valid & ~merge & ~post_dropped;
   assign drain        = ~evict_needed & ~read_busy & ~queue_read & (|candidate);
@@ -159,7 +154,7 @@ module mse_tracker_ctr_buffer (
   logic        op_on_entry;
   logic        op_on_post;
   logic        op_allocate;
-  logic [1:0]  op_index;
+  logic [31:0] op_entry;
   logic [31:0] op_base;
   logic        op_owner;
   logic [7:0]  misses;
@@ -172,15 +167,15 @@ module mse_tracker_ctr_buffer (
   assign op_on_post  = op_valid & allocate & (post_set == op_set);
 
   always_comb begin
-    op_index = 2'd0;
+    op_entry = '0;
     for (int e = 0; e < 4; e++) begin
-      if (op_match[e]) op_index = 2'(e);
+      op_entry = op_entry | ((post_match[e] ? merged_word[e] : word_q[e]) & {32{op_match[e]}});
     end
   end
 
   always_comb begin
     if (op_on_entry) begin
-      op_base = post_match[op_index] ? merged_word[op_index] : word_q[op_index];
+      op_base = op_entry;
     end else if (op_on_post) begin
       op_base = post_word;
     end else begin
@@ -197,18 +192,19 @@ module mse_tracker_ctr_buffer (
   assign misses = op_base[17:10];
   assign hits   = op_base[25:18];
 
-  // Both counters are halved when one of them reaches 255.
+  // Both counters are halved when one of them reaches 255, so a count of
+  // 254 steps straight to 127.
+  logic halve;
+
+  assign halve = op_hit ? (hits == 8'd254) : (misses == 8'd254);
+
   always_comb begin
-    misses_next = misses;
-    hits_next   = hits;
     if (op_hit) begin
-      hits_next = hits + 8'd1;
+      hits_next   = halve ? 8'd127 : hits + 8'd1;
+      misses_next = halve ? misses >> 1 : misses;
     end else begin
-      misses_next = misses + 8'd1;
-    end
-    if (misses_next == 8'hFF || hits_next == 8'hFF) begin
-      misses_next = misses_next >> 1;
-      hits_next   = hits_next >> 1;
+      misses_next = halve ? 8'd127 : misses + 8'd1;
+      hits_next   = halve ? hits >> 1 : hits;
     end
   end
 
