@@ -303,8 +303,10 @@ For each request, in acceptance order:
   Otherwise, if d = S and S != 0, C becomes min(C+1, 7); else S becomes d and C
   becomes 0. L becomes o. The request is speculated when d = S, S != 0, the new
   C is at least the threshold, H <= M, and speculation is enabled.
-- Miss: the first invalid way is allocated, else the way named by a two-bit
-  counter that steps at each such eviction. The evicted stream's tag, S and C
+- Miss: with f = set[1:0] xor set[3:2] xor set[5:4] xor set[7:6], the first
+  invalid way in the order f, f+1, f+2, f+3 (modulo 4) is allocated, else the way named by a
+  two-bit counter that starts at 0 after reset and steps at each such
+  eviction. The evicted stream's tag, S and C
   move to the region history of the set, in history way tag[0]. The new stream
   starts with L = o, M = H = 0, and S and C from the history when one of the
   two history ways holds tag[23:0], else 0. A new stream's request is not
@@ -318,9 +320,11 @@ A request that matches the line of a live pending entry is never speculated
 (section 6). Neither is a request held because an eviction took its way's
 read slot; it makes no tracker update and is counted in ``HELD_REQUESTS``.
 Updates and outcomes that find no free slot are dropped and counted in
-``UPDATE_DROPS`` and ``OUTCOME_DROPS``. With one stream, or streams in
-distinct sets, at up to one request per cycle, no update or outcome is
-dropped or held, and the decisions are exactly those above. With a unit-stride
+``UPDATE_DROPS`` and ``OUTCOME_DROPS``. With one stream, or with streams in
+distinct sets and at most four of them with each value of f, at up to
+one request per cycle, no update or outcome is dropped or held, and the
+decisions are exactly those above. When both history ways hold the tag, way 0
+is used. A hit with d = 0 changes nothing. With a unit-stride
 stream at one request per cycle, the request at offset k (k >= 3 from a new
 stream with no history) is speculated at the default threshold of 2.
 

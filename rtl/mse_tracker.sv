@@ -360,12 +360,20 @@ module mse_tracker #(
   logic       evict_stream;
   logic       same_offset;
 
+  // New streams start their search for a free way at a fold of the set, so
+  // that streams of different sets spread over the four write-back buffers.
+  logic [1:0] free_start;
+  logic [1:0] free_probe [4];
+
+  assign free_start = s2_set[1:0] ^ s2_set[3:2] ^ s2_set[5:4] ^ s2_set[7:6];
+
   always_comb begin
     hit_way  = 2'd0;
     free_way = 2'd0;
     for (int w = 3; w >= 0; w--) begin
-      if (way_hit[w])    hit_way  = 2'(w);
-      if (!way_valid[w]) free_way = 2'(w);
+      free_probe[w] = free_start + 2'(w);
+      if (way_hit[w])                 hit_way  = 2'(w);
+      if (!way_valid[free_probe[w]])  free_way = free_probe[w];
     end
   end
 
