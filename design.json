@@ -10,7 +10,11 @@
     "rtl/mse_sram_256x34.sv",
     "rtl/mse_regfile_64x64.sv",
     "rtl/mse_front.sv",
+    "rtl/mse_tracker_buffer.sv",
+    "rtl/mse_tracker_ctr_buffer.sv",
+    "rtl/mse_tracker_outcome_queue.sv",
     "rtl/mse_tracker.sv",
+    "rtl/mse_pending_first.sv",
     "rtl/mse_pending.sv",
     "rtl/mse_issue.sv",
     "rtl/mse_throttle.sv",
@@ -24,31 +28,89 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "fab_clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "lnk_clk_f", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lnk_clk_h", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "fab_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "lnk_clk_f",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "lnk_clk_h",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "fab_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "fab_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lnk_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lnk_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "mse_tb",
-    "files": ["tb/mse_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mse_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mse_ref.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeram7_256x34", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeram7_256x34",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func_full.sdc"]},
-  "goal": {"figure": "accept_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["A Design of Multiplier Over GF(2^m) using the Irreducible Trinomial"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func_full.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "accept_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Design of Multiplier Over GF(2^m) using the Irreducible Trinomial"
+    ]
+  }
 }
