@@ -1,0 +1,512 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# mse_ref.py: reference model of the speculation decision
+# ==============================================================================
+
+import argparse
+import os
+import random
+import sys
+
+# ------------------------------------------------------------------------------
+# Index hash and fields
+# ------------------------------------------------------------------------------
+
+POLY = (1 << 8) | (1 << 3) | 1
+
+
+def set_index(region):
+    # x^8 = x^3 + 1: fold the bits above x^7 down until none is left
+    value = region
+    while value >> 8:
+        high = value >> 8
+        value = (value & 0xFF) ^ high ^ (high << 3)
+    return value
+
+
+def set_index_division(region):
+    # plain long division, used only to check the fold
+    value = region
+    for bit in range(value.bit_length() - 1, 7, -1):
+        if value >> bit & 1:
+            value ^= POLY << (bit - 8)
+    return value
+
+
+def split_line(line):
+    return line >> 6, line & 0x3F
+
+
+def tag_of(region):
+    return region >> 8 & 0xFFFFFFFF
+
+
+# ------------------------------------------------------------------------------
+# Tracker
+# ------------------------------------------------------------------------------
+
+class Way:
+    def __init__(self):
+        self.valid = False
+        self.tag = 0
+        self.last = 0
+        self.stride = 0
+        self.confidence = 0
+        self.misses = 0
+        self.hits = 0
+
+
+class Tracker:
+    """Stream tracker of the interface specification, section 5.
+
+    Two readings are left open by the text: whether the victim counter is one
+    per set or one for the block (global_victim), and whether a request with
+    d = 0 gives an outcome update (zero_step_outcome).
+    """
+
+    # history way 0 wins when both hold the tag, so it is applied last
+
+    def __init__(self, global_victim=False, zero_step_outcome=True):
+        self.ways = [[Way() for _ in range(4)] for _ in range(256)]
+        self.history = [[(0, 0, 0), (0, 0, 0)] for _ in range(256)]
+        self.victim = [0] * 256
+        self.global_victim = global_victim
+        self.zero_step_outcome = zero_step_outcome
+        self.enable = True
+        self.threshold = 2
+
+    def set_control(self, value):
+        self.enable = bool(value & 1)
+        threshold = value >> 1 & 7
+        self.threshold = threshold if threshold else 1
+
+    def request(self, line):
+        """Returns (speculate, handle); handle names the stream for the outcome."""
+        region, offset = split_line(line)
+        index = set_index(region)
+        tag = tag_of(region)
+        ways = self.ways[index]
+
+        for number, way in enumerate(ways):
+            if way.valid and way.tag == tag:
+                step = offset - way.last
+                if step == 0:
+                    handle = (index, number, tag) if self.zero_step_outcome else None
+                    return False, handle
+                if step == way.stride and way.stride != 0:
+                    way.confidence = min(way.confidence + 1, 7)
+                    match = True
+                else:
+                    way.stride = step
+                    way.confidence = 0
+                    match = False
+                way.last = offset
+                speculate = (match and way.confidence >= self.threshold
+                             and way.hits <= way.misses and self.enable)
+                return speculate, (index, number, tag)
+
+        fold = (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3
+        order = [(fold + step) & 3 for step in range(4)]
+        number = next((n for n in order if not ways[n].valid), None)
+        if number is None:
+            counter = 0 if self.global_victim else index
+            number = self.victim[counter]
+            self.victim[counter] = (number + 1) & 3
+            old = ways[number]
+            self.history[index][old.tag & 1] = (old.tag & 0xFFFFFF, old.stride, old.confidence)
+        way = Way()
+        way.valid = True
+        way.tag = tag
+        way.last = offset
+        for saved_tag, stride, confidence in reversed(self.history[index]):
+            if saved_tag == tag & 0xFFFFFF:
+                way.stride = stride
+                way.confidence = confidence
+        ways[number] = way
+        return False, (index, number, tag)
+
+    def outcome(self, handle, hit):
+        if handle is None:
+            return
+        index, number, tag = handle
+        way = self.ways[index][number]
+        if not (way.valid and way.tag == tag):
+            return
+        if hit:
+            way.hits += 1
+        else:
+            way.misses += 1
+        if way.hits == 255 or way.misses == 255:
+            way.hits >>= 1
+            way.misses >>= 1
+
+
+# ------------------------------------------------------------------------------
+# Release and flit rules
+# ------------------------------------------------------------------------------
+
+def release_of(speculated, probe_delay, hit):
+    """(rel_issued, flit) for one request: flit is None, 'spec' or 'demand'."""
+    if 1 <= probe_delay <= 4:
+        speculated = False
+    if speculated:
+        return 1, "spec"
+    if hit:
+        return 0, None
+    return 1, "demand"
+
+
+def check_line_order(flits, accepted):
+    """flits: request numbers in link order; accepted: (number, line) in order."""
+    line_of = dict(accepted)
+    rank = {number: position for position, (number, _) in enumerate(accepted)}
+    last = {}
+    for number in flits:
+        line = line_of[number]
+        if line in last and rank[last[line]] > rank[number]:
+            return False
+        last[line] = number
+    return True
+
+
+# ------------------------------------------------------------------------------
+# Directed vectors
+# ------------------------------------------------------------------------------
+
+KIND_REQUEST = 0
+KIND_CONTROL = 1
+KIND_DRAIN = 2
+KIND_END = 15
+
+EXPECT_HELD = 0
+EXPECT_SPEC = 1
+EXPECT_ANY = 2
+
+PROBE_DELAY = 56
+RELEASE_LAG = 2
+DECISION_EDGE = 5
+
+
+class Item:
+    def __init__(self, kind, gap=0, delay=0, hit=0, line=0, value=0):
+        self.kind = kind
+        self.gap = gap
+        self.delay = delay
+        self.hit = hit
+        self.line = line
+        self.value = value
+        self.expect = EXPECT_ANY
+
+    def word(self):
+        bits = self.kind << 124 | self.gap << 112 | self.delay << 104
+        bits |= self.hit << 100 | self.expect << 96
+        if self.kind in (KIND_CONTROL, KIND_DRAIN):
+            bits |= self.value
+        else:
+            bits |= self.line
+        return "%032x" % bits
+
+
+def eviction_group(home, used):
+    """Streams of home's set that evict home last, leaving its history way alone."""
+    index = set_index(home)
+    fold = (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3
+    found = []
+    region = home + 1
+    while len(found) < 4 + fold:
+        if (set_index(region) == index and region not in used
+                and tag_of(region) & 1 != tag_of(home) & 1):
+            found.append(region)
+            used.add(region)
+        region += 1
+    return found
+
+
+def stride_items():
+    items = []
+    used = set()
+
+    def stream(region, offsets, gap=1, hit=0):
+        for offset in offsets:
+            items.append(Item(KIND_REQUEST, gap, PROBE_DELAY, hit, region << 6 | offset))
+
+    # a loose drain excuses decisions that differ when the tracker counted a
+    # held request or a dropped update, which several streams in one set allow
+    def drain(strict=True):
+        items.append(Item(KIND_DRAIN, value=1 if strict else 0))
+
+    # unit stride, one request per cycle, across four regions
+    base = 0x123456 << 4
+    for step in range(4):
+        region = base + step
+        used.add(region)
+        stream(region, range(64))
+    drain()
+
+    # other strides, a stride change and a repeated line
+    region = 0x0ABCDE00
+    used.add(region)
+    stream(region, [0, 2, 4, 6, 8, 10, 12, 14, 15, 16, 17, 18, 19, 20, 20, 21, 22, 23])
+    region = 0x0ABCDF00
+    used.add(region)
+    stream(region, range(63, 0, -3))
+    region = 0x0ABCE000
+    used.add(region)
+    stream(region, [0, 63, 0, 63, 0, 63])
+    drain()
+
+    # threshold 7, then speculation off, then threshold field 0 (taken as 1)
+    items.append(Item(KIND_CONTROL, value=0xF))
+    region = 0x0BCDE000
+    used.add(region)
+    stream(region, range(0, 40))
+    drain()
+    items.append(Item(KIND_CONTROL, value=0x4))
+    region = 0x0BCDE001
+    used.add(region)
+    stream(region, range(0, 20))
+    drain()
+    items.append(Item(KIND_CONTROL, value=0x1))
+    region = 0x0BCDE002
+    used.add(region)
+    stream(region, range(0, 20))
+    drain()
+    items.append(Item(KIND_CONTROL, value=0x5))
+
+    # sixteen interleaved unit-stride streams in distinct sets, four per fold
+    regions = []
+    sets = set()
+    folds = [0] * 4
+    region = 0x00F00000
+    while len(regions) < 16:
+        index = set_index(region)
+        fold = (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3
+        if index not in sets and region not in used and folds[fold] < 4:
+            sets.add(index)
+            folds[fold] += 1
+            regions.append(region)
+            used.add(region)
+        region += 7
+    for offset in range(48):
+        for region in regions:
+            items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, region << 6 | offset))
+    drain()
+
+    # probe hits at a slow rate stop speculation until misses catch up
+    region = 0x0CDEF000
+    used.add(region)
+    stream(region, range(0, 6), gap=80, hit=1)
+    stream(region, range(6, 24), gap=80, hit=0)
+    drain()
+
+    # region history: train, evict with other streams of the set, return
+    home = 0x0DEF0000
+    used.add(home)
+    group = eviction_group(home, used)
+    stream(home, range(0, 8), gap=4)
+    for region in group:
+        stream(region, range(0, 3), gap=4)
+    stream(home, range(20, 28), gap=4)
+    drain(strict=False)
+
+    items.append(Item(KIND_END))
+    return items
+
+
+def expect_items(items):
+    """Sets expect on every request; readings that disagree give EXPECT_ANY."""
+    readings = []
+    for global_victim in (False, True):
+        for zero_step_outcome in (False, True):
+            for early in (False, True):
+                readings.append(simulate(items, global_victim, zero_step_outcome, early))
+    for number, item in enumerate(items):
+        if item.kind != KIND_REQUEST:
+            continue
+        answers = {reading[number] for reading in readings}
+        item.expect = answers.pop() if len(answers) == 1 else EXPECT_ANY
+    return items
+
+
+def simulate(items, global_victim, zero_step_outcome, early):
+    """Decision per item, with outcomes applied at their release edge.
+
+    An outcome released within 8 cycles of a decision is applied before it
+    when early is set, else after it, because the specification gives no
+    exact edge at which an outcome reaches the tracker.
+    """
+    tracker = Tracker(global_victim, zero_step_outcome)
+    decisions = {}
+    outcomes = []
+    cycle = 0
+    for number, item in enumerate(items):
+        if item.kind == KIND_CONTROL:
+            tracker.set_control(item.value)
+            continue
+        if item.kind == KIND_DRAIN:
+            cycle += 400
+            continue
+        if item.kind != KIND_REQUEST:
+            continue
+        cycle += item.gap
+        decision_edge = cycle + DECISION_EDGE
+        pending = []
+        for release_edge, handle, hit in outcomes:
+            if release_edge < decision_edge - 8:
+                tracker.outcome(handle, hit)
+            elif release_edge <= decision_edge + 8 and early:
+                tracker.outcome(handle, hit)
+            else:
+                pending.append((release_edge, handle, hit))
+        outcomes = pending
+        speculate, handle = tracker.request(item.line)
+        decisions[number] = EXPECT_SPEC if speculate else EXPECT_HELD
+        if not 1 <= item.delay <= 4:
+            outcomes.append((cycle + item.delay + RELEASE_LAG, handle, item.hit))
+    return decisions
+
+
+def write_vectors(path, items, generator):
+    requests = [item for item in items if item.kind == KIND_REQUEST]
+    loose = sum(1 for item in requests if item.expect == EXPECT_ANY)
+    spec = sum(1 for item in requests if item.expect == EXPECT_SPEC)
+    with open(path, "w") as handle:
+        handle.write("// generated by %s; do not edit\n" % generator)
+        handle.write("// %d requests, %d speculated, %d left open by the specification\n"
+                     % (len(requests), spec, loose))
+        handle.write("// word: kind[127:124] gap[123:112] delay[111:104] hit[100] "
+                     "expect[97:96] line[45:0] or value[31:0]\n")
+        for item in items:
+            handle.write(item.word() + "\n")
+
+
+def read_vectors(path):
+    words = []
+    with open(path) as handle:
+        for text in handle:
+            text = text.split("//")[0].strip()
+            if text:
+                words.append(text.lower())
+    return words
+
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+
+def self_test(vector_path):
+    failures = []
+
+    def expect(condition, text):
+        if not condition:
+            failures.append(text)
+
+    # hash against long division and hand-worked values
+    expect(set_index(1 << 8) == 0x09, "x^8 must reduce to x^3 + 1")
+    expect(set_index(1 << 9) == 0x12, "x^9 must reduce to x^4 + x")
+    expect(set_index(1 << 13) == 0x29, "x^13 must reduce to x^5 + x^3 + 1")
+    expect(set_index(0xFF) == 0xFF, "a region below x^8 is its own set")
+    generator = random.Random(1)
+    for _ in range(2000):
+        region = generator.getrandbits(40)
+        if set_index(region) != set_index_division(region):
+            failures.append("fold and division disagree for region 0x%x" % region)
+            break
+
+    # unit stride from a new stream speculates from offset 3 at threshold 2
+    tracker = Tracker()
+    decisions = [tracker.request(0x4000 << 6 | offset)[0] for offset in range(64)]
+    expect(decisions[:3] == [False] * 3, "offsets 0 to 2 must be held")
+    expect(all(decisions[3:]), "offsets 3 and up must be speculated")
+
+    # threshold 7 needs eight steps, and speculation off stops it
+    tracker = Tracker()
+    tracker.set_control(0xF)
+    decisions = [tracker.request(0x4100 << 6 | offset)[0] for offset in range(12)]
+    expect(decisions.index(True) == 8, "threshold 7 must start at offset 8")
+    tracker.set_control(0x4)
+    expect(not tracker.request(0x4100 << 6 | 12)[0], "disabled speculation must hold")
+    tracker.set_control(0x1)
+    decisions = [tracker.request(0x4200 << 6 | offset)[0] for offset in range(4)]
+    expect(decisions == [False, False, True, True], "threshold field 0 must act as 1")
+
+    # history restores stride and confidence after an eviction
+    tracker = Tracker()
+    home = 0x5000
+    for offset in range(8):
+        tracker.request(home << 6 | offset)
+    others = eviction_group(home, {home})
+    for region in others:
+        tracker.request(region << 6)
+    expect(not tracker.request(home << 6 | 20)[0], "a new stream is never speculated")
+    expect(tracker.request(home << 6 | 21)[0], "restored confidence must speculate at once")
+
+    # H > M stops speculation
+    tracker = Tracker()
+    for offset in range(4):
+        speculate, handle = tracker.request(0x6000 << 6 | offset)
+        tracker.outcome(handle, True)
+    expect(not tracker.request(0x6000 << 6 | 4)[0], "H > M must hold")
+
+    # release rules and one-line order
+    expect(release_of(True, 56, 1) == (1, "spec"), "speculated hit issues")
+    expect(release_of(True, 3, 1) == (0, None), "an early hit holds")
+    expect(release_of(False, 56, 0) == (1, "demand"), "a held miss issues a demand flit")
+    expect(check_line_order([0, 2, 1], [(0, 5), (1, 5), (2, 6)]), "other lines are free")
+    expect(not check_line_order([1, 0], [(0, 5), (1, 5)]), "one line keeps its order")
+
+    # the stored vectors are those that the model generates
+    if vector_path:
+        expected = [item.word() for item in expect_items(stride_items())]
+        try:
+            stored = read_vectors(vector_path)
+        except OSError as error:
+            stored = None
+            failures.append("cannot read %s: %s" % (vector_path, error))
+        if stored is not None:
+            if len(stored) != len(expected):
+                failures.append("%s has %d words, the model gives %d"
+                                % (vector_path, len(stored), len(expected)))
+            for number, (have, want) in enumerate(zip(stored, expected)):
+                if have != want:
+                    failures.append("%s word %d is %s, the model gives %s"
+                                    % (vector_path, number, have, want))
+                    break
+            stride_check = [item for item in expect_items(stride_items())
+                            if item.kind == KIND_REQUEST][:64]
+            expect([item.expect for item in stride_check[:3]] == [EXPECT_HELD] * 3
+                   and all(item.expect == EXPECT_SPEC for item in stride_check[3:]),
+                   "the first unit-stride stream must speculate from offset 3")
+
+    for text in failures:
+        print("FAIL " + text)
+    print("%d passed, %d failed" % (1 if not failures else 0, len(failures)))
+    return 1 if failures else 0
+
+
+# ------------------------------------------------------------------------------
+# Command line
+# ------------------------------------------------------------------------------
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    default = os.path.join(root, "tests", "cases", "stride.hex")
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--vectors", metavar="FILE", help="write the stride vectors")
+    parser.add_argument("--check", metavar="FILE", default=default,
+                        help="vectors compared by the self-test")
+    options = parser.parse_args()
+
+    if options.vectors:
+        write_vectors(options.vectors, expect_items(stride_items()),
+                      "model/mse_ref.py --vectors")
+        return 0
+    if options.self_test:
+        return self_test(options.check)
+    parser.print_help()
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
