@@ -1,0 +1,1001 @@
+// ==============================================================================
+// mse_tb.sv: self-checking top-level testbench of mse
+// ==============================================================================
+
+`timescale 1ns/1ps
+
+module mse_tb;
+  import mse_tb_pkg::*;
+
+  // ----------------------------------------------------------------------------
+  // Ports of the engine
+  // ----------------------------------------------------------------------------
+
+  logic         fab_clk = 0;
+  logic         lnk_clk_f = 0;
+  logic         lnk_clk_h = 0;
+  logic         reg_clk = 0;
+  logic         scan_clk = 0;
+  logic         fab_rst_n = 0;
+  logic         lnk_rst_n = 0;
+  logic         reg_rst_n = 0;
+  logic         req_valid;
+  logic         req_ready;
+  logic [95:0]  req_data;
+  logic         prb_valid;
+  logic [15:0]  prb_txn_id;
+  logic         prb_hit;
+  logic         rel_valid;
+  logic [15:0]  rel_txn_id;
+  logic         rel_issued;
+  logic         lnk_flit_valid;
+  logic [127:0] lnk_flit;
+  logic         lnk_credit_valid;
+  logic [1:0]   lnk_credit_count;
+  logic         lnk_hdr_valid;
+  logic [63:0]  lnk_hdr;
+  logic         lnk_rate_half;
+  logic         lnk_retrain;
+  logic         lnk_rate_ack;
+  logic         reg_req;
+  logic         reg_write;
+  logic [11:0]  reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_mode = 0;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = 0;
+  logic [7:0]   scan_out;
+
+  mse dut (.*);
+
+  mse_home_agent home (
+    .fab_clk    (fab_clk),
+    .fab_rst_n  (fab_rst_n),
+    .req_valid  (req_valid),
+    .req_ready  (req_ready),
+    .req_data   (req_data),
+    .prb_valid  (prb_valid),
+    .prb_txn_id (prb_txn_id),
+    .prb_hit    (prb_hit),
+    .rel_valid  (rel_valid),
+    .rel_txn_id (rel_txn_id),
+    .rel_issued (rel_issued)
+  );
+
+  mse_link_model link (
+    .lnk_clk_f        (lnk_clk_f),
+    .lnk_clk_h        (lnk_clk_h),
+    .lnk_rst_n        (lnk_rst_n),
+    .fab_rst_n        (fab_rst_n),
+    .lnk_flit_valid   (lnk_flit_valid),
+    .lnk_flit         (lnk_flit),
+    .lnk_rate_ack     (lnk_rate_ack),
+    .lnk_credit_valid (lnk_credit_valid),
+    .lnk_credit_count (lnk_credit_count),
+    .lnk_hdr_valid    (lnk_hdr_valid),
+    .lnk_hdr          (lnk_hdr),
+    .lnk_rate_half    (lnk_rate_half),
+    .lnk_retrain      (lnk_retrain)
+  );
+
+  mse_reg_driver regs (
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .fab_rst_n (fab_rst_n),
+    .reg_req   (reg_req),
+    .reg_write (reg_write),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
+  // ----------------------------------------------------------------------------
+  // Registers
+  // ----------------------------------------------------------------------------
+
+  localparam logic [11:0] ID            = 12'h000;
+  localparam logic [11:0] CONTROL       = 12'h004;
+  localparam logic [11:0] WINDOW        = 12'h008;
+  localparam logic [11:0] RESERVE       = 12'h00C;
+  localparam logic [11:0] STATUS        = 12'h010;
+  localparam logic [11:0] UNMATCHED     = 12'h020;
+  localparam logic [11:0] UPDATE_DROPS  = 12'h024;
+  localparam logic [11:0] OUTCOME_DROPS = 12'h028;
+  localparam logic [11:0] HEADER_DROPS  = 12'h02C;
+  localparam logic [11:0] SPEC_FLITS    = 12'h030;
+  localparam logic [11:0] DEMAND_FLITS  = 12'h034;
+  localparam logic [11:0] HELD_REQUESTS = 12'h038;
+  localparam logic [11:0] ACCEPTED      = 12'h03C;
+
+  // ----------------------------------------------------------------------------
+  // Clocks
+  // ----------------------------------------------------------------------------
+
+  realtime fab_period = 1.111;
+  string   test = "workload";
+  int      seed = 1;
+  bit      x_checking = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", fab_period));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    link.fab_period = fab_period;
+    forever begin
+      #(fab_period / 2.0);
+      fab_clk = ~fab_clk;
+    end
+  end
+
+  // lnk_clk_h rises with every other rising at_edge of lnk_clk_f
+  initial begin
+    forever begin
+      #0.5;
+      lnk_clk_f = 1;
+      lnk_clk_h = ~lnk_clk_h;
+      #0.5;
+      lnk_clk_f = 0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #5.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  initial begin
+    #1.9;
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Unknown values on the outputs after reset
+  // ----------------------------------------------------------------------------
+
+  always @(posedge fab_clk) begin
+    if (x_checking) begin
+      if ($isunknown({req_ready, rel_valid}))
+        fail("2 unknown output", "req_ready or rel_valid is unknown");
+      if ($isunknown({rel_txn_id, rel_issued}))
+        fail("2 unknown output", "rel_txn_id or rel_issued is unknown");
+      if ($isunknown(lnk_rate_ack))
+        fail("2 unknown output", "lnk_rate_ack is unknown");
+    end
+  end
+
+  always @(posedge scan_clk)
+    if (x_checking && $isunknown(scan_out))
+      fail("2 unknown output", "scan_out is unknown");
+
+  // ----------------------------------------------------------------------------
+  // Resets, each at its minimum length unless told otherwise
+  // ----------------------------------------------------------------------------
+
+  task automatic fab_reset(int cycles = 64);
+    fab_rst_n = 0;
+    #(cycles * fab_period + 0.01);
+    fab_rst_n = 1;
+  endtask
+
+  task automatic link_reset(int cycles = 16);
+    lnk_rst_n = 0;
+    #(cycles * 2.0 + 0.01);
+    lnk_rst_n = 1;
+  endtask
+
+  task automatic reg_reset(int cycles = 8);
+    reg_rst_n = 0;
+    #(cycles * 10.0 + 0.01);
+    reg_rst_n = 1;
+  endtask
+
+  task automatic jitter();
+    #($urandom_range(2000) * 0.001);
+  endtask
+
+  task automatic fab_cycles(int count);
+    repeat (count) @(posedge fab_clk);
+  endtask
+
+  task automatic power_up();
+    link.lnk_rate_half = link.cur_half;
+    fab_rst_n = 0;
+    lnk_rst_n = 0;
+    reg_rst_n = 0;
+    #20;
+    home.checking = 1;
+    #60.5;
+    fab_rst_n = 1;
+    lnk_rst_n = 1;
+    reg_rst_n = 1;
+    link.ack_free = 1;
+    link.checking = 1;
+    fab_cycles(8);
+    x_checking = 1;
+    regs.checking = 1;
+    wait (lnk_rate_ack === lnk_rate_half);
+    fab_cycles(2);
+    link.ack_free = 0;
+    wait (req_ready === 1'b1);
+    fab_cycles(4);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Register helpers
+  // ----------------------------------------------------------------------------
+
+  task automatic read_expect(logic [11:0] addr, logic [31:0] want, logic [31:0] mask, string name);
+    logic [31:0] value;
+    regs.read(addr, value);
+    if ((value & mask) !== (want & mask))
+      fail("4 registers", $sformatf("%s reads 0x%08h, expected 0x%08h under mask 0x%08h", name, value, want, mask));
+  endtask
+
+  task automatic read_counter(logic [11:0] addr, output logic [31:0] value);
+    regs.read(addr, value);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Drain, credit audit and verdict
+  // ----------------------------------------------------------------------------
+
+  task automatic drain(longint limit = 40000);
+    bit done;
+    home.auto_on = 0;
+    home.wait_idle(limit, done);
+    if (!done) begin
+      fail("1 every request completes", $sformatf("still busy %0d cycles after traffic stopped", limit));
+      report_open(6);
+    end
+  endtask
+
+  // The engine must send exactly the credits that the link counts as returned.
+  task automatic credit_audit();
+    longint held;
+    longint earlier;
+    longint sent;
+    int backlog;
+    link.credit_audit(80, held);
+    if (held < 0) begin
+      fail("3.5 credits", $sformatf("the engine sent %0d flits more than the credits returned", -held));
+      held = 0;
+    end
+    earlier = link.flits_since;
+    backlog = int'(held) + 16;
+    for (int i = 0; i < backlog; i++)
+      home.push({$urandom(), $urandom()}, 1, 2, 0);
+    wait (home.items.size() == 0 && !home.presenting && home.probe_at.num() == 0);
+    link.credit_audit(200, sent);
+    sent = link.flits_since - earlier;
+    if (sent != held) begin
+      if (held - sent == link.first_credit && link.first_credit != 0)
+        fail("7 link reset", $sformatf("the engine sent %0d of %0d credits; the %0d returned in the first cycle after lnk_rst_n were not taken",
+             sent, held, link.first_credit));
+      else
+        fail("3.5 credits", $sformatf("with a backlog the engine sent %0d flits on %0d credits that it held", sent, held));
+    end
+    link.hold_credits = 0;
+    drain();
+  endtask
+
+  task automatic check_unmatched();
+    logic [31:0] value;
+    read_counter(UNMATCHED, value);
+    if (value != unmatched_count)
+      fail("3.2 UNMATCHED_PROBES", $sformatf("reads %0d, the bench sent %0d unmatched results", value, unmatched_count));
+  endtask
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", fab_cycle);
+    $display("flits %0d (speculative %0d), requests %0d, errors %0d", total_flits, total_spec_flits, requests.size(), errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("first failure: %s", first_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #400000;
+    fail("watchdog", "the run did not end within 400 us");
+    finish();
+  end
+
+  // ----------------------------------------------------------------------------
+  // Run: workload
+  // ----------------------------------------------------------------------------
+
+  task automatic run_workload();
+    logic [31:0] value;
+    home.auto_on = 1;
+    fab_cycles(3000);
+    home.measuring = 1;
+    fab_cycles(10000);
+    home.measuring = 0;
+    drain();
+    $display("FIGURE accept_per_kcycle %0d", home.measure_accepts * 1000 / home.measure_cycles);
+    read_counter(UPDATE_DROPS, value);
+    $display("FIGURE update_drops %0d", value);
+    read_counter(OUTCOME_DROPS, value);
+    $display("FIGURE outcome_drops %0d", value);
+    read_counter(HELD_REQUESTS, value);
+    $display("FIGURE held_requests %0d", value);
+    check_counts();
+    check_unmatched();
+  endtask
+
+  task automatic check_counts();
+    logic [31:0] value;
+    read_counter(ACCEPTED, value);
+    if (value != accepted_count)
+      fail("4 ACCEPTED", $sformatf("reads %0d, %0d requests were accepted", value, accepted_count));
+    read_counter(SPEC_FLITS, value);
+    if (value != spec_flit_count)
+      fail("4 SPEC_FLITS", $sformatf("reads %0d, %0d speculative flits were sent", value, spec_flit_count));
+    read_counter(DEMAND_FLITS, value);
+    if (value != demand_flit_count)
+      fail("4 DEMAND_FLITS", $sformatf("reads %0d, %0d demand flits were sent", value, demand_flit_count));
+    read_counter(STATUS, value);
+    if (value[23:16] != 0)
+      fail("4 STATUS", $sformatf("%0d live pending entries with no request outstanding", value[23:16]));
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: half rate, every probe misses
+  // ----------------------------------------------------------------------------
+
+  task automatic run_half_miss();
+    logic [31:0] value;
+    int spec_before;
+    home.hit_pct = 0;
+    home.stream_pct = 70;
+    home.streams = 4;
+    home.garbage = 1;
+    home.auto_on = 1;
+    fab_cycles(4000);
+    spec_before = total_spec_flits;
+    fab_cycles(4000);
+    if (total_spec_flits == spec_before)
+      fail("3.4 flit choice", "no speculative flit in 4000 cycles at half rate with every probe missing");
+    if (home.not_ready_cycles == 0)
+      note("req_ready never fell, so the link did not limit the requests");
+    drain();
+    read_expect(STATUS, 32'h1, 32'h1, "STATUS half rate");
+    check_counts();
+    check_unmatched();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: credit starvation
+  // ----------------------------------------------------------------------------
+
+  task automatic run_credit_starve();
+    regs.write(RESERVE, 32'h0000_0808);
+    regs.write(WINDOW, 32'd16);
+    fab_cycles(200);
+    link.reserve_known = 8;
+
+    // few credits, returned slowly: demand flits must still leave
+    link.credit_min = 150;
+    link.credit_max = 250;
+    home.hit_pct = 40;
+    home.stream_pct = 80;
+    home.streams = 2;
+    home.repeat_pct = 0;
+    home.early_pct = 25;
+    home.auto_on = 1;
+    repeat (60) begin
+      fab_cycles(100);
+      if (link.credit_free && $realtime - link.credit_free_since > 300.0 && owed_demand($realtime - 300.0) > 0)
+        fail("3.4 flit choice", "a demand flit waited 300 ns while the engine held a credit");
+    end
+    drain();
+
+    // a pool below the reserve: every speculative flit must still leave
+    link.reserve_known = -1;
+    link.pool = 6;
+    link.credit_min = 20;
+    link.credit_max = 40;
+    jitter();
+    link_reset();
+    home.hit_pct = 100;
+    home.early_pct = 0;
+    home.stream_pct = 100;
+    home.streams = 1;
+    for (int i = 0; i < 300; i++)
+      home.push({32'h0c0f_fee0, 8'(i >> 6), 6'(i)}, 1, 56, 1);
+    drain(20000);
+    link.pool = 48;
+    link.credit_min = 8;
+    link.credit_max = 24;
+    jitter();
+    link_reset();
+    fab_cycles(100);
+    check_unmatched();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: ten rate switches under traffic
+  // ----------------------------------------------------------------------------
+
+  int switches_done = 0;
+
+  task automatic run_rate_switch();
+    home.auto_on = 1;
+    for (int i = 0; i < 10; i++) begin
+      fab_cycles($urandom_range(600, 300));
+      link.rate_switch(!link.cur_half);
+      switches_done++;
+    end
+    $display("rate switches: %0d", switches_done);
+    fab_cycles(500);
+    drain();
+    read_expect(STATUS, {31'b0, link.cur_half}, 32'h1, "STATUS half rate");
+    check_unmatched();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: collisions on one line and early probe results
+  // ----------------------------------------------------------------------------
+
+  logic [39:0] hazard_region = 40'h0a_5a5a_0000;
+  int          hazard_offset = 0;
+
+  function automatic logic [45:0] next_stream_line();
+    logic [45:0] line;
+    line = {hazard_region, 6'(hazard_offset)};
+    hazard_offset++;
+    if (hazard_offset == 64) begin
+      hazard_offset = 0;
+      hazard_region++;
+    end
+    return line;
+  endfunction
+
+  task automatic train_stream();
+    for (int i = 0; i < 5; i++)
+      home.push(next_stream_line(), 1, 56, 0, EXPECT_ANY, 1);
+  endtask
+
+  task automatic settle();
+    bit done;
+    home.wait_idle(20000, done);
+    if (!done) begin
+      fail("1 every request completes", "directed requests did not complete");
+      report_open(4);
+    end
+  endtask
+
+  task automatic run_hazard();
+    logic [45:0] line;
+
+    // same line 1, 2 and 3 cycles apart, older held or speculated, younger hit or miss
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int older_spec = 0; older_spec <= 1; older_spec++) begin
+        for (int hit = 0; hit <= 1; hit++) begin
+          if (older_spec) begin
+            train_stream();
+            line = next_stream_line();
+            home.push(line, 1, 56, 0, EXPECT_ANY, 1);
+          end else begin
+            line = {$urandom(), $urandom()};
+            home.push(line, 1, 56, 0, EXPECT_ANY, 1);
+          end
+          home.push(line, gap, 56, hit, EXPECT_HELD, 1);
+          home.push(line, 1, 56, 0, EXPECT_HELD, 1);
+          settle();
+        end
+      end
+    end
+
+    // younger accepted around the older's release (edges P+1 to P+4)
+    for (int k = 1; k <= 4; k++) begin
+      for (int older_spec = 0; older_spec <= 1; older_spec++) begin
+        if (older_spec) begin
+          train_stream();
+          line = next_stream_line();
+        end else begin
+          line = {$urandom(), $urandom()};
+        end
+        home.push(line, 1, 40, 0, EXPECT_ANY, 1);
+        home.push(line, 40 + k, 56, 0, EXPECT_ANY, 1);
+        settle();
+      end
+    end
+
+    // ordering while the link holds its credits
+    for (int round = 0; round < 4; round++) begin
+      link.hold_credits = 1;
+      train_stream();
+      for (int i = 0; i < 6; i++) begin
+        line = next_stream_line();
+        home.push(line, 1, 56, 0, EXPECT_ANY, 1);
+        home.push(line, 1 + round, 56, 0, EXPECT_HELD, 1);
+      end
+      fab_cycles(150);
+      link.hold_credits = 0;
+      settle();
+    end
+
+    // probe results 1 to 5 cycles after acceptance, for requests that would be speculated
+    for (int delay = 1; delay <= 5; delay++) begin
+      for (int hit = 0; hit <= 1; hit++) begin
+        train_stream();
+        home.push(next_stream_line(), 1, delay, hit, EXPECT_ANY, 1);
+        home.push(next_stream_line(), 1, 56, 0, EXPECT_ANY, 1);
+        settle();
+      end
+    end
+
+    // every probe delay from 1 to 8 back to back in a trained stream
+    train_stream();
+    for (int i = 0; i < 64; i++)
+      home.push(next_stream_line(), 1, 1 + i % 8, i % 3 == 0, EXPECT_ANY, 0);
+    settle();
+
+    // transaction ids reused at once
+    home.id_lo = 0;
+    home.id_hi = 3;
+    for (int i = 0; i < 60; i++)
+      home.push({$urandom(), $urandom()}, 1, 1 + i % 12, i % 2, EXPECT_ANY, 0);
+    settle();
+    home.id_lo = 0;
+    home.id_hi = 16'hFFFF;
+
+    // chains of one line under random traffic
+    home.repeat_pct = 25;
+    home.delay_min = 1;
+    home.delay_max = 80;
+    home.auto_on = 1;
+    fab_cycles(3000);
+    drain();
+    check_unmatched();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: stride decisions from the reference model's vectors
+  // ----------------------------------------------------------------------------
+
+  logic [127:0] vectors [0:4095];
+
+  task automatic run_stride();
+    logic [31:0] held;
+    logic [31:0] updates;
+    logic [31:0] outcomes;
+    int phase;
+    link.headers_on = 0;
+    link.pool = 64;
+    for (int i = 0; i < 4096; i++)
+      vectors[i] = {4'hF, 124'b0};
+    $readmemh("tests/cases/stride.hex", vectors);
+    if (vectors[0][127:124] === 4'hF)
+      fail("bench", "tests/cases/stride.hex holds no vectors");
+    phase = 0;
+    for (int i = 0; i < 4096; i++) begin
+      logic [127:0] word;
+      word = vectors[i];
+      if ($isunknown(word) || word[127:124] == 4'hF)
+        break;
+      case (word[127:124])
+        4'h0: home.push(word[45:0], int'(word[123:112]), int'(word[111:104]), word[100], int'(word[97:96]), 0);
+        4'h1: begin
+          settle();
+          regs.write(CONTROL, word[31:0]);
+        end
+        4'h2: begin
+          settle();
+          read_counter(HELD_REQUESTS, held);
+          read_counter(UPDATE_DROPS, updates);
+          read_counter(OUTCOME_DROPS, outcomes);
+          if (word[0] && (held != 0 || updates != 0 || outcomes != 0))
+            fail("5 decisions", $sformatf("phase %0d: %0d held, %0d update and %0d outcome drops where section 5 allows none",
+                 phase, held, updates, outcomes));
+          if (expect_mismatches != 0 && (word[0] || (held == 0 && updates == 0 && outcomes == 0)))
+            fail("5 decisions", $sformatf("phase %0d: %0d decisions differ from the reference model", phase, expect_mismatches));
+          else if (expect_mismatches != 0)
+            note($sformatf("phase %0d: %0d decisions differ, excused by %0d held requests and %0d dropped updates",
+                 phase, expect_mismatches, held, updates + outcomes));
+          expect_mismatches = 0;
+          regs.write(HELD_REQUESTS, 0);
+          regs.write(UPDATE_DROPS, 0);
+          regs.write(OUTCOME_DROPS, 0);
+          phase++;
+        end
+        default: fail("bench", $sformatf("unknown vector kind %h", word[127:124]));
+      endcase
+    end
+    settle();
+    $display("stride phases checked: %0d", phase);
+    check_unmatched();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: fab_rst_n alone
+  // ----------------------------------------------------------------------------
+
+  task automatic run_reset_fab();
+    logic [31:0] value;
+    regs.write(CONTROL, 32'hB);
+    regs.write(WINDOW, 32'h100);
+    home.auto_on = 1;
+    fab_cycles(2000);
+
+    // mid-traffic, with a read that waits out the reset
+    jitter();
+    fork
+      fab_reset();
+      begin
+        #5;
+        regs.read(CONTROL, value);
+        if (value !== 32'h5)
+          fail("4 CONTROL", $sformatf("a read during fab_rst_n returned 0x%08h, the reset value is 0x5", value));
+      end
+    join
+    read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW after fab_rst_n");
+    read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE after fab_rst_n");
+    unmatched_count = 0;
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+    fab_cycles(3000);
+
+    // an empty link side while the core resets
+    drain();
+    fab_cycles(300);
+    jitter();
+    fab_reset();
+    fab_cycles(400);
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+
+    // a second reset mid-traffic at half rate
+    home.auto_on = 1;
+    fab_cycles(500);
+    link.rate_switch(1);
+    fab_cycles(800);
+    jitter();
+    fab_reset();
+    unmatched_count = 0;
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+    fab_cycles(1500);
+    drain();
+    read_expect(STATUS, 32'h1, 32'h1, "STATUS half rate kept through fab_rst_n");
+    check_counts();
+    check_unmatched();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: lnk_rst_n alone
+  // ----------------------------------------------------------------------------
+
+  task automatic run_reset_link();
+    logic [31:0] value;
+    bit seen_special;
+    home.auto_on = 1;
+    fab_cycles(1000);
+
+    // mid-traffic, at random phases
+    for (int i = 0; i < 6; i++) begin
+      fab_cycles($urandom_range(800, 300));
+      jitter();
+      link_reset();
+    end
+
+    // long after the last flit
+    drain();
+    fab_cycles(500);
+    jitter();
+    link_reset();
+    fab_cycles(500);
+
+    // at half rate: the link keeps lnk_rate_half and its clock
+    home.auto_on = 1;
+    link.rate_switch(1);
+    for (int i = 0; i < 4; i++) begin
+      fab_cycles($urandom_range(800, 300));
+      jitter();
+      link_reset();
+    end
+    drain();
+    credit_audit();
+
+    // a header in the first cycle after the reset, and credits and a header during it
+    regs.write(RESERVE, 32'h0000_FF00);
+    regs.write(WINDOW, 32'h200);
+    link.headers_on = 0;
+    link.header_due.delete();
+    link.header_size.delete();
+    fab_cycles(1600);
+    link.junk_in_reset = 1;
+    jitter();
+    lnk_rst_n = 0;
+    #32.01;
+    link.special_header = 16'h77;
+    lnk_rst_n = 1;
+    link.junk_in_reset = 0;
+    seen_special = 0;
+    for (int i = 0; i < 40; i++) begin
+      regs.read(STATUS, value);
+      if (value[15:8] == 8'h77)
+        seen_special = 1;
+      else if (value[15:8] != 0)
+        fail("7 link reset", $sformatf("reserve %0d after a 0x77-byte header; a header sent during lnk_rst_n was taken", value[15:8]));
+    end
+    if (!seen_special)
+      fail("7 link reset", "the header sent in the first cycle after lnk_rst_n was not counted in the reserve");
+    regs.write(RESERVE, 32'h000A0801);
+    regs.write(WINDOW, 32'h400);
+    fab_cycles(2000);
+    link.headers_on = 1;
+    check_unmatched();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: register port and reg_rst_n
+  // ----------------------------------------------------------------------------
+
+  task automatic run_reset_reg();
+    logic [31:0] value;
+    logic [31:0] second;
+    int sent;
+    longint start_cycle;
+
+    // reset values
+    read_expect(ID, 32'h4D534501, '1, "ID");
+    read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
+    read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
+    read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
+    read_expect(STATUS, 32'h0, 32'h00FF0001, "STATUS");
+    for (logic [11:0] addr = 12'h020; addr <= 12'h03C; addr += 4)
+      read_expect(addr, 0, '1, $sformatf("counter 0x%03h", addr));
+    read_expect(12'h014, 0, '1, "unlisted 0x014");
+    read_expect(12'h01C, 0, '1, "unlisted 0x01C");
+    read_expect(12'h040, 0, '1, "unlisted 0x040");
+    read_expect(12'hFFC, 0, '1, "unlisted 0xFFC");
+
+    // read and write
+    regs.write(WINDOW, 32'h1234);
+    read_expect(WINDOW, 32'h1234, 32'hFFFF, "WINDOW");
+    regs.write(RESERVE, 32'h000F2010);
+    read_expect(RESERVE, 32'h000F2010, 32'hFFFFF, "RESERVE");
+    regs.write(CONTROL, 32'hB);
+    read_expect(CONTROL, 32'hB, 32'hF, "CONTROL");
+    read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
+    read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
+    regs.write(ID, 32'h0);
+    read_expect(ID, 32'h4D534501, '1, "ID after a write");
+    regs.write(12'h014, 32'hFFFF_FFFF);
+    read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
+    regs.write(CONTROL, 32'h0);
+    regs.read(CONTROL, value);
+    if (value[0] !== 0 || (value[3:1] !== 0 && value[3:1] !== 1))
+      fail("4 CONTROL", $sformatf("0x%08h after a write of 0", value));
+    regs.write(WINDOW, 32'h3);
+    regs.read(WINDOW, value);
+    if (value[15:0] !== 3 && value[15:0] !== 16)
+      fail("4 WINDOW", $sformatf("0x%08h after a write of 3", value));
+    regs.write(CONTROL, 32'h5);
+    regs.write(WINDOW, 32'h400);
+    regs.write(RESERVE, 32'h000A0801);
+
+    // counters under traffic, and clearing by a write
+    home.auto_on = 1;
+    fab_cycles(1500);
+    regs.read(STATUS, value);
+    if (value[23:16] == 0)
+      fail("4 STATUS", "no live pending entry under traffic");
+    drain();
+    check_counts();
+    regs.read(ACCEPTED, value);
+    regs.read(ACCEPTED, second);
+    if (value !== second)
+      fail("3.8 register port", "a read of ACCEPTED changed it");
+    for (logic [11:0] addr = 12'h020; addr <= 12'h03C; addr += 4) begin
+      regs.write(addr, 32'hFFFF_FFFF);
+      read_expect(addr, 0, '1, $sformatf("counter 0x%03h after a write", addr));
+    end
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+
+    // unmatched probe results: an unknown id, and one at the acceptance at_edge
+    home.stray_probe(16'hBEEF);
+    home.stray_probe(16'hBEF0);
+    fab_cycles(10);
+    home.push({$urandom(), $urandom()}, 1, 0, 0);
+    settle();
+    fab_cycles(20);
+    read_expect(UNMATCHED, 3, '1, "UNMATCHED_PROBES after three stray results");
+    if (unmatched_count != 3)
+      fail("bench", $sformatf("the bench counted %0d stray results", unmatched_count));
+
+    // header drops: headers at 1 GHz outrun the 900 MHz core
+    link.headers_on = 0;
+    read_expect(HEADER_DROPS, 0, '1, "HEADER_DROPS before the flood");
+    start_cycle = fab_cycle;
+    sent = int'(link.headers_sent);
+    link.flood = 1;
+    fab_cycles(3000);
+    link.flood = 0;
+    sent = int'(link.headers_sent) - sent;
+    fab_cycles(20);
+    regs.read(HEADER_DROPS, value);
+    if (value > sent || int'(value) < sent - int'(fab_cycle - start_cycle) - 64 - 4)
+      fail("3.5 HEADER_DROPS", $sformatf("%0d drops of %0d headers sent in %0d core cycles", value, sent, fab_cycle - start_cycle));
+
+    // reserve from the header bytes: 64 bytes every 8 link cycles, window 256, shift 4
+    regs.write(WINDOW, 32'h100);
+    regs.write(RESERVE, 32'h0004_FF00);
+    link.header_period = 8;
+    link.header_bytes = 64;
+    fab_cycles(700);
+    regs.read(STATUS, value);
+    if (value[15:8] < 130 || value[15:8] > 155)
+      fail("3.6 reserve", $sformatf("reserve %0d, expected about 142 (2276 bytes per window, shift 4)", value[15:8]));
+    regs.write(RESERVE, 32'h0004_3200);
+    fab_cycles(700);
+    read_expect(STATUS, 32'h3200, 32'hFF00, "STATUS reserve clamped to max 50");
+    link.header_period = 0;
+    regs.write(RESERVE, 32'h0004_FFC8);
+    fab_cycles(700);
+    read_expect(STATUS, 32'hC800, 32'hFF00, "STATUS reserve raised to min 200");
+    regs.write(RESERVE, 32'h000A0801);
+    regs.write(WINDOW, 32'h400);
+    link.headers_on = 1;
+
+    // reg_rst_n in each cycle of an access, mid-traffic, with an access in the first cycle after
+    home.auto_on = 1;
+    for (int k = 0; k < 14; k++) begin
+      logic [31:0] earlier;
+      logic [31:0] target;
+      bit ok;
+      regs.read(WINDOW, earlier);
+      target = 32'h0100 + k;
+      fork
+        regs.access(1, WINDOW, target, value, ok);
+        begin
+          @(posedge reg_clk);
+          repeat (k) @(posedge reg_clk);
+          #($urandom_range(9000) * 0.001);
+          reg_reset();
+        end
+      join
+      regs.read(WINDOW, value);
+      if (value[15:0] !== earlier[15:0] && value[15:0] !== target[15:0])
+        fail("7 reg reset", $sformatf("WINDOW 0x%04h after an abandoned write of 0x%04h over 0x%04h", value[15:0], target[15:0], earlier[15:0]));
+      regs.write(WINDOW, target);
+      read_expect(WINDOW, target, 32'hFFFF, "WINDOW after a repeated write");
+    end
+    regs.write(WINDOW, 32'h400);
+    drain();
+    unmatched_count = 3;
+    regs.write(UNMATCHED, 0);
+    unmatched_count = 0;
+    check_unmatched();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: every reset at its minimum length, alone and together
+  // ----------------------------------------------------------------------------
+
+  task automatic run_reset_all();
+    logic [31:0] value;
+    longint probe_edge;
+
+    // together, from random traffic states
+    for (int i = 0; i < 3; i++) begin
+      home.auto_on = 1;
+      home.delay_min = 1;
+      home.delay_max = 90;
+      fab_cycles($urandom_range(1500, 400));
+      jitter();
+      fork
+        fab_reset();
+        link_reset();
+        reg_reset();
+      join
+      regs.read(ID, value);
+      if (value !== 32'h4D534501)
+        fail("7 resets", "ID read after all three resets failed");
+    end
+    drain();
+
+    // fab_rst_n in each cycle of a demand flit's way to the link
+    for (int k = 0; k < 14; k++) begin
+      home.push({$urandom(), $urandom()}, 1, 2, 0, EXPECT_ANY, 0);
+      wait (home.items.size() == 0 && !home.presenting);
+      probe_edge = home.last_accept + 2;
+      while (fab_cycle < probe_edge + k)
+        @(posedge fab_clk);
+      #($urandom_range(1000) * 0.001);
+      fab_reset();
+      fab_cycles(300);
+    end
+
+    // lnk_rst_n in each cycle of the same way
+    for (int k = 0; k < 16; k++) begin
+      home.push({$urandom(), $urandom()}, 1, 2, 0, EXPECT_ANY, 0);
+      wait (home.items.size() == 0 && !home.presenting);
+      probe_edge = home.last_accept + 2;
+      while (fab_cycle < probe_edge + k)
+        @(posedge fab_clk);
+      #($urandom_range(1000) * 0.001);
+      link_reset();
+      fab_cycles(40);
+    end
+    settle();
+
+    // reg_rst_n in each cycle of an access
+    for (int k = 0; k < 12; k++) begin
+      bit ok;
+      fork
+        regs.access(0, ID, 0, value, ok);
+        begin
+          @(posedge reg_clk);
+          repeat (k) @(posedge reg_clk);
+          #($urandom_range(9000) * 0.001);
+          reg_reset();
+        end
+      join
+      read_expect(ID, 32'h4D534501, '1, "ID in the first access after reg_rst_n");
+    end
+    unmatched_count = 0;
+    regs.write(UNMATCHED, 0);
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+    regs.write(ACCEPTED, 0);
+    regs.write(SPEC_FLITS, 0);
+    regs.write(DEMAND_FLITS, 0);
+    home.auto_on = 1;
+    fab_cycles(800);
+    drain();
+    check_counts();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Sequence
+  // ----------------------------------------------------------------------------
+
+  initial begin
+    #0.001;
+    link.cur_half = test == "half_miss";
+    power_up();
+    case (test)
+      "workload":      run_workload();
+      "half_miss":     run_half_miss();
+      "credit_starve": run_credit_starve();
+      "rate_switch":   run_rate_switch();
+      "hazard":        run_hazard();
+      "stride":        run_stride();
+      "reset_fab":     run_reset_fab();
+      "reset_link":    run_reset_link();
+      "reset_reg":     run_reset_reg();
+      "reset_all":     run_reset_all();
+      default:         fail("bench", $sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
