@@ -1,0 +1,49 @@
+# ==============================================================================
+# model.mk: protocol model runs
+# ==============================================================================
+
+MODEL_DIR     := model
+MODEL_BUILD   := build/model
+MODEL_THREADS := 4
+MODEL_LIMIT   := 300
+
+# run name, model, deadlock mode, edit applied to the model's constants
+MODEL_RUNS := messages          messages stuck      none \
+              messages_proposed messages stuck      fixes \
+              pipeline          pipeline stuttering none \
+              pipeline_proposed pipeline stuttering fixes \
+              pipeline_ids      pipeline stuttering fixes_ids
+
+MODEL_EDIT_none      :=
+MODEL_EDIT_fixes     := -e 's/^\(  FIX_[A-Z_]* *\): false;/\1: true;/'
+MODEL_EDIT_fixes_ids := $(MODEL_EDIT_fixes) -e 's/^\(  TXNS *\): 2;/\1: 4;/'
+
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@set -- $(MODEL_RUNS); failed=""; \
+	while [ $$# -gt 0 ]; do \
+	  run=$$1; source=$$2; deadlock=$$3; edit=$$4; shift 4; \
+	  case $$edit in \
+	    none)      sed_args="-e ''";; \
+	    fixes)     sed_args="$(MODEL_EDIT_fixes)";; \
+	    fixes_ids) sed_args="$(MODEL_EDIT_fixes_ids)";; \
+	  esac; \
+	  eval "sed $$sed_args $(MODEL_DIR)/$$source.m" > $(MODEL_BUILD)/$$run.m || exit 1; \
+	  rumur --threads $(MODEL_THREADS) --deadlock-detection $$deadlock \
+	    --output $(MODEL_BUILD)/$$run.c $(MODEL_BUILD)/$$run.m || exit 1; \
+	  cc -std=gnu11 -O2 -mcx16 -o $(MODEL_BUILD)/$$run $(MODEL_BUILD)/$$run.c -lpthread || exit 1; \
+	  start=$$(date +%s); \
+	  timeout $(MODEL_LIMIT) $(MODEL_BUILD)/$$run > $(MODEL_BUILD)/$$run.log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$run.log | tail -1); \
+	  if [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_BUILD)/$$run.log; then \
+	    echo "model $$run: pass, $$states, $$seconds s"; \
+	  elif [ $$status -eq 124 ]; then \
+	    echo "model $$run: FAIL, over $(MODEL_LIMIT) s"; failed="$$failed $$run"; \
+	  else \
+	    reason=$$(grep -A2 'error trace for the error' $(MODEL_BUILD)/$$run.log | sed -n 3p | sed 's/^[[:space:]]*//'); \
+	    echo "model $$run: FAIL, $${reason:-exit status $$status}, $$seconds s"; failed="$$failed $$run"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "model runs failed:$$failed"; exit 1; fi
