@@ -1,0 +1,335 @@
+.. ==============================================================================
+.. models.rst: protocol models of the pending table and link side
+.. ==============================================================================
+
+==============================
+Bawku-MSE protocol models
+==============================
+
+1. Models
+=========
+
+The release, issue and ordering rules of the engine are checked by two Murphi
+models, run by the rumur model checker with ``make model``. The message model
+follows each request, probe result, release, flit and credit as one atomic
+step between the home agent, the pending table, the two flit queues and the
+link controller. The pipeline model steps the accept pipeline and the pending
+table one ``fab_clk`` edge at a time, with the edges of the design
+specification, section Request pipeline. Both are at the smallest size at
+which requests collide, and idle fields are undefined so that they do not
+multiply the states.
+
+Each model carries one constant per proposed fix (``FIX_*``), false as the
+specification stands. ``make model`` runs every model as specified and again
+with all fixes set, and fails when any run finds an error or takes more than
+five minutes. The runs on 4 threads gave the results below.
+
+=====================  =============================  ==========  ========
+Run                    Result                         States      Time (s)
+=====================  =============================  ==========  ========
+messages               fails, section 5.1             --          0
+messages_proposed      pass                           2,814,576   76
+pipeline               fails, section 5.4             --          0
+pipeline_proposed      pass                           1,931,243   54
+pipeline_ids           pass                           3,438,399   91
+=====================  =============================  ==========  ========
+
+``pipeline_ids`` is the pipeline model with four transaction ids instead of
+two, so that four requests can be accepted back to back (section 5.6). It runs
+with the fixes set.
+
+2. Message model
+================
+
+2.1 Size
+--------
+
+The model has three pending entries, two lines, three requests on two
+transaction ids (the third request reuses the first id), a speculative and a
+demand queue of two rows each, a credit pool of two and a reserve of 0 to 2.
+It allows one link reset and one rate switch per run. Entries and lines are
+symmetric.
+
+2.2 What it covers
+------------------
+
+The home agent sends requests while two entries are free, and probe results
+with a hit or a miss for any accepted request in any order. A request passes
+its decision point once, where it is speculated (when not barred and the
+queue has room) or held. The probe lookup sets ``probe_done``, computes
+``rel_issued`` and ``owes_demand`` and sends the release. Demand flits are
+written for entries without ``has_pred``. The link side fetches a row into its
+holding register, chooses a flit by the rule of the interface specification,
+section Flits, and advances the commit pointer, which reaches the core side
+later and retires the entry. The link controller returns one to three
+credits at a time. A link reset clears the credit and granted counts and
+returns the fetch pointers to the commit pointers, and the controller grants
+its whole pool again. A rate switch runs through retrain, stop, rate change,
+clock switch and the end of retrain.
+
+Every message is checked against the state of its receiver. A probe result
+that matches no waiting entry or two entries, a release that no request
+expects, a retired flit whose entry is not waiting for it, and a flit of a
+request that is not accepted are errors.
+
+2.3 What it leaves out
+----------------------
+
+The tracker is replaced by a free choice at the decision point. The throttle
+window is left out, so the reserve is fixed for a run. ``fab_rst_n``, the
+register port and response headers are not modelled. Delays are not counted,
+so the 4-cycle stop bound of a retrain and the two-cycle credit latency are not
+checked. The wait limit of rule 1 of the flit choice is 2 instead of 16.
+
+3. Pipeline model
+=================
+
+3.1 Size
+--------
+
+The model has three pending entries, two lines and four requests on two
+transaction ids, a speculative and a demand queue of one row each, and the six
+pipeline stages. Entries are not symmetric in this model, because the lowest
+free and the lowest eligible entry are picked.
+
+3.2 What it covers
+------------------
+
+In every cycle the home agent may present a request for either line, and may
+send one probe result, hit or miss, for any request accepted at an earlier
+edge. Probe results therefore arrive 1 to 5 cycles after acceptance and later,
+same-line requests arrive one to three cycles apart, and a request can arrive
+in the cycle in which an older entry of its line is freed. At each edge the
+model applies, from the registers of the previous cycle:
+
+- acceptance into ``s0`` when ``req_ready`` is 1,
+- allocation at edge 1, with the ``tail`` and ``pred`` hazard link and
+  ``p1_nospec``, and the body row written,
+- the decision into ``d5`` at edge 5,
+- the spec write at edge 6 with its cancel when ``probe_done`` was set by
+  edge 5 or the queue is full, and ``in_pipe`` cleared,
+- the probe lookup at P+1 and the release at P+2,
+- the demand flit of the lowest eligible entry,
+- the free of every entry whose free condition held, with the clear of
+  ``has_pred`` in its successors,
+- ``req_ready`` from the free count.
+
+A flit may leave on the link in any cycle, which also retires its entry.
+
+3.3 What it leaves out
+----------------------
+
+The tracker is a free choice at edge 5, as in the message model. The link
+side, its credits and the commit pointer delay are left to the message model.
+Link resets, rate switches and ``fab_rst_n`` are not modelled. The body macro
+read and the demand queue write take one edge together.
+
+4. Properties
+=============
+
+Both models check the properties below, each as an error at the step that
+breaks it or as an invariant.
+
+========================================  =====================================
+Property                                  Check
+========================================  =====================================
+Released exactly once                     a second or unexpected release is an
+                                          error, and every run must end with
+                                          each request released
+Issued at most once                       a second flit of a request is an
+                                          error
+Miss issued exactly once                  a miss released with
+                                          ``rel_issued`` = 0 is an error, and
+                                          every run must end with its flit
+``rel_issued`` agrees with the link       a flit of a request released with 0
+                                          is an error, and a run must end with
+                                          one flit for each release with 1
+Line order                                a flit of one line older than the
+                                          last flit of that line is an error
+Younger request not speculated            no live entry is speculated while an
+                                          older entry of its line is live
+Ownership                                 every live entry holds one request,
+                                          a stage holds its own live entry,
+                                          ``pred`` names a live older entry of
+                                          the line, no free entry owes a flit
+Data                                      each flit's line, transaction id and
+                                          body come from one request
+Credits                                   credit count plus the controller's
+                                          unreturned credits equals the pool
+Progress                                  message model: from every state, a
+                                          state with all requests released and
+                                          every committed read sent can be
+                                          reached, and no state is stuck;
+                                          pipeline model: no state other than
+                                          a finished run stutters
+========================================  =====================================
+
+5. Counterexamples
+==================
+
+Each trace below lists the steps or edges from reset; A, B, C and D are the
+first to fourth requests. Every case is a directed case of the testbench.
+
+5.1 Younger entry freed before an older one
+-------------------------------------------
+
+Found by the message model as specified. A (line 0) is speculated and its
+probe misses. B (line 0) is linked to A and held, and its probe hits, so B is
+freed while A is still live. The ``tail`` bit left with B, so C (line 0)
+matches no tail entry, gets no ``has_pred`` and is speculated. C's flit can
+leave before A's, and had A been held, C's demand flit could leave before A's
+demand flit.
+
+.. code-block:: text
+
+   request line 1 -> entry 0        speculate entry 0    probe A miss
+   request line 1 -> entry 1 (pred 0)  hold entry 1      probe B hit, free 1
+   request line 1 -> entry 2 (no pred) speculate entry 2
+   invariant "younger request of a live line is not speculated" failed
+
+Proposed fix (``FIX_FREE_ORDER``): an entry is freed only when ``has_pred`` is
+clear. The entries of a line are then freed in acceptance order, the youngest
+live entry keeps ``tail``, and a request that matches any live entry of its
+line gets ``has_pred``, which is the rule of the interface specification,
+section Collisions and order. Bench case ``hazard_hit_between``: three
+same-line requests, the first held with a late miss, the second with an early
+hit, the third after the second's release.
+
+5.2 Speculative flit held for ever by the reserve clamp
+-------------------------------------------------------
+
+Found by the message model with the fix of 5.1. The effective reserve is
+clamped to one less than the credits granted since the link reset, and that
+count grows with every credit that comes back. With a pool of two credits and
+a reserve of 2, the granted count reaches 3 after one flit, the effective
+reserve becomes 2, and the credit count can never exceed it. The speculative
+flit of C stays at the head of its queue after every credit has been returned,
+its entry is never freed, and a later request of its line would wait for it.
+
+.. code-block:: text
+
+   reserve 2, A and B on line 1: A speculated, B held, A miss, B hit
+   link reset, credit 1 returned, A's flit sent and retired, A and B freed
+   C on line 1 speculated, C miss, C's flit fetched, credits 2 returned
+   credits 2, granted 3, effective reserve 2: deadlock
+
+Proposed fix (``FIX_RESERVE_CLAMP``): clamp the reserve to one less than the
+largest credit count seen since the last link reset. That count never exceeds
+the pool, so a speculative flit leaves once all credits are back. Bench case
+``reserve_above_pool``: a link model with two credits, ``RESERVE.min`` = 2 and
+speculated requests only. Every speculative flit must leave.
+
+5.3 Credits cleared by the rate switch
+--------------------------------------
+
+Found by the message model against an earlier text of the design
+specification, section Rate switch, in which ``link_hold`` kept the link side
+in reset during the switch count. The hold cleared the credit count while the
+link controller kept its credits counted as granted, so the pool shrank with
+every switch (invariant "credits conserved"). The specification now keeps the
+credits through a retrain, and the model follows it. Bench case: the
+ten-switch run compares the credit count before and after each switch.
+
+5.4 Entry freed in the cycle that sets ``owes_demand``
+------------------------------------------------------
+
+Found by the pipeline model as specified. ``owes_demand`` is set with the
+release at P+2, but the free condition already holds after P+1 once the entry
+has left the pipeline. B, held, has its probe result 5 cycles after
+acceptance (edge 7). The lookup sets ``probe_done`` at edge 8, where
+``in_pipe`` also clears, and at edge 9 the entry is freed in the same edge
+that sets ``owes_demand``. The read is released with ``rel_issued`` = 1 and
+never issued. Every held request whose probe comes 5 or more cycles after
+acceptance and misses is lost this way.
+
+.. code-block:: text
+
+   edge 1  A accepted (line 0)
+   edge 2  B accepted (line 1), A's probe miss
+   edge 7  B's probe miss, 5 cycles after B's acceptance
+   edge 8  lookup registered, B leaves the pipeline
+   edge 9  B freed and owes_demand set
+   invariant "an entry that owes a demand flit is live" failed
+
+Proposed fix (``FIX_OWES_AT_LOOKUP``): set ``owes_demand`` at P+1 with
+``probe_done``, from ``prb_hit`` and the entry's ``spec`` bit or its
+``spec_write`` in that cycle. The release stays at P+2. Bench case
+``held_miss_late``: held requests with misses 5, 6 and 56 cycles after
+acceptance, each of which must give one demand flit.
+
+5.5 Request linked to an entry freed in the same cycle
+------------------------------------------------------
+
+Found by the pipeline model with the fix of 5.4. The hazard compare at edge 1
+sees an entry that is being freed at that edge as live and as ``tail``. The
+clear of ``has_pred`` at that edge reaches only existing entries, so the new
+entry keeps a ``pred`` that names a free entry. It then waits for whatever
+request is allocated there next. If that request is of the same line, it is
+linked to the new entry, and the two wait for each other.
+
+.. code-block:: text
+
+   edge 1  A accepted (line 0)       edge 2  B accepted (line 0)
+   edge 3  A's probe hit             edge 6  B's probe miss
+   edge 9  B's demand flit written   edge 10 C accepted (line 0), B's flit leaves
+   edge 11 B freed, C allocated with pred = B's entry
+   invariant "pending chain points at a live older entry of the line" failed
+
+Proposed fix (``FIX_FREE_BYPASS``): the hazard compare ignores an entry whose
+free condition holds in that cycle. Bench case ``hazard_free_cycle``: a
+same-line request accepted in the cycle in which the older entry's flit is
+retired, with misses for both.
+
+5.6 ``req_ready`` one allocation late
+-------------------------------------
+
+Found by the pipeline model with four transaction ids and the fixes of 5.1,
+5.4 and 5.5. ``req_ready`` is registered from the free count of the current
+cycle, which does not yet show the allocations of the requests accepted at the
+last two edges. Four requests accepted at edges 1 to 4 with three entries find
+the table full at edge 5. With 80 entries the table overflows in the same way
+when two entries are free.
+
+.. code-block:: text
+
+   edges 1 to 4  A, B, C, D accepted (line 0), one per edge
+   edge 5        D finds no free entry
+   error "accepted request finds no free entry"
+
+Proposed fix (``FIX_READY``): register ``req_ready`` from the free count after
+the coming edge, which counts the allocation of the request in ``s0`` and the
+entries freed at that edge. Bench case ``ready_burst``: back-to-back requests
+with probe results 5 or more cycles late, so that the table fills. No request may be
+accepted without an entry, and the table must fill to exactly
+``PENDING_ENTRIES`` live entries.
+
+6. Decisions
+============
+
+The specification leaves the points below open. The models take the choice in
+the table, which the RTL must follow or show to be equivalent.
+
+==================================  ===========================================
+Point                               Choice in the models
+==================================  ===========================================
+Free entry picked at edge 1         lowest index
+Demand flit among eligible entries  lowest index (only one entry of a line is
+                                    eligible, so this orders different lines
+                                    only)
+When a free takes effect            at the edge after the free condition holds
+Edge-5 cancel                       ``probe_done`` as registered at edge 5
+Spec queue full                     judged on the registered state at edge 6
+``owes_demand``                     at P+2 as specified (fails, 5.4)
+``req_ready``                       from the current free count as specified
+                                    (fails, 5.6)
+Rule 1 of the flit choice           counts cycles in which the speculative
+                                    head is passed over for a demand flit
+                                    while C > R, not only consecutive ones,
+                                    and restarts when it leaves or on a link
+                                    reset
+Effective reserve before a grant    0
+Credits after a link reset          the controller grants its whole pool again
+Flits during a retrain              may be driven until the link side stops
+Link reset                          only outside a rate switch
+Transaction id reuse                after the home agent samples the release
+==================================  ===========================================
