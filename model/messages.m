@@ -20,7 +20,6 @@ const
   -- proposed fixes, false as the specification stands
   FIX_FREE_ORDER     : false;
   FIX_RESERVE_CLAMP  : false;
-  FIX_SWITCH_CREDITS : false;
 
 type
   entry_t   : scalarset(ENTRIES);
@@ -180,17 +179,15 @@ begin
   end;
 end;
 
-procedure clear_link_side(keep_credits : boolean);
+procedure clear_link_side();
 begin
   for q : fifo_t do
     queue[q].fetch := queue[q].commit;
   end;
   spec_wait := 0;
-  if !keep_credits then
-    credits := 0;
-    granted := 0;
-    peak := 0;
-  end;
+  credits := 0;
+  granted := 0;
+  peak := 0;
 end;
 
 -- ==============================================================================
@@ -503,7 +500,7 @@ rule "link reset"
 ==>
 begin
   resets := resets + 1;
-  clear_link_side(false);
+  clear_link_side();
   owed := POOL;
 end;
 
@@ -529,12 +526,11 @@ begin
   phase := RATE_SET;
 end;
 
--- link_hold resets the link side during the count
+-- the link side was stopped for the retrain and keeps its credits
 rule "clock switched"
   phase = RATE_SET
 ==>
 begin
-  clear_link_side(FIX_SWITCH_CREDITS);
   phase := HELD;
 end;
 
