@@ -1,0 +1,34 @@
+# ==============================================================================
+# func_full.sdc: functional mode, link at full rate
+# ==============================================================================
+
+source constraints/common.sdc
+
+# ------------------------------------------------------------------------------
+# Clock selection
+# ------------------------------------------------------------------------------
+
+# Test pins held in their functional state
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Case analysis on scan_mode stops at the select flip-flops of the clock
+# muxes, so each unselected source is stopped at its enable (the QN pin of
+# u_en<K>_s2 is 1 exactly while source K drives the mux). Each tree then
+# carries one clock: fab_clk on the core, reg_clk on the register port and
+# lnk_clk_f on lclk.
+set_case_analysis 1 [get_pins u_core_clk_mux/u_en0_s2/QN]
+set_case_analysis 0 [get_pins u_core_clk_mux/u_en1_s2/QN]
+set_case_analysis 1 [get_pins u_reg_clk_mux/u_en0_s2/QN]
+set_case_analysis 0 [get_pins u_reg_clk_mux/u_en1_s2/QN]
+set_case_analysis 1 [get_pins u_link_clk_mux/u_en0_s2/QN]
+set_case_analysis 0 [get_pins u_link_clk_mux/u_en1_s2/QN]
+set_case_analysis 0 [get_pins u_link_clk_mux/u_en2_s2/QN]
+
+# ------------------------------------------------------------------------------
+# Ports
+# ------------------------------------------------------------------------------
+
+set link_clock  lnk_clk_f
+set link_period 1000
+source constraints/func_ports.sdc
