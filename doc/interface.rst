@@ -201,9 +201,9 @@ The engine sums the bytes of the headers that it takes over a window of
 the sum shifted right by ``RESERVE.shift``, clamped to the range
 ``RESERVE.min`` to ``RESERVE.max``, and sent to the link side. A speculative
 flit leaves only while the credit count exceeds the effective reserve, which is
-the smaller of R and one less than the credits granted since the last link reset
-(counted up to 255). A speculative flit at the head of its queue therefore
-always leaves once the link controller has returned all of its credits.
+the smaller of R and one less than the largest credit count held since the
+last link reset. A speculative flit at the head of its queue therefore always
+leaves once the link controller has returned all of its credits.
 
 3.7 Rate switch
 ---------------

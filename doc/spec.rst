@@ -203,7 +203,8 @@ At allocation the new line is compared with every live entry. A match with the
 entry whose ``tail`` bit is set gives ``has_pred`` and ``pred``; that entry
 loses its ``tail`` bit and the new entry gets it. An entry with ``has_pred`` at
 allocation is never speculated (``p1_nospec``). When an entry is freed, every
-entry whose ``pred`` names it clears ``has_pred``, in the same cycle. A demand
+entry whose ``pred`` names it clears ``has_pred``, in the same cycle, and so
+does an entry allocated in that cycle whose compare matched the freed entry. A demand
 flit is written only for an entry without ``has_pred``. Because an entry stays
 live until its flit has been driven on the link, the flits of one line leave in
 acceptance order, although speculative and demand flits use separate queues.

@@ -144,12 +144,10 @@ module mse_link (
   // Credits and arbitration
   // ============================================================================
 
-  // The effective reserve min(R, granted - 1) is not kept as a count. While
-  // no flit has been sent since the link reset every credit is still held, so
-  // R is below the count; once one has been sent the count is below
-  // granted - 1 unless the granted count is saturated (count 255).
+  // The effective reserve is min(R, largest count held - 1): a count at the
+  // largest held so far means every credit is back, and the head may leave.
   logic [7:0] credits_q;
-  logic       none_sent_q;
+  logic [7:0] credits_max_q;
   logic [4:0] passed_q;
   logic [7:0] credits_now;
   logic       credit_left;
@@ -161,7 +159,7 @@ module mse_link (
 
   assign credits_now   = credits_q + ((credit_valid_q & ~rst) ? {6'd0, credit_count_q} : 8'd0);
   assign credit_left   = (credits_now != 8'd0);
-  assign above_reserve = (credits_now > reserve_q) | (credits_now == 8'hFF) | (none_sent_q & credit_left);
+  assign above_reserve = credit_left & ((credits_now > reserve_q) | (credits_now >= credits_max_q));
   assign spec_eligible = spec_held_q & above_reserve;
   assign spec_urgent   = passed_q[4] & spec_eligible;
 
@@ -173,11 +171,12 @@ module mse_link (
 
   always_ff @(posedge clk) begin
     if (clear_credits) begin
-      credits_q   <= '0;
-      none_sent_q <= 1'b1;
+      credits_q     <= '0;
+      credits_max_q <= '0;
     end else begin
-      credits_q   <= credits_now - {7'd0, send_any};
-      none_sent_q <= none_sent_q & ~send_any;
+      credits_q <= credits_now - {7'd0, send_any};
+      if (credits_now > credits_max_q)
+        credits_max_q <= credits_now;
     end
   end
 
