@@ -90,8 +90,11 @@ module mse_home_agent
     prb_valid = 0;
     prb_txn_id = 0;
     prb_hit = 0;
+
+    // after the bench has seeded the random numbers
+    #0.0005;
     for (int i = 0; i < 16; i++) begin
-      stream_region[i] = {$urandom(), $urandom()};
+      stream_region[i] = {rand32(), rand32()};
       stream_offset[i] = 0;
       recent[i] = 0;
     end
@@ -105,28 +108,28 @@ module mse_home_agent
     item_t item;
     int choice;
     item = '{default: 0};
-    choice = $urandom_range(99);
+    choice = rand_range(99);
     if (choice < repeat_pct) begin
-      item.line = recent[$urandom_range(15)];
+      item.line = recent[rand_range(15)];
     end else if (choice < repeat_pct + stream_pct) begin
       int s;
-      s = $urandom_range(streams - 1);
+      s = rand_range(streams - 1);
       item.line = {stream_region[s], stream_offset[s]};
       stream_offset[s] = stream_offset[s] + 1;
       if (stream_offset[s] == 0)
-        stream_region[s] = {$urandom(), $urandom()};
+        stream_region[s] = {rand32(), rand32()};
     end else begin
-      item.line = {$urandom(), $urandom()};
+      item.line = {rand32(), rand32()};
     end
     recent[recent_next] = item.line;
     recent_next = (recent_next + 1) % 16;
-    item.hit = $urandom_range(99) < hit_pct;
-    item.delay = $urandom_range(delay_max, delay_min);
-    if ($urandom_range(99) < early_pct) begin
+    item.hit = rand_range(99) < hit_pct;
+    item.delay = rand_range(delay_max, delay_min);
+    if (rand_range(99) < early_pct) begin
       item.delay = 2;
       item.hit = 0;
     end
-    item.gap = $urandom_range(gap_max, 1);
+    item.gap = rand_range(gap_max, 1);
     item.expected = EXPECT_ANY;
     return item;
   endfunction
@@ -137,7 +140,7 @@ module mse_home_agent
     if (span > 64) begin
       for (int tries = 0; tries < 16; tries++) begin
         int id;
-        id = id_lo + $urandom_range(span - 1);
+        id = id_lo + rand_range(span - 1);
         if (!active_by_txn.exists(id)) begin
           txn = 16'(id);
           return 1;
@@ -260,7 +263,7 @@ module mse_home_agent
     else if (checking && rel_valid === 1'b1 && in_reset && at_edge > reset_edge + 3)
       fail("7 fab reset", "release during fab_rst_n");
 
-    if (busy() && at_edge - last_progress > idle_limit) begin
+    if ((presenting || items.size() != 0 || probe_at.num() != 0) && at_edge - last_progress > idle_limit) begin
       fail("watchdog", $sformatf("no acceptance or probe result for %0d cycles", idle_limit));
       last_progress = at_edge;
     end
@@ -285,8 +288,8 @@ module mse_home_agent
       prb_txn_id = drove_probe_txn;
       prb_hit = drove_probe_hit;
     end else begin
-      prb_txn_id = 16'($urandom());
-      prb_hit = $urandom_range(1);
+      prb_txn_id = 16'(rand32());
+      prb_hit = rand_range(1);
     end
 
     // next request
@@ -304,7 +307,7 @@ module mse_home_agent
       end
       if (have && pick_txn(current_txn)) begin
         current = items.pop_front();
-        current_body = {14'($urandom()), 20'(requests.size()), current_txn, current.line};
+        current_body = {14'(rand32()), 20'(requests.size()), current_txn, current.line};
         presenting = 1;
         ready_edge = last_accept + current.gap > at_edge + 1 ? last_accept + current.gap : at_edge + 1;
       end
@@ -319,10 +322,10 @@ module mse_home_agent
       req_data = current_body;
       if (!ready_now && garbage) begin
         drove_garbage = 1;
-        req_data = {14'($urandom()), 20'hFFFFF, 16'($urandom()), 14'($urandom()), 32'($urandom())};
+        req_data = {14'(rand32()), 20'hFFFFF, 16'(rand32()), 14'(rand32()), 32'(rand32())};
       end
     end else begin
-      req_data = {$urandom(), $urandom(), $urandom()};
+      req_data = {rand32(), rand32(), rand32()};
     end
     first_cycle_request = 0;
 

@@ -120,10 +120,6 @@ module mse_link_model
     reset_edges++;
 
     // flit sampled at this at_edge
-    if (checking && $isunknown(lnk_flit_valid))
-      fail("2 unknown output", "lnk_flit_valid is unknown");
-    if (checking && $isunknown(lnk_flit))
-      fail("2 unknown output", "lnk_flit is unknown");
     allowed = cum_prev;
     cum_prev = cum;
     if (!checking && lnk_flit_valid === 1'b1 && !lnk_rst_n && reset_edges > 4)
@@ -146,9 +142,9 @@ module mse_link_model
         fail("3.6 reserve", $sformatf("speculative flit with at most %0d credits left, reserve %0d",
              allowed - (flits_since - 1), reserve_known));
       flit(lnk_flit);
-      returns.push_back(link_cycle + $urandom_range(credit_max, credit_min));
+      returns.push_back(link_cycle + rand_range(credit_max, credit_min));
       if (headers_on) begin
-        header_due.push_back(link_cycle + $urandom_range(header_max, header_min));
+        header_due.push_back(link_cycle + rand_range(header_max, header_min));
         header_size.push_back(header_bytes);
       end
     end
@@ -164,16 +160,16 @@ module mse_link_model
 
     // credits and headers for the next at_edge
     lnk_credit_valid <= 0;
-    lnk_credit_count <= 2'($urandom());
+    lnk_credit_count <= 2'(rand32());
     lnk_hdr_valid <= 0;
-    lnk_hdr <= {$urandom(), $urandom()};
+    lnk_hdr <= {rand32(), rand32()};
     // credits and headers that the engine must ignore, past the synchronizer
     if ((!lnk_rst_n && reset_edges > 4) || (lnk_rst_n && $realtime < link_ready_time)) begin
       if (junk_in_reset) begin
         lnk_credit_valid <= 1;
         lnk_credit_count <= 3;
         lnk_hdr_valid <= 1;
-        lnk_hdr <= {48'($urandom()), 16'(junk_header_bytes)};
+        lnk_hdr <= {48'(rand32()), 16'(junk_header_bytes)};
       end
       return;
     end
@@ -192,7 +188,7 @@ module mse_link_model
       give = (link_cycle % trickle == 0 && owed_now > 0) ? 1 : 0;
     if (hold_credits)
       give = 0;
-    if (give > 0 || $urandom_range(7) == 0) begin
+    if (give > 0 || rand_range(7) == 0) begin
       lnk_credit_valid <= 1;
       lnk_credit_count <= 2'(give);
     end
@@ -205,18 +201,18 @@ module mse_link_model
 
     if (special_header >= 0) begin
       lnk_hdr_valid <= 1;
-      lnk_hdr <= {48'($urandom()), 16'(special_header)};
+      lnk_hdr <= {48'(rand32()), 16'(special_header)};
       headers_sent++;
       header_bytes_sent += special_header;
       special_header = -1;
     end else if (flood || (header_period > 0 && link_cycle % header_period == 0)) begin
       lnk_hdr_valid <= 1;
-      lnk_hdr <= {48'($urandom()), 16'(header_bytes)};
+      lnk_hdr <= {48'(rand32()), 16'(header_bytes)};
       headers_sent++;
       header_bytes_sent += header_bytes;
     end else if (header_due.size() != 0 && header_due[0] <= link_cycle) begin
       lnk_hdr_valid <= 1;
-      lnk_hdr <= {48'($urandom()), 16'(header_size[0])};
+      lnk_hdr <= {48'(rand32()), 16'(header_size[0])};
       headers_sent++;
       header_bytes_sent += header_size[0];
       void'(header_due.pop_front());
@@ -248,7 +244,7 @@ module mse_link_model
     slow = cur_half ? 2.0 : fab_period;
     if (slow < fab_period)
       slow = fab_period;
-    #($urandom_range(999) * 0.001);
+    #(rand_range(999) * 0.001);
     switching = 1;
     target_half = to_half;
     stop_bound = 5 * slow;
@@ -256,7 +252,7 @@ module mse_link_model
     lnk_retrain = 1;
 
     // step 2 has ended by now
-    #(8 * slow + $urandom_range(999) * 0.001);
+    #(8 * slow + rand_range(999) * 0.001);
     lnk_rate_half = to_half;
     start = $realtime;
     limit = 40 * fab_period + 5 * slow;

@@ -52,10 +52,6 @@ module mse_reg_driver
       fab_reset_edges = 1000;
     end
     if (checking) begin
-      if ($isunknown(reg_ack))
-        fail("2 unknown output", "reg_ack is unknown");
-      if ($isunknown(reg_rdata))
-        fail("2 unknown output", "reg_rdata is unknown");
       if (!reg_rst_n && reg_reset_edges > 3 && reg_ack === 1'b1)
         fail("7 reg reset", "reg_ack is 1 during reg_rst_n");
       if (!fab_rst_n && fab_reset_edges > 3 && reg_ack === 1'b1 && ack_before !== 1'b1)

@@ -117,13 +117,13 @@ module mse_tb;
   realtime fab_period = 1.111;
   string   test = "workload";
   int      seed = 1;
-  bit      x_checking = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", fab_period));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
+    void'($value$plusargs("print_limit=%d", print_limit));
+    rand_seed(seed);
     link.fab_period = fab_period;
     forever begin
       #(fab_period / 2.0);
@@ -162,20 +162,48 @@ module mse_tb;
   // Unknown values on the outputs after reset
   // ----------------------------------------------------------------------------
 
+  // Each domain is checked from the end of its power-up reset: the link side
+  // leaves reset 32 fab_clk cycles after lnk_rst_n rises.
+  bit x_fab = 0;
+  bit x_link = 0;
+  bit x_reg = 0;
+
   always @(posedge fab_clk) begin
-    if (x_checking) begin
-      if ($isunknown({req_ready, rel_valid}))
-        fail("2 unknown output", "req_ready or rel_valid is unknown");
-      if ($isunknown({rel_txn_id, rel_issued}))
-        fail("2 unknown output", "rel_txn_id or rel_issued is unknown");
+    if (x_fab) begin
+      if ($isunknown(req_ready))
+        unknown("req_ready", 1'bx);
+      if ($isunknown(rel_valid))
+        unknown("rel_valid", 1'bx);
+      if ($isunknown(rel_txn_id))
+        unknown("rel_txn_id", rel_valid);
+      if ($isunknown(rel_issued))
+        unknown("rel_issued", rel_valid);
+    end
+  end
+
+  always @(posedge lnk_clk_f) begin
+    if (x_link) begin
+      if ($isunknown(lnk_flit_valid))
+        unknown("lnk_flit_valid", 1'bx);
       if ($isunknown(lnk_rate_ack))
-        fail("2 unknown output", "lnk_rate_ack is unknown");
+        unknown("lnk_rate_ack", 1'bx);
+      if ($isunknown(lnk_flit))
+        unknown("lnk_flit", lnk_flit_valid);
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (x_reg) begin
+      if ($isunknown(reg_ack))
+        unknown("reg_ack", 1'bx);
+      if ($isunknown(reg_rdata))
+        unknown("reg_rdata", reg_ack);
     end
   end
 
   always @(posedge scan_clk)
-    if (x_checking && $isunknown(scan_out))
-      fail("2 unknown output", "scan_out is unknown");
+    if (x_reg && $isunknown(scan_out))
+      unknown("scan_out", 1'bx);
 
   // ----------------------------------------------------------------------------
   // Resets, each at its minimum length unless told otherwise
@@ -200,7 +228,7 @@ module mse_tb;
   endtask
 
   task automatic jitter();
-    #($urandom_range(2000) * 0.001);
+    #(rand_range(2000) * 0.001);
   endtask
 
   task automatic fab_cycles(int count);
@@ -221,7 +249,17 @@ module mse_tb;
     link.ack_free = 1;
     link.checking = 1;
     fab_cycles(8);
-    x_checking = 1;
+    x_fab = 1;
+    fork
+      begin
+        #(32 * fab_period + 4.0);
+        x_link = 1;
+      end
+      begin
+        repeat (4) @(posedge reg_clk);
+        x_reg = 1;
+      end
+    join_none
     regs.checking = 1;
     wait (lnk_rate_ack === lnk_rate_half);
     fab_cycles(2);
@@ -273,7 +311,7 @@ module mse_tb;
     earlier = link.flits_since;
     backlog = int'(held) + 16;
     for (int i = 0; i < backlog; i++)
-      home.push({$urandom(), $urandom()}, 1, 2, 0);
+      home.push({rand32(), rand32()}, 1, 2, 0);
     wait (home.items.size() == 0 && !home.presenting && home.probe_at.num() == 0);
     link.credit_audit(200, sent);
     sent = link.flits_since - earlier;
@@ -288,8 +326,10 @@ module mse_tb;
     drain();
   endtask
 
-  task automatic check_unmatched();
+  task automatic check_unmatched(bit reset_run = 0);
     logic [31:0] value;
+    if (!reset_run && unmatched_count != 0)
+      fail("3.2 UNMATCHED_PROBES", $sformatf("%0d probe results matched no request in a run without a reset", unmatched_count));
     read_counter(UNMATCHED, value);
     if (value != unmatched_count)
       fail("3.2 UNMATCHED_PROBES", $sformatf("reads %0d, the bench sent %0d unmatched results", value, unmatched_count));
@@ -437,7 +477,7 @@ module mse_tb;
   task automatic run_rate_switch();
     home.auto_on = 1;
     for (int i = 0; i < 10; i++) begin
-      fab_cycles($urandom_range(600, 300));
+      fab_cycles(rand_range(600, 300));
       link.rate_switch(!link.cur_half);
       switches_done++;
     end
@@ -493,7 +533,7 @@ module mse_tb;
             line = next_stream_line();
             home.push(line, 1, 56, 0, EXPECT_ANY, 1);
           end else begin
-            line = {$urandom(), $urandom()};
+            line = {rand32(), rand32()};
             home.push(line, 1, 56, 0, EXPECT_ANY, 1);
           end
           home.push(line, gap, 56, hit, EXPECT_HELD, 1);
@@ -510,7 +550,7 @@ module mse_tb;
           train_stream();
           line = next_stream_line();
         end else begin
-          line = {$urandom(), $urandom()};
+          line = {rand32(), rand32()};
         end
         home.push(line, 1, 40, 0, EXPECT_ANY, 1);
         home.push(line, 40 + k, 56, 0, EXPECT_ANY, 1);
@@ -552,7 +592,7 @@ module mse_tb;
     home.id_lo = 0;
     home.id_hi = 3;
     for (int i = 0; i < 60; i++)
-      home.push({$urandom(), $urandom()}, 1, 1 + i % 12, i % 2, EXPECT_ANY, 0);
+      home.push({rand32(), rand32()}, 1, 1 + i % 12, i % 2, EXPECT_ANY, 0);
     settle();
     home.id_lo = 0;
     home.id_hi = 16'hFFFF;
@@ -679,7 +719,7 @@ module mse_tb;
     drain();
     read_expect(STATUS, 32'h1, 32'h1, "STATUS half rate kept through fab_rst_n");
     check_counts();
-    check_unmatched();
+    check_unmatched(1);
     credit_audit();
   endtask
 
@@ -695,7 +735,7 @@ module mse_tb;
 
     // mid-traffic, at random phases
     for (int i = 0; i < 6; i++) begin
-      fab_cycles($urandom_range(800, 300));
+      fab_cycles(rand_range(800, 300));
       jitter();
       link_reset();
     end
@@ -711,7 +751,7 @@ module mse_tb;
     home.auto_on = 1;
     link.rate_switch(1);
     for (int i = 0; i < 4; i++) begin
-      fab_cycles($urandom_range(800, 300));
+      fab_cycles(rand_range(800, 300));
       jitter();
       link_reset();
     end
@@ -746,7 +786,7 @@ module mse_tb;
     regs.write(WINDOW, 32'h400);
     fab_cycles(2000);
     link.headers_on = 1;
-    check_unmatched();
+    check_unmatched(1);
     credit_audit();
   endtask
 
@@ -822,7 +862,7 @@ module mse_tb;
     home.stray_probe(16'hBEEF);
     home.stray_probe(16'hBEF0);
     fab_cycles(10);
-    home.push({$urandom(), $urandom()}, 1, 0, 0);
+    home.push({rand32(), rand32()}, 1, 0, 0);
     settle();
     fab_cycles(20);
     read_expect(UNMATCHED, 3, '1, "UNMATCHED_PROBES after three stray results");
@@ -864,6 +904,7 @@ module mse_tb;
     link.headers_on = 1;
 
     // reg_rst_n in each cycle of an access, mid-traffic, with an access in the first cycle after
+    regs.write(CONTROL, 32'h7);
     home.auto_on = 1;
     for (int k = 0; k < 14; k++) begin
       logic [31:0] earlier;
@@ -876,7 +917,7 @@ module mse_tb;
         begin
           @(posedge reg_clk);
           repeat (k) @(posedge reg_clk);
-          #($urandom_range(9000) * 0.001);
+          #(rand_range(9000) * 0.001);
           reg_reset();
         end
       join
@@ -887,11 +928,13 @@ module mse_tb;
       read_expect(WINDOW, target, 32'hFFFF, "WINDOW after a repeated write");
     end
     regs.write(WINDOW, 32'h400);
+    read_expect(CONTROL, 32'h7, 32'hF, "CONTROL after fourteen reg_rst_n pulses");
+    regs.write(CONTROL, 32'h5);
     drain();
     unmatched_count = 3;
     regs.write(UNMATCHED, 0);
     unmatched_count = 0;
-    check_unmatched();
+    check_unmatched(1);
   endtask
 
   // ----------------------------------------------------------------------------
@@ -907,7 +950,7 @@ module mse_tb;
       home.auto_on = 1;
       home.delay_min = 1;
       home.delay_max = 90;
-      fab_cycles($urandom_range(1500, 400));
+      fab_cycles(rand_range(1500, 400));
       jitter();
       fork
         fab_reset();
@@ -922,24 +965,24 @@ module mse_tb;
 
     // fab_rst_n in each cycle of a demand flit's way to the link
     for (int k = 0; k < 14; k++) begin
-      home.push({$urandom(), $urandom()}, 1, 2, 0, EXPECT_ANY, 0);
+      home.push({rand32(), rand32()}, 1, 2, 0, EXPECT_ANY, 0);
       wait (home.items.size() == 0 && !home.presenting);
       probe_edge = home.last_accept + 2;
       while (fab_cycle < probe_edge + k)
         @(posedge fab_clk);
-      #($urandom_range(1000) * 0.001);
+      #(rand_range(1000) * 0.001);
       fab_reset();
       fab_cycles(300);
     end
 
     // lnk_rst_n in each cycle of the same way
     for (int k = 0; k < 16; k++) begin
-      home.push({$urandom(), $urandom()}, 1, 2, 0, EXPECT_ANY, 0);
+      home.push({rand32(), rand32()}, 1, 2, 0, EXPECT_ANY, 0);
       wait (home.items.size() == 0 && !home.presenting);
       probe_edge = home.last_accept + 2;
       while (fab_cycle < probe_edge + k)
         @(posedge fab_clk);
-      #($urandom_range(1000) * 0.001);
+      #(rand_range(1000) * 0.001);
       link_reset();
       fab_cycles(40);
     end
@@ -953,7 +996,7 @@ module mse_tb;
         begin
           @(posedge reg_clk);
           repeat (k) @(posedge reg_clk);
-          #($urandom_range(9000) * 0.001);
+          #(rand_range(9000) * 0.001);
           reg_reset();
         end
       join
@@ -971,6 +1014,51 @@ module mse_tb;
     fab_cycles(800);
     drain();
     check_counts();
+    credit_audit();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: random mix of everything above
+  // ----------------------------------------------------------------------------
+
+  task automatic run_stress();
+    home.delay_min = 1;
+    home.delay_max = 120;
+    home.hit_pct = 40;
+    home.repeat_pct = 10;
+    home.gap_max = 2;
+    home.garbage = 1;
+    home.auto_on = 1;
+    for (int i = 0; i < 12; i++) begin
+      fab_cycles(rand_range(900, 200));
+      case (rand_range(5))
+        0: link.rate_switch(!link.cur_half);
+        1: begin
+          jitter();
+          link_reset();
+        end
+        2: begin
+          link.trickle = 4;
+          fab_cycles(400);
+          link.trickle = 0;
+        end
+        3: begin
+          link.hold_credits = 1;
+          fab_cycles(rand_range(300, 50));
+          link.hold_credits = 0;
+        end
+        4: begin
+          home.id_lo = 100;
+          home.id_hi = 107;
+          fab_cycles(300);
+          home.id_lo = 0;
+          home.id_hi = 16'hFFFF;
+        end
+        default: regs.write(CONTROL, {28'b0, 3'(rand32()), 1'b1});
+      endcase
+    end
+    drain();
+    check_unmatched();
     credit_audit();
   endtask
 
@@ -993,6 +1081,7 @@ module mse_tb;
       "reset_link":    run_reset_link();
       "reset_reg":     run_reset_reg();
       "reset_all":     run_reset_all();
+      "stress":        run_stress();
       default:         fail("bench", $sformatf("unknown test %s", test));
     endcase
     finish();

@@ -13,6 +13,7 @@ package mse_tb_pkg;
   int unsigned errors = 0;
   longint      fab_cycle = 0;
   string       first_error = "";
+  int unsigned print_limit = 25;
 
   function automatic void fail(string rule, string text);
     string line;
@@ -20,12 +21,54 @@ package mse_tb_pkg;
     line = $sformatf("%0.3f ns, fab cycle %0d, [%s] %s", $realtime, fab_cycle, rule, text);
     if (errors == 1)
       first_error = line;
-    if (errors <= 25)
+    if (errors <= print_limit)
       $display("BENCH ERROR %s", line);
+  endfunction
+
+  // Each output is reported once, at its first unknown value.
+  bit unknown_seen[string];
+
+  function automatic void unknown(string name, logic valid);
+    if (unknown_seen.exists(name))
+      return;
+    unknown_seen[name] = 1;
+    if (valid === 1'b0)
+      fail("2 unknown output", $sformatf("%s is unknown after reset, while its valid is 0", name));
+    else
+      fail("2 unknown output", $sformatf("%s is unknown after reset", name));
   endfunction
 
   function automatic void note(string text);
     $display("NOTE %0.3f ns, fab cycle %0d: %s", $realtime, fab_cycle, text);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Random numbers from one xorshift state, so +seed steers every model alike
+  // ----------------------------------------------------------------------------
+
+  longint unsigned rand_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void rand_seed(int seed);
+    rand_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (rand_state == 0)
+      rand_state = 1;
+  endfunction
+
+  function automatic logic [31:0] rand32();
+    rand_state ^= rand_state << 13;
+    rand_state ^= rand_state >> 7;
+    rand_state ^= rand_state << 17;
+    return rand_state[63:32];
+  endfunction
+
+  function automatic int rand_range(int high, int low = 0);
+    int span;
+    if (high < low) begin
+      span = high;
+      high = low;
+      low = span;
+    end
+    return low + int'(rand32() % (high - low + 1));
   endfunction
 
   // ----------------------------------------------------------------------------
