@@ -53,6 +53,8 @@ module mse_link_model
   longint  link_cycle = 0;
   longint  cum = 0;
   longint  cum_prev = 0;
+  longint  cum_delay[4] = '{0, 0, 0, 0};
+  longint  peak_low = 0;
   longint  flits_since = 0;
   int      owed_now = 0;
   longint  returns[$];
@@ -105,6 +107,8 @@ module mse_link_model
   always @(posedge lnk_rst_n) begin
     link_ready_time = $realtime + 32 * fab_period;
     cum = 0;
+    cum_delay = '{0, 0, 0, 0};
+    peak_low = 0;
     cum_prev = 0;
     flits_since = 0;
     owed_now = pool;
@@ -122,6 +126,14 @@ module mse_link_model
     // flit sampled at this at_edge
     allowed = cum_prev;
     cum_prev = cum;
+
+    // the count held certainly reached this: credits driven four edges back
+    if (lnk_rst_n && cum_delay[3] - flits_since > peak_low)
+      peak_low = cum_delay[3] - flits_since;
+    cum_delay[3] = cum_delay[2];
+    cum_delay[2] = cum_delay[1];
+    cum_delay[1] = cum_delay[0];
+    cum_delay[0] = cum;
     if (!checking && lnk_flit_valid === 1'b1 && !lnk_rst_n && reset_edges > 4)
       fail("7 link reset", $sformatf("flit driven %0d link cycles into the power-up reset", reset_edges));
     if (checking && lnk_flit_valid === 1'b1) begin
@@ -138,9 +150,9 @@ module mse_link_model
           fail("3.5 credits", $sformatf("flit %0d since the link reset, with only %0d credits returned", flits_since, allowed));
       end
       if (lnk_flit[96] === 1'b1 && reserve_known >= 0 && lnk_rst_n && flits_since > 1 &&
-          allowed <= reserve_known + flits_since - 1)
-        fail("3.6 reserve", $sformatf("speculative flit with at most %0d credits left, reserve %0d",
-             allowed - (flits_since - 1), reserve_known));
+          allowed - (flits_since - 1) <= reserve_known && allowed - (flits_since - 1) <= peak_low - 1)
+        fail("3.6 reserve", $sformatf("speculative flit with at most %0d credits left, reserve %0d, at least %0d credits held before",
+             allowed - (flits_since - 1), reserve_known, peak_low));
       flit(lnk_flit);
       returns.push_back(link_cycle + rand_range(credit_max, credit_min));
       if (headers_on) begin

@@ -123,6 +123,7 @@ module mse_tb;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("print_limit=%d", print_limit));
+    void'($value$plusargs("note_limit=%d", note_limit));
     rand_seed(seed);
     link.fab_period = fab_period;
     forever begin
@@ -445,7 +446,6 @@ module mse_tb;
     drain();
 
     // a pool below the reserve: every speculative flit must still leave
-    link.reserve_known = -1;
     link.pool = 6;
     link.credit_min = 20;
     link.credit_max = 40;
@@ -458,6 +458,7 @@ module mse_tb;
     for (int i = 0; i < 300; i++)
       home.push({32'h0c0f_fee0, 8'(i >> 6), 6'(i)}, 1, 56, 1);
     drain(20000);
+    link.reserve_known = -1;
     link.pool = 48;
     link.credit_min = 8;
     link.credit_max = 24;

@@ -14,6 +14,7 @@ package mse_tb_pkg;
   longint      fab_cycle = 0;
   string       first_error = "";
   int unsigned print_limit = 25;
+  int unsigned note_limit = 12;
 
   function automatic void fail(string rule, string text);
     string line;
@@ -324,7 +325,7 @@ package mse_tb_pkg;
     if (requests[seq].expected == EXPECT_HELD || requests[seq].expected == EXPECT_SPEC) begin
       if (speculated != (requests[seq].expected == EXPECT_SPEC)) begin
         expect_mismatches++;
-        if (expect_mismatches <= 12)
+        if (expect_mismatches <= note_limit)
           note($sformatf("request %0d, line 0x%h (offset %0d): %s, the reference model says %s", seq,
                requests[seq].body[45:0], requests[seq].body[5:0], speculated ? "speculated" : "held",
                requests[seq].expected == EXPECT_SPEC ? "speculate" : "hold"));
