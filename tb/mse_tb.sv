@@ -4,6 +4,11 @@
 
 `timescale 1ns/1ps
 
+`include "mse_tb_pkg.sv"
+`include "mse_home_agent.sv"
+`include "mse_link_model.sv"
+`include "mse_reg_driver.sv"
+
 module mse_tb;
   import mse_tb_pkg::*;
 
