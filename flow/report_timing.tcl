@@ -1,0 +1,22 @@
+# ==============================================================================
+# report_timing.tcl: slow-corner timing of one stage in one mode
+# ==============================================================================
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $::env(STAGE_ODB)
+read_sdc $::env(MODE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Cells have no place before global placement, so wires are left out there.
+if {$::env(PLACED)} {
+  estimate_parasitics -placement
+}
+
+puts "mode $::env(MODE)"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 1 -digits 1
