@@ -1,0 +1,143 @@
+# ==============================================================================
+# Makefile: build of the mse block
+# ==============================================================================
+
+.DEFAULT_GOAL := help
+
+# ==============================================================================
+# Flow: synthesis to layout
+# ==============================================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 4
+
+BUILD     := build/flow
+SYNTH_DIR := $(BUILD)/synth
+PLAN_DIR  := $(BUILD)/floorplan
+ORFS_DIR  := $(BUILD)/orfs
+RESULTS   := $(ORFS_DIR)/results/asap7/mse/base
+LOGS      := $(ORFS_DIR)/logs/asap7/mse/base
+STAGE     := python3 flow/stage.py --stamps $(BUILD)/stamps
+
+# design sources, from design.json
+DESIGN         ?= design.json
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_INCLUDES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["inc"]))')
+RTL_PARAMETERS ?=
+SDC_FILES      := $(wildcard constraints/*.sdc)
+
+# libraries: slow corner, LVT and RVT to start (SLVT at most a quarter of the cells)
+SYNTH_VT        ?= LVT RVT
+SYNTH_CELL_LIBS  = $(foreach vt,$(SYNTH_VT),$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_MASTERS   := fakeram_256x64 fakeram7_256x32 fakeram7_256x34 fakeregfile_64x64
+MACRO_LIBS       = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MACRO_LEFS       = $(foreach macro,$(MACRO_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# DFFHQx4 has no scan twin; the rest are the platform's own bars.
+DONT_USE     := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+KEEP_CELLS   := *_clk_mux/u_* *u_icg
+SYNTH_EFFORT ?= medium
+NETLIST      := $(SYNTH_DIR)/mse.v
+
+include tools/tools.mk
+
+.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan timing picture clean-flow
+
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(STAGE) synth --inputs $(DESIGN) $(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) tools/tools.mk \
+	  --settings "$(SYNTH_VT)" "$(DONT_USE)" "$(KEEP_CELLS)" "$(SYNTH_EFFORT)" "$(RTL_PARAMETERS)" \
+	  --outputs $(NETLIST) -- '$(SYNTH_RUN)'
+
+floorplan: synth
+	$(STAGE) floorplan --inputs $(NETLIST) flow/floorplan.py flow/config.mk flow/pdn.tcl $(SDC_FILES) tools/tools.mk \
+	  --settings "$(DONT_USE)" --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def -- \
+	  'python3 flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(PLAN_DIR) \
+	   && $(ORFS) do-yosys do-1_synth do-floorplan && $(call write_def,2_floorplan)'
+
+place: floorplan
+	$(STAGE) place --inputs $(RESULTS)/2_floorplan.odb flow/config.mk \
+	  --outputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp.def -- \
+	  '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call write_def,3_3_place_gp)'
+
+cts: place
+	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/post_cts.tcl \
+	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def -- \
+	  '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && $(call write_def,4_cts)'
+
+route: cts
+	$(STAGE) route --inputs $(RESULTS)/4_cts.odb flow/config.mk \
+	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.def -- \
+	  '$(ORFS) do-route && $(call write_def,5_route)'
+
+final: route
+	$(STAGE) final --inputs $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl \
+	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def -- \
+	  '$(ORFS) do-finish && $(call write_def,6_final)'
+
+gds: final
+	$(STAGE) gds --inputs $(RESULTS)/6_final.odb --outputs $(RESULTS)/6_final.gds -- '$(ORFS) do-gds'
+
+# The flow through global placement, held to its constraints and floorplan
+ci-flow: place
+	STAGE_ODB=$(RESULTS)/3_3_place_gp.odb MSE_SDC=constraints/flow.sdc LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+	  LAYER_RC=flow/layer_rc.tcl $(call layout_tcl,flow/check_placed.tcl,$(BUILD)/check_placed.log) \
+	  || { grep -E 'check_placed|rror' $(BUILD)/check_placed.log; exit 1; }
+	@grep -E '^check_placed:' $(BUILD)/check_placed.log
+	@! grep -E 'unconstrained endpoints|missing set_(input|output)_delay|not found|no matches' $(BUILD)/check_placed.log
+	$(MAKE) --no-print-directory check-floorplan
+
+# placed layout against the floorplan and scan plan
+CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# The check must fail on its kept bad case: a tracker macro whose pins face
+# the west edge and a link pin on the west edge.
+test-check-floorplan:
+	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+	  --plan tests/cases/floorplan_bad/floorplan.json --config flow/config.mk --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  > $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL macro u_tracker/g_tag\[0\].u_tag_sram/u_macro: pins face west' $(BUILD)/check_floorplan_bad.log
+	grep -q 'FAIL pin lnk_flit\[0\]: on the west edge' $(BUILD)/check_floorplan_bad.log
+	@echo "check_floorplan: bad case failed as it must"
+
+# slow-corner timing of a stage in every mode
+TIMING_STAGE ?= 3_3_place_gp
+MODES        := func_full func_half scan_shift
+timing:
+	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
+	@for mode in $(MODES); do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(RESULTS)/$(TIMING_STAGE).odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  PLACED=$(if $(filter 2_%,$(TIMING_STAGE)),0,1) LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+	  $(call layout_tcl,flow/report_timing.tcl,$(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt) || exit 1; \
+	  grep -E '^(mode|worst slack|tns)' $(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt; \
+	done
+
+# small picture of a placed or routed DEF
+PICTURE_DEF ?= $(RESULTS)/3_3_place_gp.def
+PICTURE     ?= runs/placed.png
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
+	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ==============================================================================
+# Simulation, model and bench
+# ==============================================================================
+
+# ==============================================================================
+# Help
+# ==============================================================================
+
+help:
+	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan timing picture"
