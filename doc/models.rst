@@ -19,24 +19,22 @@ specification, section Request pipeline. Both are at the smallest size at
 which requests collide, and idle fields are undefined so that they do not
 multiply the states.
 
-Each model carries one constant per proposed fix (``FIX_*``), false as the
-specification stands. ``make model`` runs every model as specified and again
-with all fixes set, and fails when any run finds an error or takes more than
-five minutes. The runs on 4 threads gave the results below.
+Each model carries one constant per fix that it led to (``FIX_*``). The first
+runs, with the constants false, failed with the counterexamples of section 5.
+The specification has since taken every fix, so the constants are true, and
+``make model`` runs the three models below. It fails when a run finds an error
+or takes more than five minutes. The runs on 4 threads gave these results.
 
 =====================  =============================  ==========  ========
 Run                    Result                         States      Time (s)
 =====================  =============================  ==========  ========
-messages               fails, section 5.1             --          0
-messages_proposed      pass                           2,814,576   76
-pipeline               fails, section 5.4             --          0
-pipeline_proposed      pass                           1,931,243   54
-pipeline_ids           pass                           3,438,399   91
+messages               pass                           2,814,576   85
+pipeline               pass                           1,931,243   63
+pipeline_ids           pass                           3,438,399   97
 =====================  =============================  ==========  ========
 
 ``pipeline_ids`` is the pipeline model with four transaction ids instead of
-two, so that four requests can be accepted back to back (section 5.6). It runs
-with the fixes set.
+two, so that four requests can be accepted back to back (section 5.6). 
 
 2. Message model
 ================

@@ -18,8 +18,8 @@ const
   GRANT_MAX     : RESERVE_MAX + 1;
 
   -- proposed fixes, false as the specification stands
-  FIX_FREE_ORDER     : false;
-  FIX_RESERVE_CLAMP  : false;
+  FIX_FREE_ORDER     : true;
+  FIX_RESERVE_CLAMP  : true;
 
 type
   entry_t   : scalarset(ENTRIES);

@@ -8,15 +8,11 @@ MODEL_THREADS := 4
 MODEL_LIMIT   := 300
 
 # run name, model, deadlock mode, edit applied to the model's constants
-MODEL_RUNS := messages          messages stuck      none \
-              messages_proposed messages stuck      fixes \
-              pipeline          pipeline stuttering none \
-              pipeline_proposed pipeline stuttering fixes \
-              pipeline_ids      pipeline stuttering fixes_ids
+MODEL_RUNS := messages     messages stuck      none \
+              pipeline     pipeline stuttering none \
+              pipeline_ids pipeline stuttering ids
 
-MODEL_EDIT_none      :=
-MODEL_EDIT_fixes     := -e 's/^\(  FIX_[A-Z_]* *\): false;/\1: true;/'
-MODEL_EDIT_fixes_ids := $(MODEL_EDIT_fixes) -e 's/^\(  TXNS *\): 2;/\1: 4;/'
+MODEL_EDIT_ids := -e 's/^\(  TXNS *\): 2;/\1: 4;/'
 
 .PHONY: model
 model:
@@ -25,9 +21,8 @@ model:
 	while [ $$# -gt 0 ]; do \
 	  run=$$1; source=$$2; deadlock=$$3; edit=$$4; shift 4; \
 	  case $$edit in \
-	    none)      sed_args="-e ''";; \
-	    fixes)     sed_args="$(MODEL_EDIT_fixes)";; \
-	    fixes_ids) sed_args="$(MODEL_EDIT_fixes_ids)";; \
+	    none) sed_args="-e ''";; \
+	    ids)  sed_args="$(MODEL_EDIT_ids)";; \
 	  esac; \
 	  eval "sed $$sed_args $(MODEL_DIR)/$$source.m" > $(MODEL_BUILD)/$$run.m || exit 1; \
 	  rumur --threads $(MODEL_THREADS) --deadlock-detection $$deadlock \

@@ -10,10 +10,10 @@ const
   STAGES   : 6;
 
   -- proposed fixes, false as the specification stands
-  FIX_READY          : false;
-  FIX_OWES_AT_LOOKUP : false;
-  FIX_FREE_BYPASS    : false;
-  FIX_FREE_ORDER     : false;
+  FIX_READY          : true;
+  FIX_OWES_AT_LOOKUP : true;
+  FIX_FREE_BYPASS    : true;
+  FIX_FREE_ORDER     : true;
 
 type
   entry_t  : 0..ENTRIES-1;
