@@ -238,7 +238,7 @@ module mse_home_agent
       accepts++;
       if (measuring)
         measure_accepts++;
-      // a delay of 0 sends a stray result at the acceptance at_edge, then the real one
+      // a delay of 0 sends a stray result at the acceptance edge, then the real one
       p = at_edge + (current.delay == 0 ? 20 : current.delay);
       while (probe_at.exists(p) && !current.exact)
         p++;
@@ -251,7 +251,7 @@ module mse_home_agent
     if (measuring)
       measure_cycles++;
 
-    // probe result sampled at this at_edge
+    // probe result sampled at this edge
     if (drove_probe && !in_reset) begin
       if (probe(drove_probe_txn, drove_probe_hit, at_edge))
         last_progress = at_edge;
@@ -276,7 +276,7 @@ module mse_home_agent
     bit ready_now;
     ready_now = req_ready === 1'b1;
 
-    // probe results for the next at_edge
+    // probe results for the next edge
     drove_probe = 0;
     prb_valid = 0;
     if (probe_at.exists(at_edge + 1) && fab_rst_n) begin
@@ -343,7 +343,7 @@ module mse_home_agent
   // Helpers for the runs
   // ----------------------------------------------------------------------------
 
-  // A probe result at at_edge 0 of the next request, or for no request at all.
+  // A probe result at edge 0 of the next request, or for no request at all.
   task automatic stray_probe(logic [15:0] txn);
     @(posedge fab_clk);
     #0.2;

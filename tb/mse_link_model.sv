@@ -123,7 +123,7 @@ module mse_link_model
     link_edges_since_fab_reset++;
     reset_edges++;
 
-    // flit sampled at this at_edge
+    // flit sampled at this edge
     allowed = cum_prev;
     cum_prev = cum;
 
@@ -170,7 +170,7 @@ module mse_link_model
       credit_free = 0;
     end
 
-    // credits and headers for the next at_edge
+    // credits and headers for the next edge
     lnk_credit_valid <= 0;
     lnk_credit_count <= 2'(rand32());
     lnk_hdr_valid <= 0;

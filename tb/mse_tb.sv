@@ -137,7 +137,7 @@ module mse_tb;
     end
   end
 
-  // lnk_clk_h rises with every other rising at_edge of lnk_clk_f
+  // lnk_clk_h rises with every other rising edge of lnk_clk_f
   initial begin
     forever begin
       #0.5;
@@ -864,7 +864,7 @@ module mse_tb;
     spec_flit_count = 0;
     demand_flit_count = 0;
 
-    // unmatched probe results: an unknown id, and one at the acceptance at_edge
+    // unmatched probe results: an unknown id, and one at the acceptance edge
     home.stray_probe(16'hBEEF);
     home.stray_probe(16'hBEF0);
     fab_cycles(10);
@@ -937,7 +937,6 @@ module mse_tb;
     read_expect(CONTROL, 32'h7, 32'hF, "CONTROL after fourteen reg_rst_n pulses");
     regs.write(CONTROL, 32'h5);
     drain();
-    unmatched_count = 3;
     regs.write(UNMATCHED, 0);
     unmatched_count = 0;
     check_unmatched(1);

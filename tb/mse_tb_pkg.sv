@@ -198,7 +198,7 @@ package mse_tb_pkg;
   endfunction
 
   // ----------------------------------------------------------------------------
-  // Releases, sampled by the home agent at every fab_clk at_edge
+  // Releases, sampled by the home agent at every fab_clk edge
   // ----------------------------------------------------------------------------
 
   function automatic void release_edge(logic valid, logic [15:0] txn, logic issued, longint at_edge);
