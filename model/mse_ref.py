@@ -64,8 +64,6 @@ class Tracker:
     d = 0 gives an outcome update (zero_step_outcome).
     """
 
-    # history way 0 wins when both hold the tag, so it is applied last
-
     def __init__(self, global_victim=False, zero_step_outcome=True):
         self.ways = [[Way() for _ in range(4)] for _ in range(256)]
         self.history = [[(0, 0, 0), (0, 0, 0)] for _ in range(256)]
@@ -118,6 +116,7 @@ class Tracker:
         way.valid = True
         way.tag = tag
         way.last = offset
+        # history way 0 wins when both hold the tag, so it is applied last
         for saved_tag, stride, confidence in reversed(self.history[index]):
             if saved_tag == tag & 0xFFFFFF:
                 way.stride = stride
