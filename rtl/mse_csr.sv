@@ -171,19 +171,29 @@ module mse_csr (
   assign count_step[6] = {7'd0, ev_held};
   assign count_step[7] = {7'd0, ev_accepted};
 
-  // A write clears the count but keeps an event of the same cycle.
+  // Events are registered here first, because they come from across the
+  // block and the saturating add needs the whole cycle. A write clears the
+  // count but keeps an event of the same cycle.
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
     logic        counter_clk;
     logic        clear;
+    logic [7:0]  step_q;
     logic [31:0] count_q;
     logic [32:0] sum;
 
+    always_ff @(posedge clk) begin
+      if (rst)
+        step_q <= '0;
+      else
+        step_q <= count_step[index];
+    end
+
     assign clear = write_access & (word == ADDR_COUNTERS + 10'(index));
-    assign sum   = {1'b0, count_q} + {25'd0, count_step[index]};
+    assign sum   = {1'b0, count_q} + {25'd0, step_q};
 
     mse_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | clear | (count_step[index] != 8'd0)),
+      .enable      (rst | clear | (step_q != 8'd0)),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );
@@ -192,7 +202,7 @@ module mse_csr (
       if (rst)
         count_q <= '0;
       else if (clear)
-        count_q <= {24'd0, count_step[index]};
+        count_q <= {24'd0, step_q};
       else if (sum[32])
         count_q <= '1;
       else
