@@ -64,11 +64,17 @@ export MAX_ROUTING_LAYER = M7
 # sides and order that the floorplan stored.
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
+export POST_GLOBAL_PLACE_TCL = $(MSE_ROOT)/flow/clock_roots.tcl
+
 export PLACE_DENSITY = 0.62
 
 # ------------------------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------------------------
+
+# LVT buffers, with clock wires estimated on M5
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL  = $(MSE_ROOT)/flow/pre_cts.tcl
 
 # Port budgets follow the built tree, so timing is repaired after the
 # constraints are read again in the post-tree hook.

@@ -22,7 +22,6 @@ CORE_MARGIN = 2.160            # on the site, row and track grids
 
 CHANNEL_MAX = 16.0             # tracker channels
 CHANNEL_MIN = 12.0
-TAP_POCKET = 14.0              # narrower gaps beside a macro get no taps
 LINK_STRIP = 20.0              # lclk logic between the FIFO macros and the east pins
 MACRO_GAP = 6.0                # vertical gap between stacked macros
 HOLD_STRIP = 3.0               # soft keep-out along each pin edge, kept for hold buffers
@@ -136,9 +135,9 @@ def plan(cell_area, macro_area, sizes):
     add(TAG, "u_tracker tag_sram 2", "MY", x_b - tag_w, upper, tag_w, macro_h, "tracker")
     add(TAG, "u_tracker tag_sram 3", "R0", x_b + channel, upper, tag_w, macro_h, "tracker")
 
-    # Tracker, lower row. ctr_w0 stands flush with the west edge, because a
-    # pocket under tag_w0 would be too narrow for taps. The others face the
-    # same channels as their tags.
+    # Tracker, lower row. ctr_w0 stands flush with the west edge, so no
+    # pocket is left under tag_w0. The others face the same channels as
+    # their tags.
     add(CTR, "u_tracker ctr_sram 0", "MY", 0.0, lower, ctr_w, macro_h, "tracker")
     add(CTR, "u_tracker ctr_sram 1", "R0", x_a + channel, lower, ctr_w, macro_h, "tracker")
     add(CTR, "u_tracker ctr_sram 2", "MY", x_b - ctr_w, lower, ctr_w, macro_h, "tracker")
@@ -164,15 +163,6 @@ def plan(cell_area, macro_area, sizes):
         add(REGFILE, path, "MY", x_fifo, y, rf_w, rf_h, "link")
 
     blockages = []
-
-    # hard blockages on gaps too narrow for taps, between tracker macros in a row
-    for row_y in (snap_down(upper, TRACK), snap_down(lower, TRACK)):
-        row = sorted((m for m in macros if abs(m["y"] - row_y) < 0.01), key=lambda m: m["x"])
-        edges = [0.0] + [e for m in row for e in (m["x"], m["x"] + m["w"])] + [width]
-        for left, right in zip(edges[0::2], edges[1::2]):
-            if 0.01 < right - left < TAP_POCKET:
-                blockages.append({"kind": "hard", "box": [round(left, 4), row_y, round(right, 4), row_y + macro_h],
-                                  "reason": "gap too narrow for taps"})
 
     # soft strips along each pin edge, left for hold buffers
     for macro in macros:

@@ -6,8 +6,17 @@ foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
+
+# Behind a built tree the port budgets count from its mean arrival.
+if {$::env(CLOCKED)} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(CLOCKED)} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
 
 # Cells have no place before global placement, so wires are left out there.
 if {$::env(PLACED)} {
@@ -20,3 +29,7 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
+if {$::env(CLOCKED)} {
+  report_clock_skew -digits 1
+  report_clock_min_period
+}
