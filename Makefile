@@ -61,12 +61,12 @@ floorplan: synth
 	   && $(ORFS) do-yosys do-1_synth do-floorplan && $(call write_def,2_floorplan)'
 
 place: floorplan
-	$(STAGE) place --inputs $(RESULTS)/2_floorplan.odb flow/config.mk \
+	$(STAGE) place --inputs $(RESULTS)/2_floorplan.odb flow/config.mk flow/clock_roots.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp.def -- \
 	  '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call write_def,3_3_place_gp)'
 
 cts: place
-	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/post_cts.tcl \
+	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def -- \
 	  '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && $(call write_def,4_cts)'
 
@@ -115,7 +115,7 @@ timing:
 	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
 	@for mode in $(MODES); do \
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(RESULTS)/$(TIMING_STAGE).odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	  PLACED=$(if $(filter 2_%,$(TIMING_STAGE)),0,1) LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+	  PLACED=$(if $(filter 2_%,$(TIMING_STAGE)),0,1) CLOCKED=$(if $(filter 4_% 5_% 6_%,$(TIMING_STAGE)),1,0) LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
 	  $(call layout_tcl,flow/report_timing.tcl,$(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt) || exit 1; \
 	  grep -E '^(mode|worst slack|tns)' $(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt; \
 	done
