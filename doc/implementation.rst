@@ -1,0 +1,430 @@
+.. ==============================================================================
+.. implementation.rst: floorplan, power grid, clocks and constraints of mse
+.. ==============================================================================
+
+==============================
+Bawku-MSE implementation
+==============================
+
+1. Design
+=========
+
+The block is laid out flat in ASAP7, on a core 131.3 um wide and 210.1 um
+tall that holds about 57,000 cells and the 15 memories. The memories form
+three groups that follow the data flow. The tracker macros fill the north
+edge in two rows, the pending bodies sit in the middle of the west half, and
+the three FIFO macros stand in a strip along the east edge beside the link
+pins. Requests enter on the west edge, flits leave on the east edge, and the
+register and test ports are on the south edge. Signals are routed on M1 to
+M7, and M8 and M9 carry only the power grid.
+
+The outline is derived from the synthesized netlist by ``flow/floorplan.py``,
+which also writes the macro placement, the pin plan and the keep-outs as Tcl
+that finds each object by query. The outline is fixed at RTL freeze. Figures
+in this document that rest on the memories' timing are estimates, because
+the fake memories have a typical view only.
+
+2. Floorplan
+============
+
+2.1 Outline
+-----------
+
+The core area is the cell and macro area at the starting utilization of
+54%, and the core is 1.6 times as tall as it is wide. The derivation from
+the first synthesis of the full RTL is given below.
+
+==========================================  ============  =========================
+Quantity                                    Value         Source
+==========================================  ============  =========================
+Standard-cell area                          8,729 um2     synthesized netlist, LEF
+Macro area (15 memories)                    6,134 um2     LEF sizes
+Core area at 54%                            27,524 um2    (8,729 + 6,134) / 0.54
+Core width                                  131.328 um    sqrt(27,524 / 1.6), on 0.432 um
+Core height                                 210.060 um    1.6 x width, on the 0.27 um rows
+Utilization at the start                    53.9%         after rounding
+Core margin                                 2.16 um       on the site, row and track grids
+Die                                         135.648 x 214.380 um
+==========================================  ============  =========================
+
+The margin of 2.16 um is a whole number of sites (0.054 um), rows (0.27 um)
+and M4 and M5 tracks (0.048 um), so the macros, which are placed on the
+tracks, stay on every grid. A core narrower than the tracker rows with
+channels of 12 um would be widened at the same aspect, but the present one is
+not.
+
+2.2 Regions
+-----------
+
+The regions follow the data flow of the plan. Each is listed below with
+what it holds.
+
+=====================  =======================  ==================================================
+Region                 Place                    Contents
+=====================  =======================  ==================================================
+Tracker                north, two macro rows    4 tag macros (upper row), 4 counter and 2 history
+                       of 42 um                 macros (lower row), read registers and write-back
+                                                buffers in the channels
+Tag and decision       below the tracker rows   tag compare, decision and outcome logic
+Front end and pending  west, middle             port registers by the west pins, entry flops,
+                                                hazard compare, two body macros on its east side
+Issue, throttle        centre                   between the pending table and the link strip
+Link strip             east, 20 um of logic     three FIFO macros with pins to the east, lclk
+                       beside the macros        logic, the link mux and the core-side FIFO writes
+Register port          south                    reg_clk logic, register mux, CSRs, scan ports
+=====================  =======================  ==================================================
+
+2.3 Macro placement
+-------------------
+
+Every memory pin lies on the macro's west edge on M4, so a macro in R0 faces
+west and one mirrored in y (MY) faces east. The tracker macros are placed in
+mirrored pairs whose pin edges face a common channel. The upper row is flush
+with the north edge of the core, and the lower row lies directly below it.
+The placement of the present outline is listed below, in core coordinates
+of the lower left corner.
+
+=================  =================  ======  ==========  ==========  ======================
+Macro              Master             Orient  x (um)      y (um)      Pins face
+=================  =================  ======  ==========  ==========  ======================
+tag way 0          fakeram_256x64     MY      0.000       168.048     channel A
+tag way 1          fakeram_256x64     R0      32.736      168.048     channel A
+tag way 2          fakeram_256x64     MY      49.488      168.048     channel B
+tag way 3          fakeram_256x64     R0      82.224      168.048     channel B
+counter way 0      fakeram7_256x32    MY      0.000       126.048     channel A
+counter way 1      fakeram7_256x32    R0      32.736      126.048     channel A
+counter way 2      fakeram7_256x32    MY      57.840      126.048     channel B
+counter way 3      fakeram7_256x32    R0      82.224      126.048     channel B
+history way 0      fakeram7_256x34    MY      97.392      126.048     channel C
+history way 1      fakeram7_256x34    R0      122.352     126.048     channel C
+body 0             fakeregfile_64x64  R0      52.512      91.872      pending table (west)
+body 1             fakeregfile_64x64  R0      52.512      57.840      pending table (west)
+out FIFO low       fakeregfile_64x64  MY      102.912     83.088      link strip (east)
+out FIFO high      fakeregfile_64x64  MY      102.912     49.104      link strip (east)
+back FIFO          fakeregfile_64x64  MY      102.912     15.120      link strip (east)
+=================  =================  ======  ==========  ==========  ======================
+
+Widths are rounded up to whole M4 tracks (16.752, 8.400 and 8.976 um), so
+that macros placed back to back never overlap after ``place_macro`` snaps
+them to the track grid. The counter of way 0 stands flush with the west edge
+under the tag of way 0, rather than with its pin edge on channel A, so no
+narrow pocket is left between it and the core edge.
+
+2.4 Channels
+------------
+
+The three tracker channels are equal and as wide as the core allows, up to
+16 um. The lower row spans three tag widths, one counter width, two history
+widths and the three channels, which gives the channel width below.
+
+  channel = min(16, (131.328 - 3 x 16.752 - 8.400 - 2 x 8.976) / 3) = 16 um,
+  rounded down to 15.984 um on the track grid.
+
+Channel A serves ways 0 and 1 in both rows, channel B ways 2 and 3, and
+channel C the history pair in the lower row. In the lower row channel A is
+widened by the counter width, because the counter of way 0 is moved to the
+west edge.
+
+2.5 Halos and keep-outs
+-----------------------
+
+Every memory input needs 50 ps of hold, which the tree's skew can spend, so
+room is left along each pin edge for hold buffers. The keep-outs are listed
+below.
+
+=========================  ======================  ========================================
+Keep-out                   Size                    Purpose
+=========================  ======================  ========================================
+Soft strip on pin edge     3 um x macro height     left free by global placement for the
+                                                   hold buffers of timing repair
+Row cut around each macro  1 um on every side      pin access on M4 and no cell against
+                                                   the macro's obstruction
+=========================  ======================  ========================================
+
+A soft keep-out lowers the density that global placement aims at, and
+legalization may still place cells in it, which is where the hold buffers
+go. The rows beside macros end in endcap cells, which are ASAP7's tap cells,
+so even a narrow gap between two macros keeps its cells within the tap
+distance.
+
+2.6 Clock roots
+---------------
+
+The fab_clk pin is at the middle of the west edge. The insertion budget of
+350 ps is tight (about 85 ps for the mux, 45 ps for a clock gate and four
+buffer levels), so the roots of the three trees are placed by design and not
+left to the placer. After global placement, ``flow/clock_roots.tcl`` moves the
+cells of each clock mux to its root, and detailed placement legalizes them
+there. The roots are listed below.
+
+==============  ======================================================  ========================
+Mux             Root                                                    Present place (um)
+==============  ======================================================  ========================
+u_core_clk_mux  halfway from the fab_clk pin to the centre of the core  (33.9, 107.2)
+u_link_clk_mux  10 um inside the east edge, level with the link clocks  (123.5, 47.9)
+u_reg_clk_mux   10 um above the reg_clk pin                             (105.8, 12.2)
+==============  ======================================================  ========================
+
+3. Pin plan
+===========
+
+Each interface has its own stretch of one edge. Pins are placed on M4 on the
+west and east edges and on M5 on the south edge, at least two tracks apart.
+Each group keeps its bit order, and the pin step of placement may move pins
+within their stretch towards the cells that they serve. The stretches are
+listed below, measured from the south-west corner of the die.
+
+=====================================================  =====  ========================  =====
+Ports                                                  Edge   Stretch (um)              Layer
+=====================================================  =====  ========================  =====
+fab_clk                                                west   107.184 (fixed)           M4
+req_valid, req_data, req_ready                         west   109.2 to 132.9            M4
+prb_valid, prb_hit, prb_txn_id, rel_valid,             west   47.2 to 105.2             M4
+rel_issued, rel_txn_id, fab_rst_n
+lnk_clk_f, lnk_clk_h, lnk_rst_n, lnk_rate_half,        east   17.3 to 113.3             M4
+lnk_retrain, lnk_rate_ack, lnk_credit_*, lnk_hdr*,
+lnk_flit*
+reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,      south  20.3 to 115.3             M5
+reg_wdata, reg_ack, reg_rdata, scan_clk, scan_mode,
+scan_en, scan_in, scan_out
+=====================================================  =====  ========================  =====
+
+The link stretch spans the FIFO macros, so the flit and header registers sit
+between the macros' pins and the port. The request stretch lies just north
+of fab_clk, next to the front end, and the probe and release stretch just
+south of it, next to the pending table.
+
+4. Power grid
+=============
+
+4.1 Structure
+-------------
+
+The grid runs from the cell rails to the block's supply pins on M9. The
+layers are listed below.
+
+=====  ==========  ========  ========  =============================================
+Layer  Direction   Width     Pitch     Role
+=====  ==========  ========  ========  =============================================
+M1/M2  horizontal  0.018 um  0.54 um   cell rails
+M5     vertical    0.12 um   5.4 um    straps, also across the macros to their M4 pins
+M6     horizontal  0.288 um  5.4 um    straps, also across the macros
+M7     vertical    0.544 um  10.8 um   ties from M6 to M8, which run the same way
+M8     horizontal  1.6 um    10.8 um   mesh
+M9     vertical    1.6 um    10.8 um   mesh and the block's supply pins
+=====  ==========  ========  ========  =============================================
+
+Each pitch holds one VDD and one VSS strap. The memories' supply pins are
+horizontal M4 bars, which the M5 straps cross and reach by vias. Vias from M6
+to M7 are spaced 0.078 um and from M8 to M9 0.114 um, because the default
+arrays of the grid generator break the deck's via spacing there. The platform
+gives M8 and M9 no resistance, so the final report sets 8.4e-3 and 8.9e-3 on
+them.
+
+4.2 Static drop
+---------------
+
+The limit is 3% of the supply on each rail, 21 mV at 0.7 V. The grid is sized
+for 50 mW, of which the memories take 26.5 mW (2.5 mW for each of the four
+256x64 macros and 1.5 mW for each of the other eleven). At 0.7 V that is
+71 mA over 27,524 um2, or 2.6 uA per um2. The parent feeds each M9 strap at
+three heights (36.0, 107.2 and 178.4 um), as the sign-off configuration
+states. Each layer's share of the drop is estimated below for a segment fed
+from both ends (I R L / 8) or, at the ends of the M9 straps, from one end
+(I R L / 2).
+
+=====  ===============  ===========  =============  ==========
+Layer  Resistance       Segment      Current        Drop
+=====  ===============  ===========  =============  ==========
+M2     46 ohm/um        5.4 um       3.8 uA         0.1 mV
+M5     3.9 ohm/um       5.4 um       76 uA          0.2 mV
+M6     1.3 ohm/um       10.8 um      152 uA         0.3 mV
+M7     0.74 ohm/um      10.8 um      303 uA         0.3 mV
+M8     0.25 ohm/um      10.8 um      303 uA         0.1 mV
+M9     0.25 ohm/um      71 um        2.0 mA         4.4 mV
+=====  ===============  ===========  =============  ==========
+
+The estimated drop is 5.4 mV, or 0.8% of the supply. The rest of the budget
+covers the vias, the current of a 256x64 macro, which is about twice the
+mean density over its area, and a logic power above the estimate. Sign-off's
+drop, from the workload's activity, is the figure that counts.
+
+5. Clock trees
+==============
+
+Each tree starts at its mux output (``u_*_clk_mux/u_out/Y``), and one tree
+serves both link rates. Its targets are listed below.
+
+=======================  ================  ======================================
+Target                   Value             Means
+=======================  ================  ======================================
+Insertion, fab_clk       350 ps            root placed by design, LVT buffers
+Insertion, lclk          350 ps            root in the link strip
+Skew, each domain        80 ps             tree builder, then repair
+Buffers                  LVT               BUFx4, BUFx8, BUFx12f
+Clock wire estimate      M5                ``set_wire_rc -clock -layer M5``
+=======================  ================  ======================================
+
+The platform estimates clock wires at 51 ohm/um, while M5, on which the trees
+are routed with M6 and M7, has 19 ohm/um, so the tree builder is given M5.
+The lclk tree must meet setup at 1 GHz and hold at 500 MHz through the same
+buffers, so the flow's constraints keep both link clocks on it. Port budgets
+count from the mean arrival at the registers, so after the tree is built the
+constraints are read again and timing is repaired against the built tree.
+
+6. Constraints
+==============
+
+6.1 Files
+---------
+
+The constraints are arranged by clock and interface in the files below. All
+times are in ps and capacitances in fF.
+
+==================  ================================================================
+File                Contents
+==================  ================================================================
+common.sdc          clocks, uncertainty, derates, port drivers and loads, crossings
+func_ports.sdc      port budgets of the functional modes
+func_full.sdc       full rate: case analysis, ports with lclk = lnk_clk_f
+func_half.sdc       half rate: case analysis, ports with lclk = lnk_clk_h
+scan_shift.sdc      shift: case analysis, every port on scan_clk
+flow.sdc            layout: all clocks on their trees, groups behind the muxes
+==================  ================================================================
+
+6.2 Clocks
+----------
+
+The five clocks are created on their ports in every mode. Setup uncertainty
+is 3% of each period and hold uncertainty 8 ps. Derates are 5% early and late
+on cells and nets, and 10% on the memories, which have a typical view only.
+
+=========  ===========  =================  =================
+Clock      Period (ps)  Setup uncertainty  Hold uncertainty
+=========  ===========  =================  =================
+fab_clk    1111         33.4               8
+lnk_clk_f  1000         30                 8
+lnk_clk_h  2000         60                 8
+reg_clk    10000        300                8
+scan_clk   10000        300                8
+=========  ===========  =================  =================
+
+6.3 Modes
+---------
+
+Case analysis on ``scan_mode`` stops at the select flip-flops of the clock
+muxes and does not reach the trees. Each sign-off mode therefore holds the
+enable of every mux source at the QN pin of its ``u_en<K>_s2`` flip-flop, which
+is 1 exactly while source K drives the mux. Each tree then carries one clock.
+The values are listed below.
+
+==============  =========  =========  =========  =========  =========  =========  =========
+Mode            core en0   core en1   reg en0    reg en1    link en0   link en1   link en2
+==============  =========  =========  =========  =========  =========  =========  =========
+func_full       1          0          1          0          1          0          0
+func_half       1          0          1          0          0          1          0
+scan_shift      0          1          0          1          0          0          1
+==============  =========  =========  =========  =========  =========  =========  =========
+
+``scan_mode`` and ``scan_en`` are held at 0 in the functional modes and at 1 in
+shift. The flow's own constraints leave both free and put all sources on
+their trees, with physically exclusive groups between the sources of each mux
+(fab_clk and scan_clk, reg_clk and scan_clk, and lnk_clk_f, lnk_clk_h and
+scan_clk), so one layout is built and repaired for every mode.
+
+6.4 Port budgets
+----------------
+
+Port budgets count from the mean clock arrival at the registers, through
+``at_mean_arrival``. The budgets are listed below.
+
+============================================  ==============  =====================
+Ports                                         Clock           Input and output
+============================================  ==============  =====================
+req_valid, req_data, req_ready                fab_clk         500 ps
+prb_valid, prb_hit, prb_txn_id                fab_clk         722.2 ps in (65%)
+rel_valid, rel_issued, rel_txn_id             fab_clk         722.2 ps out (65%)
+lnk_credit_*, lnk_hdr*, lnk_flit*,            lclk            500 ps at full rate,
+lnk_rate_ack                                                  1000 ps at half (50%)
+reg_req, reg_write, reg_addr, reg_wdata,      reg_clk         4000 ps
+reg_ack, reg_rdata
+scan_en, scan_in, scan_out                    scan_clk        4000 ps
+every data port in scan_shift                 scan_clk        4000 ps
+============================================  ==============  =====================
+
+The minimum delays are 0 throughout.
+
+6.5 Exceptions
+--------------
+
+Crossings and asynchronous inputs are bounded by ``set_max_delay
+-ignore_clock_latency`` of 1000 ps, one period of the fastest clock that any
+of them joins, with ``set_false_path -hold`` on the same paths. No crossing
+is removed by clock groups or a full false path. Each exception is listed
+below with its reason.
+
+=========================================  ===========================================================
+Exception                                  Reason
+=========================================  ===========================================================
+From fab_rst_n, lnk_rst_n, reg_rst_n,      Asynchronous inputs that reach only synchronizer first
+lnk_rate_half, lnk_retrain, scan_mode      stages. They get a zero input delay on a clock of their
+                                           side so that the bound holds them.
+From fab_clk, lnk_clk_f, lnk_clk_h,        Every first stage of ``mse_sync`` samples another clock's
+reg_clk to ``*_sync/stage_q[0]``           register (Gray pointers, requests, acknowledges, resets).
+                                           In shift these paths lie within scan_clk and are timed.
+From the other sources to each mux's       The first select flip-flop of each source samples the
+``u_en<K>_s1/D``                           enables of the other sources and the core's rate select.
+From ``u_regport/csr_write``, ``csr_addr``,  The command is held in reg_clk from the request's start
+``csr_wdata`` to fab_clk                   until the acknowledge, and read after the synchronized
+                                           request.
+From ``u_csr/csr_rdata`` to reg_clk        Held in the core while its acknowledge crosses.
+From ``u_spec_fifo/rows_q`` to lclk        A row is read only after the synchronized write pointer
+                                           has passed it.
+From ``u_throttle/thr_reserve`` to lclk    Held in the core while its request and acknowledge cross.
+Physically exclusive groups (flow only)    Sources that share a mux never drive it together.
+=========================================  ===========================================================
+
+6.6 Port drivers and loads
+--------------------------
+
+Every port has a driving cell of strength 8 at most and every output a load,
+chosen for the block that faces it. They are listed below and repeated in the
+sign-off configuration.
+
+===========================================  ====================  ========  ==============================================
+Ports                                        Driver                Load      Reason
+===========================================  ====================  ========  ==============================================
+fab_clk, lnk_clk_f, lnk_clk_h                BUFx8_ASAP7_75t_R     -         the SoC and link clock trees end in strong
+                                                                             buffers
+reg_clk, scan_clk                            BUFx4_ASAP7_75t_R     -         100 MHz clocks of the controllers
+West: req_*, prb_*, rel_*, fab_rst_n         BUFx4_ASAP7_75t_R     4 fF      the home agent abuts the west edge; a
+                                                                             register and about 10 um of wire
+East: lnk_*                                  BUFx6f_ASAP7_75t_R    6 fF      the link controller lies across a channel of
+                                                                             about 20 um (0.17 fF/um) and a register
+South: reg_*, scan_*, reg_rst_n              BUFx2_ASAP7_75t_R     3 fF      register and test controllers at 100 MHz
+===========================================  ====================  ========  ==============================================
+
+7. Flow
+=======
+
+The stages are those of OpenROAD-flow-scripts, run from the Makefile, and each
+reruns only when the content of its inputs changes. Each leaves a DEF beside
+its database. The targets are listed below.
+
+==================  ======================================================================
+Target              Result
+==================  ======================================================================
+synth               flat netlist at the slow corner, registers kept by name and polarity
+floorplan           outline, macros, pins, taps and power grid
+place               global placement, clock-mux roots
+cts                 resizing, detailed placement, clock trees, repair against the tree
+route, final, gds   routing, fill and final report, GDS
+ci-flow             synth to place, then the placed-design and floorplan checks
+timing              slow-corner timing of a stage in every sign-off mode
+==================  ======================================================================
+
+``make ci-flow`` fails on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or a supply pin on no net, and
+``scripts/check_floorplan.py`` then holds the placed design to the outline,
+utilization, keep-outs, pin sides, macro orientation and routing layers, and
+to the eight scan chains once they are stitched.
