@@ -85,7 +85,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=half_miss",
+      "+test=credit_starve",
+      "+test=rate_switch",
+      "+test=hazard",
+      "+test=stride",
+      "+test=reset_fab",
+      "+test=reset_link",
+      "+test=reset_reg",
+      "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -192,11 +192,15 @@ module mse_link (
   // Flit output
   // ============================================================================
 
+  // The flit register is reset and loaded only with a flit, so the port never
+  // shows unknown data to the link controller.
   always_ff @(posedge clk) begin
     lnk_flit_valid <= send_any;
-    if (send_demand)
+    if (rst | fab_rst)
+      lnk_flit <= '0;
+    else if (send_demand)
       lnk_flit <= ofifo_data;
-    else
+    else if (send_spec)
       lnk_flit <= {31'd0, 1'b1, sfifo_data};
   end
 

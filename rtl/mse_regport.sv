@@ -80,7 +80,9 @@ module mse_regport (
   end
 
   always_ff @(posedge clk) begin
-    if (csr_req & ack_seen)
+    if (rst)
+      reg_rdata <= '0;
+    else if (csr_req & ack_seen)
       reg_rdata <= csr_rdata;
   end
 
