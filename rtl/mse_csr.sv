@@ -234,7 +234,9 @@ module mse_csr (
   end
 
   always_ff @(posedge clk) begin
-    if (access & ~csr_write)
+    if (rst)
+      csr_rdata <= '0;
+    else if (access & ~csr_write)
       csr_rdata <= read_value;
   end
 

@@ -46,6 +46,7 @@ module mse_rate_ctrl (
   always_ff @(posedge clk) begin
     if (link_rst) begin
       rate_half_sel <= rate_seen;
+      rate_applied  <= rate_seen;
       settle_q      <= SETTLE_CYCLES;
       link_hold     <= 1'b1;
     end else if (settle_q != 5'd0) begin
