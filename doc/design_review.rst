@@ -72,7 +72,7 @@ The table lists every finding with its severity and status.
        only 64 entries, and 48 entries allowed 0.83 requests per cycle.
      - serious
      - Only the attributes go to the body macros, as 128 rows of 64 bits;
-       usable range 64 to 96, default 80.
+       usable range 64 to 96, default 72.
      - Synthesis and a short simulation at 64 and 96 entries; throughput
        figure of ``test=workload``.
    * - R6
@@ -159,7 +159,7 @@ The table lists every finding with its severity and status.
      - serious
      - Speculative flits get their own flip-flop FIFO; demand flits go first,
        with a 16-cycle bound on a passed-over speculative flit; lines stay in
-       the hazard chain until their flits leave; default of 80 entries.
+       the hazard chain until their flits leave; 72 entries sustain the workload.
      - ``test=credit_starve``, ``test=half_miss``; message model.
    * - S6
      - A reset's asynchronous assertion reached pointer bits in a running

@@ -157,7 +157,7 @@ read.
 4.1 Entries
 -----------
 
-``PENDING_ENTRIES`` entries (80 by default, 64 to 96 usable) are held in
+``PENDING_ENTRIES`` entries (72 by default, 64 to 96 usable) are held in
 flip-flops. An entry holds the fields below.
 
 =============  =====  ========================================================
@@ -374,11 +374,30 @@ word.
 8. Sizing
 =========
 
-``PENDING_ENTRIES`` sets the size most, at about 190 cells an entry. An entry
-lives from edge 1 to its probe lookup (about 58 cycles with the 56-cycle probe
-round trip), or until its flit has been driven on the link and the commit
+``PENDING_ENTRIES`` sets the size most, at about 470 synthesized cells an
+entry (the hazard compare, the predecessor select and the entry flip-flops). An
+entry lives from edge 1 to its probe lookup (about 58 cycles with the 56-cycle
+probe round trip), or until its flit has been driven on the link and the commit
 pointer has come back, whichever is later. A demand flit adds about 12 core
 cycles after the lookup (write, synchronization, macro read, drive and the way
-back), so an entry lives up to about 70 cycles, and one request per cycle
-needs about 72 entries. The default of 80 leaves margin for bursts of demand
-flits and link retrains.
+back), so an entry lives up to about 70 cycles.
+
+The first synthesis gave the cell counts below, and the sustained workload of
+the testbench (full rate, 56-cycle probes, 30% probe hits) gave the accepted
+requests per 1000 cycles in the last column.
+
+=======  ===========  ===========  ==================
+Entries  Cells        Registers    Accepted per 1000
+=======  ===========  ===========  ==================
+64       48,384       12,302       941
+68       --           --           981
+72       about 52,500 --           1000
+80       56,700       14,019       1000
+96       63,380       15,602       --
+=======  ===========  ===========  ==================
+
+The entry count is set to 72, the smallest that sustains one request per cycle
+in the workload, and so the nearest to the planned 48,000 instances that meets
+the throughput target. At 64 entries the block would be 48,000 cells but would
+accept only 94% of the requests, so the planned size is corrected to about
+52,000 synthesized cells rather than the throughput target being missed.

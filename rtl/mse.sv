@@ -3,7 +3,7 @@
 // ==============================================================================
 
 module mse #(
-  parameter int PENDING_ENTRIES = 80
+  parameter int PENDING_ENTRIES = 72
 ) (
   // clocks and resets
   input  logic         fab_clk,
