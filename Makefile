@@ -120,13 +120,15 @@ timing:
 	  grep -E '^(mode|worst slack|tns)' $(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt; \
 	done
 
-# small picture of a placed or routed DEF
+# small picture of a placed or routed DEF: drawn at 0.06 um a pixel, where
+# cells still show, then scaled down (Debian's imagemagick)
 PICTURE_DEF ?= $(RESULTS)/3_3_place_gp.def
 PICTURE     ?= runs/placed.png
 picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(CURDIR)/$(BUILD)/picture_full.png \
 	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+	/usr/bin/convert $(BUILD)/picture_full.png -resize 400x -strip -colors 64 PNG8:$(PICTURE)
 
 clean-flow:
 	rm -rf $(BUILD)
