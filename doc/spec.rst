@@ -371,7 +371,30 @@ own models of all four macros under rtl/macros. A read returns the word at
 the address sampled on the clock edge, one edge later, and a write replaces the
 word.
 
-8. Sizing
+8. Test
+=======
+
+Scan flip-flops replace the plain ones after the floorplan, and eight chains
+are stitched by placement after global placement, so that each chain runs
+through one region of the die. A lockup latch sits wherever a chain passes
+from one clock tree to another. The reset synchronizers and the clock-mux
+select flip-flops are left off the chains, because they must keep their
+synchronizing stages in shift and capture, and no chain ends on the first
+stage of a synchronizer. The clock gates take ``scan_en`` as their test
+enable, so every register shifts. ``scan_mode`` switches all three trees to
+``scan_clk`` through the glitch-free muxes.
+
+9. Power
+========
+
+The block has one supply. Its power grid and static drop budget are given in
+the implementation document. The macros are taken at 2.5 mW for each
+fakeram_256x64 and 1.5 mW for each other macro, 17.5 mW in all, as the
+specification states. Clock gates cut the clock of the pending entries, the
+configuration and counter registers and the tracker pipeline when they hold,
+and the flit register loads only with a flit.
+
+10. Sizing
 =========
 
 ``PENDING_ENTRIES`` sets the size most, at about 470 synthesized cells an
