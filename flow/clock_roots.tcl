@@ -14,16 +14,37 @@ proc pin_location {name} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The mux's own cells are found by name. Its select logic has made-up
+# names, so the small gates that share a net of few pins with them follow.
 proc move_mux {mux x y} {
-  set moved 0
+  set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match "$mux/*" [string map {\\ {}} [$inst getName]]]} {
-      $inst setLocation [expr {int($x)}] [expr {int($y)}]
-      $inst setPlacementStatus PLACED
-      incr moved
+      lappend cells $inst
     }
   }
-  puts "clock_roots: $mux, $moved cells at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+  set named [llength $cells]
+  foreach inst [lrange $cells 0 [expr {$named - 1}]] {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        set master [[$cell getMaster] getName]
+        if {$cell ni $cells && ![[$cell getMaster] isBlock] && ![string match "DFF*" $master]} {
+          lappend cells $cell
+        }
+      }
+    }
+  }
+  foreach inst $cells {
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "clock_roots: $mux, $named cells and [expr {[llength $cells] - $named}] select gates at\
+    ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
 }
 
 # core mux: halfway from the fab_clk pin to the centre of the core

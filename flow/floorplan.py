@@ -18,12 +18,15 @@ ASPECT = 1.6                   # height over width
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
 TRACK = 0.048                  # M4 and M5 pitch, on which macros are placed
+M4_OFFSET = 0.012              # first M4 track above the die's edge
 CORE_MARGIN = 2.160            # on the site, row and track grids
 
 CHANNEL_MAX = 16.0             # tracker channels
 CHANNEL_MIN = 12.0
 LINK_STRIP = 20.0              # lclk logic between the FIFO macros and the east pins
 MACRO_GAP = 6.0                # vertical gap between stacked macros
+BACK_GAP = 0.192               # between macros back to back, for M4 spacing
+ROW_GAP = 0.960                # between the tracker rows, for pin access
 HOLD_STRIP = 3.0               # soft keep-out along each pin edge, kept for hold buffers
 
 TAG = "fakeram_256x64"
@@ -111,7 +114,7 @@ def plan(cell_area, macro_area, sizes):
     # counters under their tags and the history pair at the east end, so
     # the row spans 3 tags, 1 counter, 2 histories and three channels. A core
     # too narrow for channels of 12 um is widened at the same aspect.
-    row_macros = 3 * tag_w + ctr_w + 2 * hist_w
+    row_macros = 3 * tag_w + ctr_w + 2 * hist_w + 2 * BACK_GAP
     if width < row_macros + 3 * CHANNEL_MIN:
         width = snap(row_macros + 3 * CHANNEL_MIN + 0.216, 0.432)
         height = snap(width * ASPECT, ROW_HEIGHT)
@@ -125,11 +128,11 @@ def plan(cell_area, macro_area, sizes):
                        "x": snap(x, TRACK), "y": snap_down(y, TRACK), "w": w, "h": h, "pins": pin_edge})
 
     upper = height - macro_h
-    lower = height - 2 * macro_h
+    lower = height - 2 * macro_h - ROW_GAP
 
     # tracker, upper row
     x_a = tag_w                          # west edge of channel A
-    x_b = x_a + channel + 2 * tag_w      # west edge of channel B
+    x_b = x_a + channel + 2 * tag_w + BACK_GAP  # west edge of channel B
     add(TAG, "u_tracker tag_sram 0", "MY", 0.0, upper, tag_w, macro_h, "tracker")
     add(TAG, "u_tracker tag_sram 1", "R0", x_a + channel, upper, tag_w, macro_h, "tracker")
     add(TAG, "u_tracker tag_sram 2", "MY", x_b - tag_w, upper, tag_w, macro_h, "tracker")
@@ -145,6 +148,8 @@ def plan(cell_area, macro_area, sizes):
     add(CTR, "u_tracker ctr_sram 3", "R0", x_ctr3, lower, ctr_w, macro_h, "tracker")
     x_hist1 = width - hist_w
     x_hist0 = x_hist1 - channel - hist_w
+    if x_hist0 < x_ctr3 + ctr_w + BACK_GAP:
+        raise SystemExit("floorplan: the history pair overlaps the counter of way 3")
     add(HIST, "u_tracker hist_sram 0", "MY", x_hist0, lower, hist_w, macro_h, "tracker")
     add(HIST, "u_tracker hist_sram 1", "R0", x_hist1, lower, hist_w, macro_h, "tracker")
 
@@ -178,7 +183,7 @@ def plan(cell_area, macro_area, sizes):
     # pin regions, in um along each edge of the die
     die_w = width + 2 * CORE_MARGIN
     die_h = height + 2 * CORE_MARGIN
-    fab_y = snap(die_h / 2, 0.048)
+    fab_y = round(M4_OFFSET + round((die_h / 2 - M4_OFFSET) / TRACK) * TRACK, 4)
     pins = {
         "fab_clk": {"edge": "west", "at": fab_y},
         "regions": [
