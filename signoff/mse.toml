@@ -91,18 +91,18 @@ gds   = "build/flow/orfs/results/asap7/mse/base/6_final.gds"
 [power]
 mode = "func_full"
 sources.VDD = [
-  ["M9",   6.56,  36.0], ["M9",   6.56, 107.2], ["M9",   6.56, 178.4],
-  ["M9",  17.36,  36.0], ["M9",  17.36, 107.2], ["M9",  17.36, 178.4],
-  ["M9",  28.16,  36.0], ["M9",  28.16, 107.2], ["M9",  28.16, 178.4],
-  ["M9",  38.96,  36.0], ["M9",  38.96, 107.2], ["M9",  38.96, 178.4],
-  ["M9",  49.76,  36.0], ["M9",  49.76, 107.2], ["M9",  49.76, 178.4],
-  ["M9",  60.56,  36.0], ["M9",  60.56, 107.2], ["M9",  60.56, 178.4],
-  ["M9",  71.36,  36.0], ["M9",  71.36, 107.2], ["M9",  71.36, 178.4],
-  ["M9",  82.16,  36.0], ["M9",  82.16, 107.2], ["M9",  82.16, 178.4],
-  ["M9",  92.96,  36.0], ["M9",  92.96, 107.2], ["M9",  92.96, 178.4],
-  ["M9", 103.76,  36.0], ["M9", 103.76, 107.2], ["M9", 103.76, 178.4],
-  ["M9", 114.56,  36.0], ["M9", 114.56, 107.2], ["M9", 114.56, 178.4],
-  ["M9", 125.36,  36.0], ["M9", 125.36, 107.2], ["M9", 125.36, 178.4],
+  ["M9",   6.96,  36.0], ["M9",   6.96, 107.2], ["M9",   6.96, 178.4],
+  ["M9",  17.76,  36.0], ["M9",  17.76, 107.2], ["M9",  17.76, 178.4],
+  ["M9",  28.56,  36.0], ["M9",  28.56, 107.2], ["M9",  28.56, 178.4],
+  ["M9",  39.36,  36.0], ["M9",  39.36, 107.2], ["M9",  39.36, 178.4],
+  ["M9",  50.16,  36.0], ["M9",  50.16, 107.2], ["M9",  50.16, 178.4],
+  ["M9",  60.96,  36.0], ["M9",  60.96, 107.2], ["M9",  60.96, 178.4],
+  ["M9",  71.76,  36.0], ["M9",  71.76, 107.2], ["M9",  71.76, 178.4],
+  ["M9",  82.56,  36.0], ["M9",  82.56, 107.2], ["M9",  82.56, 178.4],
+  ["M9",  93.36,  36.0], ["M9",  93.36, 107.2], ["M9",  93.36, 178.4],
+  ["M9", 104.16,  36.0], ["M9", 104.16, 107.2], ["M9", 104.16, 178.4],
+  ["M9", 114.96,  36.0], ["M9", 114.96, 107.2], ["M9", 114.96, 178.4],
+  ["M9", 125.76,  36.0], ["M9", 125.76, 107.2], ["M9", 125.76, 178.4],
 ]
 sources.VSS = [
   ["M9",   4.16,  36.0], ["M9",   4.16, 107.2], ["M9",   4.16, 178.4],
