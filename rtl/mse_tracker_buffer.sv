@@ -72,37 +72,50 @@ module mse_tracker_buffer #(
   // Entry choice
   // ============================================================================
 
+  // An entry stays after its write-back, clean, so an active set keeps
+  // hitting here. A clean entry is replaced without a write, starting at the
+  // entry after the last one allocated.
+  logic [3:0] dirty_q;
+  logic [1:0] next_q;
   logic [3:0] candidate;
-  logic [1:0] free_index;
+  logic [3:0] replaceable;
+  logic [1:0] first_index;
+  logic [1:0] replace_index;
   logic [1:0] victim_index;
 
-  assign candidate = valid_q & ~excluded;
+  assign candidate   = valid_q & ~excluded;
+  assign replaceable = ~valid_q | (candidate & ~dirty_q);
 
   always_comb begin
-    free_index = 2'd0;
+    first_index = 2'd0;
     for (int e = 3; e >= 0; e--) begin
-      if (!valid_q[e]) free_index = 2'(e);
+      if (replaceable[e]) first_index = 2'(e);
     end
   end
+
+  assign replace_index = replaceable[next_q] ? next_q : first_index;
 
   always_comb begin
     victim_index = 2'd0;
     for (int e = 3; e >= 0; e--) begin
-      if (candidate[e]) victim_index = 2'(e);
+      if (candidate[e] && dirty_q[e]) victim_index = 2'(e);
     end
   end
 
-  // An eviction always finds a victim: at most two entries are pinned, and
-  // the posted set is not held when the buffer must evict.
-  logic merge;
-  logic drain;
+  // An eviction always finds a victim: at most two entries are pinned, the
+  // posted set is not held when the buffer must evict, and every other
+  // entry is dirty.
+  logic       merge;
+  logic       drain;
+  logic [1:0] post_index;
 
   assign merge       = |post_match;
-  assign evict       = post_valid & ~merge & (&valid_q);
-  assign drain       = ~evict & slot_free & (|candidate);
+  assign evict       = post_valid & ~merge & ~(|replaceable);
+  assign drain       = ~evict & slot_free & (|(candidate & dirty_q));
   assign write_valid = evict | drain;
   assign write_set   = set_q[victim_index];
   assign write_word  = word_q[victim_index];
+  assign post_index  = evict ? victim_index : replace_index;
 
   // ============================================================================
   // Entry update
@@ -111,12 +124,21 @@ module mse_tracker_buffer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= '0;
+      dirty_q <= '0;
+      next_q  <= '0;
     end else begin
-      if (post_valid && !merge) begin
-        valid_q[evict ? victim_index : free_index] <= 1'b1;
-      end
       if (drain) begin
-        valid_q[victim_index] <= 1'b0;
+        dirty_q[victim_index] <= 1'b0;
+      end
+      for (int e = 0; e < 4; e++) begin
+        if (post_match[e]) begin
+          dirty_q[e] <= 1'b1;
+        end
+      end
+      if (post_valid && !merge) begin
+        valid_q[post_index] <= 1'b1;
+        dirty_q[post_index] <= 1'b1;
+        next_q              <= post_index + 2'd1;
       end
     end
   end
@@ -128,8 +150,8 @@ module mse_tracker_buffer #(
       end
     end
     if (post_valid && !merge) begin
-      set_q[evict ? victim_index : free_index]  <= post_set;
-      word_q[evict ? victim_index : free_index] <= post_word;
+      set_q[post_index]  <= post_set;
+      word_q[post_index] <= post_word;
     end
   end
 
