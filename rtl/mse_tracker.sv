@@ -463,6 +463,9 @@ module mse_tracker #(
   logic        oc_direct;
   logic        queue_head_valid;
   logic [16:0] queue_head;
+  logic        queue_second_valid;
+  logic [16:0] queue_second;
+  logic [16:0] queue_item;
   logic        queue_issue;
   logic        queue_pop;
   logic        read1_valid;
@@ -522,12 +525,12 @@ module mse_tracker #(
       .write_word       (ctr_write_word[w])
     );
 
-    assign queue_slot    = queue_issue & (queue_head[9:8] == 2'(w)) & ~sweep_q & ~ctr_evict_needed[w];
+    assign queue_slot    = queue_issue & (queue_item[9:8] == 2'(w)) & ~sweep_q & ~ctr_evict_needed[w];
     assign queue_read[w] = queue_slot & ~ctr_read[w];
 
     // The counter read is the latest select, so the address of every other
     // access is formed from registers alone.
-    assign spare_addr = queue_slot ? queue_head[7:0] : ctr_write_set[w];
+    assign spare_addr = queue_slot ? queue_item[7:0] : ctr_write_set[w];
     assign macro_we   = sweep_q | ctr_write_valid[w];
     assign macro_addr = sweep_q      ? sweep_addr_q :
                         ctr_evict[w] ? ctr_write_set[w] :
@@ -732,17 +735,23 @@ module mse_tracker #(
     .pop         (queue_pop),
     .head_valid  (queue_head_valid),
     .head_item   (queue_head),
+    .second_valid (queue_second_valid),
+    .second_item  (queue_second),
     .dropped     (queue_dropped)
   );
 
   // queued outcome: read at a free slot, merge two edges later
   // The head is popped at the edge after its read, because the read itself
-  // is decided late in the tag stage. One read is issued every other cycle,
-  // and a head dropped in the read cycle is not popped a second time.
+  // is decided late in the tag stage. While it waits for that pop, the entry
+  // behind it is issued, so one read can go out in every cycle. A head
+  // dropped in the read cycle is not popped a second time.
   logic read1_dropped;
+  logic issue_second;
 
-  assign queue_issue = queue_head_valid & ~read1_valid;
-  assign queue_pop   = read1_valid & ~read1_dropped;
+  assign issue_second = read1_valid & ~read1_dropped;
+  assign queue_issue  = issue_second ? queue_second_valid : queue_head_valid;
+  assign queue_item   = issue_second ? queue_second : queue_head;
+  assign queue_pop    = read1_valid & ~read1_dropped;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -756,7 +765,7 @@ module mse_tracker #(
 
   always_ff @(posedge clk) begin
     read1_dropped <= queue_dropped;
-    read1_item    <= queue_head;
+    read1_item    <= queue_item;
     read2_item    <= read1_item;
   end
 

@@ -10,6 +10,8 @@ module mse_tracker_outcome_queue (
   input  logic        pop,
   output logic        head_valid,
   output logic [16:0] head_item,
+  output logic        second_valid,
+  output logic [16:0] second_item,
   output logic        dropped
 );
 
@@ -22,6 +24,13 @@ module mse_tracker_outcome_queue (
   assign full       = count_q[3];
   assign head_valid = count_q != 4'd0;
   assign head_item  = item_q[head_q];
+
+  // entry behind the head
+  logic [2:0] second_q;
+
+  assign second_q     = head_q + 3'd1;
+  assign second_valid = count_q > 4'd1;
+  assign second_item  = item_q[second_q];
 
   // A push into a full queue overwrites the oldest entry.
   assign dropped = push & full & ~pop;
