@@ -142,7 +142,8 @@ held, probe hit          0         none
 =======================  ========  =========================================
 
 A request is speculated only when the decision that its pipeline makes at edge
-5 is to speculate and no probe result for it has been sampled by edge 4. A probe
+5 is to speculate, no probe result for it has been sampled by edge 4, and the
+eight-entry speculative FIFO has room at edge 6. A probe
 result sampled at edges 1 to 4 therefore always makes the request held, so the
 release and the link agree. The speculative flit is written to the speculative
 FIFO at edge 6.
@@ -323,7 +324,8 @@ Updates and outcomes that find no free slot are dropped and counted in
 ``UPDATE_DROPS`` and ``OUTCOME_DROPS``. With one stream, or with streams in
 distinct sets and at most four of them with each value of f, at up to
 one request per cycle, no update or outcome is dropped or held, and the
-decisions are exactly those above. When both history ways hold the tag, way 0
+decisions are exactly those above, as long as the speculative FIFO has room
+(the link keeps up with the flits). When both history ways hold the tag, way 0
 is used. A hit with d = 0 changes nothing. With a unit-stride
 stream at one request per cycle, the request at offset k (k >= 3 from a new
 stream with no history) is speculated at the default threshold of 2.

@@ -113,7 +113,9 @@ each cycle.
 Updates are posted into a write-back buffer of four entries per way and macro
 kind, which merges updates to one set, so an active stream holds one entry. An
 entry is written to its macro when it is evicted or when its macro has a free
-slot. An eviction that finds no free slot takes the read slot of the next
+slot, and then stays in the buffer, clean, so that the stream's outcomes about
+58 cycles later still merge there. Only dirty entries are drained or written on
+eviction; a clean one is replaced without a write. An eviction that finds no free slot takes the read slot of the next
 request; that request is held (never speculated) and makes no update. An
 outcome update carries the set, the way and a 6-bit partial tag. It merges into
 the counter buffer when its entry is there, and otherwise waits in an
