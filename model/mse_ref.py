@@ -286,9 +286,11 @@ def stride_items():
             regions.append(region)
             used.add(region)
         region += 7
+    # A request every other cycle keeps the flits within the link's rate, so
+    # the speculative FIFO never fills and every decision is the model's.
     for offset in range(48):
         for region in regions:
-            items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, region << 6 | offset))
+            items.append(Item(KIND_REQUEST, 2, PROBE_DELAY, 0, region << 6 | offset))
     drain()
 
     # probe hits at a slow rate stop speculation until misses catch up
