@@ -115,6 +115,7 @@ timing:
 	@mkdir -p $(BUILD)/timing/$(TIMING_STAGE)
 	@for mode in $(MODES); do \
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(RESULTS)/$(TIMING_STAGE).odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  STAGE_SPEF=$(RESULTS)/$(TIMING_STAGE).spef \
 	  PLACED=$(if $(filter 2_%,$(TIMING_STAGE)),0,1) CLOCKED=$(if $(filter 4_% 5_% 6_%,$(TIMING_STAGE)),1,0) LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
 	  $(call layout_tcl,flow/report_timing.tcl,$(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt) || exit 1; \
 	  grep -E '^(mode|worst slack|tns)' $(BUILD)/timing/$(TIMING_STAGE)/$$mode.rpt; \

@@ -18,8 +18,11 @@ if {$::env(CLOCKED)} {
   set_propagated_clock [all_clocks]
 }
 
-# Cells have no place before global placement, so wires are left out there.
-if {$::env(PLACED)} {
+# Cells have no place before global placement, so wires are left out
+# there. A routed stage with extracted parasitics reads them.
+if {[file exists $::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} elseif {$::env(PLACED)} {
   estimate_parasitics -placement
 }
 
