@@ -9,8 +9,8 @@ Bawku-MSE implementation
 1. Design
 =========
 
-The block is laid out flat in ASAP7, on a core 131.3 um wide and 210.1 um
-tall that holds about 57,000 cells and the 15 memories. The memories form
+The block is laid out flat in ASAP7, on a core 129.2 um wide and 206.6 um
+tall that holds about 54,000 cells and the 15 memories. The memories form
 three groups that follow the data flow. The tracker macros fill the north
 edge in two rows, the pending bodies sit in the middle of the west half, and
 the three FIFO macros stand in a strip along the east edge beside the link
@@ -34,18 +34,19 @@ The core area is the cell and macro area at the starting utilization of
 54%, and the core is 1.6 times as tall as it is wide. The derivation from
 the first synthesis of the full RTL is given below.
 
-==========================================  ============  =========================
-Quantity                                    Value         Source
-==========================================  ============  =========================
-Standard-cell area                          8,729 um2     synthesized netlist, LEF
-Macro area (15 memories)                    6,134 um2     LEF sizes
-Core area at 54%                            27,524 um2    (8,729 + 6,134) / 0.54
-Core width                                  131.328 um    sqrt(27,524 / 1.6), on 0.432 um
-Core height                                 210.060 um    1.6 x width, on the 0.27 um rows
-Utilization at the start                    53.9%         after rounding
-Core margin                                 2.16 um       on the site, row and track grids
-Die                                         135.648 x 214.380 um
-==========================================  ============  =========================
+==========================================  ====================  ================================
+Quantity                                    Value                 Source
+==========================================  ====================  ================================
+Standard cells                              53,732                synthesized netlist
+Standard-cell area                          8,324 um2             netlist and LEF sizes
+Macro area (15 memories)                    6,134 um2             LEF sizes
+Core area at 54%                            26,774 um2            (8,324 + 6,134) / 0.54
+Core width                                  129.168 um            sqrt(area / 1.6), on 0.432 um
+Core height                                 206.550 um            1.6 x width, on the 0.27 um rows
+Utilization at the start                    54.2%                 after rounding
+Core margin                                 2.16 um               on the site, row and track grids
+Die                                         133.488 x 210.870 um  core and margins
+==========================================  ====================  ================================
 
 The margin of 2.16 um is a whole number of sites (0.054 um), rows (0.27 um)
 and M4 and M5 tracks (0.048 um), so the macros, which are placed on the
@@ -87,26 +88,28 @@ of the lower left corner.
 =================  =================  ======  ==========  ==========  ======================
 Macro              Master             Orient  x (um)      y (um)      Pins face
 =================  =================  ======  ==========  ==========  ======================
-tag way 0          fakeram_256x64     MY      0.000       168.048     channel A
-tag way 1          fakeram_256x64     R0      32.736      168.048     channel A
-tag way 2          fakeram_256x64     MY      49.488      168.048     channel B
-tag way 3          fakeram_256x64     R0      82.224      168.048     channel B
-counter way 0      fakeram7_256x32    MY      0.000       126.048     channel A
-counter way 1      fakeram7_256x32    R0      32.736      126.048     channel A
-counter way 2      fakeram7_256x32    MY      57.840      126.048     channel B
-counter way 3      fakeram7_256x32    R0      82.224      126.048     channel B
-history way 0      fakeram7_256x34    MY      97.392      126.048     channel C
-history way 1      fakeram7_256x34    R0      122.352     126.048     channel C
-body 0             fakeregfile_64x64  R0      52.512      91.872      pending table (west)
-body 1             fakeregfile_64x64  R0      52.512      57.840      pending table (west)
-out FIFO low       fakeregfile_64x64  MY      102.912     83.088      link strip (east)
-out FIFO high      fakeregfile_64x64  MY      102.912     49.104      link strip (east)
-back FIFO          fakeregfile_64x64  MY      102.912     15.120      link strip (east)
+tag way 0          fakeram_256x64     MY      0.000       164.544     channel A
+tag way 1          fakeram_256x64     R0      32.736      164.544     channel A
+tag way 2          fakeram_256x64     MY      49.680      164.544     channel B
+tag way 3          fakeram_256x64     R0      82.416      164.544     channel B
+counter way 0      fakeram7_256x32    MY      0.000       121.584     channel A
+counter way 1      fakeram7_256x32    R0      32.736      121.584     channel A
+counter way 2      fakeram7_256x32    MY      58.032      121.584     channel B
+counter way 3      fakeram7_256x32    R0      82.416      121.584     channel B
+history way 0      fakeram7_256x34    MY      95.232      121.584     channel C
+history way 1      fakeram7_256x34    R0      120.192     121.584     channel C
+body 0             fakeregfile_64x64  R0      51.648      87.552      pending table (west)
+body 1             fakeregfile_64x64  R0      51.648      53.520      pending table (west)
+out FIFO low       fakeregfile_64x64  MY      100.752     80.688      link strip (east)
+out FIFO high      fakeregfile_64x64  MY      100.752     46.656      link strip (east)
+back FIFO          fakeregfile_64x64  MY      100.752     12.672      link strip (east)
 =================  =================  ======  ==========  ==========  ======================
 
 Widths are rounded up to whole M4 tracks (16.752, 8.400 and 8.976 um), so
-that macros placed back to back never overlap after ``place_macro`` snaps
-them to the track grid. The counter of way 0 stands flush with the west edge
+that macros never overlap after ``place_macro`` snaps them to the track grid.
+Macros back to back stand 0.192 um apart and the two tracker rows 0.96 um,
+because abutting M4 obstructions break the M4 spacing rule and the counter
+pins near the top edge need a track above them. The counter of way 0 stands flush with the west edge
 under the tag of way 0, rather than with its pin edge on channel A, so no
 narrow pocket is left between it and the core edge.
 
@@ -115,9 +118,10 @@ narrow pocket is left between it and the core edge.
 
 The three tracker channels are equal and as wide as the core allows, up to
 16 um. The lower row spans three tag widths, one counter width, two history
-widths and the three channels, which gives the channel width below.
+widths, two gaps between macros back to back and the three channels, which
+gives the channel width below.
 
-  channel = min(16, (131.328 - 3 x 16.752 - 8.400 - 2 x 8.976) / 3) = 16 um,
+  channel = min(16, (129.168 - 3 x 16.752 - 8.400 - 2 x 8.976 - 2 x 0.192) / 3) = 16 um,
   rounded down to 15.984 um on the track grid.
 
 Channel A serves ways 0 and 1 in both rows, channel B ways 2 and 3, and
@@ -155,14 +159,15 @@ The fab_clk pin is at the middle of the west edge. The insertion budget of
 buffer levels), so the roots of the three trees are placed by design and not
 left to the placer. After global placement, ``flow/clock_roots.tcl`` moves the
 cells of each clock mux to its root, and detailed placement legalizes them
-there. The roots are listed below.
+there, together with the select gates that share a net with them. The roots
+are listed below.
 
 ==============  ======================================================  ========================
 Mux             Root                                                    Present place (um)
 ==============  ======================================================  ========================
-u_core_clk_mux  halfway from the fab_clk pin to the centre of the core  (33.9, 107.2)
-u_link_clk_mux  10 um inside the east edge, level with the link clocks  (123.5, 47.9)
-u_reg_clk_mux   10 um above the reg_clk pin                             (105.8, 12.2)
+u_core_clk_mux  halfway from the fab_clk pin to the centre of the core  (33.4, 105.4)
+u_link_clk_mux  10 um inside the east edge, level with the link clocks  (121.3, 45.0)
+u_reg_clk_mux   10 um above the reg_clk pin                             (79.1, 12.2)
 ==============  ======================================================  ========================
 
 3. Pin plan
@@ -174,20 +179,20 @@ Each group keeps its bit order, and the pin step of placement may move pins
 within their stretch towards the cells that they serve. The stretches are
 listed below, measured from the south-west corner of the die.
 
-=====================================================  =====  ========================  =====
-Ports                                                  Edge   Stretch (um)              Layer
-=====================================================  =====  ========================  =====
-fab_clk                                                west   107.184 (fixed)           M4
-req_valid, req_data, req_ready                         west   109.2 to 132.9            M4
-prb_valid, prb_hit, prb_txn_id, rel_valid,             west   47.2 to 105.2             M4
-rel_issued, rel_txn_id, fab_rst_n
-lnk_clk_f, lnk_clk_h, lnk_rst_n, lnk_rate_half,        east   17.3 to 113.3             M4
-lnk_retrain, lnk_rate_ack, lnk_credit_*, lnk_hdr*,
-lnk_flit*
-reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,      south  20.3 to 115.3             M5
-reg_wdata, reg_ack, reg_rdata, scan_clk, scan_mode,
-scan_en, scan_in, scan_out
-=====================================================  =====  ========================  =====
+=================  ====================================================  =====  ===============  =====
+Group              Ports                                                 Edge   Stretch (um)     Layer
+=================  ====================================================  =====  ===============  =====
+Fabric clock       fab_clk                                               west   105.420 (fixed)  M4
+Request            req_valid, req_data, req_ready                        west   107.4 to 130.7   M4
+Probe, release     prb_valid, prb_hit, prb_txn_id, rel_valid,            west   46.4 to 103.4    M4
+                   rel_issued, rel_txn_id, fab_rst_n
+Link               lnk_clk_f, lnk_clk_h, lnk_rst_n, lnk_rate_half,       east   14.8 to 110.8    M4
+                   lnk_retrain, lnk_rate_ack, lnk_credit_*, lnk_hdr*,
+                   lnk_flit*
+Register and scan  reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,     south  20.0 to 113.5    M5
+                   reg_wdata, reg_ack, reg_rdata, scan_clk, scan_mode,
+                   scan_en, scan_in, scan_out
+=================  ====================================================  =====  ===============  =====
 
 The link stretch spans the FIFO macros, so the flit and header registers sit
 between the macros' pins and the port. The request stretch lies just north
@@ -214,7 +219,9 @@ M8     horizontal  1.6 um    10.8 um   mesh
 M9     vertical    1.6 um    10.8 um   mesh and the block's supply pins
 =====  ==========  ========  ========  =============================================
 
-Each pitch holds one VDD and one VSS strap. The memories' supply pins are
+Each pitch holds one VDD and one VSS strap, and the M8 and M9 straps of a
+pair stand 1.2 um apart, since the deck wants 1 um beside metal over 1 um
+wide. The memories' supply pins are
 horizontal M4 bars, which the M5 straps cross and reach by vias. Vias from M6
 to M7 are spaced 0.078 um and from M8 to M9 0.114 um, because the default
 arrays of the grid generator break the deck's via spacing there. The platform
@@ -227,7 +234,7 @@ them.
 The limit is 3% of the supply on each rail, 21 mV at 0.7 V. The grid is sized
 for 50 mW, of which the memories take 26.5 mW (2.5 mW for each of the four
 256x64 macros and 1.5 mW for each of the other eleven). At 0.7 V that is
-71 mA over 27,524 um2, or 2.6 uA per um2. The parent feeds each M9 strap at
+71 mA over 26,680 um2, or 2.6 uA per um2. The parent feeds each M9 strap at
 three heights (36.0, 107.2 and 178.4 um), as the sign-off configuration
 states. Each layer's share of the drop is estimated below for a segment fed
 from both ends (I R L / 8) or, at the ends of the M9 straps, from one end
@@ -363,26 +370,27 @@ of them joins, with ``set_false_path -hold`` on the same paths. No crossing
 is removed by clock groups or a full false path. Each exception is listed
 below with its reason.
 
-=========================================  ===========================================================
-Exception                                  Reason
-=========================================  ===========================================================
-From fab_rst_n, lnk_rst_n, reg_rst_n,      Asynchronous inputs that reach only synchronizer first
-lnk_rate_half, lnk_retrain, scan_mode      stages. They get a zero input delay on a clock of their
-                                           side so that the bound holds them.
-From fab_clk, lnk_clk_f, lnk_clk_h,        Every first stage of ``mse_sync`` samples another clock's
-reg_clk to ``*_sync/stage_q[0]``           register (Gray pointers, requests, acknowledges, resets).
-                                           In shift these paths lie within scan_clk and are timed.
-From the other sources to each mux's       The first select flip-flop of each source samples the
-``u_en<K>_s1/D``                           enables of the other sources and the core's rate select.
-From ``u_regport/csr_write``, ``csr_addr``,  The command is held in reg_clk from the request's start
-``csr_wdata`` to fab_clk                   until the acknowledge, and read after the synchronized
-                                           request.
-From ``u_csr/csr_rdata`` to reg_clk        Held in the core while its acknowledge crosses.
-From ``u_spec_fifo/rows_q`` to lclk        A row is read only after the synchronized write pointer
-                                           has passed it.
-From ``u_throttle/thr_reserve`` to lclk    Held in the core while its request and acknowledge cross.
-Physically exclusive groups (flow only)    Sources that share a mux never drive it together.
-=========================================  ===========================================================
+===========================  ==============================================  =====================================================
+Exception                    Paths                                           Reason
+===========================  ==============================================  =====================================================
+Asynchronous inputs          from fab_rst_n, lnk_rst_n, reg_rst_n,           They reach only synchronizer first stages. A zero
+                             lnk_rate_half, lnk_retrain, scan_mode           input delay on a clock of their side lets the bound
+                                                                             hold them.
+Synchronizer first stages    from fab_clk, lnk_clk_f, lnk_clk_h, reg_clk     Every first stage of ``mse_sync`` samples another
+                             to ``*_sync/stage_q[0]``                        clock's register (Gray pointers, requests,
+                                                                             acknowledges, resets). In shift these paths lie
+                                                                             within scan_clk and are timed.
+Clock-mux select stages      from the other sources to ``u_en<K>_s1/D``      The first select flip-flop of each source samples
+                                                                             the other sources' enables and the rate select.
+Register-port command        from ``u_regport/csr_write``, ``csr_addr``,     Held in reg_clk from the request's start until the
+                             ``csr_wdata`` to fab_clk                        acknowledge, and read after the synchronized request.
+Register-port read data      from ``u_csr/csr_rdata`` to reg_clk             Held in the core while its acknowledge crosses.
+Speculative FIFO rows        from ``u_spec_fifo/rows_q`` to lclk             A row is read only after the synchronized write
+                                                                             pointer has passed it.
+Credit reserve               from ``u_throttle/thr_reserve`` to lclk         Held in the core while its request and acknowledge
+                                                                             cross.
+Exclusive groups (flow)      between the sources of each mux                 Sources that share a mux never drive it together.
+===========================  ==============================================  =====================================================
 
 6.6 Port drivers and loads
 --------------------------
