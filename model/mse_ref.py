@@ -310,8 +310,144 @@ def stride_items():
     stream(home, range(20, 28), gap=4)
     drain(strict=False)
 
+    # an early probe result gives no outcome, even from an entry that last
+    # held a request of the same stream
+    region = 0x0E0F1000
+    used.add(region)
+    for offset, hit in zip(range(10), [1, 0] * 5):
+        items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, hit, region << 6 | offset))
+    drain()
+    items.append(Item(KIND_REQUEST, 1, 2, 1, region << 6 | 10))
+    drain()
+    stream(region, range(11, 15))
+    drain()
+
+    set_study(items, used, drain)
+
+    # one hit more than misses (H = 4), read back from every buffer entry of
+    # every way: four streams of each first way, in sets of their own
+    taken = {set_index(region) for region in used}
+    for fold in range(4):
+        regions = []
+        for _ in range(4):
+            index = next(index for index in range(256) if index not in taken
+                         and (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3 == fold)
+            taken.add(index)
+            regions += regions_of_set(index, 1, used, 0x07C00000, 0)
+        for region in regions:
+            for offset, hit in zip(range(7), [1, 1, 1, 1, 0, 0, 0]):
+                items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, hit, region << 6 | offset))
+        drain()
+        for region in regions:
+            stream(region, [7, 8])
+        drain()
+
+    # the same streams once more at one request per cycle, where evictions
+    # take read slots and the held requests must be counted
+    for region, stride in rotation(items, used, drain, 2, 8):
+        items.append(Item(KIND_REQUEST, 1, 150, 0, region << 6 | 10 * stride))
+    drain(strict=False)
+    rotation(items, used, drain, 1, 7)
+
     items.append(Item(KIND_END))
     return items
+
+
+def regions_of_set(index, count, used, start, tag_bit):
+    """count unused regions of one set whose tag bit 0 is tag_bit."""
+    found = []
+    region = start
+    while len(found) < count:
+        if (set_index(region) == index and region not in used
+                and tag_of(region) & 1 == tag_bit):
+            found.append(region)
+            used.add(region)
+        region += 1
+    return found
+
+
+def set_study(items, used, drain):
+    """Streams in sets one bit apart, trained, then revisited from the macros.
+
+    Four streams fill each set. Their strides differ, and their outcomes come
+    late, so a word read from the wrong set or way, or an outcome lost on its
+    way through the queue, changes a decision. Streams 0 and 2 end with as
+    many hits as misses (speculated on the revisit), streams 1 and 3 with one
+    hit more, the early probe result giving no outcome (held).
+
+    Four more streams then evict the first four, set by set, so that every
+    reading of the victim counter agrees. The last one evicted is the only
+    one in history way 0 when it returns, after the other sets have pushed
+    its history word out of the buffer.
+    """
+    taken = {set_index(region) for region in used}
+    base = next(index for index in range(256)
+                if all(index ^ mask not in taken for mask in [0] + [1 << bit for bit in range(8)]))
+    sets = [base] + [base ^ 1 << bit for bit in range(8)]
+    patterns = [[1, 0, 1, 0], [1, 0, 1, None], [0, 1, 0, 1], [1, 1, 0, None]]
+    streams = []
+    for number, index in enumerate(sets):
+        regions = regions_of_set(index, 4, used, 0x07A00000 + number * 0x10000, 0)
+        streams.append([(region, 1 + (number * 4 + slot) % 9, patterns[slot])
+                        for slot, region in enumerate(regions)])
+
+    # late outcomes at even edges, early results at odd ones, so no probe
+    # result is moved off its edge
+    for group in streams:
+        for region, stride, pattern in group:
+            for step, hit in enumerate(pattern):
+                delay = 3 if hit is None else 120
+                items.append(Item(KIND_REQUEST, 2, delay, hit or 0, region << 6 | step * stride))
+    drain(strict=False)
+
+    # revisit after every outcome has landed
+    for group in streams:
+        for region, stride, pattern in group:
+            for step in (4, 5):
+                items.append(Item(KIND_REQUEST, 2, 120, 0, region << 6 | step * stride))
+    drain(strict=False)
+
+    # evict all four, set by set
+    for number, index in enumerate(sets):
+        extra = regions_of_set(index, 4, used, 0x07B00000 + number * 0x10000, 1)
+        for slot, region in enumerate(extra):
+            for step in range(3):
+                items.append(Item(KIND_REQUEST, 2, PROBE_DELAY, 0, region << 6 | step * (slot + 2)))
+    drain(strict=False)
+
+    # return: the stream of the last way from history, the others afresh
+    for number, index in enumerate(sets):
+        fold = (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3
+        by_way = {(fold + slot) & 3: stream for slot, stream in enumerate(streams[number])}
+        for way in (3, 0, 1, 2):
+            region, stride, _ = by_way[way]
+            for step in (6, 7, 8):
+                if step * stride < 64:
+                    items.append(Item(KIND_REQUEST, 2, PROBE_DELAY, 0, region << 6 | step * stride))
+    drain(strict=False)
+
+
+def rotation(items, used, drain, gap, count):
+    """Four streams in each of count sets, one request of each in turn.
+
+    Every way's buffers see count sets between two requests of a stream, so
+    words and outcomes keep passing through the macros and the outcome
+    queue. Every probe misses, so the outcome times never change a decision,
+    and the probe delays spread the outcomes over the next requests.
+    """
+    taken = {set_index(region) for region in used}
+    sets = [index for index in range(256) if index not in taken][:count]
+    streams = []
+    for number, index in enumerate(sets):
+        start = 0x07D00000 + gap * 0x100000 + number * 0x10000
+        for slot, region in enumerate(regions_of_set(index, 4, used, start, 0)):
+            streams.append((region, 1 + (number + slot) % 5))
+    for step in range(10):
+        for number, (region, stride) in enumerate(streams):
+            delay = 50 + (number * 7 + step * 3) % 24
+            items.append(Item(KIND_REQUEST, gap, delay, 0, region << 6 | step * stride))
+    drain(strict=False)
+    return streams
 
 
 def expect_items(items):
@@ -361,6 +497,8 @@ def simulate(items, global_victim, zero_step_outcome, early):
                 pending.append((release_edge, handle, hit))
         outcomes = pending
         speculate, handle = tracker.request(item.line)
+        if 1 <= item.delay <= 4:
+            speculate = False
         decisions[number] = EXPECT_SPEC if speculate else EXPECT_HELD
         if not 1 <= item.delay <= 4:
             outcomes.append((cycle + item.delay + RELEASE_LAG, handle, item.hit))
