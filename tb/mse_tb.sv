@@ -463,6 +463,16 @@ module mse_tb;
     for (int i = 0; i < 300; i++)
       home.push({32'h0c0f_fee0, 8'(i >> 6), 6'(i)}, 1, 56, 1);
     drain(20000);
+
+    // an odd pool below the reserve, all returned before the first flit, so
+    // the effective reserve is known to be 4
+    link.pool = 5;
+    jitter();
+    link_reset();
+    fab_cycles(100);
+    for (int i = 0; i < 200; i++)
+      home.push({32'h0c0f_fee8, 8'(i >> 6), 6'(i)}, 1, 56, 1);
+    drain(20000);
     link.reserve_known = -1;
     link.pool = 48;
     link.credit_min = 8;
@@ -777,6 +787,9 @@ module mse_tb;
     #32.01;
     link.special_header = 16'h77;
     lnk_rst_n = 1;
+    // the link side ignores credits and headers for 32 fab_clk cycles after
+    // the rise, so junk goes on for the first 16 of them
+    #(16 * fab_period);
     link.junk_in_reset = 0;
     seen_special = 0;
     for (int i = 0; i < 40; i++) begin
