@@ -45,7 +45,7 @@ NETLIST      := $(SYNTH_DIR)/mse.v
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan timing picture clean-flow
+.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture clean-flow
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -89,7 +89,7 @@ ci-flow: place
 	  LAYER_RC=flow/layer_rc.tcl $(call layout_tcl,flow/check_placed.tcl,$(BUILD)/check_placed.log) \
 	  || { grep -E 'check_placed|rror' $(BUILD)/check_placed.log; exit 1; }
 	@grep -E '^check_placed:' $(BUILD)/check_placed.log
-	@! grep -E 'unconstrained endpoints|missing set_(input|output)_delay|not found|no matches' $(BUILD)/check_placed.log
+	@! grep -E 'unconstrained endpoint|missing set_(input|output)_delay|not found|no matches' $(BUILD)/check_placed.log
 	$(MAKE) --no-print-directory check-floorplan
 
 # placed layout against the floorplan and scan plan
@@ -97,6 +97,15 @@ CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS)
+
+# The placed check must find the faults of its kept bad constraints: a
+# constraint on a port that does not exist and an output without a delay.
+test-check-placed: place
+	-STAGE_ODB=$(RESULTS)/3_3_place_gp.odb MSE_SDC=tests/cases/flow_bad.sdc LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+	  LAYER_RC=flow/layer_rc.tcl $(call layout_tcl,flow/check_placed.tcl,$(BUILD)/check_placed_bad.log)
+	grep -q "port 'lnk_flit_ready' not found" $(BUILD)/check_placed_bad.log
+	grep -q 'There is 1 unconstrained endpoint' $(BUILD)/check_placed_bad.log
+	@echo "check_placed: bad constraints found as they must be"
 
 # The check must fail on its kept bad case: a tracker macro whose pins face
 # the west edge and a link pin on the west edge.
@@ -143,4 +152,4 @@ clean-flow:
 # ==============================================================================
 
 help:
-	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan timing picture"
+	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture"
