@@ -117,16 +117,32 @@ Static drop (flow's own, fed on all M9)     4.0 mV on VDD, 3.0 mV on VSS
 GDS                                         written
 ==========================================  ==============================
 
+Sign-off's own timing, clock and electrical checks were run on the final
+layout (``signoff run signoff/mse.toml --only slack,clocks,electrical``), with
+its own extraction, in every mode at SS, TT and FF. All three passed, and the
+verdict was SIGNOFF PARTIAL since the other checks were left out. Its figures
+are listed below. Paths that touch the memories are estimates, because their
+views are typical only.
+
+===========================================  ==============================
+Figure                                       Value
+===========================================  ==============================
+Setup slack, func_full and func_half, SS     +42.6 ps (TT +204, FF +250)
+Setup slack, scan_shift, SS                  +834.7 ps
+Hold slack, worst (FF, every mode)           +11.9 ps
+Hold slack at SS, func and scan_shift        +41.5 ps, +31.7 ps
+Mean clock arrival, fab_clk, SS              244 ps
+Mean clock arrival, lnk_clk_f / lnk_clk_h    144 ps / 142 ps
+Clock skew (sign-off's figure)               38.5 ps
+Clock slew at the registers                  26.5 ps
+Port skew                                    10.5 ps
+===========================================  ==============================
+
 4. Not run or still open
 ========================
 
-- Sign-off's own timing, clock and electrical checks on this layout were
-  started after this record was written; sign-off's verdict is the figure
-  that counts, and the timing above is the flow's.
-- The fast corner was not timed by these reports, only by the flow's repair.
-- The fab_clk spread of 87 ps includes the memories' clock pins and the
-  difference of the early and late derates; the skew of 80 ps per domain is
-  yet to be judged among registers alone.
+- Only the slack, clocks and electrical checks of sign-off were run; the
+  layout, deck, logic and function checks were not.
 - Scan chains are not stitched, so the floorplan check says so and does not
   judge them, and ``scan_out`` is tied low.
 - The static drop above is the flow's, fed over every M9 strap; sign-off's
