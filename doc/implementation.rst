@@ -435,4 +435,6 @@ timing              slow-corner timing of a stage in every sign-off mode
 nothing, an illegal macro or a supply pin on no net, and
 ``scripts/check_floorplan.py`` then holds the placed design to the outline,
 utilization, keep-outs, pin sides, macro orientation and routing layers, and
-to the eight scan chains once they are stitched.
+to the eight scan chains once they are stitched. Each check is seen to fail
+on a kept bad case (``make test-check-placed`` and ``make
+test-check-floorplan``, with the inputs in ``tests/cases``).
