@@ -13,6 +13,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 4
 
 BUILD     := build/flow
+export MSE_BUILD = $(CURDIR)/$(BUILD)
 SYNTH_DIR := $(BUILD)/synth
 PLAN_DIR  := $(BUILD)/floorplan
 ORFS_DIR  := $(BUILD)/orfs
@@ -39,13 +40,16 @@ CELL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFOR
 
 # DFFHQx4 has no scan twin; the rest are the platform's own bars.
 DONT_USE     := DFFHQx4* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# The flow may size the scan flip-flops that it swaps in.
+FLOW_DONT_USE := $(filter-out SDF*,$(DONT_USE)) SDFL*
 KEEP_CELLS   := *_clk_mux/u_* *u_icg
 SYNTH_EFFORT ?= medium
 NETLIST      := $(SYNTH_DIR)/mse.v
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture clean-flow
+.PHONY: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture \
+        scan-sim-models scan-sim test-scan-sim clean-flow
 
 synth:
 	@mkdir -p $(SYNTH_DIR)
@@ -55,13 +59,13 @@ synth:
 	  --outputs $(NETLIST) -- '$(SYNTH_RUN)'
 
 floorplan: synth
-	$(STAGE) floorplan --inputs $(NETLIST) flow/floorplan.py flow/config.mk flow/pdn.tcl $(SDC_FILES) tools/tools.mk \
-	  --settings "$(DONT_USE)" --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def -- \
+	$(STAGE) floorplan --inputs $(NETLIST) flow/floorplan.py flow/config.mk flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES) tools/tools.mk \
+	  --settings "$(FLOW_DONT_USE)" --outputs $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.def -- \
 	  'python3 flow/floorplan.py --netlist $(NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) --out $(PLAN_DIR) \
 	   && $(ORFS) do-yosys do-1_synth do-floorplan && $(call write_def,2_floorplan)'
 
 place: floorplan
-	$(STAGE) place --inputs $(RESULTS)/2_floorplan.odb flow/config.mk flow/clock_roots.tcl \
+	$(STAGE) place --inputs $(RESULTS)/2_floorplan.odb flow/config.mk flow/post_global_place.tcl flow/clock_roots.tcl flow/scan_stitch.tcl \
 	  --outputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp.def -- \
 	  '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call write_def,3_3_place_gp)'
 
@@ -96,7 +100,7 @@ ci-flow: place
 CHECK_DEF ?= $(RESULTS)/3_3_place_gp.def
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --plan $(PLAN_DIR)/floorplan.json --config flow/config.mk \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(BUILD)/scan/chains.json
 
 # The placed check must find the faults of its kept bad constraints: a
 # constraint on a port that does not exist and an output without a delay.
@@ -140,6 +144,39 @@ picture:
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
 	/usr/bin/convert $(BUILD)/picture_full.png -resize 400x -strip -colors 64 PNG8:$(PICTURE)
 
+# Shift through every chain of a netlist, with the kit's cell models. The
+# platform models RVT cells only, so the LVT cells are renamed copies.
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(BUILD)/scan/chains.rpt
+SCAN_SIM_DIR := $(BUILD)/scan_sim
+CELL_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+
+# $(call scan_plusargs,BAD_CHAIN): lengths and polarity of the chains, with
+# one more flip-flop expected on BAD_CHAIN
+scan_plusargs = $(shell awk -v bad=$(1) '$$1 == "chain" {printf "+length%s=%d +inverts%s=%d ", $$2, $$3 + ($$2 == bad), $$2, ($$5 == "yes")}' $(SCAN_CHAINS))
+
+scan-sim-models:
+	@test -s $(SCAN_CHAINS) || { echo "scan-sim: no chain report $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(SCAN_SIM_DIR)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODELS) > $(SCAN_SIM_DIR)/cells_lvt.v
+	printf '%s\n' $(CELL_MODELS) $(SCAN_SIM_DIR)/cells_lvt.v $(wildcard rtl/macros/*.v) $(SCAN_NETLIST) \
+	  tests/scan_shift_tb.sv > $(SCAN_SIM_DIR)/files.f
+
+scan-sim: scan-sim-models
+	$(call netlist_sim,$(SCAN_SIM_DIR)/files.f,scan_shift_tb,$(call scan_plusargs,-1),$(SCAN_SIM_DIR)/scan_shift.log) \
+	  || { tail -20 $(SCAN_SIM_DIR)/scan_shift.log; exit 1; }
+	@grep -E '^(chain|SCAN)' $(SCAN_SIM_DIR)/scan_shift.log
+	@grep -q '^SCAN PASS' $(SCAN_SIM_DIR)/scan_shift.log
+
+# The shift must fail when one more flip-flop is expected on chain 3 than
+# was stitched, and only on that chain.
+test-scan-sim: scan-sim-models
+	! $(call netlist_sim,$(SCAN_SIM_DIR)/files.f,scan_shift_tb,$(call scan_plusargs,3),$(SCAN_SIM_DIR)/scan_shift_bad.log)
+	grep -q '^SCAN FAIL' $(SCAN_SIM_DIR)/scan_shift_bad.log
+	grep -E '^chain 3: .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/scan_shift_bad.log
+	! grep -E '^chain [0124567]: .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/scan_shift_bad.log
+	@echo "scan-sim: bad chain length found as it must be"
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -153,3 +190,4 @@ clean-flow:
 
 help:
 	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture"
+	@echo "scan: scan-sim test-scan-sim"
