@@ -39,7 +39,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        WORK_HOME=$(CURDIR)/$(ORFS_DIR) \
        OPENROAD_EXE=$(PNR_TOOL) \
        NUM_CORES=$(THREADS) \
-       DONT_USE_CELLS="$(DONT_USE)"
+       DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 # $(call write_def,STAGE): DEF beside the stage's database
 write_def = STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def \
@@ -47,3 +47,11 @@ write_def = STAGE_ODB=$(RESULTS)/$(1).odb STAGE_DEF=$(RESULTS)/$(1).def \
 
 # $(call layout_tcl,SCRIPT,LOG): a script of OpenROAD commands on the layout tool
 layout_tcl = $(PNR_TOOL) -no_splash -exit $(1) > $(2) 2>&1
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# $(call netlist_sim,FILE_LIST,TOP,PLUSARGS,LOG): a netlist with the kit's
+# cell models, without delays; fails on $error or $fatal
+netlist_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify $(3) > $(4) 2>&1
