@@ -26,6 +26,16 @@ set_case_analysis 1 [get_pins u_link_clk_mux/u_en1_s2/QN]
 set_case_analysis 0 [get_pins u_link_clk_mux/u_en2_s2/QN]
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# With scan_en at 0 the chains carry nothing: scan_in reaches only SI pins,
+# and scan_out shows the last flip-flop of a chain, which no one reads
+# outside shift. Their budgets against scan_clk hold in scan_shift alone.
+set_false_path -from [get_ports {scan_in[*]}]
+set_false_path -to   [get_ports {scan_out[*]}]
+
+# ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
 
