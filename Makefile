@@ -168,14 +168,22 @@ scan-sim: scan-sim-models
 	@grep -E '^(chain|SCAN)' $(SCAN_SIM_DIR)/scan_shift.log
 	@grep -q '^SCAN PASS' $(SCAN_SIM_DIR)/scan_shift.log
 
-# The shift must fail when one more flip-flop is expected on chain 3 than
-# was stitched, and only on that chain.
+# The shift must fail on its two bad cases, and only on the chain concerned:
+# one more flip-flop expected on chain 3 than was stitched, and the SI pins
+# of two neighbours on chain 5 exchanged in a copy of the netlist.
 test-scan-sim: scan-sim-models
 	! $(call netlist_sim,$(SCAN_SIM_DIR)/files.f,scan_shift_tb,$(call scan_plusargs,3),$(SCAN_SIM_DIR)/scan_shift_bad.log)
 	grep -q '^SCAN FAIL' $(SCAN_SIM_DIR)/scan_shift_bad.log
 	grep -E '^chain 3: .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/scan_shift_bad.log
 	! grep -E '^chain [0124567]: .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/scan_shift_bad.log
-	@echo "scan-sim: bad chain length found as it must be"
+	python3 scripts/scan_swap_inputs.py --netlist $(SCAN_NETLIST) --chains $(dir $(SCAN_CHAINS))chains.json \
+	  --chain 5 --position 800 --out $(SCAN_SIM_DIR)/swapped.v
+	sed 's|^$(SCAN_NETLIST)$$|$(SCAN_SIM_DIR)/swapped.v|' $(SCAN_SIM_DIR)/files.f > $(SCAN_SIM_DIR)/files_swapped.f
+	! $(call netlist_sim,$(SCAN_SIM_DIR)/files_swapped.f,scan_shift_tb,$(call scan_plusargs,-1),$(SCAN_SIM_DIR)/scan_shift_swapped.log)
+	grep -q '^SCAN FAIL' $(SCAN_SIM_DIR)/scan_shift_swapped.log
+	grep -E '^chain 5: .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/scan_shift_swapped.log
+	! grep -E '^chain [0-46-7]: .* [1-9][0-9]* wrong' $(SCAN_SIM_DIR)/scan_shift_swapped.log
+	@echo "scan-sim: bad chain length and swapped scan inputs found as they must be"
 
 clean-flow:
 	rm -rf $(BUILD)
