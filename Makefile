@@ -189,6 +189,86 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ==============================================================================
+# Sign-off and own checks
+# ==============================================================================
+
+SIGNOFF_CONFIG ?= signoff/mse.toml
+SIGNOFF_OUT    ?= build/signoff_full
+SIGNOFF_JOBS   ?= 8
+OWNCHECK       := build/owncheck
+FINAL          := $(RESULTS)/6_final
+
+# every flavour at the slow corner, so that any swapped cell links
+OWNCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
+                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
+OWNCHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
+
+# the project's simulation checks, run after the command
+SIGNOFF_SIM_CHECKS := xprop scan-sim lclk-phase
+OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers
+
+.PHONY: signoff signoff-run owncheck test-owncheck $(OWN_CHECKS)
+
+# Every step runs, and the target fails at the end if any of them failed. A
+# simulation check whose target does not exist yet counts as failed.
+signoff: gds
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS); do \
+	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  else \
+	    echo "signoff: no target $$check"; failed="$$failed $$check"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+owncheck: $(OWN_CHECKS)
+
+# skew per domain and insertion delay, from the registers' clock pins of the
+# final layout at the slow corner, in both functional modes
+check-clock-tree:
+	@mkdir -p $(OWNCHECK)
+	@for mode in func_full func_half; do \
+	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef \
+	  LIBS="$(OWNCHECK_LIBS)" ARRIVALS=$(OWNCHECK)/arrivals_$$mode.tsv \
+	  $(call layout_tcl,scripts/clock_arrivals.tcl,$(OWNCHECK)/arrivals_$$mode.log) \
+	  || { tail -5 $(OWNCHECK)/arrivals_$$mode.log; exit 1; }; \
+	done
+	python3 scripts/check_clock_tree.py func_full=$(OWNCHECK)/arrivals_func_full.tsv func_half=$(OWNCHECK)/arrivals_func_half.tsv
+
+check-slvt:
+	python3 scripts/check_slvt.py $(FINAL).v
+
+check-outline:
+	python3 scripts/check_outline.py --def $(RESULTS)/2_floorplan.def --lef $(OWNCHECK_LEFS)
+
+# Signals above M7 are the command's routing check (top_layer); this one
+# holds the supply mesh to M8 and M9.
+check-supply-layers:
+	python3 scripts/check_supply_layers.py --def $(FINAL).def
+
+# Each own check must fail on its kept bad input.
+test-owncheck:
+	@mkdir -p $(OWNCHECK)
+	! python3 scripts/check_clock_tree.py func_full=tests/cases/clock_arrivals_bad.tsv > $(OWNCHECK)/clock_tree_bad.log
+	grep -q 'FAIL func_full: fab_clk skew 109.5 ps, over 80' $(OWNCHECK)/clock_tree_bad.log
+	grep -q 'FAIL func_full: fab_clk insertion delay 371.9 ps, over 350' $(OWNCHECK)/clock_tree_bad.log
+	! python3 scripts/check_slvt.py tests/cases/slvt_bad.v > $(OWNCHECK)/slvt_bad.log
+	grep -q 'FAIL SLVT share 50.0%, over 25%' $(OWNCHECK)/slvt_bad.log
+	! python3 scripts/check_outline.py --def tests/cases/outline_bad.def --lef $(OWNCHECK_LEFS) > $(OWNCHECK)/outline_bad.log
+	grep -q 'FAIL starting utilization 36.96%, target 54%' $(OWNCHECK)/outline_bad.log
+	grep -q 'FAIL height 1.0000 times the width, target 1.6' $(OWNCHECK)/outline_bad.log
+	! python3 scripts/check_supply_layers.py --def tests/cases/supply_bad.def > $(OWNCHECK)/supply_bad.log
+	grep -q 'FAIL VSS: no vertical strap on M9' $(OWNCHECK)/supply_bad.log
+	grep -q 'FAIL VSS: pin VSS on M7, planned M9 only' $(OWNCHECK)/supply_bad.log
+	@echo "owncheck: every bad input failed as it must"
+
+# ==============================================================================
 # Simulation, model and bench
 # ==============================================================================
 
