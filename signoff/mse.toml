@@ -124,6 +124,17 @@ macro_mw.fakeram7_256x34   = 1.5
 macro_mw.fakeregfile_64x64 = 1.5
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]",
+          "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]",
+          "reg_wdata[30]", "reg_wdata[31]"]
+reason = "registers are word-addressed, so address bits [1:0] are ignored; no register field lies above bit 19, so write data bits [31:20] are ignored"
+
+# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
