@@ -66,21 +66,22 @@ floorplan: synth
 
 place: floorplan
 	$(STAGE) place --inputs $(RESULTS)/2_floorplan.odb flow/config.mk flow/post_global_place.tcl flow/clock_roots.tcl flow/scan_stitch.tcl \
+	  $(SDC_FILES) \
 	  --outputs $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp.def -- \
 	  '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call write_def,3_3_place_gp)'
 
 cts: place
-	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl \
+	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES) \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def -- \
 	  '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && $(call write_def,4_cts)'
 
 route: cts
-	$(STAGE) route --inputs $(RESULTS)/4_cts.odb flow/config.mk \
+	$(STAGE) route --inputs $(RESULTS)/4_cts.odb flow/config.mk $(SDC_FILES) \
 	  --outputs $(RESULTS)/5_route.odb $(RESULTS)/5_route.def -- \
 	  '$(ORFS) do-route && $(call write_def,5_route)'
 
 final: route
-	$(STAGE) final --inputs $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl \
+	$(STAGE) final --inputs $(RESULTS)/5_route.odb flow/config.mk flow/layer_rc.tcl $(SDC_FILES) \
 	  --outputs $(RESULTS)/6_final.odb $(RESULTS)/6_final.def -- \
 	  '$(ORFS) do-finish && $(call write_def,6_final)'
 
