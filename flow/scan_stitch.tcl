@@ -308,3 +308,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr buffers [expr {[llength $leaves] + [llength $trunks] + 1}]
 }
 puts "scan_stitch: $lockups_total lockup latches, $buffers scan_en buffers"
+
+# supply pins of the new cells
+global_connect
