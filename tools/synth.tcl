@@ -67,7 +67,12 @@ set_dont_touch $kept_cells
 # Build and write
 # ------------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The stage files guide the equivalence check; they leave the netlist as it is.
+set stage_options {}
+if {[info exists ::env(SYNTH_STAGES_DIR)] && $::env(SYNTH_STAGES_DIR) ne ""} {
+  lappend stage_options -stages $::env(SYNTH_STAGES_DIR)
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$stage_options
 
 report_results                 > $out_dir/results.rpt
 report_estimate -path_count 4  > $out_dir/estimate.rpt

@@ -55,3 +55,10 @@ layout_tcl = $(PNR_TOOL) -no_splash -exit $(1) > $(2) 2>&1
 # $(call netlist_sim,FILE_LIST,TOP,PLUSARGS,LOG): a netlist with the kit's
 # cell models, without delays; fails on $error or $fatal
 netlist_sim = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify $(3) > $(4) 2>&1
+
+# ------------------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------------------
+
+# $(call sim_four_state,FILE_LIST,TOP,PLUSARGS,LOG)
+sim_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --threads 2 $(3) > $(4) 2>&1
