@@ -273,6 +273,76 @@ test-owncheck:
 # Simulation, model and bench
 # ==============================================================================
 
+SIM_BUILD  := build/sim
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+SIM_MODELS := $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v)
+
+.PHONY: bench bench-four-state xprop test-xprop lclk-phase test-lclk-phase ref-model test-ref-model ci
+
+# bench in the two-state simulator, every run of design.json
+bench:
+	@mkdir -p $(SIM_BUILD)
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb \
+	  --top-module mse_tb -Mdir $(SIM_BUILD)/obj -o mse_tb $(RTL_FILES) $(SIM_MODELS) tb/mse_tb.sv > $(SIM_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(SIM_BUILD)/build.log; exit 1; }
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/run_$$(echo $$run | tr ',+=' '___').log; \
+	  timeout 300 $(SIM_BUILD)/obj/mse_tb $$args +period_ns=1.111 > $$log 2>&1; \
+	  if tail -3 $$log | grep -q '^BENCH PASS'; then echo "bench $$args: pass"; else echo "bench $$args: FAIL ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# the same runs in four states
+bench-four-state:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' --timescale 1ns/1ps -Itb $(RTL_FILES) $(SIM_MODELS) tb/mse_tb.sv > $(SIM_BUILD)/bench.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/four_state_$$(echo $$run | tr ',+=' '___').log; \
+	  $(call sim_four_state,$(SIM_BUILD)/bench.f,mse_tb,$$args +period_ns=1.111,$$log); \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "four-state $$args: pass"; \
+	  else echo "four-state $$args: FAIL ($$log)"; failed=1; fi; \
+	done; exit $$failed
+
+# no control output unknown after reset, and the check fails when the reset is skipped
+xprop:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tests/xprop_tb.sv > $(SIM_BUILD)/xprop.f
+	$(call sim_four_state,$(SIM_BUILD)/xprop.f,xprop_tb,,$(SIM_BUILD)/xprop.log) || { tail -5 $(SIM_BUILD)/xprop.log; exit 1; }
+	@grep '^XPROP PASS' $(SIM_BUILD)/xprop.log
+
+test-xprop: xprop
+	! $(call sim_four_state,$(SIM_BUILD)/xprop.f,xprop_tb,+skip_reset,$(SIM_BUILD)/xprop_bad.log)
+	grep -q '^XPROP FAIL' $(SIM_BUILD)/xprop_bad.log
+	@echo "xprop: skipped reset failed as it must"
+
+# lclk phases through ten rate switches, and a forced short phase that must fail
+lclk-phase:
+	@mkdir -p $(SIM_BUILD)
+	@printf '%s\n' --timescale 1ns/1ps -Itb $(RTL_FILES) $(SIM_MODELS) tb/mse_tb.sv tests/lclk_phase_tb.sv > $(SIM_BUILD)/phase.f
+	$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111,$(SIM_BUILD)/phase.log) \
+	  || { tail -5 $(SIM_BUILD)/phase.log; exit 1; }
+	@grep -E '^lclk phases' $(SIM_BUILD)/phase.log
+	@grep -q '^LCLK PHASE PASS' $(SIM_BUILD)/phase.log
+
+test-lclk-phase: lclk-phase
+	-$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111 +short_phase_at_ns=3000.3,$(SIM_BUILD)/phase_bad.log)
+	grep -q '^LCLK PHASE FAIL' $(SIM_BUILD)/phase_bad.log
+	@echo "lclk-phase: forced short phase failed as it must"
+
+# reference model against its stored vectors, and a copy with one expectation flipped
+ref-model:
+	python3 model/mse_ref.py --self-test
+
+test-ref-model: ref-model
+	@mkdir -p $(SIM_BUILD)
+	python3 -c 'import re, sys; lines = open("tests/cases/stride.hex").read().split("\n"); \
+	  i = next(n for n, l in enumerate(lines) if l[:1] == "0" and re.match("[0-9a-f]{32}$$", l)); \
+	  lines[i] = "%032x" % (int(lines[i], 16) ^ (1 << 96)); open(sys.argv[1], "w").write("\n".join(lines))' $(SIM_BUILD)/stride_bad.hex
+	! python3 model/mse_ref.py --self-test --check $(SIM_BUILD)/stride_bad.hex > $(SIM_BUILD)/ref_bad.log 2>&1
+	@echo "ref-model: flipped expectation failed as it must"
+
+include model/model.mk
+
+
 # ==============================================================================
 # Help
 # ==============================================================================

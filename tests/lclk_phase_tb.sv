@@ -11,6 +11,21 @@ module lclk_phase_tb;
 
   wire link_clk = bench.dut.link_clk;
 
+  // Bad input for the check itself: +short_phase_at_ns=T forces a 0.2 ns
+  // phase onto the clock at time T, which the check must report.
+  real  short_phase_at;
+  logic level_before;
+
+  initial begin
+    if ($value$plusargs("short_phase_at_ns=%f", short_phase_at)) begin
+      #(short_phase_at);
+      level_before = bench.dut.link_clk;
+      force bench.dut.link_clk = ~level_before;
+      #0.2;
+      release bench.dut.link_clk;
+    end
+  end
+
   realtime last_edge = -1.0;
   realtime min_high = 1.0e9;
   realtime min_low = 1.0e9;
