@@ -342,6 +342,25 @@ test-ref-model: ref-model
 
 include model/model.mk
 
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+
+CI_BUILD := build/ci
+
+# The function checks run beside the flow; every step must pass.
+ci:
+	@mkdir -p $(CI_BUILD)
+	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
+	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
+	$(MAKE) --no-print-directory ci-flow THREADS=4 && \
+	$(MAKE) --no-print-directory eqcheck THREADS=4 && \
+	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
+	$(MAKE) --no-print-directory test-check-floorplan test-xprop test-lclk-phase test-ref-model; \
+	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
+	test $$steps -eq 0 -a $$function -eq 0
+	@echo "ci: 1 passed, 0 failed"
+
 
 # ==============================================================================
 # Help
