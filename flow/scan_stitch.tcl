@@ -161,11 +161,21 @@ for {set slice 0} {$slice < $chain_count} {incr slice} {
 # Stitching, with a lockup latch between trees
 # ------------------------------------------------------------------------------
 
+# scan_en as the port's input buffer drives it
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads [$enable_net getITerms]
+if {[llength $loads] == 1} {
+  set port_buffer [[lindex $loads 0] getInst]
+  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
+    set enable_net [[$port_buffer findITerm Y] getNet]
+  }
+}
+
 # The lockup latch is open while the clock of the tree that the chain leaves
 # is low, so the next tree's first flip-flop takes the bit half a cycle late
 # whatever the trees' insertion delays.
 set lockup_master [scan_master DLLx1_ASAP7_75t_R]
-set buffer_master [scan_master BUFx2_ASAP7_75t_R]
+set gate_master   [scan_master AND2x2_ASAP7_75t_R]
 set report_file   $::env(MSE_BUILD)/scan/chains.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -206,7 +216,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend elements "flop [$inst getName] $tree"
   }
 
-  # scan_out: the tie that held the port low makes way for a buffer
+  # The tie that held scan_out low makes way for a gate with scan_en, so the
+  # port stays low outside shift as in the RTL, and no functional register
+  # reaches a port that is timed on scan_clk.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -217,11 +229,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy $driver
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect $port_net
-  lassign [$previous_inst getLocation] buffer_x buffer_y
-  scan_place $buffer $buffer_x $buffer_y
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous_net
+  [$gate findITerm B] connect $enable_net
+  [$gate findITerm Y] connect $port_net
+  lassign [$previous_inst getLocation] gate_x gate_y
+  scan_place $gate $gate_x $gate_y
 
   set length [llength $order($chain)]
   set inverting [expr {$length % 2 ? "yes" : "no"}]
@@ -249,14 +262,6 @@ close $json
 # Leaves serve runs of flip-flops along each chain, trunks serve runs of
 # leaves, and one root a chain hangs on the port's own input buffer, which
 # also drives the clock gates' SE pins.
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads [$enable_net getITerms]
-if {[llength $loads] == 1} {
-  set port_buffer [[lindex $loads 0] getInst]
-  if {[string match BUF* [[$port_buffer getMaster] getName]]} {
-    set enable_net [[$port_buffer findITerm Y] getNet]
-  }
-}
 
 # A buffer placed among its sinks, its input left for the level above
 proc scan_buffer {name master sinks} {
