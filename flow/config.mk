@@ -52,6 +52,9 @@ export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
 export PDN_TCL             = $(MSE_ROOT)/flow/pdn.tcl
 
+# plain flip-flops become scan flip-flops once the floorplan is read
+export POST_FLOORPLAN_TCL = $(MSE_ROOT)/flow/scan_swap.tcl
+
 # signals on M1 to M7, power on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -64,7 +67,7 @@ export MAX_ROUTING_LAYER = M7
 # sides and order that the floorplan stored.
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
-export POST_GLOBAL_PLACE_TCL = $(MSE_ROOT)/flow/clock_roots.tcl
+export POST_GLOBAL_PLACE_TCL = $(MSE_ROOT)/flow/post_global_place.tcl
 
 export PLACE_DENSITY = 0.62
 
