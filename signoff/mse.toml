@@ -59,21 +59,30 @@ load_ff = 3
 # Memories
 # ------------------------------------------------------------------------------
 
+# The kit's memory views carry placeholder power tables (51 mW for the 15
+# macros at the workload), which the power check would add to the specified
+# 2.5 and 1.5 mW per macro. Each macro is timed and powered from a run-time
+# copy without them (make signoff-views), so its power is the specified one.
+
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.v"]
+lib   = { typical = "build/owncheck/views/fakeram_256x64.lib" }
 
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.v"]
+lib   = { typical = "build/owncheck/views/fakeram7_256x32.lib" }
 
 [[macro]]
 name  = "fakeram7_256x34"
 model = ["rtl/macros/fakeram7_256x34.v"]
+lib   = { typical = "build/owncheck/views/fakeram7_256x34.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
+lib   = { typical = "build/owncheck/views/fakeregfile_64x64.lib" }
 
 # ------------------------------------------------------------------------------
 # Build outputs
