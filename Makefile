@@ -208,7 +208,7 @@ OWNCHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 SIGNOFF_SIM_CHECKS := xprop scan-sim lclk-phase
 OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers
 
-.PHONY: signoff signoff-run owncheck test-owncheck $(OWN_CHECKS)
+.PHONY: signoff signoff-run signoff-views owncheck test-owncheck $(OWN_CHECKS)
 
 # Every step runs, and the target fails at the end if any of them failed. A
 # simulation check whose target does not exist yet counts as failed.
@@ -225,8 +225,12 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-signoff-run:
+signoff-run: signoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+# memory views without the kit's placeholder power, which the configuration names
+signoff-views:
+	python3 scripts/macro_power_views.py $(MACRO_LIBS) --out $(OWNCHECK)/views
 
 owncheck: $(OWN_CHECKS)
 
