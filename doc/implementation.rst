@@ -438,3 +438,130 @@ utilization, keep-outs, pin sides, macro orientation and routing layers, and
 to the eight scan chains once they are stitched. Each check is seen to fail
 on a kept bad case (``make test-check-placed`` and ``make
 test-check-floorplan``, with the inputs in ``tests/cases``).
+
+8. Test
+=======
+
+8.1 Scan flip-flops
+-------------------
+
+Every flip-flop of the core, link and register trees is a scan flip-flop in
+the layout. After the floorplan, ``flow/scan_swap.tcl`` rebuilds each
+DFFHQNx1, x2 and x3 as the SDFH cell of the same size and threshold, under its
+own name and with its own connections, because the two masters differ in
+pins. Synthesis bars the scan cells, so the netlist that sign-off compares
+with the RTL has none. The cells that stay plain are listed below.
+
+=========================================  =======  ==============================================
+Cells                                      Count    Reason
+=========================================  =======  ==============================================
+``mse_sync`` stages (``*_sync/stage_q*``)  118      reset and crossing synchronizers keep their
+                                                    stages in shift and capture
+Clock-mux select flip-flops (DFFLQN)       14       they switch the trees to scan_clk
+=========================================  =======  ==============================================
+
+SDFHx1 has only an inverting output, so each stage of a chain inverts, and a
+chain of odd length returns its input inverted at scan_out.
+
+8.2 Chains
+----------
+
+The eight chains are stitched by ``flow/scan_stitch.tcl`` after global
+placement. The pins are placed with the floorplan, so the flow skips its
+first placement without pins, and the stitch runs in the hook after the main
+global placement, once the clock-mux roots have been moved. The scan
+flip-flops are sorted from west to east and cut into eight slices of equal
+count. Chain i takes scan_in[i] to scan_out[i], and the chains take the slices
+in the order of their ports along the south edge. Within a slice the
+flip-flops are grouped by tree (register, core, link), and each group is
+traversed up its west half and down its east half in bands 2.16 um high, so
+the chain leaves and returns at the south edge. The last element of each
+chain drives its scan_out port through an AND2 with ``scan_en``
+(``scan_out_gate_<i>``), which replaces the tie cell that held the port low.
+The port is therefore 0 outside shift, as in the RTL, and no functional
+register reaches a port that is timed on scan_clk.
+
+The chains of the present layout are listed below. A chain of odd length
+inverts.
+
+=====  ======  ========  ====  =====  =======  ======================  ==========
+Chain  Length  Register  Core  Link   Lockups  Lockup latches          Inverting
+=====  ======  ========  ====  =====  =======  ======================  ==========
+0      1655    47        1268  340    2        register to core,       yes
+                                               core to link
+1      1655    50        1563  42     2        register to core,       yes
+                                               core to link
+2      1655    0         1655  0      0                                yes
+3      1654    0         1654  0      0                                no
+4      1655    0         1655  0      0                                yes
+5      1655    0         1655  0      0                                yes
+6      1655    0         1655  0      0                                yes
+7      1654    0         1654  0      0                                no
+=====  ======  ========  ====  =====  =======  ======================  ==========
+
+The stitch writes the chains to ``scan/chains.rpt`` (length, lockups and
+polarity) and ``scan/chains.json`` (every chain in order) in the build
+folder, and the floorplan check holds the chain count to eight and the
+lengths to within one flip-flop of each other.
+
+8.3 Lockup latches
+------------------
+
+In shift every tree runs on scan_clk, but the trees have different insertion
+delays. Where a chain passes from one tree to another, a DLLx1 lockup latch
+(``scan_lockup_<chain>_<n>``) is placed at the last flip-flop of the tree that
+the chain leaves and clocked from that flip-flop's clock net. It is open
+while that clock is low, so the next tree's first flip-flop takes the bit
+half a cycle after it was launched, whatever the skew between the trees. The
+four latches are listed under ``[[allow]]`` in the sign-off configuration.
+
+8.4 scan_en tree
+----------------
+
+The SE pins are driven by a buffer tree built with the chains. Each BUFx2
+leaf serves 24 flip-flops that follow each other on a chain, each BUFx4 trunk
+serves 12 leaves, and one BUFx6f root a chain hangs on the output of the
+port's input buffer, which also drives the SE pins of the 153 clock gates
+and the eight scan_out gates.
+The tree has 8 roots, 48 trunks and 552 leaves, each placed at the centre of
+its loads, and timing repair sizes it later.
+
+8.5 Constraints
+---------------
+
+The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so the shift
+paths are timed and repaired for hold in every clock that reaches them. The
+sign-off modes hold both by case analysis, as section 6.3 gives. Two
+exceptions serve the chains and are listed below.
+
+=============================  =============================================  ==========================================
+Exception                      Paths                                          Reason
+=============================  =============================================  ==========================================
+Lockup crossings               between functional clocks through              In shift all trees run on scan_clk, and
+                               ``scan_lockup_*/Q``, in every file             with scan_en at 0 no chain is used.
+Scan ports                     from ``scan_in[*]`` and to ``scan_out[*]``,    With scan_en at 0 scan_in reaches only SI
+                               in func_full and func_half                     pins and scan_out is not read. Their
+                                                                              budget holds in scan_shift.
+=============================  =============================================  ==========================================
+
+The lockup exception is set only when lockup latches exist, because an empty
+``-through`` list would remove every path between the functional clocks.
+
+8.6 Shift simulation
+--------------------
+
+``make scan-sim`` simulates the final netlist with the platform's cell models
+and without delays (``tests/scan_shift_tb.sv``). The platform models only
+the RVT cells, so the LVT models are renamed copies made in the build
+folder. The testbench runs every clock, sets ``scan_mode``, waits 8 scan_clk
+cycles, sets ``scan_en`` and shifts a pseudo-random pattern of twice the
+longest chain and 64 bits into all eight chains. Once a chain is full, each
+bit at its scan_out is compared with the bit that entered one chain length
+earlier, inverted on a chain of odd length. Lengths and polarity come from
+``scan/chains.rpt``, so the simulation also proves the stitching record.
+
+``make test-scan-sim`` must fail on two bad inputs, each on its own chain
+only: one more flip-flop expected on chain 3 than was stitched, and the SI
+pins of two neighbouring flip-flops of chain 5 exchanged in a copy of the
+netlist (``scripts/scan_swap_inputs.py``). Test coverage and patterns are
+outside this flow.
