@@ -349,6 +349,8 @@ def stride_items():
     drain(strict=False)
     rotation(items, used, drain, 1, 7)
 
+    victim_study(items, used, drain)
+
     items.append(Item(KIND_END))
     return items
 
@@ -448,6 +450,42 @@ def rotation(items, used, drain, gap, count):
             items.append(Item(KIND_REQUEST, gap, delay, 0, region << 6 | step * stride))
     drain(strict=False)
     return streams
+
+
+def victim_study(items, used, drain):
+    """A fifth stream of one first way evicts a buffered word at its post.
+
+    Four streams of first way 1 are trained, one request every other cycle,
+    then posted back to back while streams of way 0 keep the way-1 macro
+    busy, so that all four buffered words are dirty when the fifth stream
+    posts. The request at the post cycle hits its own buffered word, which
+    must not be the one evicted: read from the macro, its last offset is a
+    step behind and it is held. The word evicted is the one at the lowest
+    place, so the second round names the stream that the first round leaves
+    there whatever the buffer held before.
+    """
+    taken = {set_index(region) for region in used}
+
+    def fresh_region(fold, start):
+        index = next(index for index in range(256) if index not in taken
+                     and (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3 == fold)
+        taken.add(index)
+        return regions_of_set(index, 1, used, start, 0)[0]
+
+    for round_number, pinned in enumerate((0, 3)):
+        start = 0x07E00000 + round_number * 0x10000
+        streams = [fresh_region(1, start) for _ in range(4)]
+        fifth = fresh_region(1, start)
+        other = fresh_region(0, start)
+        for offset in range(4):
+            for region in streams:
+                items.append(Item(KIND_REQUEST, 2, PROBE_DELAY, 0, region << 6 | offset))
+        for number, region in enumerate(streams):
+            items.append(Item(KIND_REQUEST, 2 if number == 0 else 1, PROBE_DELAY, 0, region << 6 | 4))
+        for region, offset in ((other, 0), (fifth, 0), (other, 1), (other, 2)):
+            items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, region << 6 | offset))
+        items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, streams[pinned] << 6 | 5))
+        drain(strict=False)
 
 
 def expect_items(items):
