@@ -279,3 +279,18 @@ scheme = "qualified"
 from   = ["u_spec_fifo.rows_q"]
 to     = ["u_spec_fifo.rd_data"]
 reason = "speculative FIFO rows, written before the Gray write pointer passes them; lclk reads a row only once the synchronized pointer shows it"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops, the eight chains, their lockup latches and the scan_en buffer tree are added by the layout flow after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another; each is open while the clock of the tree that the chain leaves is low"
