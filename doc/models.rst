@@ -166,7 +166,9 @@ Progress                                  message model: from every state, a
 ==================
 
 Each trace below lists the steps or edges from reset; A, B, C and D are the
-first to fourth requests. Every case is a directed case of the testbench.
+first to fourth requests. Every case is a directed case of the testbench, and
+each was seen to fail once on a copy of the RTL with its fix undone (5.3: with
+the hold during the switch count restored). The copies are not kept.
 
 5.1 Younger entry freed before an older one
 -------------------------------------------
@@ -185,13 +187,14 @@ demand flit.
    request line 1 -> entry 2 (no pred) speculate entry 2
    invariant "younger request of a live line is not speculated" failed
 
-Proposed fix (``FIX_FREE_ORDER``): an entry is freed only when ``has_pred`` is
+Fix (``FIX_FREE_ORDER``): an entry is freed only when ``has_pred`` is
 clear. The entries of a line are then freed in acceptance order, the youngest
 live entry keeps ``tail``, and a request that matches any live entry of its
 line gets ``has_pred``, which is the rule of the interface specification,
-section Collisions and order. Bench case ``hazard_hit_between``: three
-same-line requests, the first held with a late miss, the second with an early
-hit, the third after the second's release.
+section Collisions and order. Bench case ``hazard_hit_between``
+(``test=hazard``): three same-line requests, the first held with a late miss,
+the second with an early hit, the third after the second's release. The third
+request's demand flit must follow the first one's.
 
 5.2 Speculative flit held for ever by the reserve clamp
 -------------------------------------------------------
@@ -211,11 +214,12 @@ its entry is never freed, and a later request of its line would wait for it.
    C on line 1 speculated, C miss, C's flit fetched, credits 2 returned
    credits 2, granted 3, effective reserve 2: deadlock
 
-Proposed fix (``FIX_RESERVE_CLAMP``): clamp the reserve to one less than the
+Fix (``FIX_RESERVE_CLAMP``): clamp the reserve to one less than the
 largest credit count seen since the last link reset. That count never exceeds
 the pool, so a speculative flit leaves once all credits are back. Bench case
-``reserve_above_pool``: a link model with two credits, ``RESERVE.min`` = 2 and
-speculated requests only. Every speculative flit must leave.
+``reserve_above_pool`` (``test=credit_starve``): a link model with two
+credits, ``RESERVE.min`` = 2 and speculated requests only. Every speculative
+flit must leave.
 
 5.3 Credits cleared by the rate switch
 --------------------------------------
@@ -226,7 +230,10 @@ in reset during the switch count. The hold cleared the credit count while the
 link controller kept its credits counted as granted, so the pool shrank with
 every switch (invariant "credits conserved"). The specification now keeps the
 credits through a retrain, and the model follows it. Bench case: the
-ten-switch run compares the credit count before and after each switch.
+ten-switch credit check (``test=rate_switch``). Just before each switch the
+link controller stops returning credits, under traffic, and the engine must
+spend exactly the credits that it held then, those left after the switch on a
+backlog of demand flits.
 
 5.4 Entry freed in the cycle that sets ``owes_demand``
 ------------------------------------------------------
@@ -249,11 +256,11 @@ acceptance and misses is lost this way.
    edge 9  B freed and owes_demand set
    invariant "an entry that owes a demand flit is live" failed
 
-Proposed fix (``FIX_OWES_AT_LOOKUP``): set ``owes_demand`` at P+1 with
+Fix (``FIX_OWES_AT_LOOKUP``): set ``owes_demand`` at P+1 with
 ``probe_done``, from ``prb_hit`` and the entry's ``spec`` bit or its
 ``spec_write`` in that cycle. The release stays at P+2. Bench case
-``held_miss_late``: held requests with misses 5, 6 and 56 cycles after
-acceptance, each of which must give one demand flit.
+``held_miss_late`` (``test=half_miss``): held requests with misses 5, 6 and 56
+cycles after acceptance, each of which must give one demand flit.
 
 5.5 Request linked to an entry freed in the same cycle
 ------------------------------------------------------
@@ -273,10 +280,12 @@ linked to the new entry, and the two wait for each other.
    edge 11 B freed, C allocated with pred = B's entry
    invariant "pending chain points at a live older entry of the line" failed
 
-Proposed fix (``FIX_FREE_BYPASS``): the hazard compare ignores an entry whose
-free condition holds in that cycle. Bench case ``hazard_free_cycle``: a
-same-line request accepted in the cycle in which the older entry's flit is
-retired, with misses for both.
+Fix (``FIX_FREE_BYPASS``): the hazard compare ignores an entry whose
+free condition holds in that cycle. Bench case ``hazard_free_cycle``
+(``test=hazard``): a same-line request accepted 8 to 40 cycles after an older
+one, at every gap and three times over, so that some are accepted in the cycle
+in which the older entry is freed, with misses for both. Every request must
+complete.
 
 5.6 ``req_ready`` one allocation late
 -------------------------------------
@@ -285,8 +294,8 @@ Found by the pipeline model with four transaction ids and the fixes of 5.1,
 5.4 and 5.5. ``req_ready`` is registered from the free count of the current
 cycle, which does not yet show the allocations of the requests accepted at the
 last two edges. Four requests accepted at edges 1 to 4 with three entries find
-the table full at edge 5. With 80 entries the table overflows in the same way
-when two entries are free.
+the table full at edge 5. A table of ``PENDING_ENTRIES`` entries overflows in
+the same way when two entries are free.
 
 .. code-block:: text
 
@@ -294,18 +303,19 @@ when two entries are free.
    edge 5        D finds no free entry
    error "accepted request finds no free entry"
 
-Proposed fix (``FIX_READY``): register ``req_ready`` from the free count after
+Fix (``FIX_READY``): register ``req_ready`` from the free count after
 the coming edge, which counts the allocation of the request in ``s0`` and the
-entries freed at that edge. Bench case ``ready_burst``: back-to-back requests
-with probe results 5 or more cycles late, so that the table fills. No request may be
-accepted without an entry, and the table must fill to exactly
-``PENDING_ENTRIES`` live entries.
+entries freed at that edge. Bench case ``ready_burst`` (``test=hazard``):
+back-to-back requests with probe results 400 cycles late, so that the table
+fills. No request may be accepted without an entry, and the table must fill to
+exactly ``PENDING_ENTRIES`` live entries.
 
 6. Decisions
 ============
 
-The specification leaves the points below open. The models take the choice in
-the table, which the RTL must follow or show to be equivalent.
+The models take the choices in the table. Where the specification leaves a
+point open, the RTL must follow the choice or show it to be equivalent. The
+rows for ``owes_demand`` and ``req_ready`` restate the specification.
 
 ==================================  ===========================================
 Point                               Choice in the models
@@ -317,9 +327,10 @@ Demand flit among eligible entries  lowest index (only one entry of a line is
 When a free takes effect            at the edge after the free condition holds
 Edge-5 cancel                       ``probe_done`` as registered at edge 5
 Spec queue full                     judged on the registered state at edge 6
-``owes_demand``                     at P+2 as specified (fails, 5.4)
-``req_ready``                       from the current free count as specified
-                                    (fails, 5.6)
+``owes_demand``                     at the lookup edge P+1, as specified
+                                    (5.4)
+``req_ready``                       from the free count after this cycle's
+                                    allocation, as specified (5.6)
 Rule 1 of the flit choice           counts cycles in which the speculative
                                     head is passed over for a demand flit
                                     while C > R, not only consecutive ones,
