@@ -344,6 +344,45 @@ test-ref-model: ref-model
 	! python3 model/mse_ref.py --self-test --check $(SIM_BUILD)/stride_bad.hex > $(SIM_BUILD)/ref_bad.log 2>&1
 	@echo "ref-model: flipped expectation failed as it must"
 
+# Netlists of synthesis and global placement against the RTL. The placed one
+# is compared in functional mode, with scan_en held low and scan_out left out
+# of both sides, whether or not the chains are stitched yet.
+EQUIV_DIR     := build/eqcheck
+PLACED_ODB    := $(RESULTS)/3_3_place_gp.odb
+SCAN_HELD     := scan_en=0
+SCAN_OUTPUTS  := scan_out
+
+.PHONY: eqcheck eqcheck-inputs test-eqcheck
+
+eqcheck-inputs:
+	@test -s $(NETLIST) -a -s $(PLACED_ODB) || { echo "eqcheck: no $(NETLIST) or $(PLACED_ODB)"; exit 1; }
+	@mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_stages,$(EQUIV_DIR))
+	cp $(NETLIST) $(EQUIV_DIR)/in/synth.v
+	$(call equiv_netlist,$(PLACED_ODB),$(EQUIV_DIR)/in/placed.v,$(SCAN_OUTPUTS))
+	$(call equiv_ref,$(EQUIV_DIR)/in/ref.v)
+	$(call equiv_ref,$(EQUIV_DIR)/in/ref_functional.v,$(SCAN_OUTPUTS))
+
+eqcheck: eqcheck-inputs
+	@$(call equiv_job,$(EQUIV_DIR),synth,synth.v,ref.v)
+	@$(call equiv_job,$(EQUIV_DIR),placed,placed.v,ref_functional.v,$(SCAN_HELD))
+	$(call equiv_prove,$(EQUIV_DIR),synth)
+	$(call equiv_prove,$(EQUIV_DIR),placed)
+
+# The check must find the fault in a copy of the synthesized netlist where the
+# OR2 that drives the write enable of the first tag memory is an AND2.
+test-eqcheck: EQUIV_BUDGET = 480
+test-eqcheck: eqcheck-inputs
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  macro = text.index(" \\u_tracker/g_tag[0].u_tag_sram/u_macro "); \
+	  net = re.compile(r"\.we_in\((\w+)\)").search(text, macro).group(1); \
+	  cell = re.search(r"\n  OR2x2_(ASAP7_75t_[LR]) \S+ \(\n    \.Y\(" + net + r"\)", text); \
+	  open(sys.argv[2], "w").write(text[:cell.start()] + "\n  AND2x2_" + text[cell.start() + 9:])' \
+	  $(NETLIST) $(EQUIV_DIR)/in/synth_bad.v
+	@$(call equiv_job,$(EQUIV_DIR),synth_bad,synth_bad.v,ref.v)
+	$(call equiv_differs,$(EQUIV_DIR),synth_bad)
+	@echo "eqcheck: the changed gate was found as it must be"
+
 include model/model.mk
 
 # ==============================================================================
