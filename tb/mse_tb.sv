@@ -405,6 +405,23 @@ module mse_tb;
   task automatic run_half_miss();
     logic [31:0] value;
     int spec_before;
+    int first;
+    int late[3] = '{5, 6, 56};
+
+    // held_miss_late
+    // New streams are held, and misses from edge 5 on come after the entry
+    // has left the pipeline. Each must still give one demand flit.
+    for (int round = 0; round < 2; round++) begin
+      first = requests.size();
+      foreach (late[i])
+        home.push({rand32(), rand32()}, round + 1, late[i], 0, EXPECT_HELD, 1);
+      settle();
+      foreach (late[i]) begin
+        if (requests.size() <= first + i || requests[first + i].flits != 1 || requests[first + i].spec)
+          fail("3.3 held miss", $sformatf("held_miss_late: the miss at edge %0d did not give one demand flit", late[i]));
+      end
+    end
+
     home.hit_pct = 0;
     home.stream_pct = 70;
     home.streams = 4;
@@ -429,6 +446,7 @@ module mse_tb;
   // ----------------------------------------------------------------------------
 
   task automatic run_credit_starve();
+    int spec_before;
     regs.write(RESERVE, 32'h0000_0808);
     regs.write(WINDOW, 32'd16);
     fab_cycles(200);
@@ -473,6 +491,26 @@ module mse_tb;
     for (int i = 0; i < 200; i++)
       home.push({32'h0c0f_fee8, 8'(i >> 6), 6'(i)}, 1, 56, 1);
     drain(20000);
+
+    // reserve_above_pool
+    // Two credits under a reserve of 2, speculated requests only: the head
+    // leaves once both credits are back, so every speculative flit leaves.
+    regs.write(RESERVE, 32'h0000_0202);
+    fab_cycles(100);
+    link.reserve_known = 2;
+    link.pool = 2;
+    jitter();
+    link_reset();
+    fab_cycles(100);
+    spec_before = total_spec_flits;
+    for (int i = 0; i < 200; i++)
+      home.push({32'h0c0f_fef0, 8'(i >> 6), 6'(i)}, 1, 56, 1);
+    drain(20000);
+    if (total_spec_flits - spec_before < 4)
+      fail("3.6 reserve", $sformatf("reserve_above_pool: %0d speculative flits on two credits, expected several",
+           total_spec_flits - spec_before));
+    regs.write(RESERVE, 32'h0000_0808);
+    fab_cycles(100);
     link.reserve_known = -1;
     link.pool = 48;
     link.credit_min = 8;
@@ -491,13 +529,43 @@ module mse_tb;
   int switches_done = 0;
 
   task automatic run_rate_switch();
+    longint held;
+    longint sent;
+    longint earlier;
+    int held_switches = 0;
     home.auto_on = 1;
     for (int i = 0; i < 10; i++) begin
       fab_cycles(rand_range(600, 300));
+
+      // ten-switch credit check
+      // Credits stop just before the switch, under traffic, and the engine
+      // must spend exactly the credits that it held then, the rest of them on
+      // a backlog of demand flits after the switch.
+      link.hold_credits = 1;
+      repeat (2) @(posedge lnk_clk_f);
+      held = link.cum - link.flits_since;
+      earlier = link.flits_since;
       link.rate_switch(!link.cur_half);
       switches_done++;
+      for (int j = 0; j < held + 16; j++)
+        home.push({rand32(), rand32()}, 1, 2, 0);
+      for (int wait_cycles = 0; wait_cycles < 4000; wait_cycles++) begin
+        if (home.items.size() == 0 || link.flits_since - earlier >= held)
+          break;
+        @(posedge fab_clk);
+      end
+      link.credit_audit(200, sent);
+      sent = link.flits_since - earlier;
+      if (sent != held)
+        fail("3.7 rate switch", $sformatf("switch %0d: the engine held %0d credits before it and sent %0d flits",
+             i + 1, held, sent));
+      if (held > 0)
+        held_switches++;
+      link.hold_credits = 0;
     end
-    $display("rate switches: %0d", switches_done);
+    $display("rate switches: %0d, %0d with credits held across", switches_done, held_switches);
+    if (held_switches == 0)
+      fail("bench", "the engine held no credit at any of the ten switches");
     fab_cycles(500);
     drain();
     read_expect(STATUS, {31'b0, link.cur_half}, 32'h1, "STATUS half rate");
@@ -537,8 +605,57 @@ module mse_tb;
     end
   endtask
 
+  localparam int PENDING_ENTRIES = 72;
+
   task automatic run_hazard();
     logic [45:0] line;
+    logic [31:0] value;
+    int first;
+
+    // hazard_hit_between
+    // The younger entry hits early and is released while the older waits for
+    // a late miss. A third request after that release must still follow the
+    // older demand flit, so the younger entry must not be freed before it.
+    for (int gap = 10; gap <= 30; gap += 10) begin
+      line = {rand32(), rand32()};
+      first = requests.size();
+      home.push(line, 1, 60, 0, EXPECT_HELD, 1);
+      home.push(line, 1, 2, 1, EXPECT_HELD, 1);
+      home.push(line, gap, 6, 0, EXPECT_HELD, 1);
+      settle();
+      if (requests.size() != first + 3 || requests[first].flits != 1 || requests[first + 1].flits != 0 ||
+          requests[first + 2].flits != 1)
+        fail("6 same line", $sformatf("hazard_hit_between, gap %0d: flits %0d, %0d and %0d, expected 1, 0 and 1", gap,
+             requests[first].flits, requests[first + 1].flits, requests[first + 2].flits));
+    end
+
+    // hazard_free_cycle
+    // A same-line request is accepted in each cycle around the free of the
+    // older entry, both missing. Three rounds cover the phases of lclk.
+    for (int round = 0; round < 3; round++) begin
+      for (int gap = 8; gap <= 40; gap++) begin
+        line = {rand32(), rand32()};
+        home.push(line, 1, 6, 0, EXPECT_HELD, 1);
+        home.push(line, gap, 6, 0, EXPECT_HELD, 1);
+        settle();
+      end
+    end
+
+    // ready_burst
+    // Back-to-back requests with late probe results fill the table, which
+    // must take exactly PENDING_ENTRIES of them and give each an entry.
+    first = requests.size();
+    for (int i = 0; i < PENDING_ENTRIES + 8; i++)
+      home.push({rand32(), rand32()}, 1, 400, i % 2, EXPECT_ANY, 0);
+    fab_cycles(160);
+    regs.read(STATUS, value);
+    if (value[23:16] != PENDING_ENTRIES)
+      fail("3.1 req_ready", $sformatf("ready_burst: %0d live pending entries with the table full, expected %0d",
+           value[23:16], PENDING_ENTRIES));
+    if (requests.size() != first + PENDING_ENTRIES)
+      fail("3.1 req_ready", $sformatf("ready_burst: %0d requests accepted before the first release, expected %0d",
+           requests.size() - first, PENDING_ENTRIES));
+    settle();
 
     // same line 1, 2 and 3 cycles apart, older held or speculated, younger hit or miss
     for (int gap = 1; gap <= 3; gap++) begin
