@@ -176,6 +176,7 @@ if {[llength $loads] == 1} {
 # whatever the trees' insertion delays.
 set lockup_master [scan_master DLLx1_ASAP7_75t_R]
 set gate_master   [scan_master AND2x2_ASAP7_75t_R]
+set buffer_master [scan_master BUFx2_ASAP7_75t_R]
 set report_file   $::env(MSE_BUILD)/scan/chains.rpt
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -216,9 +217,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend elements "flop [$inst getName] $tree"
   }
 
-  # The tie that held scan_out low makes way for a gate with scan_en, so the
-  # port stays low outside shift as in the RTL, and no functional register
-  # reaches a port that is timed on scan_clk.
+  # The tie that held scan_out low makes way for a gate with scan_en and a
+  # buffer, so the port stays low outside shift as in the RTL, and no
+  # functional register reaches a port that is timed on scan_clk.
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -232,9 +233,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous_net
   [$gate findITerm B] connect $enable_net
-  [$gate findITerm Y] connect $port_net
   lassign [$previous_inst getLocation] gate_x gate_y
   scan_place $gate $gate_x $gate_y
+
+  # port buffer beside the pin
+  set gate_net [odb::dbNet_create $block "scan_out_gate_${chain}_y"]
+  [$gate findITerm Y] connect $gate_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gate_net
+  [$buffer findITerm Y] connect $port_net
+  scan_place $buffer [scan_pin_x "scan_out\[$chain\]"] [[$block getCoreArea] yMin]
 
   set length [llength $order($chain)]
   set inverting [expr {$length % 2 ? "yes" : "no"}]
