@@ -477,7 +477,8 @@ flip-flops are grouped by tree (register, core, link), and each group is
 traversed up its west half and down its east half in bands 2.16 um high, so
 the chain leaves and returns at the south edge. The last element of each
 chain drives its scan_out port through an AND2 with ``scan_en``
-(``scan_out_gate_<i>``), which replaces the tie cell that held the port low.
+(``scan_out_gate_<i>``) and a BUFx2 beside the pin (``scan_out_buffer_<i>``),
+which replace the tie cell that held the port low.
 The port is therefore 0 outside shift, as in the RTL, and no functional
 register reaches a port that is timed on scan_clk.
 

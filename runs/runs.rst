@@ -10,14 +10,19 @@ Each run that decided something is listed below, newest last. Slacks are in
 ps at the slow corner in func_full, the main mode, from the stage named. Area
 is that of cells and macros as the flow reports it at the last stage, and
 "not read" marks a figure that was not taken from that run. The first layouts
-are described in ``first_layout.rst``.
+are described in ``first_layout.rst`` and the scanned ones (runs 6 to 9) in
+``scan.rst``.
 
-===  ===========  ======================  ========  ========  ========  ==================  ==========  ===========
-Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)   Violations  Area (um2)
-===  ===========  ======================  ========  ========  ========  ==================  ==========  ===========
-1    80 entries   global placement        -55.2     -592.3    +6.1      not routed          not routed  not read
-2    72 entries   clock tree              +5.6      0         +34.9     not routed          not routed  15,110
-3    72 entries   detailed routing        not read  not read  not read  23                  38          not read
-4    72 entries   detailed routing        not read  not read  not read  not read            6           15,289
-5    72 entries   final, GDS              +31.9     0         +41.5     27, 9 after repair  0           15,274
-===  ===========  ======================  ========  ========  ========  ==================  ==========  ===========
+===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
+Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
+===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
+1    80 entries   global placement        -55.2     -592.3    +6.1      not routed           not routed  not read
+2    72 entries   clock tree              +5.6      0         +34.9     not routed           not routed  15,110
+3    72 entries   detailed routing        not read  not read  not read  23                   38          not read
+4    72 entries   detailed routing        not read  not read  not read  not read             6           15,289
+5    72 entries   final, GDS              +31.9     0         +41.5     27, 9 after repair   0           15,274
+6    72 entries   scan, slack at tree     -4840.4   -54409.5  -200.9    12, 5 after repair   0           16,565
+7    72 entries   scan, final, GDS        +35.2     0         +32.2     16, 10 after repair  0           16,546
+8    72 entries   scan, final, GDS        +34.8     0         +31.9     31, 18 after repair  0           16,516
+9    72 entries   scan, final, GDS        +33.3     0         +37.6     15, 12 after repair  0           16,494
+===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
