@@ -11,7 +11,8 @@ ps at the slow corner in func_full, the main mode, from the stage named. Area
 is that of cells and macros as the flow reports it at the last stage, and
 "not read" marks a figure that was not taken from that run. The first layouts
 are described in ``first_layout.rst`` and the scanned ones (runs 6 to 9) in
-``scan.rst``.
+``scan.rst``. Run 10 is sign-off's own extraction and checks on the layout
+of run 5 (area from its placement check), described in ``signoff_first.rst``.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -25,4 +26,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 7    72 entries   scan, final, GDS        +35.2     0         +32.2     16, 10 after repair  0           16,546
 8    72 entries   scan, final, GDS        +34.8     0         +31.9     31, 18 after repair  0           16,516
 9    72 entries   scan, final, GDS        +33.3     0         +37.6     15, 12 after repair  0           16,494
+10   72 entries   whole sign-off of 5     +42.6     0         +41.5     not read             0           15,116
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
