@@ -96,7 +96,9 @@ On the third layout, which differs from the fourth only in the scan_out
 buffers, sign-off passed its slack, crossing and structure checks. Its worst
 setup slack in func_full was +40.3 ps at SS, against +42.6 ps before scan,
 and its worst hold slack +11.7 ps at FF (+11.4 ps in scan_shift), against
-+11.9 ps. The memory paths are estimates.
++11.9 ps. The memory paths are estimates. On the fourth layout sign-off
+passed its slack, electrical, crossing and structure checks, with +44.5 ps of
+setup at SS in func_full and +11.6 ps of hold at FF in every mode.
 
 4. Not run or still open
 ========================
@@ -105,8 +107,8 @@ and its worst hold slack +11.7 ps at FF (+11.4 ps in scan_shift), against
   scan_out paths mended above and on unread register-port inputs that were
   listed later. The clock checks of the second and third layouts did not
   finish and were stopped.
-- Sign-off on the fourth layout was still running when this record was
-  written, so its electrical and clock results are not given here.
+- Sign-off's clock check on the fourth layout was still running when this
+  record was written.
 - No ATPG was run, so stuck-at coverage and capture are unchecked. The shift
   simulation has no delays.
 - About 4,100 hold buffers now stand on the chains. Chains ordered along the
