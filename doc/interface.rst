@@ -360,7 +360,10 @@ Register access during any reset       Section 7.
 Each reset is asserted asynchronously and may be released at any time; the
 engine synchronizes both edges into every clock that it reaches. At power-up
 all three resets must be asserted together, with every clock running and
-``scan_mode`` = 0, for the longest minimum below. A reset of one domain alone
+``scan_mode`` = 0, for the longest minimum below. The clock muxes come up in
+any state and settle within two falling edges of each source, 20 ns after the
+clocks start (set by ``scan_clk``). The outputs follow the reset rules below
+from then on, after the synchronizer delay. A reset of one domain alone
 has the effect in the table.
 
 ==========  =================  ================================================

@@ -61,6 +61,11 @@ module mse_link_model
   longint  header_due[$];
   int      header_size[$];
   longint  reset_edges = 0;
+  longint  settled_edges = 0;
+
+  // The clock muxes settle within two falling edges of every source after the
+  // clocks start (interface section 7), so power-up is judged from then on.
+  localparam realtime MUX_SETTLE_NS = 20.0;
   realtime retrain_time = 0;
   realtime stop_bound = 10;
   longint  headers_sent = 0;
@@ -122,6 +127,8 @@ module mse_link_model
     link_cycle++;
     link_edges_since_fab_reset++;
     reset_edges++;
+    if ($realtime >= MUX_SETTLE_NS)
+      settled_edges++;
 
     // flit sampled at this edge
     allowed = cum_prev;
@@ -134,8 +141,8 @@ module mse_link_model
     cum_delay[2] = cum_delay[1];
     cum_delay[1] = cum_delay[0];
     cum_delay[0] = cum;
-    if (!checking && lnk_flit_valid === 1'b1 && !lnk_rst_n && reset_edges > 4)
-      fail("7 link reset", $sformatf("flit driven %0d link cycles into the power-up reset", reset_edges));
+    if (!checking && lnk_flit_valid === 1'b1 && !lnk_rst_n && settled_edges > 4)
+      fail("7 link reset", $sformatf("flit driven %0d link cycles after the clock muxes settled in the power-up reset", settled_edges));
     if (checking && lnk_flit_valid === 1'b1) begin
       flits_seen++;
       last_flit_cycle = link_cycle;
