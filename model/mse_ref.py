@@ -351,6 +351,8 @@ def stride_items():
 
     victim_study(items, used, drain)
 
+    deep_table(items, used, drain)
+
     items.append(Item(KIND_END))
     return items
 
@@ -486,6 +488,61 @@ def victim_study(items, used, drain):
             items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, region << 6 | offset))
         items.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, streams[pinned] << 6 | 5))
         drain(strict=False)
+
+
+DEEP_DELAY = 128
+PENDING_ENTRIES = 72
+
+
+def deep_table(items, used, drain):
+    """Late probe results keep more than 60 requests in flight.
+
+    Eight unit-stride streams of first way 0 or 2, in sets of their own, take
+    one request every other cycle with every probe a miss, so the entries up
+    to about 65 each carry an outcome. The same number of hits then follows
+    with few requests in flight. The last request of each stream comes after
+    every outcome has landed and is speculated only while H <= M. A single
+    miss outcome sent to the neighbouring way, which holds no stream, is lost
+    and holds that request.
+    """
+    taken = {set_index(region) for region in used}
+    regions = []
+    for fold in (0, 2):
+        for _ in range(4):
+            index = next(index for index in range(256) if index not in taken
+                         and (index ^ index >> 2 ^ index >> 4 ^ index >> 6) & 3 == fold)
+            taken.add(index)
+            regions += regions_of_set(index, 1, used, 0x07F00000, 0)
+
+    rounds = 24
+    for offset in range(rounds):
+        for region in regions:
+            items.append(Item(KIND_REQUEST, 2, DEEP_DELAY, 0, region << 6 | offset))
+    drain()
+    for offset in range(rounds, 2 * rounds):
+        for region in regions:
+            items.append(Item(KIND_REQUEST, 2, PROBE_DELAY, 1, region << 6 | offset))
+    drain()
+    for region in regions:
+        items.append(Item(KIND_REQUEST, 2, PROBE_DELAY, 0, region << 6 | 2 * rounds))
+    drain()
+
+
+def in_flight(items):
+    """(cycle, requests between acceptance and release) at each acceptance."""
+    cycle = 0
+    releases = []
+    counts = []
+    for item in items:
+        if item.kind == KIND_DRAIN:
+            cycle += 400
+        if item.kind != KIND_REQUEST:
+            continue
+        cycle += item.gap
+        releases = [edge for edge in releases if edge > cycle]
+        releases.append(cycle + item.delay + RELEASE_LAG)
+        counts.append((cycle, len(releases)))
+    return counts
 
 
 def expect_items(items):
@@ -651,6 +708,18 @@ def self_test(vector_path):
                     break
             stride_check = [item for item in expect_items(stride_items())
                             if item.kind == KIND_REQUEST][:64]
+            deep = []
+            deep_table(deep, set(), lambda strict=True: deep.append(Item(KIND_DRAIN, value=1)))
+            deep = expect_items(deep)
+            full = [cycle for cycle, count in in_flight(deep) if count > 60]
+            expect(full and full[-1] - full[0] > DEEP_DELAY + RELEASE_LAG,
+                   "the deep table phase must keep more than 60 requests in flight "
+                   "for longer than a request's life, so entry 60 is used")
+            # req_ready needs two entries free after the allocation
+            expect(all(count <= PENDING_ENTRIES - 2 for _, count in in_flight(deep)),
+                   "the deep table phase must leave req_ready high")
+            expect([item.expect for item in deep if item.kind == KIND_REQUEST][-8:] == [EXPECT_SPEC] * 8,
+                   "the last request of each deep table stream must be speculated")
             expect([item.expect for item in stride_check[:3]] == [EXPECT_HELD] * 3
                    and all(item.expect == EXPECT_SPEC for item in stride_check[3:]),
                    "the first unit-stride stream must speculate from offset 3")
