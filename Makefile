@@ -190,6 +190,89 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ==============================================================================
+# Hand-off views of the routed block
+# ==============================================================================
+
+HANDOFF         := build/handoff
+HANDOFF_CORNERS := SS FF TT
+SIGNOFF_SDC     := $(filter-out constraints/flow.sdc,$(SDC_FILES))
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# $(call corner_libs,CORNER): the platform's views of one corner, LVT and RVT
+# as the layout uses, and the memories' typical views
+corner_libs = $(foreach vt,LVT RVT,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+                INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+                SEQ_$(vt)_$(1)_nldm_220123.lib)) $(MACRO_LIBS)
+corner_tag  = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
+view_name   = mse_$(1)_$(call corner_tag,$(2))
+HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(call view_name,$(mode),$(corner)).lib))
+
+# $(call handoff_view,MODE,CORNER): one Liberty view in a session of its own
+handoff_view = echo "handoff: $(call view_name,$(1),$(2))" && \
+               LIBS="$(call corner_libs,$(2))" STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(RESULTS)/6_final.spef \
+               MODE_SDC=$(HANDOFF)/model_sdc/$(1).sdc LIBRARY_NAME=$(call view_name,$(1),$(2)) \
+               MODEL_LIB=$(HANDOFF)/lib/$(call view_name,$(1),$(2)).lib \
+               $(call layout_tcl,flow/handoff_model.tcl,$(HANDOFF)/logs/$(call view_name,$(1),$(2)).log) \
+               || { tail -5 $(HANDOFF)/logs/$(call view_name,$(1),$(2)).log; exit 1; }
+
+.PHONY: handoff handoff-check test-handoff-check
+
+# The flow's results are read, never rebuilt here.
+handoff:
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+	  test -s $(RESULTS)/$$file || { echo "handoff: no $(RESULTS)/$$file"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc/constraints $(HANDOFF)/model_sdc $(HANDOFF)/logs
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/mse.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/mse.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/mse.spef
+	cp $(SIGNOFF_SDC) $(HANDOFF)/sdc/constraints/
+
+	# The models are written without the port drivers, because write_timing_model
+	# counts the clock port's driving cell into every arc.
+	for file in $(SIGNOFF_SDC); do \
+	  sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF)/model_sdc/|' $$file \
+	    > $(HANDOFF)/model_sdc/$$(basename $$file) || exit 1; done
+	! grep -n -e set_driving_cell -e 'source constraints/' $(HANDOFF)/model_sdc/*.sdc
+
+	STAGE_ODB=$(RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/mse.lef THREADS=$(THREADS) \
+	  $(call layout_tcl,flow/handoff_lef.tcl,$(HANDOFF)/logs/mse_lef.log) || { tail -5 $(HANDOFF)/logs/mse_lef.log; exit 1; }
+	@export THREADS=$(THREADS) && $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner)) &&)) true
+	$(MAKE) --no-print-directory handoff-check
+
+# LEF and Liberty read back in a fresh session against the netlist's ports,
+# the GDS's top cell, and the copies against their sources
+handoff-check:
+	NETLIST=$(HANDOFF)/mse.v TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(HANDOFF)/mse.lef MODEL_LIBS="$(HANDOFF_LIBS)" \
+	  $(call layout_tcl,flow/handoff_check.tcl,$(HANDOFF)/logs/check.log) || { grep -E '^handoff_check|rror' $(HANDOFF)/logs/check.log; exit 1; }
+	@grep -E '^handoff_check:' $(HANDOFF)/logs/check.log
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); tops = layout.top_cells(); \
+	  print("handoff_check: GDS top cells", [cell.name for cell in tops], "box", tops[0].dbbox()); \
+	  sys.exit([cell.name for cell in tops] != ["mse"])' $(HANDOFF)/mse.gds
+	cmp $(RESULTS)/6_final.gds $(HANDOFF)/mse.gds
+	cmp $(RESULTS)/6_final.v $(HANDOFF)/mse.v
+	cmp $(RESULTS)/6_final.spef $(HANDOFF)/mse.spef
+	@for file in $(SIGNOFF_SDC); do cmp $$file $(HANDOFF)/sdc/$$file || exit 1; done
+
+# The check must fail on its bad copies: a LEF without the pin req_ready, a
+# Liberty view that names reg_ack otherwise, and a fast view that is the slow
+# one renamed.
+HANDOFF_BAD := $(HANDOFF)/bad
+test-handoff-check:
+	@mkdir -p $(HANDOFF_BAD)
+	sed -e 's/^  PIN req_ready$$/  PIN req_ready_bad/' -e 's/^  END req_ready$$/  END req_ready_bad/' $(HANDOFF)/mse.lef > $(HANDOFF_BAD)/mse.lef
+	sed 's/pin("reg_ack")/pin("reg_ack_bad")/' $(HANDOFF)/lib/mse_func_half_ss.lib > $(HANDOFF_BAD)/mse_func_half_ss.lib
+	sed 's/^library (mse_func_full_ss)/library (mse_func_full_ff)/' $(HANDOFF)/lib/mse_func_full_ss.lib > $(HANDOFF_BAD)/mse_func_full_ff.lib
+	! NETLIST=$(HANDOFF)/mse.v TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(HANDOFF_BAD)/mse.lef \
+	  MODEL_LIBS="$(HANDOFF)/lib/mse_func_full_ss.lib $(HANDOFF_BAD)/mse_func_full_ff.lib $(HANDOFF_BAD)/mse_func_half_ss.lib" \
+	  $(call layout_tcl,flow/handoff_check.tcl,$(HANDOFF_BAD)/check.log)
+	grep -q 'FAIL LEF has no pin req_ready$$' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL mse_func_half_ss: no pin reg_ack$$' $(HANDOFF_BAD)/check.log
+	grep -q 'FAIL func_full: clock-to-output of req_ready does not fall' $(HANDOFF_BAD)/check.log
+	! grep -q '^handoff_check: PASS' $(HANDOFF_BAD)/check.log
+	@echo "handoff-check: bad LEF pin, missing Liberty pin and slow fast view found as they must be"
+
+# ==============================================================================
 # Sign-off and own checks
 # ==============================================================================
 
