@@ -566,3 +566,96 @@ only: one more flip-flop expected on chain 3 than was stitched, and the SI
 pins of two neighbouring flip-flops of chain 5 exchanged in a copy of the
 netlist (``scripts/scan_swap_inputs.py``). Test coverage and patterns are
 outside this flow.
+
+9. Hand-off views
+=================
+
+9.1 Views
+---------
+
+``make handoff`` collects the views of the routed and scanned block that
+the integrators need, in ``handoff`` in the build folder. It reads the
+flow's final results and never rebuilds them. The views are listed below.
+
+==============  ===========================  ==========================================================
+View            File                         Made by
+==============  ===========================  ==========================================================
+Layout          ``mse.gds``                  copy of the flow's final GDS
+Abstract        ``mse.lef``                  ``write_abstract_lef -bloat_occupied_layers`` on the final
+                                             database
+Timing          ``lib/mse_<mode>_<corner>``  ``write_timing_model``, one session for each mode and corner
+                ``.lib``
+Netlist         ``mse.v``                    copy of the final netlist
+Parasitics      ``mse.spef``                 copy of the flow's extracted SPEF
+Constraints     ``sdc/constraints/*.sdc``    the sign-off modes func_full, func_half and scan_shift,
+                                             with common.sdc and func_ports.sdc, which they source
+==============  ===========================  ==========================================================
+
+The constraints keep their relative ``source`` paths, so they are read from
+the ``sdc`` folder as from the project's root. Their port budgets call
+``at_mean_arrival``, which func_ports.sdc and scan_shift.sdc source from the
+sign-off installation, not from the hand-off.
+
+9.2 Abstract
+------------
+
+The abstract is 133.488 um by 210.870 um and holds the 439 signal pins on M4
+(west and east edges) and M5 (south edge), and VDD and VSS as the M9 straps.
+Every layer from M1 to M9 is blocked over the whole outline, so the top
+routes nothing across the block and reaches its pins at the edges. Note that
+the fab_clk pin reaches 0.096 um west of the die, so the obstruction and the
+GDS start at x = -0.096 um.
+
+9.3 Timing views
+----------------
+
+There are nine timing views, one for each mode at the SS, TT and FF corners.
+Each is written in a session of its own, which reads the corner's LVT and
+RVT cell views, the typical views of the memories, the final database, the
+mode's constraints and the SPEF, with the clocks propagated through the
+built trees. With several corners loaded, the fast view would take the slow
+corner's clock-to-output. The constraints are run-time copies
+(``model_sdc``) without the ``set_driving_cell`` lines, to avoid counting the
+clock port's driving cell into every arc. The integrator sets the drivers at
+the top. A func_full view at SS written with the drivers kept was identical
+to the one without them, so the copies only guard against a model writer
+that counts them.
+
+The clock-to-output of req_ready in each view is given below, in ps, for the
+first entry of its table.
+
+==========  =======  =======  =======
+Mode        SS       TT       FF
+==========  =======  =======  =======
+func_full   442.49   309.76   236.09
+func_half   442.49   309.76   236.09
+scan_shift  495.80   354.12   275.13
+==========  =======  =======  =======
+
+The model writer leaves out exceptions with ``-through`` or ``-to``, as it
+warns. The crossing bounds into the synchronizer first stages and the lockup
+exception are therefore not in the views, which can make them tighter than
+the block. In func_full and func_half the scan_out pins have no arc, because
+both modes cut every path to them.
+
+9.4 Checks
+----------
+
+``make handoff`` ends with ``make handoff-check``. A fresh session reads the
+technology LEF, the abstract and all nine timing views, and fails on any of
+the following:
+
+* a netlist port bit without a pin of the same name and direction in the
+  abstract or in a timing view, or a pin that is no port;
+* supply pins other than VDD and VSS in the abstract;
+* a mode whose clock-to-output of req_ready does not fall from SS to TT to FF.
+
+The GDS must have exactly one top cell (mse), and the copies of the GDS,
+netlist, SPEF and constraints must equal their sources byte for byte.
+``make test-handoff-check`` must fail on three bad copies: an abstract
+without the pin req_ready, a func_half view at SS whose reg_ack is renamed,
+and a func_full view at SS relabelled as FF.
+
+The abstract was not compared with the GDS, the timing views were not
+compared with sign-off's flat timing, and the SPEF and netlist were not read
+together at a top.
