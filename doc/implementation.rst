@@ -9,7 +9,7 @@ Bawku-MSE implementation
 1. Design
 =========
 
-The block is laid out flat in ASAP7, on a core 129.2 um wide and 206.6 um
+The block is laid out flat in ASAP7, on a core 133.5 um wide and 213.6 um
 tall that holds about 54,000 cells and the 15 memories. The memories form
 three groups that follow the data flow. The tracker macros fill the north
 edge in two rows, the pending bodies sit in the middle of the west half, and
@@ -31,22 +31,33 @@ the fake memories have a typical view only.
 -----------
 
 The core area is the cell and macro area at the starting utilization of
-54%, and the core is 1.6 times as tall as it is wide. The derivation from
-the first synthesis of the full RTL is given below.
+54%, and the core is 1.6 times as tall as it is wide. The cell area is that
+of the floorplan, where every flip-flop that the scan swap replaces (section
+8.1) already has its SDFH size, 0.27 um wider than its DFFHQN twin. The
+synthesis netlist is read with the same exclusions as the swap, so the
+``mse_sync`` stages and the clock-mux select flip-flops keep their plain
+size. The derivation is given below.
 
 ==========================================  ====================  ================================
 Quantity                                    Value                 Source
 ==========================================  ====================  ================================
 Standard cells                              53,732                synthesized netlist
-Standard-cell area                          8,324 um2             netlist and LEF sizes
+Flip-flops counted as SDFH                  13,238                DFFHQN less 118 sync stages
+Standard-cell area, synthesized             8,324 um2             netlist and LEF sizes
+Standard-cell area at the floorplan         9,289 um2             8,324 + 13,238 x 0.0729
 Macro area (15 memories)                    6,134 um2             LEF sizes
-Core area at 54%                            26,774 um2            (8,324 + 6,134) / 0.54
-Core width                                  129.168 um            sqrt(area / 1.6), on 0.432 um
-Core height                                 206.550 um            1.6 x width, on the 0.27 um rows
-Utilization at the start                    54.2%                 after rounding
+Core area at 54%                            28,561 um2            (9,289 + 6,134) / 0.54
+Core width                                  133.488 um            sqrt(area / 1.6), on 0.432 um
+Core height                                 213.570 um            1.6 x width, on the 0.27 um rows
+Core area                                   28,509 um2            width x height
+Utilization at the start                    54.1%                 after rounding
 Core margin                                 2.16 um               on the site, row and track grids
-Die                                         133.488 x 210.870 um  core and margins
+Die                                         137.808 x 217.890 um  core and margins
+Die area                                    30,027 um2            width x height
 ==========================================  ====================  ================================
+
+The floorplan DEF reads 54.2% at the start, because the floorplan stage adds
+536 tie cells and its timing repair resizes cells before the swap.
 
 The margin of 2.16 um is a whole number of sites (0.054 um), rows (0.27 um)
 and M4 and M5 tracks (0.048 um), so the macros, which are placed on the
@@ -88,21 +99,21 @@ of the lower left corner.
 =================  =================  ======  ==========  ==========  ======================
 Macro              Master             Orient  x (um)      y (um)      Pins face
 =================  =================  ======  ==========  ==========  ======================
-tag way 0          fakeram_256x64     MY      0.000       164.544     channel A
-tag way 1          fakeram_256x64     R0      32.736      164.544     channel A
-tag way 2          fakeram_256x64     MY      49.680      164.544     channel B
-tag way 3          fakeram_256x64     R0      82.416      164.544     channel B
-counter way 0      fakeram7_256x32    MY      0.000       121.584     channel A
-counter way 1      fakeram7_256x32    R0      32.736      121.584     channel A
-counter way 2      fakeram7_256x32    MY      58.032      121.584     channel B
-counter way 3      fakeram7_256x32    R0      82.416      121.584     channel B
-history way 0      fakeram7_256x34    MY      95.232      121.584     channel C
-history way 1      fakeram7_256x34    R0      120.192     121.584     channel C
-body 0             fakeregfile_64x64  R0      51.648      87.552      pending table (west)
-body 1             fakeregfile_64x64  R0      51.648      53.520      pending table (west)
-out FIFO low       fakeregfile_64x64  MY      100.752     80.688      link strip (east)
-out FIFO high      fakeregfile_64x64  MY      100.752     46.656      link strip (east)
-back FIFO          fakeregfile_64x64  MY      100.752     12.672      link strip (east)
+tag way 0          fakeram_256x64     MY      0.000       171.552     channel A
+tag way 1          fakeram_256x64     R0      32.736      171.552     channel A
+tag way 2          fakeram_256x64     MY      49.680      171.552     channel B
+tag way 3          fakeram_256x64     R0      82.416      171.552     channel B
+counter way 0      fakeram7_256x32    MY      0.000       128.592     channel A
+counter way 1      fakeram7_256x32    R0      32.736      128.592     channel A
+counter way 2      fakeram7_256x32    MY      58.032      128.592     channel B
+counter way 3      fakeram7_256x32    R0      82.416      128.592     channel B
+history way 0      fakeram7_256x34    MY      99.552      128.592     channel C
+history way 1      fakeram7_256x34    R0      124.512     128.592     channel C
+body 0             fakeregfile_64x64  R0      53.376      94.560      pending table (west)
+body 1             fakeregfile_64x64  R0      53.376      60.576      pending table (west)
+out FIFO low       fakeregfile_64x64  MY      105.072     84.192      link strip (east)
+out FIFO high      fakeregfile_64x64  MY      105.072     50.160      link strip (east)
+back FIFO          fakeregfile_64x64  MY      105.072     16.176      link strip (east)
 =================  =================  ======  ==========  ==========  ======================
 
 Widths are rounded up to whole M4 tracks (16.752, 8.400 and 8.976 um), so
@@ -121,7 +132,7 @@ The three tracker channels are equal and as wide as the core allows, up to
 widths, two gaps between macros back to back and the three channels, which
 gives the channel width below.
 
-  channel = min(16, (129.168 - 3 x 16.752 - 8.400 - 2 x 8.976 - 2 x 0.192) / 3) = 16 um,
+  channel = min(16, (133.488 - 3 x 16.752 - 8.400 - 2 x 8.976 - 2 x 0.192) / 3) = 16 um,
   rounded down to 15.984 um on the track grid.
 
 Channel A serves ways 0 and 1 in both rows, channel B ways 2 and 3, and
@@ -165,9 +176,9 @@ are listed below.
 ==============  ======================================================  ========================
 Mux             Root                                                    Present place (um)
 ==============  ======================================================  ========================
-u_core_clk_mux  halfway from the fab_clk pin to the centre of the core  (33.4, 105.4)
-u_link_clk_mux  10 um inside the east edge, level with the link clocks  (121.3, 45.0)
-u_reg_clk_mux   10 um above the reg_clk pin                             (79.1, 12.2)
+u_core_clk_mux  halfway from the fab_clk pin to the centre of the core  (34.5, 108.9)
+u_link_clk_mux  10 um inside the east edge, level with the link clocks  (125.6, 49.5)
+u_reg_clk_mux   10 um above the reg_clk pin                             (107.6, 12.2)
 ==============  ======================================================  ========================
 
 3. Pin plan
@@ -182,14 +193,14 @@ listed below, measured from the south-west corner of the die.
 =================  ====================================================  =====  ===============  =====
 Group              Ports                                                 Edge   Stretch (um)     Layer
 =================  ====================================================  =====  ===============  =====
-Fabric clock       fab_clk                                               west   105.420 (fixed)  M4
-Request            req_valid, req_data, req_ready                        west   107.4 to 130.7   M4
-Probe, release     prb_valid, prb_hit, prb_txn_id, rel_valid,            west   46.4 to 103.4    M4
+Fabric clock       fab_clk                                               west   108.924 (fixed)  M4
+Request            req_valid, req_data, req_ready                        west   110.9 to 135.1   M4
+Probe, release     prb_valid, prb_hit, prb_txn_id, rel_valid,            west   47.9 to 106.9    M4
                    rel_issued, rel_txn_id, fab_rst_n
-Link               lnk_clk_f, lnk_clk_h, lnk_rst_n, lnk_rate_half,       east   14.8 to 110.8    M4
+Link               lnk_clk_f, lnk_clk_h, lnk_rst_n, lnk_rate_half,       east   18.4 to 114.4    M4
                    lnk_retrain, lnk_rate_ack, lnk_credit_*, lnk_hdr*,
                    lnk_flit*
-Register and scan  reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,     south  20.0 to 113.5    M5
+Register and scan  reg_clk, reg_rst_n, reg_req, reg_write, reg_addr,     south  20.7 to 117.1    M5
                    reg_wdata, reg_ack, reg_rdata, scan_clk, scan_mode,
                    scan_en, scan_in, scan_out
 =================  ====================================================  =====  ===============  =====

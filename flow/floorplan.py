@@ -44,7 +44,7 @@ def snap_down(value, grid):
 
 
 # ------------------------------------------------------------------------------
-# Netlist area
+# Cell area at the floorplan
 # ------------------------------------------------------------------------------
 
 def read_lef_sizes(paths):
@@ -63,32 +63,49 @@ def read_lef_sizes(paths):
 
 def read_instances(netlist):
     pattern = re.compile(r"^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\(")
-    counts = {}
     for line in Path(netlist).read_text().splitlines():
         found = pattern.match(line)
         if found and found.group(1) not in ("module", "input", "output", "wire", "inout"):
-            counts[found.group(1)] = counts.get(found.group(1), 0) + 1
-    return counts
+            yield found.group(1), found.group(2).replace("\\", "")
+
+
+# The floorplan stage swaps these flip-flops for their SDFH twins (scan_swap.tcl),
+# so each one is counted at its twin's size. Synchronizer stages stay plain.
+SCAN_PLAIN = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$")
+SCAN_KEPT = re.compile(r"_sync/stage_q")
+
+
+def scan_twin(master, name):
+    found = SCAN_PLAIN.match(master)
+    if not found or SCAN_KEPT.search(name):
+        return None
+    return f"SDFHx{found.group(1)}_ASAP7_75t_{found.group(2)}"
 
 
 def netlist_area(netlist, sizes):
     cells = macros = 0.0
-    cell_count = macro_count = 0
+    cell_count = macro_count = scan_count = 0
     unknown = set()
-    for master, count in read_instances(netlist).items():
+    for master, name in read_instances(netlist):
+        twin = scan_twin(master, name)
+        if twin:
+            master = twin
+            scan_count += 1
         if master not in sizes:
             unknown.add(master)
             continue
         width, height = sizes[master]
         if master in (TAG, CTR, HIST, REGFILE):
-            macros += width * height * count
-            macro_count += count
+            macros += width * height
+            macro_count += 1
         else:
-            cells += width * height * count
-            cell_count += count
+            cells += width * height
+            cell_count += 1
     if unknown:
         raise SystemExit(f"floorplan: masters without a LEF size: {sorted(unknown)}")
-    return cells, macros, cell_count, macro_count
+    if scan_count == 0:
+        raise SystemExit("floorplan: no flip-flop to be swapped for scan")
+    return cells, macros, cell_count, macro_count, scan_count
 
 
 # ------------------------------------------------------------------------------
@@ -299,7 +316,7 @@ proc port_names {patterns} {
 def write_settings(result, path):
     die = " ".join(f"{v:.3f}" for v in result["die"])
     core = " ".join(f"{v:.3f}" for v in result["core"])
-    path.write_text(f"# {path.name}: outline from the synthesized area\n"
+    path.write_text(f"# {path.name}: outline from the cell area with scan flip-flops\n"
                     f"export DIE_AREA  = {die}\nexport CORE_AREA = {core}\n")
 
 
@@ -315,11 +332,12 @@ def main():
     args = parser.parse_args()
 
     sizes = read_lef_sizes(args.lef)
-    cell_area, macro_area, cell_count, macro_count = netlist_area(args.netlist, sizes)
+    cell_area, macro_area, cell_count, macro_count, scan_count = netlist_area(args.netlist, sizes)
     if macro_count != 15:
         raise SystemExit(f"floorplan: {macro_count} macros in the netlist, 15 planned")
     result = plan(cell_area, macro_area, sizes)
     result["cells"] = cell_count
+    result["scan_flops"] = scan_count
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -327,7 +345,8 @@ def main():
     write_pins(result, out / "pins.tcl")
     write_settings(result, out / "outline.mk")
     (out / "floorplan.json").write_text(json.dumps(result, indent=1) + "\n")
-    print(f"floorplan: {cell_count} cells, {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of macros, "
+    print(f"floorplan: {cell_count} cells ({scan_count} as scan flip-flops), {cell_area:.0f} um2 of cells, "
+          f"{macro_area:.0f} um2 of macros, "
           f"core {result['core_width']} x {result['core_height']} um, channels {result['channel']} um")
 
 
