@@ -13,6 +13,8 @@ is that of cells and macros as the flow reports it at the last stage, and
 are described in ``first_layout.rst`` and the scanned ones (runs 6 to 9) in
 ``scan.rst``. Run 10 is sign-off's own extraction and checks on the layout
 of run 5 (area from its placement check), described in ``signoff_first.rst``.
+Run 11 is the scanned layout on an outline sized with the scan flip-flops,
+described in ``outline.rst``.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -27,4 +29,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 8    72 entries   scan, final, GDS        +34.8     0         +31.9     31, 18 after repair  0           16,516
 9    72 entries   scan, final, GDS        +33.3     0         +37.6     15, 12 after repair  0           16,494
 10   72 entries   whole sign-off of 5     +42.6     0         +41.5     not read             0           15,116
+11   72 entries   scan, 54% outline, GDS  +63.6     0         +21.1     25, 3 after repair   0           16,615
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
