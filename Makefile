@@ -481,6 +481,7 @@ ci:
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	$(MAKE) --no-print-directory ci-flow THREADS=4 && \
 	$(MAKE) --no-print-directory eqcheck THREADS=4 && \
+	$(MAKE) --no-print-directory signoff-views && \
 	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
 	$(MAKE) --no-print-directory test-check-floorplan test-xprop test-lclk-phase test-ref-model; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
