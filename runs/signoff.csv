@@ -1,9 +1,19 @@
 name,figure,value
-mse,excepted_endpoints,2196
-mse,exceptions,41
-mse,hold_slack_ns,0.011858
+mse,bench_accept_per_kcycle,1000
+mse,bench_cycles,14115
+mse,bench_held_requests,3133
+mse,bench_outcome_drops,361
+mse,bench_update_drops,0
+mse,cell_area_um2,10202
+mse,core_area_um2,26679.7
+mse,die_area_um2,28148.6
+mse,excepted_endpoints,2212
+mse,exceptions,46
+mse,hold_slack_ns,0.011588
 mse,max_delays_ns,1
 mse,period_ns,1.111
-mse,power_mw,47.78
-mse,setup_slack_ns,0.0426
-mse,timed_endpoints,43292
+mse,power_mw,48.7507
+mse,setup_slack_ns,0.044486
+mse,synth_cells,53732
+mse,timed_endpoints,83002
+mse,wire_length_um,443232
