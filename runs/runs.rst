@@ -30,4 +30,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 9    72 entries   scan, final, GDS        +33.3     0         +37.6     15, 12 after repair  0           16,494
 10   72 entries   whole sign-off of 5     +42.6     0         +41.5     not read             0           15,116
 11   72 entries   scan, 54% outline, GDS  +63.6     0         +21.1     25, 3 after repair   0           16,615
+12   72 entries   whole sign-off of 9     +44.5     0         +11.6     not read             0           16,494
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
