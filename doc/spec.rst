@@ -426,3 +426,10 @@ in the workload, and so the nearest to the planned 48,000 instances that meets
 the throughput target. At 64 entries the block would be 48,000 cells but would
 accept only 94% of the requests, so the planned size is corrected to about
 52,000 synthesized cells rather than the throughput target being missed.
+
+The RTL is frozen at 72 entries. Its synthesized netlist has 53,732 standard
+cells (8,324 um2) and the 15 macros (6,134 um2). With the 13,238 flip-flops
+that the scan swap replaces counted at their scan size (9,289 um2 of cells),
+54% starting utilization and a height 1.6 times the width give a core of
+133.488 x 213.570 um and a die of 137.808 x 217.890 um (30,027 um2). The
+implementation document, section Outline, gives the derivation step by step.
