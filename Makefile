@@ -411,7 +411,7 @@ lclk-phase:
 	@grep -q '^LCLK PHASE PASS' $(SIM_BUILD)/phase.log
 
 test-lclk-phase: lclk-phase
-	-$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111 +short_phase_at_ns=3000.3,$(SIM_BUILD)/phase_bad.log)
+	-$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111 +short_phase_at_ns=500.3,$(SIM_BUILD)/phase_bad.log)
 	grep -q '^LCLK PHASE FAIL' $(SIM_BUILD)/phase_bad.log
 	@echo "lclk-phase: forced short phase failed as it must"
 

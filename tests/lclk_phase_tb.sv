@@ -12,12 +12,13 @@ module lclk_phase_tb;
   wire link_clk = bench.dut.link_clk;
 
   // Bad input for the check itself: +short_phase_at_ns=T forces a 0.2 ns
-  // phase onto the clock at time T, which the check must report.
+  // phase onto the clock T ns after the check starts, which it must report.
   real  short_phase_at;
   logic level_before;
 
   initial begin
     if ($value$plusargs("short_phase_at_ns=%f", short_phase_at)) begin
+      wait (bench.link.checking);
       #(short_phase_at);
       level_before = bench.dut.link_clk;
       force bench.dut.link_clk = ~level_before;
