@@ -111,3 +111,12 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_accept_per_kcycle"
 min    = 1000
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 54% starting utilization, core 1.6 times taller than
+# wide (core 133.488 x 213.570 um, die 137.808 x 217.890 um)
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 30030
