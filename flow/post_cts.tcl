@@ -2,6 +2,9 @@
 # post_cts.tcl: constraints against the built tree, then repair
 # ==============================================================================
 
+# chains by clock leaf, before hold repair
+source $::env(MSE_ROOT)/flow/scan_order.tcl
+
 # Port budgets count from the mean arrival of the built tree, so the
 # constraints are read again once the tree exists.
 set ::clock_tree_built 1
