@@ -26,6 +26,7 @@ CHANNEL_MIN = 12.0
 LINK_STRIP = 20.0              # lclk logic between the FIFO macros and the east pins
 MACRO_GAP = 6.0                # vertical gap between stacked macros
 BACK_GAP = 0.192               # between macros back to back, for M4 spacing
+PIN_LENGTH = 0.192             # fab_clk pin shape along M4
 ROW_GAP = 0.960                # between the tracker rows, for pin access
 HOLD_STRIP = 3.0               # soft keep-out along each pin edge, kept for hold buffers
 
@@ -299,7 +300,9 @@ proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
 }
 """, "# fab_clk at the middle of the west edge",
-             f"place_pin -pin_name fab_clk -layer M4 -location {{0 {pins['fab_clk']['at']:.3f}}} -pin_size {{0.192 0.024}}",
+             "# The location is the shape's centre, so it sits half the pin length",
+             "# inside the edge to keep the shape within the die.",
+             f"place_pin -pin_name fab_clk -layer M4 -location {{{PIN_LENGTH / 2:.3f} {pins['fab_clk']['at']:.3f}}} -pin_size {{{PIN_LENGTH} 0.024}}",
              ""]
     for region in pins["regions"]:
         names = " ".join(groups[g] for g in region["groups"])
