@@ -143,3 +143,133 @@ The kit's views of these memories carry placeholder power tables, 51.2 mW for
 the 15 macros on the workload, so a power or drop analysis that reads them as
 they are counts the memories twice or at the wrong figure (run 10, record
 First whole sign-off of mse, section Causes and fixes).
+
+2. Clocks
+=========
+
+2.1 Sources
+-----------
+
+The block has five clock ports. Their periods and uncertainties are those of
+the constraints (implementation document, section Clocks), and the source of
+each is that of the clock plan, as listed below.
+
+=========  =================  ===========  ================  ====================================
+Clock      Source             Period (ps)  Setup, hold (ps)  Relation
+=========  =================  ===========  ================  ====================================
+fab_clk    SoC PLL            1111         33.4, 8           core clock, asynchronous to the link
+lnk_clk_f  link PLL           1000         30, 8             full rate, asynchronous to fab_clk
+lnk_clk_h  link divider       2000         60, 8             half rate, synchronous to lnk_clk_f
+reg_clk    SoC                10000        300, 8            register port, asynchronous
+scan_clk   test controller    10000        300, 8            shift only
+=========  =================  ===========  ================  ====================================
+
+Every crossing between fab_clk, the link clocks and reg_clk passes through a
+synchronizer or a held word, and is bounded at 1000 ps with no hold check
+(implementation document, section Exceptions). The block relies on no phase
+relation between lnk_clk_f and lnk_clk_h. They never drive the link tree
+together, the link mux switches between them from any phase, and each is
+timed alone in its own mode.
+
+2.2 Clock muxes
+---------------
+
+Three glitch-free muxes, one for each tree, choose the clock of the block's
+logic. Each samples its select with two falling-edge flip-flops in the domain
+of each source, passes a source only while its enable is set, and sets one
+enable only after the others have been seen clear. No output phase is
+therefore shorter than the shorter phase of the two sources (design
+specification, section Clock muxes). The source that each mux passes in each
+sign-off mode is listed below (implementation document, section Modes).
+
+==============  ==========  ==========================  =========  =========  ==========
+Mux             Tree        Select                      func_full  func_half  scan_shift
+==============  ==========  ==========================  =========  =========  ==========
+u_core_clk_mux  core        scan_mode                   fab_clk    fab_clk    scan_clk
+u_link_clk_mux  lclk        scan_mode, then the rate    lnk_clk_f  lnk_clk_h  scan_clk
+                            select of the core
+u_reg_clk_mux   register    scan_mode                   reg_clk    reg_clk    scan_clk
+==============  ==========  ==========================  =========  =========  ==========
+
+``scan_mode`` = 1 puts all three trees on scan_clk and wins over the rate
+select. It is held at 0 in both functional modes and at 1 in scan_shift. The
+rate select comes from the rate controller, which follows ``lnk_rate_half``
+only during a retrain or a link reset (section 4). The roots of the trees are
+the mux outputs. The core mux stands halfway from the fab_clk pin to the
+centre of the core, the link mux 10 um inside the east edge level with the
+link clocks, and the register mux 10 um above the reg_clk pin
+(implementation document, section Clock roots).
+
+2.3 Conditions at the clock ports
+---------------------------------
+
+The muxes and the reset lengths assume the conditions below at the clock
+ports. The block cannot check them, so the parent must guarantee them.
+
+==================  ==========================================================
+Clock ports         Condition
+==================  ==========================================================
+All five            Every clock runs at power-up, while the three resets are
+                    asserted, and whenever ``scan_mode`` changes. The muxes
+                    come up in any state and settle within two falling edges
+                    of each source, 20 ns after the clocks start (interface
+                    specification, section Resets).
+All five            A 50% duty cycle. The constraints give every clock a 50%
+                    waveform, the muxes change their enables in the low phase,
+                    and no other duty cycle was timed.
+All five            Clock jitter fits within the setup uncertainty of 3% of
+                    each period and the hold uncertainty of 8 ps, which are the
+                    only margins that the constraints hold for it.
+fab_clk             Runs through every rate switch and every reset, because
+                    the rate controller and the reset lengths count its cycles.
+lnk_clk_f,          Both run through every retrain and every link reset, since
+lnk_clk_h           the link mux needs two falling edges of the old and of the
+                    new source to switch (design specification, section Rate
+                    switch).
+lnk_clk_f           Both phases at least 500 ps. The shortest phase of lclk is
+                    the shortest phase of its sources, and the specification
+                    allows none under 500 ps.
+lnk_clk_h           Reaches the block's own pin as the divider's output. The
+                    half-rate port budgets count from it, so the link
+                    controller's half-rate registers are balanced against
+                    lnk_clk_h at this pin and not against lnk_clk_f.
+scan_clk            At most 100 MHz in shift, the only rate that was timed.
+==================  ==========================================================
+
+2.4 Insertion delay and skew
+----------------------------
+
+Port budgets count from the mean clock arrival at the block's registers
+(section 5), so the parent balances its registers at each interface against
+the block's insertion delay. Insertion delay here is the latest arrival at a
+flip-flop clock pin from the block's clock pin, and skew is the spread of
+those arrivals. Both are read at the corner named, with the 5% derate,
+leaving out the clock pins of the memories and of the clock-mux select
+flip-flops, which sit on the raw sources (run 10, record First whole sign-off
+of mse, section Own checks). The figures of each tree are listed below, each
+with the run that measured it.
+
+=========  ===========  ============  ========  ======  ================  ================
+Tree       Clock        SS insertion  SS skew   SS run  FF insertion      FF skew
+=========  ===========  ============  ========  ======  ================  ================
+core       fab_clk      277.8 ps      26.5 ps   11      not yet measured  not yet measured
+lclk       lnk_clk_f,   172 ps        2.9 ps    9       not yet measured  not yet measured
+           lnk_clk_h
+register   reg_clk      not recorded  1.8 ps    9       not yet measured  not yet measured
+all three  scan_clk     not recorded  not       none    not yet measured  not yet measured
+                                      recorded
+=========  ===========  ============  ========  ======  ================  ================
+
+The figures of run 11 are those of the record Outline with scan cells,
+section Results. Those of run 9 are in the record Whole sign-off of the
+scanned layout, section Figures, apart from the reg_clk skew, which the
+README gives in its table Targets and measured results. The record gives
+one lclk figure for both link clocks.
+
+Run 11 is the layout of the frozen outline, and run 9 that of the earlier
+outline, with the same RTL and also with scan chains. On run 9 the fab_clk
+tree measured 309 ps and 29.4 ps, so its insertion moved by about 30 ps with
+the layout. The specification's limits are 350 ps of insertion on fab_clk and
+on lclk, and 80 ps of skew in each domain (implementation document, section
+Clock trees). The clock figures of the layout that is handed off, at SS and
+FF, are not yet recorded.
