@@ -273,3 +273,132 @@ the layout. The specification's limits are 350 ps of insertion on fab_clk and
 on lclk, and 80 ps of skew in each domain (implementation document, section
 Clock trees). The clock figures of the layout that is handed off, at SS and
 FF, are not yet recorded.
+
+3. Resets
+=========
+
+3.1 Order and length
+--------------------
+
+The three reset ports are active low. Each is asserted asynchronously and may
+be released at any time, and the block synchronizes both edges with two
+flip-flops in every clock that the reset reaches. After power-up no order
+between them is needed, and each may be asserted alone in mid-traffic. At
+power-up all three are asserted together, with every clock running and
+``scan_mode`` at 0, for at least the longest minimum length below, which is
+the 80 ns of reg_rst_n. The clock muxes settle 20 ns after the clocks start,
+and the outputs follow the reset rules only from then on (interface
+specification, section Resets). Each minimum length counts cycles of a clock
+that must run during the reset, and covers the paths that the design
+specification gives in section Resets.
+
+==========  =============================  ==================  =======  ===============================================
+Reset       Synchronized into              Minimum length      Time     Covers
+==========  =============================  ==================  =======  ===============================================
+fab_rst_n   core clock, lclk               64 fab_clk cycles   71.1 ns  two lclk cycles to reach the link side, up to
+                                                                        20 core cycles of lclk stopped for a switch,
+                                                                        and three cycles of each clock for the FIFO
+                                                                        pointers to settle at zero
+lnk_rst_n   lclk, core clock (rate         16 lnk_clk_h        32 ns    two lclk cycles into the link side and three
+            controller)                    cycles                       core cycles into the rate controller
+reg_rst_n   register clock                 8 reg_clk cycles    80 ns    two reg_clk cycles, and four more for the core
+                                                                        side of the handshake to return to idle
+==========  =============================  ==================  =======  ===============================================
+
+3.2 Each reset alone
+--------------------
+
+A reset of one domain alone has the effect listed below (interface
+specification, section Resets).
+
+==========  ==================================================================
+Reset       Effect
+==========  ==================================================================
+fab_rst_n   Clears the core: pending entries, tracker pipeline, throttle,
+            configuration and counters. Every FIFO is emptied, so queued
+            flits and headers are discarded. The link
+            side stops issue before the FIFO pointers are cleared, and keeps
+            its credits and its rate. The rate controller is not reset. The
+            home agent must discard every request that was outstanding,
+            because no release comes for it.
+lnk_rst_n   Clears the link side. The credit count and the granted count
+            become 0 and issue stops. Queued flits are kept, a flit that was
+            driven counts as sent, and none is sent twice. During the reset
+            lclk follows ``lnk_rate_half`` through the link mux, and the link
+            side leaves reset on the settled clock 32 fab_clk cycles after
+            ``lnk_rst_n`` rises.
+reg_rst_n   Clears the register-port handshake alone. ``reg_ack`` falls and an
+            access in flight is abandoned. A write in flight may or may not
+            have taken effect, and repeating it leaves the same state.
+==========  ==================================================================
+
+3.3 First transfer after a reset
+--------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+may start in the first cycle after the reset ends, and it is accepted as soon
+as the port's ready condition holds. The first cycle in which each port
+accepts one is listed below (interface specification, sections Request,
+Credits and headers, Register port and Resets).
+
+=====================  ===========  =======================================================
+Port                   Reset        First transfer accepted
+=====================  ===========  =======================================================
+Request (req_*)        fab_rst_n    at the first edge with ``req_ready`` at 1, which stays
+                                    0 during the reset and the 256 cycles of the tracker
+                                    sweep that follow its release
+Probe result (prb_*)   fab_rst_n    ignored during the reset, and afterwards matched only
+                                    to requests accepted after it, from their edge 1 on
+Credits, headers       lnk_rst_n    from the first lclk edge after the link side leaves
+                                    reset, 32 fab_clk cycles after ``lnk_rst_n`` rises,
+                                    so the link controller returns no credit before then
+Flits (lnk_flit*)      lnk_rst_n    none during the reset, and afterwards only with a
+                                    credit, which can be used two lclk cycles after it is
+                                    returned
+Register port (reg_*)  reg_rst_n,   a request may start in the first reg_clk cycle after
+                       fab_rst_n    reg_rst_n ends, and ``reg_ack`` rises within 12 reg_clk
+                                    cycles while fab_clk runs, but not before the core has
+                                    left fab_rst_n
+=====================  ===========  =======================================================
+
+4. Rate switch
+==============
+
+The link rate changes only during a link retrain, with fab_clk running. The
+link controller drives ``lnk_retrain`` and ``lnk_rate_half``, and the engine
+answers on ``lnk_rate_ack``. Both inputs are asynchronous levels, which the
+block synchronizes with two flip-flops, and ``lnk_rate_ack`` comes from an
+lclk register that the link controller may treat as asynchronous. The
+link controller drives the sequence below (interface specification, section
+Rate switch).
+
+====  ==========================================  ==========================================  ==========================================
+Step  Link controller                             Engine                                      Bound
+====  ==========================================  ==========================================  ==========================================
+1     Raises ``lnk_retrain``, keeps its clock     Stops driving flits.                        within 4 cycles of the slower of lclk and
+      and goes on sampling flits on the clock                                                 fab_clk after it samples ``lnk_retrain``
+      of the old rate. Sends no credit or
+      header while ``lnk_retrain`` is 1.
+2     Sets ``lnk_rate_half`` to the new rate,     Once its link side has stopped, stops       no lclk phase under 500 ps
+      only while ``lnk_retrain`` is 1.            lclk low, counts 20 fab_clk cycles and
+                                                  restarts lclk on the new source.
+3     Waits until ``lnk_rate_ack`` equals         Sets ``lnk_rate_ack`` to the new rate.      at most 40 fab_clk cycles (44.4 ns) after
+      ``lnk_rate_half``.                                                                      the change of ``lnk_rate_half``, plus the
+                                                                                              time of step 1
+4     Moves to the clock of the new rate, then
+      lowers ``lnk_retrain``.
+5     Returns credits and headers again.          Resumes issue once it samples
+                                                  ``lnk_retrain`` low.
+====  ==========================================  ==========================================  ==========================================
+
+The link controller may change ``lnk_rate_half`` in any cycle of the retrain,
+because the rate controller switches the mux only once the link side has
+stopped (design specification, section Rate switch). Queued flits and credits
+are kept across the switch. Both link clocks must run from step 1 to step 4
+(section 2.3). After a link reset the link side starts at the rate of
+``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
+(section 3.2).
+
+In ten switches under traffic the shortest lclk phase was 0.500 ns, and the
+testbench found no request lost or duplicated (README, table Targets and
+measured results).
