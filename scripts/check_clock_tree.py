@@ -29,7 +29,7 @@ def read_arrivals(path):
     return rows
 
 
-def check(mode, path):
+def check(mode, corner, path):
     faults = []
     lines = []
     domains = {}
@@ -52,8 +52,9 @@ def check(mode, path):
             continue
         skew = max(arrivals) - min(arrivals)
         insertion = max(arrivals)
-        lines.append(f"{mode:10s} {clock:10s} {len(arrivals):6d} registers  "
-                     f"arrival {min(arrivals):6.1f} to {insertion:6.1f} ps  skew {skew:5.1f} ps")
+        mean = sum(arrivals) / len(arrivals)
+        lines.append(f"{corner} {mode:10s} {clock:10s} {len(arrivals):6d} registers  "
+                     f"arrival {min(arrivals):6.1f} to {insertion:6.1f} ps  mean {mean:6.1f} ps  skew {skew:5.1f} ps")
         if skew > SKEW_MAX_PS:
             faults.append(f"{mode}: {clock} skew {skew:.1f} ps, over {SKEW_MAX_PS:.0f}")
         limit = INSERTION_MAX_PS.get(clock)
@@ -61,12 +62,13 @@ def check(mode, path):
             faults.append(f"{mode}: {clock} insertion delay {insertion:.1f} ps, over {limit:.0f}")
     for clock in sorted(set(domains) - set(DOMAINS[mode])):
         faults.append(f"{mode}: {len(domains[clock])} registers on {clock}, which no tree carries in this mode")
-    lines.append(f"{mode:10s} {skipped} clock pins of memories and clock-mux selects left out")
+    lines.append(f"{corner} {mode:10s} {skipped} clock pins of memories and clock-mux selects left out")
     return faults, lines
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--corner", default="SS", help="library corner of the arrivals, for the report")
     parser.add_argument("arrivals", nargs="+", help="MODE=FILE, from clock_arrivals.tcl")
     args = parser.parse_args()
     faults = []
@@ -75,7 +77,7 @@ def main():
         try:
             if mode not in DOMAINS:
                 raise ValueError(f"unknown mode '{mode}'")
-            mode_faults, lines = check(mode, path)
+            mode_faults, lines = check(mode, args.corner, path)
         except (OSError, ValueError) as error:
             mode_faults, lines = [f"{mode}: can't judge: {error}"], []
         faults += mode_faults
