@@ -266,6 +266,9 @@ scanned layout, section Figures, apart from the reg_clk skew, which the
 README gives in its table Targets and measured results. The record gives
 one lclk figure for both link clocks.
 
+The mean arrival, from which the port budgets count, is not recorded for the
+layouts with scan chains. It lies within the skew below the insertion delay.
+
 Run 11 is the layout of the frozen outline, and run 9 that of the earlier
 outline, with the same RTL and also with scan chains. On run 9 the fab_clk
 tree measured 309 ps and 29.4 ps, so its insertion moved by about 30 ps with
@@ -335,11 +338,14 @@ reg_rst_n   Clears the register-port handshake alone. ``reg_ack`` falls and an
 3.3 First transfer after a reset
 --------------------------------
 
-No port accepts a transfer while the logic behind it is in reset. A transfer
-may start in the first cycle after the reset ends, and it is accepted as soon
-as the port's ready condition holds. The first cycle in which each port
-accepts one is listed below (interface specification, sections Request,
-Credits and headers, Register port and Resets).
+No port accepts a transfer while the logic behind it is in reset. Because
+the assertion of each reset is synchronized too, a port can go on for the
+synchronizer's delay after its reset is asserted (design specification,
+section Resets). A transfer may start in the first cycle after the reset
+ends, and it is accepted as soon as the port's ready condition holds. The
+first cycle in which each port accepts one is listed below (interface
+specification, sections Request, Credits and headers, Register port and
+Resets).
 
 =====================  ===========  =======================================================
 Port                   Reset        First transfer accepted
@@ -382,8 +388,8 @@ Step  Link controller                             Engine                        
 2     Sets ``lnk_rate_half`` to the new rate,     Once its link side has stopped, stops       no lclk phase under 500 ps
       only while ``lnk_retrain`` is 1.            lclk low, counts 20 fab_clk cycles and
                                                   restarts lclk on the new source.
-3     Waits until ``lnk_rate_ack`` equals         Sets ``lnk_rate_ack`` to the new rate.      at most 40 fab_clk cycles (44.4 ns) after
-      ``lnk_rate_half``.                                                                      the change of ``lnk_rate_half``, plus the
+3     Holds both inputs until ``lnk_rate_ack``    Sets ``lnk_rate_ack`` to the new rate.      at most 40 fab_clk cycles (44.4 ns) after
+      equals ``lnk_rate_half``.                                                               the change of ``lnk_rate_half``, plus the
                                                                                               time of step 1
 4     Moves to the clock of the new rate, then
       lowers ``lnk_retrain``.
@@ -391,9 +397,9 @@ Step  Link controller                             Engine                        
                                                   ``lnk_retrain`` low.
 ====  ==========================================  ==========================================  ==========================================
 
-The link controller may change ``lnk_rate_half`` in any cycle of the retrain,
-because the rate controller switches the mux only once the link side has
-stopped (design specification, section Rate switch). Queued flits and credits
+The rate controller switches the mux only once the link side has stopped, so
+``lnk_rate_half`` may be set in any cycle of the retrain (design
+specification, section Rate switch). Queued flits and credits
 are kept across the switch. Both link clocks must run from step 1 to step 4
 (section 2.3). After a link reset the link side starts at the rate of
 ``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
@@ -402,3 +408,179 @@ are kept across the switch. Both link clocks must run from step 1 to step 4
 In ten switches under traffic the shortest lclk phase was 0.500 ns, and the
 testbench found no request lost or duplicated (README, table Targets and
 measured results).
+
+5. Port budgets
+===============
+
+Every port is registered at the block edge, with no logic between the pin and
+its flip-flop (interface specification, section Ports). The budget of an
+input is the latest time after the clock edge at which its data may reach the
+pin. The budget of an output is the time that the parent needs from the pin to
+its capturing register before the next edge. Both count from the mean arrival
+of the clock at the block's registers, and the minimum is 0 throughout. The
+block's timing met the budgets below in every mode at every corner, as the
+constraints set them (implementation document, section Port budgets). The
+last column is the rest of the period, which the block keeps for itself
+before its uncertainty.
+
+=========================================  ===  =========  ==========  ==============  ==============
+Ports                                      Dir  Clock      Modes       Budget outside  Block's part
+=========================================  ===  =========  ==========  ==============  ==============
+req_valid, req_data                        in   fab_clk    func        500 ps          611 ps
+req_ready                                  out  fab_clk    func        500 ps          611 ps
+prb_valid, prb_hit, prb_txn_id             in   fab_clk    func        722.2 ps (65%)  388.8 ps
+rel_valid, rel_issued, rel_txn_id          out  fab_clk    func        722.2 ps (65%)  388.8 ps
+lnk_credit_*, lnk_hdr_valid, lnk_hdr       in   lnk_clk_f  func_full   500 ps (50%)    500 ps
+lnk_credit_*, lnk_hdr_valid, lnk_hdr       in   lnk_clk_h  func_half   1000 ps (50%)   1000 ps
+lnk_flit_valid, lnk_flit, lnk_rate_ack     out  lnk_clk_f  func_full   500 ps (50%)    500 ps
+lnk_flit_valid, lnk_flit, lnk_rate_ack     out  lnk_clk_h  func_half   1000 ps (50%)   1000 ps
+reg_req, reg_write, reg_addr, reg_wdata    in   reg_clk    func        4000 ps         6000 ps
+reg_ack, reg_rdata                         out  reg_clk    func        4000 ps         6000 ps
+scan_en, scan_in                           in   scan_clk   scan_shift  4000 ps         6000 ps
+scan_out                                   out  scan_clk   scan_shift  4000 ps         6000 ps
+every other data port                      any  scan_clk   scan_shift  4000 ps         6000 ps
+asynchronous inputs                        in   none       all         none            1000 ps bound
+=========================================  ===  =========  ==========  ==============  ==============
+
+Here func stands for func_full and func_half. The asynchronous inputs of the
+last row are fab_rst_n, lnk_rst_n, reg_rst_n, lnk_rate_half, lnk_retrain and
+scan_mode, and they have no budget. Each reaches only synchronizer first
+stages, and the path from its pin to them is bounded at 1000 ps inside the
+block, with no hold check (implementation document, section Exceptions). In
+the functional modes scan_in and scan_out carry no budget. Theirs holds in
+scan_shift alone.
+
+The parent meets these budgets as follows:
+
+* Its registers at each interface are balanced to the block's mean register
+  arrival of the same clock, not to the block's clock pin (section 2.4).
+* An input reaches the pin within its budget after that edge, and does not
+  change before it.
+* Its path from an output pin to its capturing register fits within the
+  budget, and the capturing register needs no hold time beyond that edge.
+* The link controller drives and samples the east ports on the clock of the
+  rate in force, so at half rate the budgets count from lnk_clk_h.
+* Its drivers are no weaker and its loads no larger than those below, with
+  which every port was signed off (implementation document, section Port
+  drivers and loads). Anything else must be timed flat with the block.
+
+=========================================  ==================  ========
+Ports                                      Driver              Load
+=========================================  ==================  ========
+fab_clk, lnk_clk_f, lnk_clk_h              BUFx8_ASAP7_75t_R
+reg_clk, scan_clk                          BUFx4_ASAP7_75t_R
+West: req_*, prb_*, rel_*, fab_rst_n       BUFx4_ASAP7_75t_R   4 fF
+East: lnk_*                                BUFx6f_ASAP7_75t_R  6 fF
+South: reg_*, scan_*, reg_rst_n            BUFx2_ASAP7_75t_R   3 fF
+=========================================  ==================  ========
+
+The slacks with which the block met these budgets and its internal paths are
+listed below. They are sign-off's, with its own extraction and 5% OCV, and
+paths through a memory are estimates.
+
+==================================  ===============  ===========================
+Figure                              Layout of run 9  Layout of run 11
+==================================  ===============  ===========================
+Setup, func_full and func_half, SS  +44.5 ps         +74.6 ps (func_full)
+Setup, scan_shift, SS               +858.5 ps        not recorded
+Hold, worst mode, FF                +11.6 ps         +6.1 ps (scan_shift)
+Hold, func_full, SS                 +37.9 ps         not recorded
+==================================  ===============  ===========================
+
+The run 9 figures come from its whole sign-off (run 12, record Whole sign-off
+of the scanned layout, section Figures), and the run 11 figures from the
+record Outline with scan cells, section Results. On run 11 the worst hold
+path runs from ``scan_in[6]`` to an SI pin of the pending table, and the worst
+in the functional modes is +11.7 ps at FF.
+
+6. Test
+=======
+
+6.1 Chains
+----------
+
+Every flip-flop of the three trees is a scan flip-flop (SDFH) in the layout,
+except the 118 synchronizer stages and the 14 clock-mux select flip-flops,
+which must keep their synchronizing stages in shift and capture
+(implementation document, section Scan flip-flops). After global placement
+the 13,238 scan flip-flops are sorted from west to east and cut into eight
+slices of equal count. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
+and the chains take the slices in the order of their ports along the south
+edge. Within a slice the flip-flops are grouped by tree (register, core,
+link), and a DLLx1 lockup latch is placed wherever the chain passes from one
+tree to the next. The latch is clocked from the last flip-flop of the tree
+that the chain leaves and is open while that clock is low, so the next tree's
+first flip-flop takes the bit half a cycle after its launch, whatever the skew
+between the trees (implementation document, sections Chains and Lockup
+latches).
+
+The chains of the layout that the implementation document describes in
+section Chains are listed below. SDFHx1 has only an inverting output, so a
+chain of odd length returns its input inverted at ``scan_out``.
+
+=====  ======  ========  ====  ====  =======  =====================  =========
+Chain  Length  Register  Core  Link  Lockups  Lockup latches         Inverting
+=====  ======  ========  ====  ====  =======  =====================  =========
+0      1655    47        1268  340   2        register to core,      yes
+                                              core to link
+1      1655    50        1563  42    2        register to core,      yes
+                                              core to link
+2      1655    0         1655  0     0                               yes
+3      1654    0         1654  0     0                               no
+4      1655    0         1655  0     0                               yes
+5      1655    0         1655  0     0                               yes
+6      1655    0         1655  0     0                               yes
+7      1654    0         1654  0     0                               no
+=====  ======  ========  ====  ====  =======  =====================  =========
+
+The layout of run 11 also has eight chains of 1,654 and 1,655 flip-flops
+(record Outline with scan cells, section Results). The stitch writes the
+chains of each layout to the build folder, as their lengths, lockups and
+polarity and as the order of every flip-flop. That order is not among the
+hand-off views (section 7).
+
+6.2 Shift protocol
+------------------
+
+A test controller shifts the chains in the order below (interface
+specification, section Scan).
+
+1. Every clock runs, and the three resets are released and held released
+   throughout shift, as the sign-off configuration states. Each reset then
+   reaches only its synchronizers, which are on no chain and run on scan_clk.
+2. ``scan_mode`` is set to 1, which moves all three trees to scan_clk through
+   the clock muxes.
+3. After at least 8 scan_clk cycles, ``scan_en`` is set to 1.
+4. The chains shift one bit per scan_clk cycle, at up to 100 MHz, from
+   ``scan_in[i]`` to ``scan_out[i]``.
+
+``scan_en`` also drives the test enable of the 153 clock gates, so every scan
+flip-flop shifts, and it feeds a buffer tree of 8 roots, 48 trunks and 552
+leaves inside the block (implementation document, section scan_en tree). Each
+``scan_out`` is driven through an AND with ``scan_en`` and a buffer beside
+the pin, so it is 0 whenever ``scan_en`` is 0. The budgets of the scan ports
+are 4000 ps on scan_clk (section 5).
+
+6.3 Results and limits
+----------------------
+
+The results of the scan paths are listed below.
+
+==========================  ============================  ============================================
+Figure                      Value                         Source
+==========================  ============================  ============================================
+Setup slack, SS             +858.5 ps in scan_shift       run 12, whole sign-off of run 9
+Hold slack, FF              +11.6 ps in every mode        run 12, whole sign-off of run 9
+Hold slack, scan_shift, FF  +6.1 ps, from ``scan_in[6]``  run 11, record Outline with scan cells
+Shift simulation            3,374 bits in each of the     run 9, record Scan insertion, section
+                            8 chains, none wrong          Results
+==========================  ============================  ============================================
+
+The shift simulation has no delays and has not been run on the layout of run
+11 (record Outline with scan cells, section Not run or still open). Capture,
+with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a sign-off mode and was
+not timed. No ATPG was run, so stuck-at coverage and the capture patterns are
+unchecked (record Scan insertion, section Not run or still open). The hold
+slack of ``scan_in`` on run 11 is the smallest of the block, so the tester's
+scan_in must not change before the scan_clk edge at the block's mean register
+arrival.
