@@ -93,11 +93,11 @@ given in the implementation document, section Constraints.
 
 A request is transferred on a rising edge of ``fab_clk`` at which both
 ``req_valid`` and ``req_ready`` are 1. This edge is called the acceptance edge
-(edge 0) of the request. ``req_ready`` is a registered output. It is 0 while
-``fab_rst_n`` is asserted, during the 256 cycles of the tracker sweep that
-follow the release of ``fab_rst_n``, and while fewer than two pending entries
-are free. The home agent may hold ``req_valid`` high with changing data while
-``req_ready`` is 0; nothing is accepted then.
+(edge 0) of the request. ``req_ready`` is a registered output. It is 0 during
+``fab_rst_n`` and the 256 cycles of the tracker sweep that follow its release,
+and while fewer than two pending entries are free. In the first cycles of the
+reset it can still be 1 (section 7). The home agent may hold ``req_valid``
+high with changing data while ``req_ready`` is 0; nothing is accepted then.
 
 The request body has the fields below.
 
@@ -132,14 +132,14 @@ equal to the request's id, and ``rel_issued`` as below. The home agent samples
 it at edge P+3. Releases leave in the order of their probe results, one per
 cycle at most, and never wait for the link.
 
-=======================  ========  =========================================
+=======================  ==========  =======================================
 Case                     rel_issued  Flit on the link
-=======================  ========  =========================================
-speculated, probe miss   1         the speculative flit (spec bit 1)
-speculated, probe hit    1         the speculative flit (spec bit 1)
-held, probe miss         1         one demand flit (spec bit 0), later
-held, probe hit          0         none
-=======================  ========  =========================================
+=======================  ==========  =======================================
+speculated, probe miss   1           the speculative flit (spec bit 1)
+speculated, probe hit    1           the speculative flit (spec bit 1)
+held, probe miss         1           one demand flit (spec bit 0), later
+held, probe hit          0           none
+=======================  ==========  =======================================
 
 A request is speculated only when the decision that its pipeline makes at edge
 5 is to speculate, no probe result for it has been sampled by edge 4, and the
@@ -167,18 +167,37 @@ reserved        [127:97]    0
 ==============  ==========  ==============================================
 
 Demand flits and speculative flits wait in two separate queues inside the
-engine. In each ``lclk`` cycle the link side sends at most one flit, chosen as
-follows, where C is the credit count before the cycle and R the effective
-reserve (section 3.6):
+engine, and the link side holds the head of each queue in a holding register,
+ready to send. In each ``lclk`` cycle it sends at most one flit. The rules use
+the values below.
 
-1. A speculative flit that has been ready for 16 cycles while C > R, and has
-   been passed over for demand flits, is sent first.
-2. Otherwise a demand flit is sent when C >= 1.
-3. Otherwise a speculative flit is sent when C > R.
+======  ======================================================================
+Symbol  Meaning
+======  ======================================================================
+C       credit count before the cycle (section 3.5)
+R       reserve (section 3.6)
+M       largest value of C since the last link reset, this cycle's included
+======  ======================================================================
 
-Except for reads of one line, whose flits leave in acceptance order, the order
-of flits is free. No flit is driven while ``lnk_retrain`` is 1, while the
-link side is in reset, or while a rate switch is in progress.
+Every flit needs C >= 1. The speculative head is eligible when C >= 1 and
+either C > R or C = M. Its passed-over count steps by one in each cycle in
+which the head is eligible and a demand flit is sent instead. These cycles are
+summed, not consecutive. The count stops at 16 and holds through a retrain and
+a rate switch. It clears when the head is sent or when no speculative flit is
+held, which includes every reset of the link side or of the core. The flit is
+chosen as follows:
+
+1. When the passed-over count is 16 and the speculative head is eligible, the
+   speculative head is sent.
+2. Otherwise, when a demand flit is held and C >= 1, the demand flit is sent.
+3. Otherwise, when the speculative head is eligible, it is sent.
+
+These rules bind in every cycle. The order of flits is free only in what they
+leave open, which is the cycle in which a flit written to its queue reaches
+the holding register, since that depends on the clock crossing. Reads of one
+line leave in acceptance order in any case. No flit is driven while
+``lnk_retrain`` is 1, while the link side is in reset, or while a rate switch
+is in progress.
 
 3.5 Credits and headers
 -----------------------
@@ -201,16 +220,24 @@ The engine sums the bytes of the headers that it takes over a window of
 ``WINDOW`` ``fab_clk`` cycles. At the end of each window the reserve R is set to
 the sum shifted right by ``RESERVE.shift``, clamped to the range
 ``RESERVE.min`` to ``RESERVE.max``, and sent to the link side. A speculative
-flit leaves only while the credit count exceeds the effective reserve, which is
-the smaller of R and one less than the largest credit count held since the
-last link reset. A speculative flit at the head of its queue therefore always
-leaves once the link controller has returned all of its credits.
+flit leaves only when C >= 1 and either C > R or C = M (section 3.4). M never
+exceeds the link controller's pool of credits, so the second condition lets
+the head leave when R is at or above the pool. A speculative head therefore
+leaves once every credit is back and no demand flit is held, or in the first
+cycle in which it is eligible after its passed-over count has reached 16.
+While it is not eligible, its wait has no bound in cycles.
 
 3.7 Rate switch
 ---------------
 
 The link controller changes ``lnk_rate_half`` only while ``lnk_retrain`` is 1,
-and sends no credits or headers while ``lnk_retrain`` is 1. The sequence is:
+at most once in a retrain, and sends no credits or headers while
+``lnk_retrain`` is 1. After a change it must hold both ``lnk_rate_half`` and
+``lnk_retrain`` until ``lnk_rate_ack`` equals ``lnk_rate_half``. A change
+must not be taken back before the acknowledge. The engine starts a switch
+only while it sees the retrain with issue stopped, and ``lnk_rate_ack`` shows
+only the rate applied, so after such a change ``lclk`` could run on the other
+rate once the retrain ends. The sequence is:
 
 1. The link controller raises ``lnk_retrain``, keeps its clock, and goes on
    sampling flits on the clock of the old rate.
@@ -372,14 +399,17 @@ Reset       Minimum length     Effect
 fab_rst_n   64 fab_clk cycles  Clears the core: pending entries, tracker
                                pipeline, throttle, configuration and counters.
                                Both FIFOs are emptied, so queued flits and
-                               headers are discarded. ``req_ready`` stays 0
+                               headers are discarded. A flit in a holding
+                               register counts as queued and is discarded
+                               too. ``req_ready`` stays 0
                                until 256 cycles after release (tracker sweep).
                                The home agent must discard every request that
-                               was outstanding; no release comes for it. The
+                               was outstanding, and no release comes for it
+                               after the window described below. The
                                link side stops issue before the FIFO pointers
                                are cleared and keeps its credits and rate.
-lnk_rst_n   16 lnk_clk_h       Clears the link side: the credit count and
-            cycles             granted count become 0, and issue stops. Queued
+lnk_rst_n   16 lnk_clk_h       Clears the link side: C and M (section 3.4)
+            cycles             become 0, and issue stops. Queued
                                flits are kept; a flit that was driven counts
                                as sent, and none is sent twice. During the
                                reset ``lclk`` follows ``lnk_rate_half``
@@ -388,19 +418,64 @@ lnk_rst_n   16 lnk_clk_h       Clears the link side: the credit count and
                                ``lnk_rst_n`` rises, on a settled clock, and
                                ignores credits and headers until then.
 reg_rst_n   8 reg_clk cycles   Clears the register-port handshake only.
-                               ``reg_ack`` falls; an access in flight is
+                               ``reg_ack`` falls at the end of the window
+                               below; an access in flight is
                                abandoned, and a write may or may not have
                                taken effect.
 ==========  =================  ================================================
 
-No port accepts a transfer while the logic behind it is in reset: ``req_ready``
-is 0 during ``fab_rst_n``, probe results sampled then are ignored, no flit is
-driven and no credit or header is taken during ``lnk_rst_n``, and ``reg_ack``
-stays 0 during ``reg_rst_n`` and ``fab_rst_n``. The first transfer after a
-reset may start in the first cycle after the reset ends, and is accepted as
-soon as the port's ready condition holds. For the link side the reset ends 32
-``fab_clk`` cycles after ``lnk_rst_n`` rises, so the link controller returns its
-first credits no earlier.
+Each reset reaches a domain through a two-flip-flop synchronizer, and the
+registers of that domain, the port registers included, are reset
+synchronously from it. A port therefore goes on as before for up to 3 cycles
+of its own clock after its reset falls. Its registers still load on the first
+two rising edges after the fall and are cleared on the third. When the fall
+lies within the setup time of the first synchronizer stage, the window can
+end one edge later. The table gives what each port can still do in the
+window.
+
+==========  ==============================  ====================================
+Reset       Port                            In the window
+==========  ==============================  ====================================
+fab_rst_n   ``req_ready``                   can be 1, so a request can be
+                                            accepted on the first 3 ``fab_clk``
+                                            edges
+fab_rst_n   ``rel_valid``                   can carry a release
+fab_rst_n   ``reg_ack``                     can rise on the first 3 ``reg_clk``
+                                            edges, for an access that the core
+                                            completed before its reset took
+                                            effect
+lnk_rst_n   ``lnk_flit_valid``              a flit can be sampled on the first
+                                            3 ``lclk`` edges
+lnk_rst_n   ``lnk_credit_valid``,           credits and headers can still be
+            ``lnk_hdr_valid``               taken
+reg_rst_n   ``reg_ack``                     can stay 1 on the first 3
+                                            ``reg_clk`` edges
+==========  ==============================  ====================================
+
+Requests accepted in the window are outstanding at the reset and are
+discarded like the rest. A release sampled in the window is for a request
+that the reset discards, and the home agent ignores it. A flit driven in the
+window counts as sent and is not sent again, so the link controller must take
+every flit that it samples after it asserts ``lnk_rst_n``. Such flits come
+only on the first 3 rising edges of ``lclk`` after the fall, or on the fourth
+when the fall lies within the setup time. Alternatively, the link controller
+can raise ``lnk_retrain`` first and assert ``lnk_rst_n`` only after the engine
+has stopped issue (section 3.7, step 2), so that no flit is driven in the
+window. Credits taken in the window are cleared with C.
+
+From the end of the window, no port accepts a transfer while the logic behind
+it is in reset. ``req_ready`` is 0 and probe results are ignored during
+``fab_rst_n``, no flit is driven and no credit or header is taken during
+``lnk_rst_n``, and ``reg_ack`` is 0 during ``reg_rst_n``. During
+``fab_rst_n``, ``reg_ack`` does not rise. An acknowledge given before the
+reset stays at 1 until ``reg_req`` falls, as the handshake of section 3.8
+requires, unless ``reg_rst_n`` clears it. A new access is acknowledged only
+after the core leaves reset.
+
+The first transfer after a reset may start in the first cycle after the reset
+ends, and is accepted as soon as the port's ready condition holds. For the
+link side the reset ends 32 ``fab_clk`` cycles after ``lnk_rst_n`` rises, so
+the link controller returns its first credits no earlier.
 
 8. Scan
 =======

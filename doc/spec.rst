@@ -260,11 +260,14 @@ side keeps two pointers: the fetch pointer, which reads rows ahead into the
 link side's holding registers, and the commit pointer, which advances only when
 a flit is driven on the port. The commit pointer is the one that goes back to
 the write side, so a row is freed only when its flit has been driven. On a link
-reset the fetch pointer returns to the commit pointer (``rd_rewind``), so no
-queued flit is lost and none is sent twice. On ``fab_rst_n`` both pointers of
-every FIFO are cleared: the link side first stops issue, since its reset
-copy of ``fab_rst_n`` also blocks the flit output, and the pointers clear on
-the same edge. The back FIFO is popped as it is read.
+reset the fetch pointer returns to the commit pointer (``rd_rewind``) and the
+holding registers are emptied, so no queued flit is lost and none is sent
+twice. On ``fab_rst_n`` both pointers of every FIFO are cleared: the link side
+first stops issue, since its reset copy of ``fab_rst_n`` also blocks the flit
+output, and the pointers clear on the same edge. The valid bits of the holding
+registers clear on the same edges as the read pointers, so a flit held there
+is discarded with the rest of its queue. The back FIFO is popped as it is
+read.
 
 The demand FIFO is 64 rows of 128 bits on two fakeregfile_64x64 macros (write
 on the core clock, read on ``lclk``); the back FIFO is one macro. The
@@ -277,10 +280,15 @@ synchronized write pointer.
 
 The link side holds the head of each FIFO in a holding register and sends at
 most one flit per ``lclk`` cycle, by the rule in the interface specification,
-section Flits. The credit count is updated and compared with the reserve in
-one ``lclk`` cycle. Headers are registered at the port and written to the back
-FIFO in the next cycle; one that finds it full is dropped and counted in an
-8-bit Gray counter that the CSR unit synchronizes. The reserve reaches
+section Flits. A held flit still counts as queued. Both holding registers are
+emptied while the link side sees either of its resets (``link_rst`` or
+``link_fab_rst``). The passed-over count of the speculative head clears
+whenever its holding register is empty, so it starts from 0 after either
+reset. The credit count is updated and compared with the reserve, and with
+the largest count held since the link reset, in one ``lclk`` cycle. Headers
+are registered at the port and written to the back FIFO in the next cycle; one
+that finds it full is dropped and counted in an 8-bit Gray counter that the
+CSR unit synchronizes. The reserve reaches
 ``lclk`` by a toggle handshake (``thr_req``, ``thr_ack``), with the value held
 stable from the toggle until the acknowledge.
 
@@ -335,10 +343,17 @@ core_rst        core        front, tracker, pending, issue, throttle, CSR, the
                             and the read side of the back FIFO
 core_link_rst   core        rate controller
 link_fab_rst    lclk        read side of the demand and speculative FIFOs,
-                            write side of the back FIFO; blocks flit output
+                            holding registers, write side of the back FIFO;
+                            blocks flit output
 link_rst        lclk        link side (``lnk_rst_n`` or ``link_hold``)
 regs_rst        reg         register-port handshake
 ==============  ==========  ===================================================
+
+The registers behind each copy are reset synchronously from it, so a domain
+acts on a reset at the third edge of its clock after the fall. What the ports
+do until then is given in the interface specification, section Resets. The
+register port has no copy of ``fab_rst_n``, because the core side of the
+handshake gives no acknowledge while it is in reset.
 
 The minimum lengths in the interface specification follow from these paths.
 ``fab_rst_n`` must reach ``lclk`` (two cycles of up to 2 ns, plus up to 20 core
@@ -397,7 +412,7 @@ configuration and counter registers while they hold their value, and the
 flit register loads only with a flit.
 
 10. Sizing
-=========
+==========
 
 ``PENDING_ENTRIES`` sets the size most, at about 470 synthesized cells an
 entry (the hazard compare, the predecessor select and the entry flip-flops). An
@@ -411,15 +426,15 @@ The first synthesis gave the cell counts below, and the sustained workload of
 the testbench (full rate, 56-cycle probes, 30% probe hits) gave the accepted
 requests per 1000 cycles in the last column.
 
-=======  ===========  ===========  ==================
-Entries  Cells        Registers    Accepted per 1000
-=======  ===========  ===========  ==================
-64       48,384       12,302       941
-68       --           --           981
-72       about 52,500 --           1000
-80       56,700       14,019       1000
-96       63,380       15,602       --
-=======  ===========  ===========  ==================
+=======  ============  ===========  ==================
+Entries  Cells         Registers    Accepted per 1000
+=======  ============  ===========  ==================
+64       48,384        12,302       941
+68       --            --           981
+72       about 52,500  --           1000
+80       56,700        14,019       1000
+96       63,380        15,602       --
+=======  ============  ===========  ==================
 
 The entry count is set to 72, the smallest that sustains one request per cycle
 in the workload, and so the nearest to the planned 48,000 instances that meets
