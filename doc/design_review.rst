@@ -168,3 +168,126 @@ The table lists every finding with its severity and status.
      - Assertion and release both synchronized; the link side blocks issue on
        the same edge at which its pointers clear.
      - ``test=reset_fab``; crossings check.
+
+3. Review of the architecture changes
+=====================================
+
+The changes made after the plan review had a review of their own: the ports
+``lnk_retrain`` and ``lnk_rate_ack`` with the rate-switch handshake, the
+speculative flip-flop FIFO and its bounded wait, the fetch and commit pointers
+of the demand FIFO, the link mux following ``lnk_rate_half`` during
+``lnk_rst_n`` with ``link_hold``, and reset assertion synchronized into every
+running domain. It read only the requirements and the two specifications and
+worked a rate switch during a link reset, a retrain with credits in flight, a
+speculative flit passed over for its whole bound, and resets of each domain in
+each cycle of a transfer. Each finding was then checked against the RTL. The
+RTL was left unchanged, because each finding is met by the specifications as
+corrected. Findings A1 and A2 were reported as serious and are rated minor,
+because the RTL already behaves as the corrected text says.
+
+The table lists the findings in the same form as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - After a link reset the credit count and the largest count held are 0,
+       so the reserve clamp "largest count held less one" could be read as
+       -1, and a speculative flit could leave with no credit and take the
+       count below zero. The interface used "granted count" without defining
+       it.
+     - minor
+     - Gap in the interface specification. The RTL sends no flit without a
+       credit. Sections Flits and Speculation throttle now give the rules as
+       built: every flit needs C >= 1, and a speculative flit also needs
+       C > R or C equal to the largest count held since the last link reset
+       (M). M replaces the granted count.
+     - ``test=credit_starve`` (pools of 6, 5 and 2 credits, each after a link
+       reset) and ``test=reset_link`` (link resets mid-traffic). The link
+       model fails a flit beyond the credits returned since the reset.
+   * - A2
+     - ``fab_rst_n`` with a flit in a link-side holding register: the
+       documents cleared only the read pointers, so the flit could leave
+       after the reset for a discarded request, the commit pointer would pass
+       the write pointer, and the demand FIFO would read as full.
+     - minor
+     - Gap in the specifications. The RTL clears the valid bits of both
+       holding registers while the link side sees the core reset, on the same
+       edges as the read pointers, and the passed-over count clears with
+       them. The design specification (FIFOs, Link side, Resets) and the
+       interface specification (Resets) now say that a held flit counts as
+       queued and is discarded.
+     - Not covered by a test. ``test=reset_fab`` resets the core mid-traffic
+       at full and half rate, and ``test=reset_all`` asserts ``fab_rst_n`` in
+       each of 14 cycles of a demand flit's way to the link, but no run makes
+       sure that a flit is held at the instant of the reset. A directed case
+       would stop credits with both queues filled, assert ``fab_rst_n``, and
+       check that no flit of a discarded request follows and that traffic
+       resumes.
+   * - A3
+     - Reset assertion reaches each domain through two flip-flops, so a port
+       kept its last behaviour for up to 3 cycles of its clock after the
+       reset fell. Requests were accepted, flits were driven and committed,
+       and ``reg_ack`` stayed 1, while the interface said no port transfers
+       in reset. A link controller that followed it would drop committed
+       flits. With ``fab_rst_n`` during an acknowledged register access,
+       ``reg_ack`` could not both stay 0 and finish the handshake.
+     - serious
+     - Met by the interface specification, section Resets. It gives the
+       window of each port (3 cycles of the port's clock). Requests accepted
+       in it are discarded with the rest. Flits driven in it count as sent,
+       and the link controller must take them or stop issue with
+       ``lnk_retrain`` before ``lnk_rst_n``. The rule that no port accepts a
+       transfer in reset holds from the end of the window. ``reg_ack`` does
+       not rise during ``fab_rst_n``, one already given stays until
+       ``reg_req`` falls, and ``reg_rst_n`` clears it. RTL unchanged.
+     - Partly. ``test=reset_link`` resets the link mid-traffic at random
+       phases, and its link model takes the flits sampled on the first 4
+       edges of ``lnk_rst_n``. ``test=reset_reg`` asserts ``reg_rst_n`` in
+       each of 14 cycles of an access. ``test=reset_fab`` starts a read during
+       ``fab_rst_n`` and expects it to finish after the reset. No run checks
+       that a flit actually falls in the window. Requests accepted in the
+       window are not covered by a test, because the bench's home agent drops
+       ``req_valid`` as the reset falls. A home agent that holds ``req_valid``
+       across the fall would cover them. An acknowledge already given when
+       ``fab_rst_n`` falls is not covered by a test either.
+   * - A4
+     - In one retrain the link controller changed ``lnk_rate_half`` and
+       changed it back before ``lnk_rate_ack`` followed. The engine had
+       already started the switch, ``lnk_rate_ack`` still equalled
+       ``lnk_rate_half``, the retrain ended, and ``lclk`` then ran on the
+       other rate with no switch back.
+     - serious
+     - Met by a handshake rule in the interface specification, section Rate
+       switch: ``lnk_rate_half`` changes at most once in a retrain, only
+       while ``lnk_retrain`` is 1, and the link controller then holds both
+       until ``lnk_rate_ack`` equals ``lnk_rate_half``. RTL unchanged.
+     - ``test=rate_switch`` (ten switches under traffic, with a link model
+       that follows the rule). A change taken back breaks the rule and is
+       not tested.
+   * - A5
+     - The bound on a passed-over speculative flit did not say whether its
+       cycles were consecutive or summed, or when the count cleared, and
+       "the order of flits is free" left the send rules without force. The
+       claim that a speculative head leaves once every credit is back failed
+       with a demand flit ready.
+     - minor
+     - Gap in the interface specification. Sections Flits and Speculation
+       throttle now define the count as the RTL keeps it (eligible cycles in
+       which a demand flit is sent instead, summed, cleared when the head is
+       sent or none is held, the head first at 16), make the send rules
+       binding, and state that the head leaves once every credit is back and
+       no demand flit is held, or once the count has reached 16 and the
+       head is eligible.
+     - ``test=credit_starve`` (no demand flit waits while a credit is held,
+       and speculative flits leave on two credits under a reserve of 2) and
+       ``test=half_miss`` (speculative flits still leave at half rate with
+       every probe missing). The count of 16 itself is not covered by a test.
+       A directed case that keeps demand flits queued with C above R would
+       cover it.
