@@ -226,9 +226,10 @@ lnk_clk_f,          Both run through every retrain and every link reset, since
 lnk_clk_h           the link mux needs two falling edges of the old and of the
                     new source to switch (design specification, section Rate
                     switch).
-lnk_clk_f           Both phases at least 500 ps. The shortest phase of lclk is
-                    the shortest phase of its sources, and the specification
-                    allows none under 500 ps.
+lnk_clk_f           A duty cycle as close to 50% as the parent can hold. The
+                    layout already shortens the low phase of lclk to
+                    464.35 ps at SS from an ideal source (section 2.5), and
+                    any error at the pin adds to that.
 lnk_clk_h           Reaches the block's own pin as the divider's output. The
                     half-rate port budgets count from it, so the link
                     controller's half-rate registers are balanced against
@@ -241,41 +242,58 @@ scan_clk            At most 100 MHz in shift, the only rate that was timed.
 
 Port budgets count from the mean clock arrival at the block's registers
 (section 5), so the parent balances its registers at each interface against
-the block's insertion delay. Insertion delay here is the latest arrival at a
-flip-flop clock pin from the block's clock pin, and skew is the spread of
-those arrivals. Both are read at the corner named, with the 5% derate,
-leaving out the clock pins of the memories and of the clock-mux select
-flip-flops, which sit on the raw sources (run 10, record First whole sign-off
-of mse, section Own checks). The figures of each tree are listed below, each
-with the run that measured it.
+that arrival. Insertion delay here is the latest rising arrival at a register
+clock pin, counted from the clock's edge at the block's pin with the 5% late
+derate, and skew is the spread of those arrivals. The clock pins of the
+memories and of the clock-mux select flip-flops, which sit on the raw
+sources, are left out. The figures of each tree on the layout of run 11, the
+frozen outline, are listed below (record Clock figures of the routed layout,
+section Clock trees).
 
-=========  ===========  ============  ========  ======  ================  ================
-Tree       Clock        SS insertion  SS skew   SS run  FF insertion      FF skew
-=========  ===========  ============  ========  ======  ================  ================
-core       fab_clk      277.8 ps      26.5 ps   11      not yet measured  not yet measured
-lclk       lnk_clk_f,   172 ps        2.9 ps    9       not yet measured  not yet measured
-           lnk_clk_h
-register   reg_clk      not recorded  1.8 ps    9       not yet measured  not yet measured
-all three  scan_clk     not recorded  not       none    not yet measured  not yet measured
-                                      recorded
-=========  ===========  ============  ========  ======  ================  ================
+========  =========  ======  =========  =========  =========  =========  =========
+Tree      Clock      Corner  Registers  Mean (ps)  Min (ps)   Max (ps)   Skew (ps)
+========  =========  ======  =========  =========  =========  =========  =========
+core      fab_clk    SS      12,825     264.0      251.3      277.8      26.5
+core      fab_clk    FF      12,825     151.8      140.7      160.5      19.8
+link      lnk_clk_f  SS      430        159.4      156.4      161.1      4.6
+link      lnk_clk_f  FF      430        90.3       87.5       91.8       4.4
+link      lnk_clk_h  SS      430        157.3      154.4      159.0      4.6
+link      lnk_clk_h  FF      430        90.8       87.9       92.3       4.4
+register  reg_clk    SS      101        120.0      119.6      120.5      0.9
+register  reg_clk    FF      101        67.6       67.1       68.1       1.0
+========  =========  ======  =========  =========  =========  =========  =========
 
-The figures of run 11 are those of the record Outline with scan cells,
-section Results. Those of run 9 are in the record Whole sign-off of the
-scanned layout, section Figures, apart from the reg_clk skew, which the
-README gives in its table Targets and measured results. The record gives
-one lclk figure for both link clocks.
+Every tree is within the specification's limits of 350 ps insertion and 80 ps
+skew at both corners (implementation document, section Clock trees). The
+flow writes one SPEF, so the FF figures are those of the fast cells on the
+same wires as at SS, without a minimum-RC extraction. The scan_clk trees of
+scan_shift were not measured, so their insertion and skew at SS and FF are
+not yet measured.
 
-The mean arrival, from which the port budgets count, is not recorded for the
-layouts with scan chains. It lies within the skew below the insertion delay.
+2.5 lclk phases
+---------------
 
-Run 11 is the layout of the frozen outline, and run 9 that of the earlier
-outline, with the same RTL and also with scan chains. On run 9 the fab_clk
-tree measured 309 ps and 29.4 ps, so its insertion moved by about 30 ps with
-the layout. The specification's limits are 350 ps of insertion on fab_clk and
-on lclk, and 80 ps of skew in each domain (implementation document, section
-Clock trees). The clock figures of the layout that is handed off, at SS and
-FF, are not yet recorded.
+The link mux passes whole phases of its sources, but its output gate (an
+OR3) falls more slowly than it rises, which shortens the low phase of lclk.
+The phases at the mux output on the layout of run 11, from ideal 50% sources,
+are listed below (record Clock figures of the routed layout, section lclk
+phases).
+
+=========  ======  =========  =========  ========  ===============
+Mode       Corner  Source     High (ps)  Low (ps)  Against 500 ps
+=========  ======  =========  =========  ========  ===============
+func_full  SS      lnk_clk_f  532.19     464.35    missed
+func_full  FF      lnk_clk_f  513.99     484.39    missed
+func_half  SS      lnk_clk_h  1033.09    963.21    met
+func_half  FF      lnk_clk_h  1014.71    983.45    met
+=========  ======  =========  =========  ========  ===============
+
+At full rate the layout misses the specification's 500 ps by 35.65 ps at SS
+and 15.61 ps at FF, and the tree takes about 8 ps more at SS before the
+registers. The pulse width checks of the lclk registers still pass with at
+least +388.01 ps. A duty-cycle error of lnk_clk_f at the block's pin adds to
+the shortfall. The phases during a rate switch were simulated on the RTL
+alone (section 4).
 
 3. Resets
 =========
@@ -385,8 +403,8 @@ Step  Link controller                             Engine                        
       and goes on sampling flits on the clock                                                 fab_clk after it samples ``lnk_retrain``
       of the old rate. Sends no credit or
       header while ``lnk_retrain`` is 1.
-2     Sets ``lnk_rate_half`` to the new rate,     Once its link side has stopped, stops       no lclk phase under 500 ps
-      only while ``lnk_retrain`` is 1.            lclk low, counts 20 fab_clk cycles and
+2     Sets ``lnk_rate_half`` to the new rate,     Once its link side has stopped, stops       no lclk phase under 500 ps as specified,
+      only while ``lnk_retrain`` is 1.            lclk low, counts 20 fab_clk cycles and      but see section 2.5 for the layout
                                                   restarts lclk on the new source.
 3     Holds both inputs until ``lnk_rate_ack``    Sets ``lnk_rate_ack`` to the new rate.      at most 40 fab_clk cycles (44.4 ns) after
       equals ``lnk_rate_half``.                                                               the change of ``lnk_rate_half``, plus the
@@ -405,9 +423,10 @@ are kept across the switch. Both link clocks must run from step 1 to step 4
 ``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
 (section 3.2).
 
-In ten switches under traffic the shortest lclk phase was 0.500 ns, and the
-testbench found no request lost or duplicated (README, table Targets and
-measured results).
+In a simulation of the RTL, without gate delays, ten switches under traffic
+lost or duplicated no request, and no lclk phase was under 0.500 ns (README,
+table Targets and measured results). The phases of the layout during a
+switch were not measured.
 
 5. Port budgets
 ===============
@@ -584,3 +603,109 @@ unchecked (record Scan insertion, section Not run or still open). The hold
 slack of ``scan_in`` on run 11 is the smallest of the block, so the tester's
 scan_in must not change before the scan_clk edge at the block's mean register
 arrival.
+
+7. Views
+========
+
+7.1 Files
+---------
+
+``make handoff`` collects the views of the routed and scanned block in the
+folder handoff of the build folder. It reads the flow's final results and
+never rebuilds them, and it ends with a check that reads the views back
+(implementation document, sections Views and Checks). The views are listed
+below.
+
+===========  ================================  ==============================  ==========================================
+View         File                              Modes and corners               Made by
+===========  ================================  ==============================  ==========================================
+Layout       ``mse.gds``                       none                            copy of the flow's final GDS
+Abstract     ``mse.lef``                       none                            abstract writer on the final database,
+                                                                               with every layer from M1 to M9 blocked
+                                                                               over the outline
+Timing       ``lib/mse_<mode>_<corner>.lib``   func_full, func_half and        timing model writer, in one session for
+                                               scan_shift, each at SS, TT      each mode and corner
+                                               and FF
+Netlist      ``mse.v``                         every mode                      copy of the final netlist, with the scan
+                                                                               chains, lockup latches and scan_en tree
+Parasitics   ``mse.spef``                      one extraction                  copy of the flow's SPEF of the final
+                                                                               layout
+Constraints  one file for each mode            func_full, func_half and        written from the sign-off constraints
+                                               scan_shift, every corner        of each mode
+===========  ================================  ==============================  ==========================================
+
+Each timing view is written in a session of its own, which reads the
+corner's LVT and RVT cell views, the typical views of the memories, the final
+database, the mode's constraints without their port drivers and the SPEF,
+with the clocks propagated through the built trees (implementation document,
+section Timing views). The parent sets the drivers at the top, as in section
+5.
+
+The three constraint files hold one sign-off mode each, and none reads
+another file, either of the project or of the sign-off installation. A file
+holds what sign-off reads for its mode: the five clocks with their
+uncertainty, the derates of cells, nets and memories, the port drivers and
+loads, the case analysis that puts one source on each tree, the crossing
+bounds and held-word exceptions with their reasons, and the mode's port
+budgets, counted from the mean clock arrival at the block's registers as at
+sign-off. How the files are written and how they were read back is not yet
+recorded. The hand-off that the implementation document describes in section
+Views copied the mode files instead, with the files that they source.
+
+7.2 Checks
+----------
+
+The hand-off check fails on any of the faults below, and it is seen to fail
+on three bad copies: an abstract without the pin req_ready, a func_half view
+at SS whose reg_ack is renamed, and a func_full view at SS labelled FF
+(implementation document, section Checks).
+
+* A netlist port bit without a pin of the same name and direction in the
+  abstract or in a timing view, or a pin that is no port.
+* A supply pin other than VDD and VSS in the abstract.
+* A mode whose clock-to-output of req_ready does not fall from SS to TT to FF.
+* A GDS with any top cell other than mse alone.
+* A copy of the GDS, netlist, SPEF or constraints that differs from its source.
+
+Sign-off's own DRC, LVS and equivalence checks judge the flow's final GDS and
+netlist, of which the hand-off holds copies. They passed on the layout of run
+9 (run 12, record Whole sign-off of the scanned layout, section Result).
+
+The views that the implementation document describes were made from the
+layout of run 9, on the earlier outline, so their abstract is 133.488 x
+210.870 um. Their clock-to-output of req_ready is listed below, in ps, for the
+first entry of its table (implementation document, section Timing views).
+The views of the frozen outline are not yet recorded.
+
+==========  =======  =======  =======
+Mode        SS       TT       FF
+==========  =======  =======  =======
+func_full   442.49   309.76   236.09
+func_half   442.49   309.76   236.09
+scan_shift  495.80   354.12   275.13
+==========  =======  =======  =======
+
+7.3 Caveats
+-----------
+
+The views carry the caveats below.
+
+* The memories have a typical timing view only (read 218 ps, setup and hold
+  50 ps), which every corner reads with a 10% derate. Every figure through a
+  memory is therefore an estimate, in the SS and FF views as in the TT ones
+  (design specification, section Memories).
+* The memories have no layout. The GDS holds the four memory masters as empty
+  cells, and the flow's settings allow them to be empty.
+* The kit's memory views carry placeholder power tables (section 1.4).
+* The timing model writer leaves out exceptions with ``-through`` or ``-to``.
+  The crossing bounds into the synchronizer first stages and the lockup
+  exception are therefore not in the timing views, which can make them
+  tighter than the block.
+* In the views of run 9 the scan_out pins have no arc in func_full and
+  func_half, because both modes cut every path to them.
+* The fab_clk pin shape reaches 0.096 um west of the die in the layouts built
+  so far, and the GDS starts there too (section 1.2).
+* The abstract holds no antenna data (section 8).
+* The abstract was not compared with the GDS, the timing views were not
+  compared with sign-off's flat timing, and the SPEF and netlist were not read
+  together at a top (implementation document, section Checks).
