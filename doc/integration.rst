@@ -337,31 +337,66 @@ Reset       Effect
 ==========  ==================================================================
 fab_rst_n   Clears the core: pending entries, tracker pipeline, throttle,
             configuration and counters. Every FIFO is emptied, so queued
-            flits and headers are discarded. The link
+            flits and headers are discarded, a flit in a holding register
+            included. The link
             side stops issue before the FIFO pointers are cleared, and keeps
             its credits and its rate. The rate controller is not reset. The
             home agent must discard every request that was outstanding,
-            because no release comes for it.
+            because no release comes for it after the window of section
+            3.3.
 lnk_rst_n   Clears the link side. The credit count and the granted count
             become 0 and issue stops. Queued flits are kept, a flit that was
             driven counts as sent, and none is sent twice. During the reset
             lclk follows ``lnk_rate_half`` through the link mux, and the link
             side leaves reset on the settled clock 32 fab_clk cycles after
             ``lnk_rst_n`` rises.
-reg_rst_n   Clears the register-port handshake alone. ``reg_ack`` falls and an
-            access in flight is abandoned. A write in flight may or may not
+reg_rst_n   Clears the register-port handshake alone. ``reg_ack`` falls at
+            the end of the window of section 3.3, and an access in flight is
+            abandoned. A write in flight may or may not
             have taken effect, and repeating it leaves the same state.
 ==========  ==================================================================
 
-3.3 First transfer after a reset
+3.3 Window after a reset is asserted
+------------------------------------
+
+The assertion of each reset is synchronized too, and the registers of a
+domain, its port registers included, are reset synchronously from the
+synchronizer. A port therefore goes on as before for up to 3 cycles of its own
+clock after its reset falls, or 4 when the fall lies within the setup time of
+the first synchronizer stage. What each port can still do in that window is
+listed below (interface specification, section Resets).
+
+==========  ==================================  ==========================================
+Reset       Port                                In the window
+==========  ==================================  ==========================================
+fab_rst_n   ``req_ready``                       can be 1, so a request can be accepted on
+                                                the first 3 fab_clk edges
+fab_rst_n   ``rel_valid``                       can carry a release
+fab_rst_n   ``reg_ack``                         can rise on the first 3 reg_clk edges, for
+                                                an access that the core completed before
+                                                its reset took effect
+lnk_rst_n   ``lnk_flit_valid``                  a flit can be sampled on the first 3 lclk
+                                                edges
+lnk_rst_n   ``lnk_credit_valid``,               credits and headers can still be taken
+            ``lnk_hdr_valid``
+reg_rst_n   ``reg_ack``                         can stay 1 on the first 3 reg_clk edges
+==========  ==================================  ==========================================
+
+Requests accepted in the window are discarded with the rest, and the home
+agent ignores a release sampled in it. A flit driven in the window counts as
+sent, so the link controller must take every flit that it samples after it
+asserts ``lnk_rst_n``. It can avoid such flits by raising ``lnk_retrain``
+first and asserting ``lnk_rst_n`` only after the engine has stopped issue
+(section 4, step 1). Credits taken in the window are cleared with the credit
+count.
+
+3.4 First transfer after a reset
 --------------------------------
 
-No port accepts a transfer while the logic behind it is in reset. Because
-the assertion of each reset is synchronized too, a port can go on for the
-synchronizer's delay after its reset is asserted (design specification,
-section Resets). A transfer may start in the first cycle after the reset
-ends, and it is accepted as soon as the port's ready condition holds. The
-first cycle in which each port accepts one is listed below (interface
+From the end of the window, no port accepts a transfer while the logic
+behind it is in reset. A transfer may start in the first cycle after the
+reset ends, and it is accepted as soon as the port's ready condition holds.
+The first cycle in which each port accepts one is listed below (interface
 specification, sections Request, Credits and headers, Register port and
 Resets).
 
@@ -382,7 +417,8 @@ Flits (lnk_flit*)      lnk_rst_n    none during the reset, and afterwards only w
 Register port (reg_*)  reg_rst_n,   a request may start in the first reg_clk cycle after
                        fab_rst_n    reg_rst_n ends, and ``reg_ack`` rises within 12 reg_clk
                                     cycles while fab_clk runs, but not before the core has
-                                    left fab_rst_n
+                                    left fab_rst_n. An acknowledge given before fab_rst_n
+                                    stays at 1 until ``reg_req`` falls.
 =====================  ===========  =======================================================
 
 4. Rate switch
@@ -404,7 +440,7 @@ Step  Link controller                             Engine                        
       of the old rate. Sends no credit or
       header while ``lnk_retrain`` is 1.
 2     Sets ``lnk_rate_half`` to the new rate,     Once its link side has stopped, stops       no lclk phase under 500 ps as specified,
-      only while ``lnk_retrain`` is 1.            lclk low, counts 20 fab_clk cycles and      but see section 2.5 for the layout
+      at most once in the retrain.                lclk low, counts 20 fab_clk cycles and      but see section 2.5 for the layout
                                                   restarts lclk on the new source.
 3     Holds both inputs until ``lnk_rate_ack``    Sets ``lnk_rate_ack`` to the new rate.      at most 40 fab_clk cycles (44.4 ns) after
       equals ``lnk_rate_half``.                                                               the change of ``lnk_rate_half``, plus the
@@ -417,10 +453,12 @@ Step  Link controller                             Engine                        
 
 The rate controller switches the mux only once the link side has stopped, so
 ``lnk_rate_half`` may be set in any cycle of the retrain (design
-specification, section Rate switch). Queued flits and credits
-are kept across the switch. Both link clocks must run from step 1 to step 4
-(section 2.3). After a link reset the link side starts at the rate of
-``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
+specification, section Rate switch). A change must not be taken back before
+the acknowledge, because ``lnk_rate_ack`` shows only the rate applied, and
+lclk could then run on the other rate once the retrain ends. Queued flits
+and credits are kept across the switch. Both link clocks must run from step 1
+to step 4 (section 2.3). After a link reset the link side starts at the rate
+of ``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
 (section 3.2).
 
 In a simulation of the RTL, without gate delays, ten switches under traffic
