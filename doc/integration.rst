@@ -747,3 +747,65 @@ The views carry the caveats below.
 * The abstract was not compared with the GDS, the timing views were not
   compared with sign-off's flat timing, and the SPEF and netlist were not read
   together at a top (implementation document, section Checks).
+
+8. Left to the parent
+=====================
+
+The block is not signed off. The last whole run of sign-off, on the layout of
+run 9, failed on two items of the scan constraints, and the layout of the
+frozen outline has had only sign-off's slack and electrical checks (README,
+section Status). What was not checked at block level, and what the parent
+takes on, is listed below.
+
+=========================  =============================================  =============================================
+Item                       At block level                                 For the parent
+=========================  =============================================  =============================================
+Flat timing with parent    The block is flat, so sign-off's timing is     Time each interface flat with the netlist
+                           its flat timing. The timing views were not     and SPEF, or compare the views with flat
+                           compared with it (section 7.3).                timing before relying on them.
+Static drop                1.39% on VDD and 1.69% on VSS on the earlier   Keep its own drop to the feed points within
+                           outline (run 12). Not yet measured on the      what the chip's limit leaves, and feed every
+                           frozen outline.                                M9 strap (section 1.4).
+Current density            Not judged by sign-off's drop check, as the    Check the M9 straps and their feeds.
+                           command describes it.
+Antenna                    ASAP7 has no antenna rules, so sign-off's      Check the wires that reach the block's pins
+                           antenna check had nothing to judge (run 10),   with its own rules.
+                           and the abstract holds no antenna data.
+DRC                        Run on a sample of the die's windows (62 of    Check the whole merged GDS.
+                           308 in run 10), with the memories as empty
+                           cells.
+Frozen outline             Only sign-off's slack and electrical checks    Until a whole sign-off run of that layout,
+                           and the project's outline, floorplan and       the figures of run 9 stand in for it where
+                           clock checks ran on run 11. Drop, DRC, LVS,    this document names them.
+                           crossings, structure, equivalence and the
+                           shift simulation did not.
+Scan constraints           Two items are open in sign-off's list. In      Read the functional constraints with these
+                           func_full and func_half, shift paths into      two items in mind until they are closed.
+                           scan-input pins cross between the trees
+                           without a bound, and 3 of 46 exceptions
+                           match no path.
+lclk phase                 The full-rate low phase at the mux output is   Keep the duty cycle of lnk_clk_f as close to
+                           464.35 ps at SS and 484.39 ps at FF, under     50% as it can, and judge the link side's
+                           the specification's 500 ps (section 2.5).      margin with this figure.
+Clock figures              The scan_clk trees of scan_shift and the       Balance scan_clk without block figures, or
+                           phases of the layout during a rate switch      measure them.
+                           were not measured. Duty-cycle error and
+                           jitter were not analysed.
+Memories                   Typical views only, so every figure through    Take those figures as estimates, and supply
+                           a memory is an estimate. No layout, and        the memories' layout and power.
+                           placeholder power tables in the kit's views.
+Test                       No ATPG, capture not timed, and the chain      Generate patterns, time capture, and take
+                           order not among the hand-off views.            the chain order from the block's build.
+Clock and reset rules      The conditions of sections 2.3 and 3.1 at      Guarantee them.
+                           the clock and reset ports cannot be checked
+                           inside the block.
+=========================  =============================================  =============================================
+
+The row on flat timing rests on the implementation document, section
+Checks. The antenna and DRC rows come from run 10 (record First whole
+sign-off of mse, sections Result and Still open), and the drop from run 12.
+The row on the frozen outline comes from the record Outline with scan cells,
+section Not run or still open, and the scan constraints from sign-off's list
+of open items. The lclk and clock rows come from the record Clock figures of
+the routed layout, sections lclk phases and Not checked, and the test row
+from the record Scan insertion, section Not run or still open.
