@@ -177,9 +177,10 @@ timed alone in its own mode.
 Three glitch-free muxes, one for each tree, choose the clock of the block's
 logic. Each samples its select with two falling-edge flip-flops in the domain
 of each source, passes a source only while its enable is set, and sets one
-enable only after the others have been seen clear. No output phase is
-therefore shorter than the shorter phase of the two sources (design
-specification, section Clock muxes). The source that each mux passes in each
+enable only after the others have been seen clear. In the logic no output
+phase is therefore shorter than the shorter phase of the two sources (design
+specification, section Clock muxes), but in the layout the output gate of
+the link mux shortens the low phase (section 2.5). The source that each mux passes in each
 sign-off mode is listed below (implementation document, section Modes).
 
 ==============  ==========  ==========================  =========  =========  ==========
@@ -209,7 +210,7 @@ ports. The block cannot check them, so the parent must guarantee them.
 ==================  ==========================================================
 Clock ports         Condition
 ==================  ==========================================================
-All five            Every clock runs at power-up, while the three resets are
+All five            Every clock runs at power-up while the three resets are
                     asserted, and whenever ``scan_mode`` changes. The muxes
                     come up in any state and settle within two falling edges
                     of each source, 20 ns after the clocks start (interface
@@ -222,8 +223,8 @@ All five            Clock jitter fits within the setup uncertainty of 3% of
                     only margins that the constraints hold for it.
 fab_clk             Runs through every rate switch and every reset, because
                     the rate controller and the reset lengths count its cycles.
-lnk_clk_f,          Both run through every retrain and every link reset, since
-lnk_clk_h           the link mux needs two falling edges of the old and of the
+Link clocks         Both run through every retrain and every link reset, since
+                    the link mux needs two falling edges of the old and of the
                     new source to switch (design specification, section Rate
                     switch).
 lnk_clk_f           A duty cycle as close to 50% as the parent can hold. The
@@ -266,9 +267,9 @@ register  reg_clk    FF      101        67.6       67.1       68.1       1.0
 Every tree is within the specification's limits of 350 ps insertion and 80 ps
 skew at both corners (implementation document, section Clock trees). The
 flow writes one SPEF, so the FF figures are those of the fast cells on the
-same wires as at SS, without a minimum-RC extraction. The scan_clk trees of
-scan_shift were not measured, so their insertion and skew at SS and FF are
-not yet measured.
+same wires as at SS, without a minimum-RC extraction. The trees were not
+measured with scan_clk in scan_shift, so the scan_clk insertion and skew are
+not yet measured at SS or FF.
 
 2.5 lclk phases
 ---------------
@@ -289,8 +290,8 @@ func_half  FF      lnk_clk_h  1014.71    983.45    met
 =========  ======  =========  =========  ========  ===============
 
 At full rate the layout misses the specification's 500 ps by 35.65 ps at SS
-and 15.61 ps at FF, and the tree takes about 8 ps more at SS before the
-registers. The pulse width checks of the lclk registers still pass with at
+and 15.61 ps at FF. The tree takes about 8 ps more off the low phase at SS,
+which is 456.57 ps at the registers. The pulse width checks of the lclk registers still pass with at
 least +388.01 ps. A duty-cycle error of lnk_clk_f at the block's pin adds to
 the shortfall. The phases during a rate switch were simulated on the RTL
 alone (section 4).
@@ -338,22 +339,21 @@ Reset       Effect
 fab_rst_n   Clears the core: pending entries, tracker pipeline, throttle,
             configuration and counters. Every FIFO is emptied, so queued
             flits and headers are discarded, a flit in a holding register
-            included. The link
-            side stops issue before the FIFO pointers are cleared, and keeps
-            its credits and its rate. The rate controller is not reset. The
-            home agent must discard every request that was outstanding,
-            because no release comes for it after the window of section
-            3.3.
-lnk_rst_n   Clears the link side. The credit count and the granted count
-            become 0 and issue stops. Queued flits are kept, a flit that was
+            included. The link side stops issue before the FIFO pointers are
+            cleared, and keeps its credits and its rate. The rate controller
+            is not reset. The home agent must discard every request that was
+            outstanding, because no release comes for it after the window of
+            section 3.3.
+lnk_rst_n   Clears the link side. The credit count and the largest count held
+            since the last link reset become 0, and issue stops. Queued flits are kept, a flit that was
             driven counts as sent, and none is sent twice. During the reset
             lclk follows ``lnk_rate_half`` through the link mux, and the link
             side leaves reset on the settled clock 32 fab_clk cycles after
             ``lnk_rst_n`` rises.
 reg_rst_n   Clears the register-port handshake alone. ``reg_ack`` falls at
             the end of the window of section 3.3, and an access in flight is
-            abandoned. A write in flight may or may not
-            have taken effect, and repeating it leaves the same state.
+            abandoned. A write in flight may or may not have taken effect,
+            and repeating it leaves the same state.
 ==========  ==================================================================
 
 3.3 Window after a reset is asserted
@@ -703,7 +703,7 @@ at SS whose reg_ack is renamed, and a func_full view at SS labelled FF
 * A supply pin other than VDD and VSS in the abstract.
 * A mode whose clock-to-output of req_ready does not fall from SS to TT to FF.
 * A GDS with any top cell other than mse alone.
-* A copy of the GDS, netlist, SPEF or constraints that differs from its source.
+* A copy of the GDS, netlist or SPEF that differs from its source.
 
 Sign-off's own DRC, LVS and equivalence checks judge the flow's final GDS and
 netlist, of which the hand-off holds copies. They passed on the layout of run
