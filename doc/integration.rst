@@ -179,9 +179,10 @@ logic. Each samples its select with two falling-edge flip-flops in the domain
 of each source, passes a source only while its enable is set, and sets one
 enable only after the others have been seen clear. In the logic no output
 phase is therefore shorter than the shorter phase of the two sources (design
-specification, section Clock muxes), but in the layout the output gate of
-the link mux shortens the low phase (section 2.5). The source that each mux passes in each
-sign-off mode is listed below (implementation document, section Modes).
+specification, section Clock muxes), but in the layout the output gate of the
+link mux shortens the low phase (section 2.5). The source that each mux passes
+in each sign-off mode is listed below (implementation document, section
+Modes).
 
 ==============  ==========  ==========================  =========  =========  ==========
 Mux             Tree        Select                      func_full  func_half  scan_shift
@@ -291,10 +292,10 @@ func_half  FF      lnk_clk_h  1014.71    983.45    met
 
 At full rate the layout misses the specification's 500 ps by 35.65 ps at SS
 and 15.61 ps at FF. The tree takes about 8 ps more off the low phase at SS,
-which is 456.57 ps at the registers. The pulse width checks of the lclk registers still pass with at
-least +388.01 ps. A duty-cycle error of lnk_clk_f at the block's pin adds to
-the shortfall. The phases during a rate switch were simulated on the RTL
-alone (section 4).
+which is 456.57 ps at the registers. The pulse width checks of the lclk
+registers still pass with at least +388.01 ps. A duty-cycle error of lnk_clk_f
+at the block's pin adds to the shortfall. The phases during a rate switch were
+simulated on the RTL alone (section 4).
 
 3. Resets
 =========
