@@ -29,7 +29,7 @@ Quantity                    Value
 ==========================  ======================================
 Die                         137.808 x 217.890 um (30,027 um2)
 Core                        133.488 x 213.570 um
-Core margin                 2.16 um on every side
+Core margin                 2.16 um on each side
 Origin                      south-west corner of the die
 Core corners                (2.160, 2.160) and (135.648, 215.730)
 ==========================  ======================================
@@ -44,7 +44,7 @@ record, section Results), and views made from them carry that size.
 
 Signal pins are placed on M4 on the west and east edges and on M5 on the
 south edge, at least two tracks apart. The floorplan script gives each group
-its own stretch of one edge and keeps the bit order within the group. The
+a stretch of one edge and keeps the bit order within the group. The
 placer then puts each pin inside its stretch, near the cells that it serves,
 so the exact places are those of the abstract. The rules of the script and
 the stretches that they give on the frozen outline are listed below, measured
@@ -101,7 +101,7 @@ VSS    13      4.16 + 10.8 k for k = 0 to 12 (4.16 to 133.76)
 The VSS strap at 133.76 um is new with the frozen outline, since the earlier
 outline had twelve of each. Below M9 the grid has an M8 mesh at the same
 pitch, ties on M7 and straps on M6 and M5 down to the cell rails
-(implementation document, section Structure). The abstract blocks every layer
+(implementation document, section Structure). The abstract blocks all layers
 from M1 to M9 over the whole outline, so the parent reaches the supply only
 through the M9 straps and routes nothing across the block.
 
@@ -164,12 +164,12 @@ reg_clk    SoC                10000        300, 8            register port, asyn
 scan_clk   test controller    10000        300, 8            shift only
 =========  =================  ===========  ================  ====================================
 
-Every crossing between fab_clk, the link clocks and reg_clk passes through a
+Each crossing between fab_clk, the link clocks and reg_clk passes through a
 synchronizer or a held word, and is bounded at 1000 ps with no hold check
 (implementation document, section Exceptions). The block relies on no phase
 relation between lnk_clk_f and lnk_clk_h. They never drive the link tree
 together, the link mux switches between them from any phase, and each is
-timed alone in its own mode.
+timed alone in its mode.
 
 2.2 Clock muxes
 ---------------
@@ -222,9 +222,9 @@ All five            A 50% duty cycle. The constraints give every clock a 50%
 All five            Clock jitter fits within the setup uncertainty of 3% of
                     each period and the hold uncertainty of 8 ps, which are the
                     only margins that the constraints hold for it.
-fab_clk             Runs through every rate switch and every reset, because
+fab_clk             Runs through all rate switches and resets, because
                     the rate controller and the reset lengths count its cycles.
-Link clocks         Both run through every retrain and every link reset, since
+Link clocks         Both run through each retrain and each link reset, since
                     the link mux needs two falling edges of the old and of the
                     new source to switch (design specification, section Rate
                     switch).
@@ -232,7 +232,7 @@ lnk_clk_f           A duty cycle as close to 50% as the parent can hold. The
                     layout already shortens the low phase of lclk to
                     464.35 ps at SS from an ideal source (section 2.5), and
                     any error at the pin adds to that.
-lnk_clk_h           Reaches the block's own pin as the divider's output. The
+lnk_clk_h           Reaches the block's pin as the divider's output. The
                     half-rate port budgets count from it, so the link
                     controller's half-rate registers are balanced against
                     lnk_clk_h at this pin and not against lnk_clk_f.
@@ -265,7 +265,7 @@ register  reg_clk    SS      101        120.0      119.6      120.5      0.9
 register  reg_clk    FF      101        67.6       67.1       68.1       1.0
 ========  =========  ======  =========  =========  =========  =========  =========
 
-Every tree is within the specification's limits of 350 ps insertion and 80 ps
+All three trees are within the specification's limits of 350 ps insertion and 80 ps
 skew at both corners (implementation document, section Clock trees). The
 flow writes one SPEF, so the FF figures are those of the fast cells on the
 same wires as at SS, without a minimum-RC extraction. The trees were not
@@ -305,7 +305,7 @@ simulated on the RTL alone (section 4).
 
 The three reset ports are active low. Each is asserted asynchronously and may
 be released at any time, and the block synchronizes both edges with two
-flip-flops in every clock that the reset reaches. After power-up no order
+flip-flops in each clock that the reset reaches. After power-up no order
 between them is needed, and each may be asserted alone in mid-traffic. At
 power-up all three are asserted together, with every clock running and
 ``scan_mode`` at 0, for at least the longest minimum length below, which is
@@ -342,9 +342,9 @@ fab_rst_n   Clears the core: pending entries, tracker pipeline, throttle,
             flits and headers are discarded, a flit in a holding register
             included. The link side stops issue before the FIFO pointers are
             cleared, and keeps its credits and its rate. The rate controller
-            is not reset. The home agent must discard every request that was
-            outstanding, because no release comes for it after the window of
-            section 3.3.
+            is not reset. The home agent must discard all requests that were
+            outstanding, because no release comes for them after the window
+            of section 3.3.
 lnk_rst_n   Clears the link side. The credit count and the largest count held
             since the last link reset become 0, and issue stops. Queued flits are kept, a flit that was
             driven counts as sent, and none is sent twice. During the reset
@@ -476,7 +476,7 @@ input is the latest time after the clock edge at which its data may reach the
 pin. The budget of an output is the time that the parent needs from the pin to
 its capturing register before the next edge. Both count from the mean arrival
 of the clock at the block's registers, and the minimum is 0 throughout. The
-block's timing met the budgets below in every mode at every corner, as the
+block's timing met the budgets below in all modes and corners, as the
 constraints set them (implementation document, section Port budgets). The
 last column is the rest of the period, which the block keeps for itself
 before its uncertainty.
@@ -519,7 +519,7 @@ The parent meets these budgets as follows:
 * The link controller drives and samples the east ports on the clock of the
   rate in force, so at half rate the budgets count from lnk_clk_h.
 * Its drivers are no weaker and its loads no larger than those below, with
-  which every port was signed off (implementation document, section Port
+  which the ports were signed off (implementation document, section Port
   drivers and loads). Anything else must be timed flat with the block.
 
 =========================================  ==================  ========
@@ -533,7 +533,7 @@ South: reg_*, scan_*, reg_rst_n            BUFx2_ASAP7_75t_R   3 fF
 =========================================  ==================  ========
 
 The slacks with which the block met these budgets and its internal paths are
-listed below. They are sign-off's, with its own extraction and 5% OCV, and
+listed below. They are sign-off's, with its extraction and 5% OCV, and
 paths through a memory are estimates.
 
 ==================================  ===============  ===========================
@@ -594,7 +594,7 @@ Chain  Length  Register  Core  Link  Lockups  Lockup latches         Inverting
 The layout of run 11 also has eight chains of 1,654 and 1,655 flip-flops
 (record Outline with scan cells, section Results). The stitch writes the
 chains of each layout to the build folder, as their lengths, lockups and
-polarity and as the order of every flip-flop. That order is not among the
+polarity and as the order of the flip-flops. That order is not among the
 hand-off views (section 7).
 
 6.2 Shift protocol
@@ -612,8 +612,8 @@ specification, section Scan).
 4. The chains shift one bit per scan_clk cycle, at up to 100 MHz, from
    ``scan_in[i]`` to ``scan_out[i]``.
 
-``scan_en`` also drives the test enable of the 153 clock gates, so every scan
-flip-flop shifts, and it feeds a buffer tree of 8 roots, 48 trunks and 552
+``scan_en`` also drives the test enable of the 153 clock gates, so all scan
+flip-flops shift, and it feeds a buffer tree of 8 roots, 48 trunks and 552
 leaves inside the block (implementation document, section scan_en tree). Each
 ``scan_out`` is driven through an AND with ``scan_en`` and a buffer beside
 the pin, so it is 0 whenever ``scan_en`` is 0. The budgets of the scan ports
@@ -673,7 +673,7 @@ Constraints  one file for each mode            func_full, func_half and        w
                                                scan_shift, every corner        of each mode
 ===========  ================================  ==============================  ==========================================
 
-Each timing view is written in a session of its own, which reads the
+Each timing view is written in a separate session, which reads the
 corner's LVT and RVT cell views, the typical views of the memories, the final
 database, the mode's constraints without their port drivers and the SPEF,
 with the clocks propagated through the built trees (implementation document,
@@ -706,7 +706,7 @@ at SS whose reg_ack is renamed, and a func_full view at SS labelled FF
 * A GDS with any top cell other than mse alone.
 * A copy of the GDS, netlist or SPEF that differs from its source.
 
-Sign-off's own DRC, LVS and equivalence checks judge the flow's final GDS and
+Sign-off's DRC, LVS and equivalence checks judge the flow's final GDS and
 netlist, of which the hand-off holds copies. They passed on the layout of run
 9 (run 12, record Whole sign-off of the scanned layout, section Result).
 
@@ -730,7 +730,7 @@ scan_shift  495.80   354.12   275.13
 The views carry the caveats below.
 
 * The memories have a typical timing view only (read 218 ps, setup and hold
-  50 ps), which every corner reads with a 10% derate. Every figure through a
+  50 ps), which each corner reads with a 10% derate. Any figure through a
   memory is therefore an estimate, in the SS and FF views as in the TT ones
   (design specification, section Memories).
 * The memories have no layout. The GDS holds the four memory masters as empty
@@ -741,7 +741,7 @@ The views carry the caveats below.
   exception are therefore not in the timing views, which can make them
   tighter than the block.
 * In the views of run 9 the scan_out pins have no arc in func_full and
-  func_half, because both modes cut every path to them.
+  func_half, because both modes cut all paths to them.
 * The fab_clk pin shape reaches 0.096 um west of the die in the layouts built
   so far, and the GDS starts there too (section 1.2).
 * The abstract holds no antenna data (section 8).
@@ -792,7 +792,7 @@ Clock figures              The scan_clk trees of scan_shift and the       Balanc
                            phases of the layout during a rate switch      measure them.
                            were not measured. Duty-cycle error and
                            jitter were not analysed.
-Memories                   Typical views only, so every figure through    Take those figures as estimates, and supply
+Memories                   Typical views only, so each figure through     Take those figures as estimates, and supply
                            a memory is an estimate. No layout, and        the memories' layout and power.
                            placeholder power tables in the kit's views.
 Test                       No ATPG, capture not timed, and the chain      Generate patterns, time capture, and take
