@@ -265,8 +265,8 @@ register  reg_clk    SS      101        120.0      119.6      120.5      0.9
 register  reg_clk    FF      101        67.6       67.1       68.1       1.0
 ========  =========  ======  =========  =========  =========  =========  =========
 
-All three trees are within the specification's limits of 350 ps insertion and 80 ps
-skew at both corners (implementation document, section Clock trees). The
+All three trees are within the specification's limits of 350 ps insertion and
+80 ps skew at both corners (implementation document, section Clock trees). The
 flow writes one SPEF, so the FF figures are those of the fast cells on the
 same wires as at SS, without a minimum-RC extraction. The trees were not
 measured with scan_clk in scan_shift, so the scan_clk insertion and skew are
