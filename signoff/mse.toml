@@ -2,7 +2,7 @@
 # mse.toml: sign-off of the mse block as implemented
 # ==============================================================================
 
-include = "signoff/mse.limits.toml"
+include = ["signoff/mse.limits.toml", "signoff/power.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
@@ -94,39 +94,11 @@ def   = "build/flow/orfs/results/asap7/mse/base/6_final.def"
 gds   = "build/flow/orfs/results/asap7/mse/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Power: the parent feeds each M9 strap at three heights
+# Power: feed points on the M9 straps in signoff/power.toml
 # ------------------------------------------------------------------------------
 
 [power]
 mode = "func_full"
-sources.VDD = [
-  ["M9",   6.96,  36.0], ["M9",   6.96, 107.2], ["M9",   6.96, 178.4],
-  ["M9",  17.76,  36.0], ["M9",  17.76, 107.2], ["M9",  17.76, 178.4],
-  ["M9",  28.56,  36.0], ["M9",  28.56, 107.2], ["M9",  28.56, 178.4],
-  ["M9",  39.36,  36.0], ["M9",  39.36, 107.2], ["M9",  39.36, 178.4],
-  ["M9",  50.16,  36.0], ["M9",  50.16, 107.2], ["M9",  50.16, 178.4],
-  ["M9",  60.96,  36.0], ["M9",  60.96, 107.2], ["M9",  60.96, 178.4],
-  ["M9",  71.76,  36.0], ["M9",  71.76, 107.2], ["M9",  71.76, 178.4],
-  ["M9",  82.56,  36.0], ["M9",  82.56, 107.2], ["M9",  82.56, 178.4],
-  ["M9",  93.36,  36.0], ["M9",  93.36, 107.2], ["M9",  93.36, 178.4],
-  ["M9", 104.16,  36.0], ["M9", 104.16, 107.2], ["M9", 104.16, 178.4],
-  ["M9", 114.96,  36.0], ["M9", 114.96, 107.2], ["M9", 114.96, 178.4],
-  ["M9", 125.76,  36.0], ["M9", 125.76, 107.2], ["M9", 125.76, 178.4],
-]
-sources.VSS = [
-  ["M9",   4.16,  36.0], ["M9",   4.16, 107.2], ["M9",   4.16, 178.4],
-  ["M9",  14.96,  36.0], ["M9",  14.96, 107.2], ["M9",  14.96, 178.4],
-  ["M9",  25.76,  36.0], ["M9",  25.76, 107.2], ["M9",  25.76, 178.4],
-  ["M9",  36.56,  36.0], ["M9",  36.56, 107.2], ["M9",  36.56, 178.4],
-  ["M9",  47.36,  36.0], ["M9",  47.36, 107.2], ["M9",  47.36, 178.4],
-  ["M9",  58.16,  36.0], ["M9",  58.16, 107.2], ["M9",  58.16, 178.4],
-  ["M9",  68.96,  36.0], ["M9",  68.96, 107.2], ["M9",  68.96, 178.4],
-  ["M9",  79.76,  36.0], ["M9",  79.76, 107.2], ["M9",  79.76, 178.4],
-  ["M9",  90.56,  36.0], ["M9",  90.56, 107.2], ["M9",  90.56, 178.4],
-  ["M9", 101.36,  36.0], ["M9", 101.36, 107.2], ["M9", 101.36, 178.4],
-  ["M9", 112.16,  36.0], ["M9", 112.16, 107.2], ["M9", 112.16, 178.4],
-  ["M9", 122.96,  36.0], ["M9", 122.96, 107.2], ["M9", 122.96, 178.4],
-]
 macro_mw.fakeram_256x64    = 2.5
 macro_mw.fakeram7_256x32   = 1.5
 macro_mw.fakeram7_256x34   = 1.5
