@@ -59,3 +59,10 @@ move_mux u_link_clk_mux [expr {[$core xMax] - [ord::microns_to_dbu 10]}] [expr {
 # register mux: above the reg_clk pin, in the south region
 lassign [pin_location reg_clk] reg_x reg_y
 move_mux u_reg_clk_mux $reg_x [expr {[$core yMin] + [ord::microns_to_dbu 10]}]
+
+# The link mux's gates and output cell are sized so that lclk rises and falls
+# equally late. Repair must not resize them, or the low phase at full rate
+# shrinks again.
+foreach name {u_gate0 u_gate1 u_gate2 u_out} {
+  [$block findInst u_link_clk_mux/$name] setDoNotTouch 1
+}

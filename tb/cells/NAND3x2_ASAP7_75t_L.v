@@ -1,14 +1,14 @@
 // ==============================================================================
-// OR3x2_ASAP7_75t_R.v: simulation model of the kit cell
+// NAND3x2_ASAP7_75t_L.v: simulation model of the kit cell
 // ==============================================================================
 
-module OR3x2_ASAP7_75t_R (
+module NAND3x2_ASAP7_75t_L (
   output Y,
   input  A,
   input  B,
   input  C
 );
 
-  assign Y = A | B | C;
+  assign Y = ~(A & B & C);
 
 endmodule
