@@ -11,10 +11,8 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(STAGE_ODB)
 
-# Port budgets count from the built tree's mean arrival.
-set ::clock_tree_built 1
+# The hand-off constraints propagate the clocks themselves.
 read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
 read_spef $::env(STAGE_SPEF)
 
 write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name mse $::env(MODEL_LIB)
