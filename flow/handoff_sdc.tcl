@@ -340,6 +340,11 @@ puts $file "# netlist and SPEF of this layout:"
 puts $file "#"
 puts $file "#   layout  $::env(LAYOUT)"
 puts $file "#   SPEF    sha256 $::env(SPEF_SHA256)"
+puts $file "#"
+puts $file "# The port budgets count from mean clock arrivals measured at $::env(CORNER). At"
+puts $file "# another corner they keep these figures, so the port slacks read there are"
+puts $file "# not sign-off's. Where the trees are faster, hold at the outputs reads worse"
+puts $file "# and hold at the inputs better, and the other way round where they are slower."
 foreach paragraph $kept {
   puts $file ""
   puts $file [join $paragraph \n]
