@@ -406,7 +406,7 @@ enable, so every register shifts. ``scan_mode`` switches all three trees to
 
 The block has one supply. Its power grid and static drop budget are given in
 the implementation document. The macros are taken at 2.5 mW for each
-fakeram_256x64 and 1.5 mW for each other macro, 17.5 mW in all, as the
+fakeram_256x64 and 1.5 mW for each other macro, 26.5 mW in all, as the
 specification states. Clock gates stop the clock of the pending entries and of the
 configuration and counter registers while they hold their value, and the
 flit register loads only with a flit.
