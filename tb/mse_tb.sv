@@ -795,6 +795,206 @@ module mse_tb;
     settle();
     $display("stride phases checked: %0d", phase);
     check_unmatched();
+    run_buffer_phases();
+    check_counts();
+    check_unmatched(1);
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: stride, directed phases on the tracker's write-back buffers
+  // ----------------------------------------------------------------------------
+
+  // set hash of the interface specification, section 5
+  function automatic logic [7:0] set_of(logic [39:0] region);
+    logic [47:0] value;
+    logic [47:0] high;
+    value = 48'(region);
+    while (value >> 8 != 0) begin
+      high = value >> 8;
+      value = (value & 48'hFF) ^ high ^ (high << 3);
+    end
+    return value[7:0];
+  endfunction
+
+  function automatic logic [1:0] fold_of(logic [7:0] set);
+    return set[1:0] ^ set[3:2] ^ set[5:4] ^ set[7:6];
+  endfunction
+
+  bit          set_taken [256];
+  logic [39:0] region_next = 40'h31_0000_0000;
+
+  // A region of a set not used since the last reset, with the given first way.
+  function automatic logic [39:0] fresh_region(logic [1:0] fold);
+    logic [7:0] set;
+    forever begin
+      region_next++;
+      set = set_of(region_next);
+      if (!set_taken[set] && fold_of(set) == fold) begin
+        set_taken[set] = 1;
+        return region_next;
+      end
+    end
+  endfunction
+
+  // A region of a given set whose tag bit 0 (region bit 8) is given.
+  function automatic logic [39:0] region_in_set(logic [7:0] set, bit tag_bit);
+    forever begin
+      region_next++;
+      if (set_of(region_next) == set && region_next[8] == tag_bit)
+        return region_next;
+    end
+  endfunction
+
+  function automatic logic [45:0] line_at(logic [39:0] region, int offset);
+    return {region, 6'(offset)};
+  endfunction
+
+  // held, dropped and mismatched decisions of one phase, then cleared
+  task automatic buffer_phase_check(string name);
+    logic [31:0] held;
+    logic [31:0] updates;
+    logic [31:0] outcomes;
+    settle();
+    read_counter(HELD_REQUESTS, held);
+    read_counter(UPDATE_DROPS, updates);
+    read_counter(OUTCOME_DROPS, outcomes);
+    if (held != 0 || updates != 0 || outcomes != 0)
+      fail("5 decisions", $sformatf("%s: %0d held, %0d update and %0d outcome drops where none may be", name,
+           held, updates, outcomes));
+    if (expect_mismatches != 0)
+      fail("5 decisions", $sformatf("%s: %0d decisions differ from section 5", name, expect_mismatches));
+    expect_mismatches = 0;
+    regs.write(HELD_REQUESTS, 0);
+    regs.write(UPDATE_DROPS, 0);
+    regs.write(OUTCOME_DROPS, 0);
+  endtask
+
+  // unit stride from a new stream: offsets 0 to 2 are held
+  function automatic int unit_expect(int offset);
+    return offset < 3 ? EXPECT_HELD : EXPECT_SPEC;
+  endfunction
+
+  // New streams of each first way, three held requests each, which take the
+  // buffer entries of older streams once these are clean and unused.
+  task automatic buffer_fillers(int rounds, bit exact = 0);
+    logic [39:0] fillers[16];
+    for (int round = 0; round < rounds; round++) begin
+      foreach (fillers[i])
+        fillers[i] = fresh_region(2'(i));
+      for (int offset = 0; offset < 3; offset++)
+        foreach (fillers[i])
+          home.push(line_at(fillers[i], offset), 2, 3, 1, EXPECT_HELD, exact);
+    end
+  endtask
+
+  task automatic run_buffer_phases();
+    logic [39:0] stream[4];
+    logic [39:0] newer[4];
+    logic [39:0] other;
+    logic [7:0]  set;
+
+    // from a cleared tracker, so every set below is fresh
+    fab_reset();
+    wait (req_ready === 1'b1);
+    fab_cycles(8);
+    unmatched_count = 0;
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+    foreach (set_taken[i])
+      set_taken[i] = 0;
+
+    // queued_outcome
+    // Six hit outcomes of each stream land 400 cycles late, after newer
+    // streams of its first way have taken its counter buffer entry, so they
+    // wait in the outcome queue and are merged from the macro. None may be
+    // dropped, and H = 6 > M = 0 then holds the stream's next request.
+    foreach (stream[w])
+      stream[w] = fresh_region(2'(w));
+    for (int offset = 0; offset < 6; offset++)
+      foreach (stream[w])
+        home.push(line_at(stream[w], offset), 2, 400, 1, unit_expect(offset), 0);
+    buffer_fillers(2);
+    settle();
+    foreach (stream[w])
+      home.push(line_at(stream[w], 6), 2, 56, 0, EXPECT_HELD, 0);
+    buffer_phase_check("queued_outcome");
+
+    // outcome_meets_post
+    // As above with misses, and the stream's next request, accepted one
+    // edge after the probe result of its first, reads its word from the
+    // macro and posts it in the cycle in which that first outcome is merged
+    // from the queue. Post and outcome must end in one buffer entry. The
+    // stream then runs with three new streams of its first way at one
+    // request per cycle, and the probe results of its lone requests arrive
+    // while the new streams allocate, so the buffer has no entry to spare.
+    foreach (stream[w])
+      stream[w] = fresh_region(2'(w));
+    for (int offset = 0; offset < 6; offset++)
+      foreach (stream[w])
+        home.push(line_at(stream[w], offset), 2, 400, 0, unit_expect(offset), 1);
+    buffer_fillers(2, 1);
+    // 401 edges after the first request, less the 24 stream and 96 filler requests
+    home.push(line_at(stream[0], 6), 401 - 2 * (24 + 96 - 1), 56, 0, EXPECT_ANY, 1);
+    for (int w = 1; w < 4; w++)
+      home.push(line_at(stream[w], 6), 2, 56, 0, EXPECT_ANY, 1);
+    settle();
+    foreach (stream[w]) begin
+      foreach (newer[i])
+        newer[i] = fresh_region(2'(w));
+      for (int offset = 7; offset < 21; offset++)
+        home.push(line_at(stream[w], offset), 4, 57, 0, EXPECT_SPEC, 1);
+      for (int i = 0; i < 3; i++)
+        home.push(line_at(newer[i], 0), 1, 60, 0, EXPECT_HELD, 1);
+      for (int offset = 1; offset < 9; offset++) begin
+        home.push(line_at(stream[w], offset + 20), 1, 60, 0, EXPECT_SPEC, 1);
+        for (int i = 0; i < 3; i++)
+          home.push(line_at(newer[i], offset), 1, 60, 0, unit_expect(offset), 1);
+      end
+      settle();
+    end
+    buffer_phase_check("outcome_meets_post");
+
+    // drain_after_read
+    // The last request of a stream changes its stride to 2, and a new stream
+    // of the same first way reads its counter word in the first cycle in
+    // which that update is dirty in the buffer, so the drain must wait a
+    // cycle. Early probe results give no outcome that could rewrite the
+    // word. Once newer streams have taken the entry, the stream's next step
+    // of 1 is read from the macro: it must see stride 2 and be held.
+    foreach (stream[w]) begin
+      stream[w] = fresh_region(2'(w));
+      other = fresh_region(2'(w));
+      for (int offset = 0; offset < 6; offset++)
+        home.push(line_at(stream[w], offset), 2, 3, 1, EXPECT_HELD, 1);
+      home.push(line_at(stream[w], 7), 2, 3, 1, EXPECT_HELD, 1);
+      home.push(line_at(other, 0), 4, 3, 1, EXPECT_HELD, 1);
+      home.push(line_at(other, 1), 2, 3, 1, EXPECT_HELD, 1);
+      settle();
+    end
+    buffer_fillers(2);
+    settle();
+    foreach (stream[w])
+      home.push(line_at(stream[w], 8), 2, 56, 0, EXPECT_HELD, 0);
+    buffer_phase_check("drain_after_read");
+
+    // history_post
+    // Four old streams fill every way of a set, all with tag bit 0 equal to
+    // h. A new stream of that set then evicts one into history way h while
+    // a stream of a fresh set takes a request in every other cycle. The
+    // history buffer has room, so no request may be held.
+    for (int h = 1; h >= 0; h--) begin
+      set = set_of(fresh_region(2'(h)));
+      for (int i = 0; i < 4; i++)
+        home.push(line_at(region_in_set(set, h), 0), 2, 3, 1, EXPECT_HELD, 0);
+      settle();
+      newer[0] = region_in_set(set, !h);
+      newer[1] = fresh_region(2'(h + 1));
+      for (int offset = 0; offset < 8; offset++)
+        for (int i = 0; i < 2; i++)
+          home.push(line_at(newer[i], offset), 1, 56, 0, unit_expect(offset), 1);
+      buffer_phase_check($sformatf("history_post, way %0d", h));
+    end
   endtask
 
   // ----------------------------------------------------------------------------
