@@ -1124,6 +1124,22 @@ module mse_tb;
     link.headers_on = 1;
     check_unmatched(1);
     credit_audit();
+
+    // scan_mode
+    // Every tree runs on scan_clk, so a link reset that changes the rate
+    // must still end with lnk_rate_ack at the new rate, which only lclk
+    // can drive. The run ends in scan mode.
+    link.ack_free = 1;
+    scan_mode = 1;
+    repeat (8) @(posedge scan_clk);
+    lnk_rst_n = 0;
+    link.lnk_rate_half = !link.cur_half;
+    repeat (16) @(posedge scan_clk);
+    lnk_rst_n = 1;
+    repeat (100) @(posedge scan_clk);
+    if (lnk_rate_ack !== link.lnk_rate_half)
+      fail("8 scan", $sformatf("lnk_rate_ack is %b 100 scan_clk cycles after a link reset in scan mode with lnk_rate_half %b",
+           lnk_rate_ack, link.lnk_rate_half));
   endtask
 
   // ----------------------------------------------------------------------------
