@@ -10,7 +10,8 @@
 
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-THREADS      ?= 4
+# The layout repeats exactly only at the thread count that built it (8).
+THREADS      ?= 8
 
 BUILD     := build/flow
 export MSE_BUILD = $(CURDIR)/$(BUILD)
@@ -71,7 +72,7 @@ place: floorplan
 	  '$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && $(call write_def,3_3_place_gp)'
 
 cts: place
-	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl $(SDC_FILES) \
+	$(STAGE) cts --inputs $(RESULTS)/3_3_place_gp.odb flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/scan_order.tcl $(SDC_FILES) \
 	  --outputs $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.def -- \
 	  '$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts && $(call write_def,4_cts)'
 
@@ -195,7 +196,6 @@ clean-flow:
 
 HANDOFF         := build/handoff
 HANDOFF_CORNERS := SS FF TT
-SIGNOFF_SDC     := $(filter-out constraints/flow.sdc,$(SDC_FILES))
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 # $(call corner_libs,CORNER): the platform's views of one corner, LVT and RVT
@@ -207,33 +207,50 @@ corner_tag  = $(subst S,s,$(subst F,f,$(subst T,t,$(1))))
 view_name   = mse_$(1)_$(call corner_tag,$(2))
 HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/$(call view_name,$(mode),$(corner)).lib))
 
+# Self-contained constraints, with the mean clock arrivals of one corner
+HANDOFF_SDC_CORNER := SS
+HANDOFF_LAYOUT     ?= $(RESULTS)/6_final
+
+# $(call handoff_sdc,MODE): one mode's sign-off constraints, read on the
+# final netlist and SPEF and written out alone
+handoff_sdc = echo "handoff: mse_$(1).sdc" && \
+              LIBS="$(call corner_libs,$(HANDOFF_SDC_CORNER))" NETLIST=$(HANDOFF)/mse.v SPEF=$(HANDOFF)/mse.spef \
+              MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER=$(HANDOFF_SDC_CORNER) OUT_SDC=$(HANDOFF)/sdc/mse_$(1).sdc \
+              LAYOUT="$(HANDOFF_LAYOUT)" SPEF_SHA256=$$(sha256sum $(HANDOFF)/mse.spef | cut -c1-16) \
+              $(call layout_tcl,flow/handoff_sdc.tcl,$(HANDOFF)/logs/mse_$(1)_sdc.log) \
+              || { tail -5 $(HANDOFF)/logs/mse_$(1)_sdc.log; exit 1; }
+
+# $(call handoff_sdc_check,SDC,LOG): an SDC read back alone on the hand-off
+# netlist and SPEF
+handoff_sdc_check = LIBS="$(call corner_libs,$(HANDOFF_SDC_CORNER))" NETLIST=$(HANDOFF)/mse.v SPEF=$(HANDOFF)/mse.spef \
+                    MODE_SDC=$(1) $(call layout_tcl,flow/handoff_sdc_check.tcl,$(2))
+
 # $(call handoff_view,MODE,CORNER): one Liberty view in a session of its own
 handoff_view = echo "handoff: $(call view_name,$(1),$(2))" && \
                LIBS="$(call corner_libs,$(2))" STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(RESULTS)/6_final.spef \
-               MODE_SDC=$(HANDOFF)/model_sdc/$(1).sdc LIBRARY_NAME=$(call view_name,$(1),$(2)) \
+               MODE_SDC=$(HANDOFF)/model_sdc/mse_$(1).sdc LIBRARY_NAME=$(call view_name,$(1),$(2)) \
                MODEL_LIB=$(HANDOFF)/lib/$(call view_name,$(1),$(2)).lib \
                $(call layout_tcl,flow/handoff_model.tcl,$(HANDOFF)/logs/$(call view_name,$(1),$(2)).log) \
                || { tail -5 $(HANDOFF)/logs/$(call view_name,$(1),$(2)).log; exit 1; }
 
-.PHONY: handoff handoff-check test-handoff-check
+.PHONY: handoff handoff-check test-handoff-check handoff-compare
 
 # The flow's results are read, never rebuilt here.
 handoff:
 	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
 	  test -s $(RESULTS)/$$file || { echo "handoff: no $(RESULTS)/$$file"; exit 1; }; done
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc/constraints $(HANDOFF)/model_sdc $(HANDOFF)/logs
+	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/model_sdc $(HANDOFF)/logs
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/mse.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/mse.v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/mse.spef
-	cp $(SIGNOFF_SDC) $(HANDOFF)/sdc/constraints/
+	@export THREADS=$(THREADS) && $(foreach mode,$(MODES),$(call handoff_sdc,$(mode)) &&) true
 
 	# The models are written without the port drivers, because write_timing_model
 	# counts the clock port's driving cell into every arc.
-	for file in $(SIGNOFF_SDC); do \
-	  sed -e '/^set_driving_cell/d' -e 's|^source constraints/|source $(HANDOFF)/model_sdc/|' $$file \
-	    > $(HANDOFF)/model_sdc/$$(basename $$file) || exit 1; done
-	! grep -n -e set_driving_cell -e 'source constraints/' $(HANDOFF)/model_sdc/*.sdc
+	for mode in $(MODES); do \
+	  sed '/^set_driving_cell/d' $(HANDOFF)/sdc/mse_$$mode.sdc > $(HANDOFF)/model_sdc/mse_$$mode.sdc || exit 1; done
+	! grep -n -e set_driving_cell -e '^source' $(HANDOFF)/model_sdc/*.sdc
 
 	STAGE_ODB=$(RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/mse.lef THREADS=$(THREADS) \
 	  $(call layout_tcl,flow/handoff_lef.tcl,$(HANDOFF)/logs/mse_lef.log) || { tail -5 $(HANDOFF)/logs/mse_lef.log; exit 1; }
@@ -241,25 +258,42 @@ handoff:
 	$(MAKE) --no-print-directory handoff-check
 
 # LEF and Liberty read back in a fresh session against the netlist's ports,
-# the GDS's top cell, and the copies against their sources
+# each mode's SDC alone in a session of its own, the GDS's top cell, and the
+# copies against their sources
 handoff-check:
 	NETLIST=$(HANDOFF)/mse.v TECH_LEF=$(TECH_LEF) ABSTRACT_LEF=$(HANDOFF)/mse.lef MODEL_LIBS="$(HANDOFF_LIBS)" \
 	  $(call layout_tcl,flow/handoff_check.tcl,$(HANDOFF)/logs/check.log) || { grep -E '^handoff_check|rror' $(HANDOFF)/logs/check.log; exit 1; }
 	@grep -E '^handoff_check:' $(HANDOFF)/logs/check.log
+	@export THREADS=$(THREADS) && for mode in $(MODES); do \
+	  $(call handoff_sdc_check,$(HANDOFF)/sdc/mse_$$mode.sdc,$(HANDOFF)/logs/mse_$${mode}_sdc_check.log); status=$$?; \
+	  grep -E '^handoff_sdc_check: .*(read,|searched|FAIL|PASS)' $(HANDOFF)/logs/mse_$${mode}_sdc_check.log; \
+	  test $$status -eq 0 || { grep -E 'rror' $(HANDOFF)/logs/mse_$${mode}_sdc_check.log; exit 1; }; done
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); tops = layout.top_cells(); \
 	  print("handoff_check: GDS top cells", [cell.name for cell in tops], "box", tops[0].dbbox()); \
 	  sys.exit([cell.name for cell in tops] != ["mse"])' $(HANDOFF)/mse.gds
 	cmp $(RESULTS)/6_final.gds $(HANDOFF)/mse.gds
 	cmp $(RESULTS)/6_final.v $(HANDOFF)/mse.v
 	cmp $(RESULTS)/6_final.spef $(HANDOFF)/mse.spef
-	@for file in $(SIGNOFF_SDC); do cmp $$file $(HANDOFF)/sdc/$$file || exit 1; done
 
 # The check must fail on its bad copies: a LEF without the pin req_ready, a
-# Liberty view that names reg_ack otherwise, and a fast view that is the slow
-# one renamed.
+# Liberty view that names reg_ack otherwise, a fast view that is the slow
+# one renamed, a func_full SDC without the release budget, a func_half SDC
+# that names a select flip-flop the netlist lacks, and the sign-off SDC of
+# scan_shift, which sources other files.
 HANDOFF_BAD := $(HANDOFF)/bad
 test-handoff-check:
 	@mkdir -p $(HANDOFF_BAD)
+	grep -v '^set_output_delay .*\[get_ports rel_\*\]$$' $(HANDOFF)/sdc/mse_func_full.sdc > $(HANDOFF_BAD)/mse_func_full.sdc
+	! cmp -s $(HANDOFF)/sdc/mse_func_full.sdc $(HANDOFF_BAD)/mse_func_full.sdc
+	sed 's|u_link_clk_mux/u_en2_s1/D|u_link_clk_mux/u_en3_s1/D|' $(HANDOFF)/sdc/mse_func_half.sdc > $(HANDOFF_BAD)/mse_func_half.sdc
+	grep -q u_en3_s1 $(HANDOFF_BAD)/mse_func_half.sdc
+	! THREADS=$(THREADS) $(call handoff_sdc_check,$(HANDOFF_BAD)/mse_func_full.sdc,$(HANDOFF_BAD)/sdc_check_full.log)
+	grep -qE 'FAIL mse_func_full.sdc check_setup: Warning: There are [0-9]+ output ports missing set_output_delay' $(HANDOFF_BAD)/sdc_check_full.log
+	grep -q 'FAIL mse_func_full.sdc: the path to rel_valid is unconstrained$$' $(HANDOFF_BAD)/sdc_check_full.log
+	! THREADS=$(THREADS) $(call handoff_sdc_check,$(HANDOFF_BAD)/mse_func_half.sdc,$(HANDOFF_BAD)/sdc_check_half.log)
+	grep -q 'FAIL mse_func_half.sdc: get_pins u_link_clk_mux/u_en3_s1/D matches nothing$$' $(HANDOFF_BAD)/sdc_check_half.log
+	! THREADS=$(THREADS) $(call handoff_sdc_check,constraints/scan_shift.sdc,$(HANDOFF_BAD)/sdc_check_signoff.log)
+	grep -q 'FAIL scan_shift.sdc sources constraints/common.sdc$$' $(HANDOFF_BAD)/sdc_check_signoff.log
 	sed -e 's/^  PIN req_ready$$/  PIN req_ready_bad/' -e 's/^  END req_ready$$/  END req_ready_bad/' $(HANDOFF)/mse.lef > $(HANDOFF_BAD)/mse.lef
 	sed 's/pin("reg_ack")/pin("reg_ack_bad")/' $(HANDOFF)/lib/mse_func_half_ss.lib > $(HANDOFF_BAD)/mse_func_half_ss.lib
 	sed 's/^library (mse_func_full_ss)/library (mse_func_full_ff)/' $(HANDOFF)/lib/mse_func_full_ss.lib > $(HANDOFF_BAD)/mse_func_full_ff.lib
@@ -270,7 +304,29 @@ test-handoff-check:
 	grep -q 'FAIL mse_func_half_ss: no pin reg_ack$$' $(HANDOFF_BAD)/check.log
 	grep -q 'FAIL func_full: clock-to-output of req_ready does not fall' $(HANDOFF_BAD)/check.log
 	! grep -q '^handoff_check: PASS' $(HANDOFF_BAD)/check.log
-	@echo "handoff-check: bad LEF pin, missing Liberty pin and slow fast view found as they must be"
+	@echo "handoff-check: bad LEF pin, missing Liberty pin, slow fast view, missing budget, unknown pin and sourced files found as they must be"
+
+# Timing views against the block's flat timing, port by port, at the slow
+# and fast corners: one arc of each interface, as the view gives it alone and
+# at a top with the mode's derates and uncertainty
+HANDOFF_COMPARE         := $(HANDOFF)/compare
+HANDOFF_COMPARE_PORTS   := req_data[0] prb_txn_id[0] rel_valid lnk_flit[0] lnk_credit_count[0] reg_wdata[0] reg_rdata[0]
+HANDOFF_COMPARE_CORNERS := SS FF
+
+# $(call handoff_timing,SOURCE,MODE,CORNER): port paths of the flat block
+# (flat), of a view alone (view) or of a view at a top (top)
+handoff_timing = SOURCE=$(1) MODE=$(2) CORNER=$(3) LIBS="$(call corner_libs,$(3))" NETLIST=$(HANDOFF)/mse.v \
+                 SPEF=$(HANDOFF)/mse.spef MODE_SDC=$(HANDOFF)/sdc/mse_$(2).sdc VIEW_LIB=$(HANDOFF)/lib/$(call view_name,$(2),$(3)).lib \
+                 PORTS="$(HANDOFF_COMPARE_PORTS)" OUT_DIR=$(HANDOFF_COMPARE) OUT_REPORT=$(HANDOFF_COMPARE)/$(1)_$(2)_$(3).rpt \
+                 $(call layout_tcl,flow/handoff_compare.tcl,$(HANDOFF_COMPARE)/$(1)_$(2)_$(3).log) \
+                 || { tail -5 $(HANDOFF_COMPARE)/$(1)_$(2)_$(3).log; exit 1; }
+
+handoff-compare:
+	rm -rf $(HANDOFF_COMPARE)
+	mkdir -p $(HANDOFF_COMPARE)
+	@export THREADS=$(THREADS) && $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(foreach source,flat view top,$(call handoff_timing,$(source),$(mode),$(corner)) &&))) true
+	python3 scripts/handoff_compare.py --ports $(foreach port,$(HANDOFF_COMPARE_PORTS),'$(port)') --modes $(MODES) \
+	  --corners $(HANDOFF_COMPARE_CORNERS) --memories $(MACRO_MASTERS) --table $(HANDOFF_COMPARE)/table.rst $(HANDOFF_COMPARE)/*.rpt
 
 # ==============================================================================
 # Sign-off and own checks
@@ -282,16 +338,18 @@ SIGNOFF_JOBS   ?= 8
 OWNCHECK       := build/owncheck
 FINAL          := $(RESULTS)/6_final
 
-# every flavour at the slow corner, so that any swapped cell links
-OWNCHECK_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) \
-                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(MACRO_LIBS)
+# $(call owncheck_libs,CORNER): every flavour of one corner, so that any
+# swapped cell links; the platform's 211120 release, as at SS
+owncheck_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(filter-out %_250407.lib.gz,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib.gz))) \
+                  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) $(MACRO_LIBS)
+OWNCHECK_LIBS = $(call owncheck_libs,SS)
 OWNCHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
 # the project's simulation checks, run after the command
 SIGNOFF_SIM_CHECKS := xprop scan-sim lclk-phase
-OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers
+OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers check-power-sources lclk-phase-layout
 
-.PHONY: signoff signoff-run signoff-views owncheck test-owncheck $(OWN_CHECKS)
+.PHONY: signoff signoff-run signoff-views power-sources owncheck test-owncheck $(OWN_CHECKS)
 
 # Every step runs, and the target fails at the end if any of them failed. A
 # simulation check whose target does not exist yet counts as failed.
@@ -318,22 +376,67 @@ signoff-views:
 owncheck: $(OWN_CHECKS)
 
 # skew per domain and insertion delay, from the registers' clock pins of the
-# final layout at the slow corner, in both functional modes
+# final layout at one corner (CLOCK_CORNER, slow unless given), in both
+# functional modes
+CLOCK_CORNER ?= SS
 check-clock-tree:
 	@mkdir -p $(OWNCHECK)
 	@for mode in func_full func_half; do \
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef \
-	  LIBS="$(OWNCHECK_LIBS)" ARRIVALS=$(OWNCHECK)/arrivals_$$mode.tsv \
-	  $(call layout_tcl,scripts/clock_arrivals.tcl,$(OWNCHECK)/arrivals_$$mode.log) \
-	  || { tail -5 $(OWNCHECK)/arrivals_$$mode.log; exit 1; }; \
+	  LIBS="$(call owncheck_libs,$(CLOCK_CORNER))" ARRIVALS=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.tsv \
+	  $(call layout_tcl,scripts/clock_arrivals.tcl,$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.log) \
+	  || { tail -5 $(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.log; exit 1; }; \
 	done
-	python3 scripts/check_clock_tree.py func_full=$(OWNCHECK)/arrivals_func_full.tsv func_half=$(OWNCHECK)/arrivals_func_half.tsv
+	python3 scripts/check_clock_tree.py --corner $(CLOCK_CORNER) \
+	  func_full=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_func_full.tsv func_half=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_func_half.tsv
+
+# lclk phases at the link mux output and after the tree, with the pulse width
+# checks of its registers, at both corners in both functional modes
+PHASE_OUT     ?= build/owncheck_clock/phase
+PHASE_CORNERS := SS FF
+PHASE_REPORTS  = $(foreach corner,$(PHASE_CORNERS),$(foreach mode,func_full func_half,$(PHASE_OUT)/$(mode)_$(corner).tsv))
+
+# $(call phase_report,MODE,CORNER,SDC,DIR): one session a mode and corner
+phase_report = MODE=$(1) CORNER=$(2) MODE_SDC=$(3) STAGE_ODB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef THREADS=2 \
+               LIBS="$(call owncheck_libs,$(2))" PHASE_REPORT=$(4)/$(1)_$(2).tsv \
+               $(call layout_tcl,scripts/lclk_phase_layout.tcl,$(4)/$(1)_$(2).log) \
+               || { tail -5 $(4)/$(1)_$(2).log; exit 1; }
+
+.PHONY: lclk-phase-layout test-lclk-phase-layout
+lclk-phase-layout:
+	@mkdir -p $(PHASE_OUT)
+	@$(foreach corner,$(PHASE_CORNERS),$(foreach mode,func_full func_half,\
+	  $(call phase_report,$(mode),$(corner),constraints/$(mode).sdc,$(PHASE_OUT)) &&)) true
+	python3 scripts/check_lclk_phase.py $(PHASE_REPORTS)
+
+# The check must fail on a copy of func_full whose lnk_clk_f is high for 40%
+# of the period, and on a report cut off before its pulse width section.
+test-lclk-phase-layout:
+	@mkdir -p $(PHASE_OUT)/bad
+	sed 's|^source constraints/common.sdc$$|source $(PHASE_OUT)/bad/common.sdc|' constraints/func_full.sdc > $(PHASE_OUT)/bad/func_full.sdc
+	sed 's|^\(create_clock -name lnk_clk_f -period 1000 \) |\1 -waveform {0 400} |' constraints/common.sdc > $(PHASE_OUT)/bad/common.sdc
+	grep -q 'waveform {0 400}' $(PHASE_OUT)/bad/common.sdc
+	$(call phase_report,func_full,SS,$(PHASE_OUT)/bad/func_full.sdc,$(PHASE_OUT)/bad)
+	! python3 scripts/check_lclk_phase.py $(PHASE_OUT)/bad/func_full_SS.tsv > $(PHASE_OUT)/bad/duty.log
+	grep -E 'FAIL func_full SS: lnk_clk_f high phase 4[0-9][0-9]\.[0-9]+ ps at the mux output, under 500' $(PHASE_OUT)/bad/duty.log
+	sed '/^== pulse_width$$/,$$d' $(PHASE_OUT)/bad/func_full_SS.tsv > $(PHASE_OUT)/bad/cut.tsv
+	! python3 scripts/check_lclk_phase.py $(PHASE_OUT)/bad/cut.tsv > $(PHASE_OUT)/bad/cut.log
+	grep -q "FAIL can't judge: .*no section pulse_width, end" $(PHASE_OUT)/bad/cut.log
+	@echo "lclk-phase-layout: short duty cycle and cut report failed as they must"
 
 check-slvt:
 	python3 scripts/check_slvt.py $(FINAL).v
 
 check-outline:
 	python3 scripts/check_outline.py --def $(RESULTS)/2_floorplan.def --lef $(OWNCHECK_LEFS)
+
+# The feed points that sign-off reads are generated from the final layout's
+# M9 straps, and must still match them.
+power-sources:
+	python3 scripts/power_sources.py --def $(FINAL).def --out signoff/power.toml
+
+check-power-sources:
+	python3 scripts/power_sources.py --def $(FINAL).def --out signoff/power.toml --check
 
 # Signals above M7 are the command's routing check (top_layer); this one
 # holds the supply mesh to M8 and M9.
@@ -354,6 +457,8 @@ test-owncheck:
 	! python3 scripts/check_supply_layers.py --def tests/cases/supply_bad.def > $(OWNCHECK)/supply_bad.log
 	grep -q 'FAIL VSS: no vertical strap on M9' $(OWNCHECK)/supply_bad.log
 	grep -q 'FAIL VSS: pin VSS on M7, planned M9 only' $(OWNCHECK)/supply_bad.log
+	! python3 scripts/power_sources.py --def tests/cases/supply_bad.def --out signoff/power.toml --check > $(OWNCHECK)/power_bad.log
+	grep -q 'no M9 strap of VSS' $(OWNCHECK)/power_bad.log
 	@echo "owncheck: every bad input failed as it must"
 
 # ==============================================================================
@@ -430,15 +535,15 @@ test-ref-model: ref-model
 # Netlists of synthesis and global placement against the RTL. The placed one
 # is compared in functional mode, with scan_en held low and scan_out left out
 # of both sides, whether or not the chains are stitched yet.
-EQUIV_DIR     := build/eqcheck
+EQUIV_DIR     := build/equiv
 PLACED_ODB    := $(RESULTS)/3_3_place_gp.odb
 SCAN_HELD     := scan_en=0
 SCAN_OUTPUTS  := scan_out
 
-.PHONY: eqcheck eqcheck-inputs test-eqcheck
+.PHONY: equiv equiv-inputs test-equiv
 
-eqcheck-inputs:
-	@test -s $(NETLIST) -a -s $(PLACED_ODB) || { echo "eqcheck: no $(NETLIST) or $(PLACED_ODB)"; exit 1; }
+equiv-inputs:
+	@test -s $(NETLIST) -a -s $(PLACED_ODB) || { echo "equiv: no $(NETLIST) or $(PLACED_ODB)"; exit 1; }
 	@mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_stages,$(EQUIV_DIR))
 	cp $(NETLIST) $(EQUIV_DIR)/in/synth.v
@@ -446,7 +551,7 @@ eqcheck-inputs:
 	$(call equiv_ref,$(EQUIV_DIR)/in/ref.v)
 	$(call equiv_ref,$(EQUIV_DIR)/in/ref_functional.v,$(SCAN_OUTPUTS))
 
-eqcheck: eqcheck-inputs
+equiv: equiv-inputs
 	@$(call equiv_job,$(EQUIV_DIR),synth,synth.v,ref.v)
 	@$(call equiv_job,$(EQUIV_DIR),placed,placed.v,ref_functional.v,$(SCAN_HELD))
 	$(call equiv_prove,$(EQUIV_DIR),synth)
@@ -454,8 +559,8 @@ eqcheck: eqcheck-inputs
 
 # The check must find the fault in a copy of the synthesized netlist where the
 # OR2 that drives the write enable of the first tag memory is an AND2.
-test-eqcheck: EQUIV_BUDGET = 480
-test-eqcheck: eqcheck-inputs
+test-equiv: EQUIV_BUDGET = 480
+test-equiv: equiv-inputs
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  macro = text.index(" \\u_tracker/g_tag[0].u_tag_sram/u_macro "); \
 	  net = re.compile(r"\.we_in\((\w+)\)").search(text, macro).group(1); \
@@ -464,7 +569,7 @@ test-eqcheck: eqcheck-inputs
 	  $(NETLIST) $(EQUIV_DIR)/in/synth_bad.v
 	@$(call equiv_job,$(EQUIV_DIR),synth_bad,synth_bad.v,ref.v)
 	$(call equiv_differs,$(EQUIV_DIR),synth_bad)
-	@echo "eqcheck: the changed gate was found as it must be"
+	@echo "equiv: the changed gate was found as it must be"
 
 include model/model.mk
 
@@ -480,7 +585,7 @@ ci:
 	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	$(MAKE) --no-print-directory ci-flow THREADS=4 && \
-	$(MAKE) --no-print-directory eqcheck THREADS=4 && \
+	$(MAKE) --no-print-directory equiv THREADS=4 && \
 	$(MAKE) --no-print-directory signoff-views && \
 	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
 	$(MAKE) --no-print-directory test-check-floorplan test-xprop test-lclk-phase test-ref-model; \
