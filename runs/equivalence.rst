@@ -1,5 +1,5 @@
 .. ==============================================================================
-.. eqcheck.rst: equivalence of the netlists with the RTL
+.. equivalence.rst: equivalence of the netlists with the RTL
 .. ==============================================================================
 
 ==========================================
@@ -9,7 +9,7 @@ Run record: equivalence of netlist and RTL
 1. What was run
 ===============
 
-``make eqcheck`` proves two netlists equal to the RTL: the synthesized
+``make equiv`` proves two netlists equal to the RTL: the synthesized
 netlist, and the netlist of global placement (``3_3_place_gp.odb``), which is
 the last stage that continuous integration builds. The reference is the RTL
 read as written, flattened into word-level cells, with the Liberty views of
@@ -85,14 +85,14 @@ storage cells (the 4 lockup latches included).
 4. Bad inputs
 =============
 
-``make test-eqcheck`` turns the OR2 that drives the write enable of the first
+``make test-equiv`` turns the OR2 that drives the write enable of the first
 tag memory into an AND2, in a copy of the synthesized netlist. The check
 found the difference at that memory's write and chip enables and named the
 changed cell (142 s, 2 min 47 s for the target). Deeper faults did not all
 end that way. The first XOR2 turned into an XNOR2, the first OR2 turned into
 an AND2, and the write and chip enables of that memory exchanged each stayed
 open at budgets of 240 to 480 s, the last with the exchanged pins named as
-suspects. Each of these fails ``make eqcheck``, which passes on a proof
+suspects. Each of these fails ``make equiv``, which passes on a proof
 alone, but an open result gives no trace.
 
 5. Not run or still open
@@ -105,4 +105,4 @@ alone, but an open result gives no trace.
   proved here. The shift simulation covers it.
 - Power-up values are not compared, because registers are free.
 - Stages after global placement (clock tree, routing, final) are not checked.
-- ``make test-eqcheck`` is not part of the continuous-integration target.
+- ``make test-equiv`` is not part of the continuous-integration target.
