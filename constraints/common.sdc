@@ -105,16 +105,6 @@ foreach {mux source others} {
   set_false_path -hold -from [get_clocks $others] -to $select_stage
 }
 
-# Scan lockup latches: a chain passes from one tree to another only through
-# a lockup latch. In shift every tree runs on scan_clk, and in the functional
-# modes scan_en is 0, so a path between two functional clocks through a
-# lockup latch is never used. The exception is left out before the chains
-# are stitched, since an empty -through would void every path between them.
-set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
-if {[llength $lockup_outputs] > 0} {
-  set_false_path -from $functional_clocks -through $lockup_outputs -to $functional_clocks
-}
-
 # ------------------------------------------------------------------------------
 # Held words
 # ------------------------------------------------------------------------------

@@ -16,6 +16,19 @@ set_clock_groups -name reg_tree  -physically_exclusive -group reg_clk -group sca
 set_clock_groups -name link_tree -physically_exclusive -group lnk_clk_f -group lnk_clk_h -group scan_clk
 
 # ------------------------------------------------------------------------------
+# Scan lockup links
+# ------------------------------------------------------------------------------
+
+# A lockup latch joins two trees, and its link to the next SI pin is used in
+# shift alone, on scan_clk. Between two functional clocks it gets the
+# crossing bound and no hold check, so repair works only on the shift timing.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs] > 0} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $functional_clocks -through $lockup_outputs -to $functional_clocks
+  set_false_path -hold -from $functional_clocks -through $lockup_outputs -to $functional_clocks
+}
+
+# ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
 

@@ -26,19 +26,36 @@ set_case_analysis 1 [get_pins u_link_clk_mux/u_en1_s2/QN]
 set_case_analysis 0 [get_pins u_link_clk_mux/u_en2_s2/QN]
 
 # ------------------------------------------------------------------------------
-# Scan chains
-# ------------------------------------------------------------------------------
-
-# With scan_en at 0 the chains carry nothing: scan_in reaches only SI pins,
-# and scan_out shows the last flip-flop of a chain, which no one reads
-# outside shift. Their budgets against scan_clk hold in scan_shift alone.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to   [get_ports {scan_out[*]}]
-
-# ------------------------------------------------------------------------------
 # Ports
 # ------------------------------------------------------------------------------
 
 set link_clock  lnk_clk_h
 set link_period 2000
 source constraints/func_ports.sdc
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The SI checks of the scan flip-flops do not depend on SE, so the chains stay
+# timed with scan_en at 0. scan_in reaches only the SI pin at the head of its
+# chain, which nothing selects outside shift, so it is bounded like the
+# asynchronous inputs and has no hold check. The tester's budget on it holds
+# in scan_shift.
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay 0 -clock scan_clk $scan_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+
+# A lockup latch joins two trees, so with scan_en at 0 its link to the next SI
+# pin crosses between two functional clocks. That pin is not selected outside
+# shift, so the link gets the crossing bound and no hold check. The bound
+# starts at the latches and is left out before the chains are stitched.
+# Shift times these links on scan_clk.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches] > 0} {
+  set_max_delay $crossing_bound -ignore_clock_latency -from $lockup_latches
+  set_false_path -hold -from $lockup_latches
+}
+
+# scan_out needs no exception here, since its gate with scan_en holds it at 0.

@@ -245,24 +245,30 @@ them.
 The limit is 3% of the supply on each rail, 21 mV at 0.7 V. The grid is sized
 for 50 mW, of which the memories take 26.5 mW (2.5 mW for each of the four
 256x64 macros and 1.5 mW for each of the other eleven). At 0.7 V that is
-71 mA over 26,680 um2, or 2.6 uA per um2. The parent feeds each M9 strap at
-three heights (36.0, 107.2 and 178.4 um), as the sign-off configuration
-states. Each layer's share of the drop is estimated below for a segment fed
-from both ends (I R L / 8) or, at the ends of the M9 straps, from one end
-(I R L / 2).
+71 mA over the core's 28,509 um2, or 2.5 uA per um2.
+
+The parent feeds every M9 strap at the middle of each third of its length.
+On the frozen outline the straps run from y = 2.15 um to 215.74 um, so the
+feeds stand at 37.75, 108.95 and 180.14 um, 71.2 um apart, with 35.6 um of
+strap beyond the outer two. ``scripts/power_sources.py`` takes the straps from
+the final layout and writes these points to ``signoff/power.toml``, which the
+sign-off configuration includes, and ``make check-power-sources`` fails when
+that file no longer matches the layout. Each layer's share of the drop is
+estimated below for a segment fed from both ends (I R L / 8) or, at the ends
+of the M9 straps, from one end (I R L / 2), which gives the same figure.
 
 =====  ===============  ===========  =============  ==========
 Layer  Resistance       Segment      Current        Drop
 =====  ===============  ===========  =============  ==========
-M2     46 ohm/um        5.4 um       3.8 uA         0.1 mV
-M5     3.9 ohm/um       5.4 um       76 uA          0.2 mV
-M6     1.3 ohm/um       10.8 um      152 uA         0.3 mV
-M7     0.74 ohm/um      10.8 um      303 uA         0.3 mV
-M8     0.25 ohm/um      10.8 um      303 uA         0.1 mV
-M9     0.25 ohm/um      71 um        2.0 mA         4.4 mV
+M2     46 ohm/um        5.4 um       3.6 uA         0.1 mV
+M5     3.9 ohm/um       5.4 um       73 uA          0.2 mV
+M6     1.3 ohm/um       10.8 um      145 uA         0.3 mV
+M7     0.74 ohm/um      10.8 um      290 uA         0.3 mV
+M8     0.25 ohm/um      10.8 um      290 uA         0.1 mV
+M9     0.25 ohm/um      71.2 um      1.9 mA         4.3 mV
 =====  ===============  ===========  =============  ==========
 
-The estimated drop is 5.4 mV, or 0.8% of the supply. The rest of the budget
+The estimated drop is 5.2 mV, or 0.7% of the supply. The rest of the budget
 covers the vias, the current of a 256x64 macro, which is about twice the
 mean density over its area, and a logic power above the estimate. Sign-off's
 drop, from the workload's activity, is the figure that counts.
@@ -366,11 +372,14 @@ lnk_credit_*, lnk_hdr*, lnk_flit*,            lclk            500 ps at full rat
 lnk_rate_ack                                                  1000 ps at half (50%)
 reg_req, reg_write, reg_addr, reg_wdata,      reg_clk         4000 ps
 reg_ack, reg_rdata
-scan_en, scan_in, scan_out                    scan_clk        4000 ps
+scan_en, scan_out                             scan_clk        4000 ps
 every data port in scan_shift                 scan_clk        4000 ps
 ============================================  ==============  =====================
 
-The minimum delays are 0 throughout.
+The minimum delays are 0 throughout. In func_full and func_half, scan_in has
+a zero input delay on scan_clk and only the crossing bound of section 6.5,
+like the asynchronous inputs. Its tester budget of 4000 ps holds in
+scan_shift.
 
 6.5 Exceptions
 --------------
@@ -400,6 +409,11 @@ Speculative FIFO rows        from ``u_spec_fifo/rows_q`` to lclk             A r
                                                                              pointer has passed it.
 Credit reserve               from ``u_throttle/thr_reserve`` to lclk         Held in the core while its request and acknowledge
                                                                              cross.
+Scan lockup links            from the ``scan_lockup_*`` latches, in          The SI pin that the latch drives is not selected
+                             func_full and func_half                         while scan_en is 0. Shift times the link on
+                                                                             scan_clk.
+Scan inputs                  from ``scan_in[*]``, in func_full and           scan_in reaches only the SI pin at the head of its
+                             func_half                                       chain, which is not selected while scan_en is 0.
 Exclusive groups (flow)      between the sources of each mux                 Sources that share a mux never drive it together.
 ===========================  ==============================================  =====================================================
 
@@ -493,6 +507,18 @@ which replace the tie cell that held the port low.
 The port is therefore 0 outside shift, as in the RTL, and no functional
 register reaches a port that is timed on scan_clk.
 
+Once the clock trees are built, ``flow/scan_order.tcl`` reorders each run of
+one tree within its chain, before hold repair. A shift link between two
+leaves of a tree sees their skew, and in the layout of run 11, 2,102 of 7,676
+such links took hold buffers, against 12 of 5,470 links within one leaf. The
+flip-flops of each leaf are therefore kept together, the leaves follow the
+mean position of their flip-flops in the stitched chain, and each leaf is
+traversed from the nearest flip-flop onwards. The chains keep their
+flip-flops, trees and lockup latches, and a chain never ends on a
+synchronizer's first stage. The step rewrites ``scan/chains.json`` and the
+chain lists, while the lengths and polarity in ``scan/chains.rpt`` stay as
+they were.
+
 The chains of the present layout are listed below. A chain of odd length
 inverts.
 
@@ -522,7 +548,8 @@ lengths to within one flip-flop of each other.
 In shift every tree runs on scan_clk, but the trees have different insertion
 delays. Where a chain passes from one tree to another, a DLLx1 lockup latch
 (``scan_lockup_<chain>_<n>``) is placed at the last flip-flop of the tree that
-the chain leaves and clocked from that flip-flop's clock net. It is open
+the chain leaves and clocked from that flip-flop's clock net, and it follows
+that flip-flop when the chain is reordered after the tree. It is open
 while that clock is low, so the next tree's first flip-flop takes the bit
 half a cycle after it was launched, whatever the skew between the trees. The
 four latches are listed under ``[[allow]]`` in the sign-off configuration.
@@ -543,21 +570,31 @@ its loads, and timing repair sizes it later.
 
 The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so the shift
 paths are timed and repaired for hold in every clock that reaches them. The
-sign-off modes hold both by case analysis, as section 6.3 gives. Two
-exceptions serve the chains and are listed below.
+sign-off modes hold both by case analysis, as section 6.3 gives. The SI
+setup and hold checks of SDFHx1 do not depend on SE, so with scan_en at 0 the
+chains are still timed in the functional modes. Links within one clock are
+timed as usual. The two kinds of link that join two clocks get the crossing
+bound of section 6.5 with no hold check, and are listed below.
 
 =============================  =============================================  ==========================================
 Exception                      Paths                                          Reason
 =============================  =============================================  ==========================================
-Lockup crossings               between functional clocks through              In shift all trees run on scan_clk, and
-                               ``scan_lockup_*/Q``, in every file             with scan_en at 0 no chain is used.
-Scan ports                     from ``scan_in[*]`` and to ``scan_out[*]``,    With scan_en at 0 scan_in reaches only SI
-                               in func_full and func_half                     pins and scan_out is not read. Their
-                                                                              budget holds in scan_shift.
+Lockup crossings               from the ``scan_lockup_*`` latches, in         The SI pin that the latch drives is not
+                               func_full and func_half                        selected while scan_en is 0. In shift all
+                                                                              trees run on scan_clk.
+Scan inputs                    from ``scan_in[*]``, in func_full and          scan_in reaches only the SI pin at the
+                               func_half, with a zero input delay             head of its chain. Its budget holds in
+                                                                              scan_shift.
 =============================  =============================================  ==========================================
 
-The lockup exception is set only when lockup latches exist, because an empty
-``-through`` list would remove every path between the functional clocks.
+The lockup bound is set only when lockup latches exist. Sign-off takes a
+lockup latch's output as the start of the link, so the bound names the
+latches as its start rather than their outputs as a point passed through.
+The flow's constraints, in which scan_clk shares the trees with the
+functional clocks, bound the same links between functional clocks through
+``scan_lockup_*/Q`` and leave the shift links to hold repair.
+scan_out needs no exception, because its gate with ``scan_en`` holds it at 0
+in the functional modes.
 
 8.6 Shift simulation
 --------------------
