@@ -635,24 +635,28 @@ Timing          ``lib/mse_<mode>_<corner>``  ``write_timing_model``, one session
                 ``.lib``
 Netlist         ``mse.v``                    copy of the final netlist
 Parasitics      ``mse.spef``                 copy of the flow's extracted SPEF
-Constraints     ``sdc/constraints/*.sdc``    the sign-off modes func_full, func_half and scan_shift,
-                                             with common.sdc and func_ports.sdc, which they source
+Constraints     ``sdc/mse_<mode>.sdc``       ``flow/handoff_sdc.tcl``, one session for each of func_full,
+                                             func_half and scan_shift
 ==============  ===========================  ==========================================================
 
-The constraints keep their relative ``source`` paths, so they are read from
-the ``sdc`` folder as from the project's root. Their port budgets call
-``at_mean_arrival``, which func_ports.sdc and scan_shift.sdc source from the
-sign-off installation, not from the hand-off.
+Each hand-off SDC stands alone. It is written in a timing session at SS on
+the final netlist and SPEF, which reads the mode's sign-off constraints and
+writes every command back with the sourced files in place, their comments
+kept, and loops, variables and queries resolved. The port budgets, which
+count from the mean clock arrival at the registers, become numbers: each
+input and output delay adds the early or late arrival of the register
+nearest that mean, which the file's header names with the layout it came
+from. The figures are those of SS, so at FF the resolved budgets are
+pessimistic for hold at the outputs, as the header states.
 
 9.2 Abstract
 ------------
 
-The abstract is 133.488 um by 210.870 um and holds the 439 signal pins on M4
+The abstract is 137.808 um by 217.890 um and holds the 439 signal pins on M4
 (west and east edges) and M5 (south edge), and VDD and VSS as the M9 straps.
 Every layer from M1 to M9 is blocked over the whole outline, so the top
-routes nothing across the block and reaches its pins at the edges. Note that
-the fab_clk pin reaches 0.096 um west of the die, so the obstruction and the
-GDS start at x = -0.096 um.
+routes nothing across the block and reaches its pins at the edges. Every pin
+shape lies inside the die.
 
 9.3 Timing views
 ----------------
@@ -660,31 +664,28 @@ GDS start at x = -0.096 um.
 There are nine timing views, one for each mode at the SS, TT and FF corners.
 Each is written in a session of its own, which reads the corner's LVT and
 RVT cell views, the typical views of the memories, the final database, the
-mode's constraints and the SPEF, with the clocks propagated through the
+mode's hand-off SDC and the SPEF, with the clocks propagated through the
 built trees. With several corners loaded, the fast view would take the slow
-corner's clock-to-output. The constraints are run-time copies
-(``model_sdc``) without the ``set_driving_cell`` lines, to avoid counting the
-clock port's driving cell into every arc. The integrator sets the drivers at
-the top. A func_full view at SS written with the drivers kept was identical
-to the one without them, so the copies only guard against a model writer
-that counts them.
+corner's clock-to-output. The SDC is read without its ``set_driving_cell``
+lines (``model_sdc``), to avoid counting the clock port's driving cell into
+every arc. The integrator sets the drivers at the top.
 
 The clock-to-output of req_ready in each view is given below, in ps, for the
-first entry of its table.
+first entry of its table, on the layout of run 15.
 
 ==========  =======  =======  =======
 Mode        SS       TT       FF
 ==========  =======  =======  =======
-func_full   442.49   309.76   236.09
-func_half   442.49   309.76   236.09
-scan_shift  495.80   354.12   275.13
+func_full   456.44   319.60   243.52
+func_half   456.44   319.60   243.52
+scan_shift  519.02   370.33   287.31
 ==========  =======  =======  =======
 
 The model writer leaves out exceptions with ``-through`` or ``-to``, as it
-warns. The crossing bounds into the synchronizer first stages and the lockup
-exception are therefore not in the views, which can make them tighter than
-the block. In func_full and func_half the scan_out pins have no arc, because
-both modes cut every path to them.
+warns. The crossing bounds into the synchronizer first stages are therefore
+not in the views, which can make them tighter than the block. In func_full
+and func_half the scan_out pins have no arc, because their gates with
+``scan_en`` hold them at 0.
 
 9.4 Checks
 ----------
@@ -698,12 +699,21 @@ the following:
 * supply pins other than VDD and VSS in the abstract;
 * a mode whose clock-to-output of req_ready does not fall from SS to TT to FF.
 
-The GDS must have exactly one top cell (mse), and the copies of the GDS,
-netlist, SPEF and constraints must equal their sources byte for byte.
-``make test-handoff-check`` must fail on three bad copies: an abstract
-without the pin req_ready, a func_half view at SS whose reg_ack is renamed,
-and a func_full view at SS relabelled as FF.
+Each hand-off SDC is then read alone in a fresh session on the hand-off
+netlist and SPEF, and fails on a ``source`` command, a query or exception
+list that matches nothing, any warning of ``check_setup``, or an
+unconstrained path from or to a data port. The GDS must have exactly one top
+cell (mse), and the copies of the GDS, netlist and SPEF must equal their
+sources byte for byte. ``make test-handoff-check`` must fail on six bad
+copies: an abstract without the pin req_ready, a func_half view at SS whose
+reg_ack is renamed, a func_full view at SS relabelled as FF, a func_full SDC
+without the release budget, a func_half SDC that names a select flip-flop
+the netlist lacks, and the sign-off scan_shift SDC, which sources other
+files.
 
-The abstract was not compared with the GDS, the timing views were not
-compared with sign-off's flat timing, and the SPEF and netlist were not read
-together at a top.
+``make handoff-compare`` times one arc of each interface in each mode at SS
+and FF three ways: the view alone, the flat netlist with the hand-off SDC,
+and the view with the mode's derates and uncertainty as a top would time it.
+The run record of the hand-off views holds the table. The abstract was not
+compared with the GDS, and the SPEF and netlist were not read together at a
+top.
