@@ -14,7 +14,10 @@ are described in ``first_layout.rst`` and the scanned ones (runs 6 to 9) in
 ``scan.rst``. Run 10 is sign-off's own extraction and checks on the layout
 of run 5 (area from its placement check), described in ``signoff_first.rst``.
 Run 11 is the scanned layout on an outline sized with the scan flip-flops,
-described in ``outline.rst``.
+described in ``outline.rst``. Run 13 reorders the chains by clock leaf after
+the tree (``hold.rst``), and its hold figure is sign-off's at FF. Run 14 gives
+the link clock mux NAND gates (``layout_clocks.rst``), and run 15 is the same
+layout built from the scan constraints that bound the links between trees.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -31,4 +34,7 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 10   72 entries   whole sign-off of 5     +42.6     0         +41.5     not read             0           15,116
 11   72 entries   scan, 54% outline, GDS  +63.6     0         +21.1     25, 3 after repair   0           16,615
 12   72 entries   whole sign-off of 9     +44.5     0         +11.6     not read             0           16,494
+13   72 entries   chains by leaf, GDS     +35.7     0         +13.7     not read             0           not read
+14   72 entries   NAND link mux, GDS      +42.4     0         not read  14                   0           16,330
+15   72 entries   constraints, GDS        +42.4     0         see 16    14                   0           16,330
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
