@@ -850,7 +850,7 @@ module mse_tb;
   endfunction
 
   // held, dropped and mismatched decisions of one phase, then cleared
-  task automatic buffer_phase_check(string name);
+  task automatic buffer_phase_check(string name, bit strict = 1);
     logic [31:0] held;
     logic [31:0] updates;
     logic [31:0] outcomes;
@@ -858,7 +858,7 @@ module mse_tb;
     read_counter(HELD_REQUESTS, held);
     read_counter(UPDATE_DROPS, updates);
     read_counter(OUTCOME_DROPS, outcomes);
-    if (held != 0 || updates != 0 || outcomes != 0)
+    if (strict && (held != 0 || updates != 0 || outcomes != 0))
       fail("5 decisions", $sformatf("%s: %0d held, %0d update and %0d outcome drops where none may be", name,
            held, updates, outcomes));
     if (expect_mismatches != 0)
@@ -980,14 +980,16 @@ module mse_tb;
 
     // history_post
     // Four old streams fill every way of a set, all with tag bit 0 equal to
-    // h. A new stream of that set then evicts one into history way h while
-    // a stream of a fresh set takes a request in every other cycle. The
-    // history buffer has room, so no request may be held.
+    // h. Four streams of one set lie outside the case of section 5 that
+    // allows no drop, so their counts are only cleared. A new stream of
+    // that set then evicts one into history way h while a stream of a fresh
+    // set takes a request in every other cycle. The history buffer has
+    // room, so no request may be held.
     for (int h = 1; h >= 0; h--) begin
       set = set_of(fresh_region(2'(h)));
       for (int i = 0; i < 4; i++)
         home.push(line_at(region_in_set(set, h), 0), 2, 3, 1, EXPECT_HELD, 0);
-      settle();
+      buffer_phase_check($sformatf("history_post, old streams of way %0d", h), 0);
       newer[0] = region_in_set(set, !h);
       newer[1] = fresh_region(2'(h + 1));
       for (int offset = 0; offset < 8; offset++)
