@@ -6,22 +6,29 @@
 Clock figures of the routed layout
 ==================================
 
-1. Layout and sessions
-======================
+1. Layouts and sessions
+=======================
 
-The figures below are those of run 11, the scanned layout on the frozen
-outline, read from ``6_final.odb`` and ``6_final.spef`` in
-``build/flow_outline/orfs/results/asap7/mse/base``. Each mode and corner was
-timed in a session of its own on the layout tool, with one corner's libraries
-loaded, the mode's constraints read with the tree marked as built, clocks
-propagated and the flow's SPEF read. The constraints were those of commit
-6213124. The working copy then held changes to the scan-path
-exceptions of ``common.sdc``, ``func_full.sdc`` and ``func_half.sdc``, which
-leave the clocks, case analysis, port drivers and derates as they were.
+The figures below are those of run 15, the layout of record, read from
+``6_final.odb`` and ``6_final.spef`` in
+``build/flow/orfs/results/asap7/mse/base``. It was built from commit 1207e81,
+and the constraints, scripts and checks used here are those of that commit.
+The figures of run 11, the first scanned layout on the frozen outline (in
+``build/flow_outline``, timed with the constraints of commit 6213124 and the
+working copy's scan-path exceptions), are kept beside them for comparison.
 
-The corners are listed below. Every flavour (LVT, RVT, SLVT) of the corner is
-loaded, so that any swapped cell links, and the memories have their typical
-view at both corners.
+Three changes between the two layouts bear on the clocks. The link clock
+mux has NAND2 gates into a NAND3 output in place of AND2 gates into an OR3
+(section 2.2). The scan chains are reordered by clock leaf after the tree is
+built (record Hold buffers by class, section Fix), and the trees were built
+again. The fab_clk pin shape now lies inside the die.
+
+Each mode and corner was timed in a session of its own on the layout tool,
+with one corner's libraries loaded, the mode's constraints read with the tree
+marked as built, clocks propagated and the flow's SPEF read. The corners are
+listed below. Every flavour (LVT, RVT, SLVT) of the corner is loaded, so that
+any swapped cell links, and the memories have their typical view at both
+corners.
 
 ======  ========================================  =======  ===========
 Corner  Cell libraries                            Supply   Temperature
@@ -52,105 +59,119 @@ arrivals carry the source edges (0 ps and half the period), so the high phase
 is the fall arrival minus the rise arrival, folded into one period, and the
 low phase is the period minus the high phase. It is computed once from the
 late and once from the early arrivals, and the smaller of the two is given.
-The arrivals carry the constraints' 5% derates.
+The arrivals carry the constraints' 5% derates. Since high and low add up to
+the period, a phase can fall short of half the period only when the other
+exceeds it.
 
 The pulse width check is the timer's own. It pairs the late opening edge with
 the early closing edge and credits the reconvergence pessimism, and it is
 held against the library's minimum pulse width of the flip-flop.
 
-2.2 Mux output
---------------
+2.2 Link clock mux
+------------------
 
-The arrivals at ``u_link_clk_mux/u_out/Y`` are listed below, in ps from the
-rising edge of the source at the port.
-
-=========  ======  =========  =========  ==========  ==========  ==========
-Mode       Corner  Clock      Rise late  Rise early  Fall late   Fall early
-=========  ======  =========  =========  ==========  ==========  ==========
-func_full  SS      lnk_clk_f  58.59      51.15       594.24      583.34
-func_half  SS      lnk_clk_h  56.50      48.95       1093.29     1082.04
-func_full  FF      lnk_clk_f  30.53      26.77       546.14      540.76
-func_half  FF      lnk_clk_h  30.99      27.15       1047.54     1041.86
-=========  ======  =========  =========  ==========  ==========  ==========
-
-The phases at the mux output are compared below with the target of 500 ps.
-The last column is the worst pulse width slack of the 430 lclk registers in
-the same session.
-
-=========  ======  =========  ==========  =========  ========  ===================
-Mode       Corner  Source     High (ps)   Low (ps)   500 ps    Pulse width slack
-=========  ======  =========  ==========  =========  ========  ===================
-func_full  SS      lnk_clk_f  532.19      464.35     missed    +388.01 ps
-func_half  SS      lnk_clk_h  1033.09     963.21     met       +886.58 ps
-func_full  FF      lnk_clk_f  513.99      484.39     missed    +449.58 ps
-func_half  FF      lnk_clk_h  1014.71     983.45     met       +948.61 ps
-=========  ======  =========  ==========  =========  ========  ===================
-
-At full rate the low phase of lclk is 35.65 ps short of 500 ps at SS and
-15.61 ps short at FF, so the layout does not meet the target. At half rate
-both phases are above 960 ps.
-
-2.3 Registers
--------------
-
-The phases after the tree are read the same way at the clock pins of the 430
-registers behind the mux. The clock-mux select flip-flops, which sit on the
-raw source, and the memories are left out. The least phase and the worst
-pulse width check are given below, each with its pin.
-
-=========  ======  ===============  ============================  ===============  ==============================================
-Mode       Corner  Least high (ps)  Pin                           Least low (ps)   Pin
-=========  ======  ===============  ============================  ===============  ==============================================
-func_full  SS      536.89           ``u_back_fifo/gen_commit_``   456.57           ``u_link/hdr_q[49]$_DFF_P_/CLK``
-                                    ``sync[0].u_commit_sync/``
-                                    ``stage_q[0]$_DFF_P_/CLK``
-func_half  SS      1037.74          ``u_link/hdr_q[16]``          955.48           ``u_back_fifo/write_gray_q[3]$_DFFE_PP_/CLK``
-                                    ``$_DFF_P_/CLK``
-func_full  FF      515.98           ``u_link/hdr_q[16]``          481.25           ``u_spec_fifo/rd_data[0]$_DFFE_PP_/CLK``
-                                    ``$_DFF_P_/CLK``
-func_half  FF      1016.68          ``u_link/hdr_q[16]``          980.32           ``u_spec_fifo/rd_data[2]$_DFFE_PP_/CLK``
-                                    ``$_DFF_P_/CLK``
-=========  ======  ===============  ============================  ===============  ==============================================
-
-In every session the worst pulse width check of the lclk registers is the low
-phase at ``u_spec_fifo/fetch_ptr_q[1]$_DFFE_PP_/CLK``, as listed below.
-
-=========  ======  ============  ==============  ==========
-Mode       Corner  Actual (ps)   Required (ps)   Slack (ps)
-=========  ======  ============  ==============  ==========
-func_full  SS      448.44        60.42           +388.01
-func_half  SS      947.00        60.42           +886.58
-func_full  FF      477.74        28.16           +449.58
-func_half  FF      976.77        28.16           +948.61
-=========  ======  ============  ==============  ==========
-
-The flip-flops need at most 60.42 ps, so every pulse width check passes by a
-wide margin, also on the short low phase.
-
-2.4 Cause
----------
-
-The short low phase comes from the mux's output gate. The late arrivals along
-the path in func_full are listed below, with the fall taken from the source's
-falling edge at 500 ps.
+In run 11 the mux gated each source with an AND2 and merged the three with
+an OR3 (OR3x4_ASAP7_75t_L after repair). The late arrivals along the path in
+func_full on that layout are listed below, with the fall taken from the
+source's falling edge at 500 ps.
 
 ========================  ========  ========  ========  ========
-Pin                       SS rise   SS fall   FF rise   FF fall
+Pin (run 11)              SS rise   SS fall   FF rise   FF fall
 ========================  ========  ========  ========  ========
 ``u_gate0/A`` (AND2x4_R)  3.95      3.62      2.23      2.16
 ``u_gate0/Y``             31.40     34.22     15.86     16.52
 ``u_out/Y`` (OR3x4_L)     58.59     94.24     30.53     46.14
 ========================  ========  ========  ========  ========
 
-The OR3 gate's falling output is 32.8 ps slower than its rising output at SS
-and 14.9 ps slower at FF, against 3.2 ps and 0.7 ps for the AND2 gate. A
-falling OR3 output waits for the three stacked p-type devices of its NOR3
-stage to raise the inner node. The clock tree adds 8 ps more at SS and 3 ps at
-FF (456.57 ps at the registers against 464.35 ps at the mux).
+The OR3 gate's falling output was 32.8 ps slower than its rising output at SS
+and 14.9 ps slower at FF, because a falling OR3 output waits for the three
+stacked p-type devices of its NOR3 stage to raise the inner node. This cut
+the full-rate low phase at the mux output to 464.35 ps at SS.
 
-Nothing was changed. A mux output stage with balanced edges (for example
-inverted gates joined by a NAND3) or a duty-cycle margin in the target would
-close the gap. Neither was tried, and the target as written is missed.
+Commit 4f586b5 gives the mux NAND2x2_ASAP7_75t_R gates into a
+NAND3x2_ASAP7_75t_L output, which form the same OR of the gated sources. Each
+source edge now passes one rising and one falling stage, so the two edges of
+lclk see nearly the same delay. The flow marks the four cells do-not-touch
+after the clock roots are placed, because a resize by repair would unbalance
+the edges again. Run 15 has these cells as written.
+
+2.3 Mux output
+--------------
+
+The arrivals at ``u_link_clk_mux/u_out/Y`` on run 15 are listed below, in ps
+from the rising edge of the source at the port.
+
+=========  ======  =========  =========  ==========  ==========  ==========
+Mode       Corner  Clock      Rise late  Rise early  Fall late   Fall early
+=========  ======  =========  =========  ==========  ==========  ==========
+func_full  SS      lnk_clk_f  52.69      40.36       552.43      539.73
+func_half  SS      lnk_clk_h  51.95      42.55       1049.04     1039.81
+func_full  FF      lnk_clk_f  26.61      20.29       527.08      520.45
+func_half  FF      lnk_clk_h  26.50      21.99       1024.92     1020.41
+=========  ======  =========  =========  ==========  ==========  ==========
+
+The phases at the mux output are compared below with those of run 11 and
+with the target of 500 ps.
+
+=========  ======  =========  ================  ================  ================  ================  ========
+Mode       Corner  Source     High, run 11      Low, run 11       High, run 15      Low, run 15       500 ps,
+                              (ps)              (ps)              (ps)              (ps)              run 15
+=========  ======  =========  ================  ================  ================  ================  ========
+func_full  SS      lnk_clk_f  532.19            464.35            499.37            500.26            missed
+func_full  FF      lnk_clk_f  513.99            484.39            500.16            499.53            missed
+func_half  SS      lnk_clk_h  1033.09           963.21            997.09            1002.74           met
+func_half  FF      lnk_clk_h  1014.71           983.45            998.42            1001.58           met
+=========  ======  =========  ================  ================  ================  ================  ========
+
+The NAND mux raised the full-rate low phase at SS from 464.35 ps to
+500.26 ps. The phases are still under 500 ps by less than a picosecond at
+each corner: the high phase is 499.37 ps at SS (0.63 ps short) and the low
+phase is 499.53 ps at FF (0.47 ps short). High plus low is the 1000 ps
+period, so both phases can reach 500 ps only if the mux's rise and fall
+delays are equal at each corner. At SS the fall is 0.63 ps faster than the
+rise in the early arrivals, and at FF 0.47 ps slower in the late ones. Cell
+swaps on the layout of run 11 in a timing session of their own found no
+NAND2 and NAND3 sizes that left both edges equal at both corners. The target
+as written is therefore still missed, and the item is listed as
+``lclk_phase_layout`` in sign-off's list of open items (``signoff/pending``).
+At half rate every phase is above 997 ps.
+
+2.4 Registers
+-------------
+
+The phases after the tree are read the same way at the clock pins of the 430
+registers behind the mux. The clock-mux select flip-flops, which sit on the
+raw source, and the memories are left out. The least phase of run 15 at
+these pins is given below, each with its pin.
+
+=========  ======  ===============  =====================================  ===============  ==========================================
+Mode       Corner  Least high (ps)  Pin                                    Least low (ps)   Pin
+=========  ======  ===============  =====================================  ===============  ==========================================
+func_full  SS      501.03           ``u_link/lnk_flit[84]$_DFFE_PP_/CLK``  497.55           ``u_spec_fifo/rd_data[13]$_DFFE_PP_/CLK``
+func_half  SS      997.71           ``u_link/lnk_flit[72]$_DFFE_PP_/CLK``  1001.31          ``u_link/lnk_flit[48]$_DFFE_PP_/CLK``
+func_full  FF      500.92           ``u_link/lnk_flit[29]$_DFFE_PP_/CLK``  497.39           ``u_spec_fifo/rd_data[11]$_DFFE_PP_/CLK``
+func_half  FF      998.86           ``u_link/lnk_flit[71]$_DFFE_PP_/CLK``  999.91           ``u_spec_fifo/rd_data[13]$_DFFE_PP_/CLK``
+=========  ======  ===============  =====================================  ===============  ==========================================
+
+The tree takes up to 2.7 ps more off the full-rate low phase at SS and 2.1 ps
+at FF, so the least low phase at the registers is 497.55 ps at SS and
+497.39 ps at FF. On run 11 it was 456.57 ps and 481.25 ps.
+
+The worst pulse width check of the lclk registers on run 15 is listed below.
+On run 11 it was the low phase at ``u_spec_fifo/fetch_ptr_q[1]$_DFFE_PP_/CLK``
+in every session, with +388.01 ps at SS and +449.58 ps at FF in func_full.
+
+=========  ======  ===========================================  =====  ===========  =============  ==========
+Mode       Corner  Pin                                          Phase  Actual (ps)  Required (ps)  Slack (ps)
+=========  ======  ===========================================  =====  ===========  =============  ==========
+func_full  SS      ``u_out_fifo/commit_gray_q[4]$_DFF_P_/CLK``  high   484.43       93.85          +390.57
+func_half  SS      ``u_out_fifo/commit_gray_q[4]$_DFF_P_/CLK``  high   984.60       93.85          +890.75
+func_full  FF      ``u_link/lnk_flit[18]$_DFFE_PP_/CLK``        high   492.68       42.25          +450.43
+func_half  FF      ``u_link/lnk_flit[18]$_DFFE_PP_/CLK``        high   992.51       42.25          +950.26
+=========  ======  ===========================================  =====  ===========  =============  ==========
+
+No requirement in these reports exceeds 94.08 ps, so every pulse width check
+passes by a wide margin.
 
 3. Clock trees
 ==============
@@ -161,52 +182,67 @@ the spread of those arrivals. The 29 clock pins of the memories and of the
 clock-mux select flip-flops are left out, as the clock-tree check does. Each
 tree carries one clock in func_full under the mode's case analysis, so a tree
 is taken as the registers of its clock. The figures of func_full are listed
-below.
+below for both layouts.
 
-========  ============================  =========  ======  =========  =========  =========  =========  =========
-Tree      Root                          Clock      Corner  Registers  Mean (ps)  Min (ps)   Max (ps)   Skew (ps)
-========  ============================  =========  ======  =========  =========  =========  =========  =========
-core      ``u_core_clk_mux/u_out/Y``    fab_clk    SS      12,825     264.0      251.3      277.8      26.5
-core      ``u_core_clk_mux/u_out/Y``    fab_clk    FF      12,825     151.8      140.7      160.5      19.8
-link      ``u_link_clk_mux/u_out/Y``    lnk_clk_f  SS      430        159.4      156.4      161.1      4.6
-link      ``u_link_clk_mux/u_out/Y``    lnk_clk_f  FF      430        90.3       87.5       91.8       4.4
-register  ``u_reg_clk_mux/u_out/Y``     reg_clk    SS      101        120.0      119.6      120.5      0.9
-register  ``u_reg_clk_mux/u_out/Y``     reg_clk    FF      101        67.6       67.1       68.1       1.0
-========  ============================  =========  ======  =========  =========  =========  =========  =========
+========  =========  ======  =========  ======  =========  =========  =========  =========
+Tree      Clock      Corner  Registers  Run     Mean (ps)  Min (ps)   Max (ps)   Skew (ps)
+========  =========  ======  =========  ======  =========  =========  =========  =========
+core      fab_clk    SS      12,825     11      264.0      251.3      277.8      26.5
+                                        15      279.6      264.2      296.6      32.4
+core      fab_clk    FF      12,825     11      151.8      140.7      160.5      19.8
+                                        15      160.6      146.7      172.3      25.6
+link      lnk_clk_f  SS      430        11      159.4      156.4      161.1      4.6
+                                        15      173.6      171.1      174.8      3.8
+link      lnk_clk_f  FF      430        11      90.3       87.5       91.8       4.4
+                                        15      98.8       97.0       100.1      3.1
+register  reg_clk    SS      101        11      120.0      119.6      120.5      0.9
+                                        15      120.3      119.6      121.7      2.1
+register  reg_clk    FF      101        11      67.6       67.1       68.1       1.0
+                                        15      67.4       67.0       68.4       1.4
+========  =========  ======  =========  ======  =========  =========  =========  =========
 
-In func_half the link tree carries lnk_clk_h, with a mean of 157.3 ps (154.4
-to 159.0 ps, skew 4.6 ps) at SS and 90.8 ps (87.9 to 92.3 ps, skew 4.4 ps) at
-FF. The core and register trees are the same as in func_full. Every tree is
-within the limits of 350 ps insertion and 80 ps skew at both corners, and the
-clock-tree check passed at each.
+The roots are the mux outputs (``u_core_clk_mux/u_out/Y``,
+``u_link_clk_mux/u_out/Y`` and ``u_reg_clk_mux/u_out/Y``). In func_half the
+link tree carries lnk_clk_h. On run 15 its mean is 173.5 ps (171.0 to
+174.7 ps, skew 3.8 ps) at SS and 99.0 ps (97.3 to 100.3 ps, skew 3.1 ps) at
+FF, against 157.3 ps and 90.8 ps on run 11. The core and register trees are
+the same as in func_full.
+
+On run 15 the core tree's insertion grew by 18.8 ps at SS and its skew by
+5.9 ps, and the link tree's insertion by 13.7 ps while its skew fell. The
+cause was not looked into. Every tree is within the limits of 350 ps
+insertion and 80 ps skew at both corners, and the clock-tree check passed at
+each.
 
 4. Commands
 ===========
 
-Each command was run from the repository's root on run 11. The results folder
-follows ``BUILD``, and the output went to ``build/owncheck_clock``.
+Each command was run from the repository's root on run 15, whose results
+folder is the default of ``BUILD``.
 
 ::
 
-   make check-clock-tree BUILD=build/flow_outline OWNCHECK=build/owncheck_clock/tree CLOCK_CORNER=SS
-   make check-clock-tree BUILD=build/flow_outline OWNCHECK=build/owncheck_clock/tree CLOCK_CORNER=FF
-   make lclk-phase-layout BUILD=build/flow_outline
-   make test-lclk-phase-layout BUILD=build/flow_outline
+   make check-clock-tree OWNCHECK=build/owncheck_ss CLOCK_CORNER=SS
+   make check-clock-tree OWNCHECK=build/owncheck_ff CLOCK_CORNER=FF
+   make lclk-phase-layout
 
 The phase sessions run ``scripts/lclk_phase_layout.tcl`` on two threads, and
-``scripts/check_lclk_phase.py`` judges their reports. The check fails at
-full rate at both corners, as below.
+``scripts/check_lclk_phase.py`` judges their reports, which are written to
+``build/owncheck_clock/phase``. The check fails at full rate at both
+corners, as below, and the make target ends with an error.
 
 ::
 
-   check_lclk_phase: FAIL func_full SS: lnk_clk_f low phase 464.35 ps at the mux output, under 500
-   check_lclk_phase: FAIL func_full FF: lnk_clk_f low phase 484.39 ps at the mux output, under 500
+   check_lclk_phase: FAIL func_full SS: lnk_clk_f high phase 499.37 ps at the mux output, under 500
+   check_lclk_phase: FAIL func_full FF: lnk_clk_f low phase 499.53 ps at the mux output, under 500
    check_lclk_phase: 2 faults
 
-The check was seen to fail on two bad inputs. A copy of the func_full
-constraints whose lnk_clk_f is high for 400 ps of its 1000 ps period gave a
-high phase of 432.19 ps at the mux output. A report cut off before its pulse
-width section could not be judged.
+On run 11 the same check failed on the low phase at both corners (464.35 ps
+at SS and 484.39 ps at FF). The check was seen to fail on two bad inputs with
+``make test-lclk-phase-layout BUILD=build/flow_outline``, on run 11. A copy of
+the func_full constraints whose lnk_clk_f is high for 400 ps of its 1000 ps
+period gave a high phase of 432.19 ps at the mux output, and a report cut off
+before its pulse width section could not be judged.
 
 ::
 
@@ -216,6 +252,7 @@ width section could not be judged.
 5. Not checked
 ==============
 
+- The test of the phase check was not repeated on run 15.
 - The sources are the constraints' ideal 50% waveforms. A duty-cycle error of
   the clocks at the block's pins adds to the figures above.
 - These are steady-state figures. The phases during a rate switch are those
@@ -224,10 +261,9 @@ width section could not be judged.
 - The FF figures use the wires of the only SPEF, not minimum RC.
 - The pulse width checks of the memories' clock pins are read by neither
   check.
-- 189 drivers have no parasitics in the SPEF. In one session at SS they were
-  memory read outputs and CON pins of full-adder cells, none on a clock net,
-  and the one CON net looked at has no load. The checks do not test this.
+- On run 11, 189 drivers had no parasitics in the SPEF. In one session at SS
+  they were memory read outputs and CON pins of full-adder cells, none on a
+  clock net. The count was not taken on run 15, and the checks do not test
+  it.
 - The figures were not compared with the pulse width items of sign-off's
   slack check.
-- The main build (``build/flow``) was not measured, since it was being
-  rebuilt.
