@@ -34,10 +34,12 @@ Origin                      south-west corner of the die
 Core corners                (2.160, 2.160) and (135.648, 215.730)
 ==========================  ======================================
 
-The floorplan of this outline starts at 54.2% utilization (run 11, record
-Outline with scan cells, section Cause and fix). The layouts before run 11
-were built on an earlier outline, with a die of 133.488 x 210.870 um (same
-record, section Results), and views made from them carry that size.
+The floorplan of this outline starts at 54.2% utilization on run 15, the
+layout of record, as the project's outline check reads it. Run 11 was the
+first layout on this outline (record Outline with scan cells). The layouts
+before it were built on an earlier outline, with a die of 133.488 x
+210.870 um (same record, section Results), and views made from them carry
+that size.
 
 1.2 Signal pins
 ---------------
@@ -77,9 +79,11 @@ Register and scan  reg_clk, reg_rst_n,        south   from 15% to 85% of the die
                    scan_out
 =================  =========================  ======  =====================================  ===================
 
-The fab_clk pin is a fixed shape of 0.192 x 0.024 um centred on the west edge
-of the die, so in the layouts built so far it reaches 0.096 um west of the die
-(implementation document, section Abstract).
+The fab_clk pin is a fixed shape of 0.192 x 0.024 um on M4, which runs from
+the west edge of the die inwards at y = 108.924 um. Every pin shape lies
+inside the die (implementation document, section Abstract), and the abstract
+and GDS of run 15 start at x = 0 (record Hand-off views, section Changes
+against run 11).
 
 1.3 Supply pins
 ---------------
@@ -88,8 +92,8 @@ VDD and VSS are pins on M9 alone, as vertical straps 1.6 um wide at a pitch
 of 10.8 um for each net. Each VDD strap stands 1.2 um east of a VSS strap, and
 the first VSS strap is centred 2.0 um inside the core's west edge, as the
 power grid script places them. On the frozen outline this gives the straps
-below, each running the height of the core up to 215.7 um (run 11, record
-Outline with scan cells, section Not run or still open).
+below, each running from y = 2.15 um to 215.74 um (run 15, implementation
+document, section Static drop).
 
 =====  ======  ===============================================
 Net    Straps  Centres, x (um)
@@ -106,8 +110,10 @@ from M1 to M9 over the whole outline, so the parent reaches the supply only
 through the M9 straps and routes nothing across the block.
 
 The parent must connect every strap of both nets and feed each one along its
-length. Sign-off fed each strap at three points, one in each third of its
-length (36.0, 107.2 and 178.4 um on the earlier outline, run 12), and the
+length. Sign-off fed each strap at the middle of each third of its length,
+at y = 37.75, 108.95 and 180.14 um, which gives 36 points on VDD and 39 on
+VSS (whole sign-off of run 15). The points are taken from the straps of the
+final layout (implementation document, section Static drop), and the
 block's drop figure holds only for feeds at least as dense as these.
 
 1.4 Static drop and power
@@ -117,15 +123,15 @@ The limit at block level is a static drop of 3% of the supply on each rail,
 21 mV at 0.7 V, from the feed points on the M9 straps to the cells
 (implementation document, section Static drop). In a hierarchy this limit is
 shared out between the levels, because the parent's drop up to the feed
-points and the block's drop from them add. The block's share has been
-measured only on the earlier outline, where sign-off found 1.39% on VDD and
-1.69% on VSS with the workload's power (run 12, record Whole sign-off of the
-scanned layout, section Figures). With 3% at the top, that leaves the parent
-1.61% on VDD and 1.31% on VSS up to the feed points. The drop of the frozen
-outline is not yet measured.
+points and the block's drop from them add. Sign-off found the block's share
+to be 1.68% on VDD (11.8 mV) and 1.34% on VSS (9.4 mV) with the workload's
+power (whole sign-off of run 15). With 3% at the top, that leaves the parent
+1.32% on VDD and 1.66% on VSS up to the feed points. The figure is a static
+drop from ideal supplies at the feed points of section 1.3.
 
 The grid is sized for 50 mW (implementation document, section Static drop),
-and the block took 48.8 mW at TT on the workload (run 12). The memories were
+and the block took 48.8 mW at TT on the workload in func_full (whole
+sign-off of run 15). The memories were
 counted at the power below, which the sign-off configuration sets, and not at
 the kit's power tables.
 
@@ -179,8 +185,9 @@ logic. Each samples its select with two falling-edge flip-flops in the domain
 of each source, passes a source only while its enable is set, and sets one
 enable only after the others have been seen clear. In the logic no output
 phase is therefore shorter than the shorter phase of the two sources (design
-specification, section Clock muxes), but in the layout the output gate of the
-link mux shortens the low phase (section 2.5). The source that each mux passes
+specification, section Clock muxes). In the layout the two edges through the
+link mux differ in delay by under a picosecond, which leaves one full-rate
+phase of lclk just under 500 ps (section 2.5). The source that each mux passes
 in each sign-off mode is listed below (implementation document, section
 Modes).
 
@@ -228,10 +235,11 @@ Link clocks         Both run through each retrain and each link reset, since
                     the link mux needs two falling edges of the old and of the
                     new source to switch (design specification, section Rate
                     switch).
-lnk_clk_f           A duty cycle as close to 50% as the parent can hold. The
-                    layout already shortens the low phase of lclk to
-                    464.35 ps at SS from an ideal source (section 2.5), and
-                    any error at the pin adds to that.
+lnk_clk_f           A duty cycle as close to 50% as the parent can hold. From
+                    an ideal source the layout gives lclk a least phase of
+                    499.37 ps at the mux output and 497.39 ps at the
+                    registers (section 2.5), and any error at the pin adds
+                    to that.
 lnk_clk_h           Reaches the block's pin as the divider's output. The
                     half-rate port budgets count from it, so the link
                     controller's half-rate registers are balanced against
@@ -248,21 +256,21 @@ that arrival. Insertion delay here is the latest rising arrival at a register
 clock pin, counted from the clock's edge at the block's pin with the 5% late
 derate, and skew is the spread of those arrivals. The clock pins of the
 memories and of the clock-mux select flip-flops, which sit on the raw
-sources, are left out. The figures of each tree on the layout of run 11, the
-frozen outline, are listed below (record Clock figures of the routed layout,
-section Clock trees).
+sources, are left out. The figures of each tree on run 15, the layout of
+record, are listed below (record Clock figures of the routed layout, section
+Clock trees).
 
 ========  =========  ======  =========  =========  =========  =========  =========
 Tree      Clock      Corner  Registers  Mean (ps)  Min (ps)   Max (ps)   Skew (ps)
 ========  =========  ======  =========  =========  =========  =========  =========
-core      fab_clk    SS      12,825     264.0      251.3      277.8      26.5
-core      fab_clk    FF      12,825     151.8      140.7      160.5      19.8
-link      lnk_clk_f  SS      430        159.4      156.4      161.1      4.6
-link      lnk_clk_f  FF      430        90.3       87.5       91.8       4.4
-link      lnk_clk_h  SS      430        157.3      154.4      159.0      4.6
-link      lnk_clk_h  FF      430        90.8       87.9       92.3       4.4
-register  reg_clk    SS      101        120.0      119.6      120.5      0.9
-register  reg_clk    FF      101        67.6       67.1       68.1       1.0
+core      fab_clk    SS      12,825     279.6      264.2      296.6      32.4
+core      fab_clk    FF      12,825     160.6      146.7      172.3      25.6
+link      lnk_clk_f  SS      430        173.6      171.1      174.8      3.8
+link      lnk_clk_f  FF      430        98.8       97.0       100.1      3.1
+link      lnk_clk_h  SS      430        173.5      171.0      174.7      3.8
+link      lnk_clk_h  FF      430        99.0       97.3       100.3      3.1
+register  reg_clk    SS      101        120.3      119.6      121.7      2.1
+register  reg_clk    FF      101        67.4       67.0       68.4       1.4
 ========  =========  ======  =========  =========  =========  =========  =========
 
 All three trees are within the specification's limits of 350 ps insertion and
@@ -270,32 +278,40 @@ All three trees are within the specification's limits of 350 ps insertion and
 flow writes one SPEF, so the FF figures are those of the fast cells on the
 same wires as at SS, without a minimum-RC extraction. The trees were not
 measured with scan_clk in scan_shift, so the scan_clk insertion and skew are
-not yet measured at SS or FF.
+not yet measured at SS or FF. Sign-off's clock check gives only the mean
+scan_clk arrival at the registers in scan_shift, 342.0 ps at SS and
+201.2 ps at FF, from which no port register lies more than 20.5 ps at SS
+and 7.4 ps at FF (whole sign-off of run 15).
 
 2.5 lclk phases
 ---------------
 
-The link mux passes whole phases of its sources, but its output gate (an
-OR3) falls more slowly than it rises, which shortens the low phase of lclk.
-The phases at the mux output on the layout of run 11, from ideal 50% sources,
-are listed below (record Clock figures of the routed layout, section lclk
-phases).
+The link mux passes whole phases of its sources. Its gates are NAND2 cells
+into a NAND3 output, whose rising and falling delays differ by under a
+picosecond, and the flow keeps the four cells at their size (record Clock
+figures of the routed layout, section Link clock mux). The phases at the
+mux output on run 15, from ideal 50% sources, are listed below (same record,
+section Mux output).
 
 =========  ======  =========  =========  ========  ===============
 Mode       Corner  Source     High (ps)  Low (ps)  Against 500 ps
 =========  ======  =========  =========  ========  ===============
-func_full  SS      lnk_clk_f  532.19     464.35    missed
-func_full  FF      lnk_clk_f  513.99     484.39    missed
-func_half  SS      lnk_clk_h  1033.09    963.21    met
-func_half  FF      lnk_clk_h  1014.71    983.45    met
+func_full  SS      lnk_clk_f  499.37     500.26    missed
+func_full  FF      lnk_clk_f  500.16     499.53    missed
+func_half  SS      lnk_clk_h  997.09     1002.74   met
+func_half  FF      lnk_clk_h  998.42     1001.58   met
 =========  ======  =========  =========  ========  ===============
 
-At full rate the layout misses the specification's 500 ps by 35.65 ps at SS
-and 15.61 ps at FF. The tree takes about 8 ps more off the low phase at SS,
-which is 456.57 ps at the registers. The pulse width checks of the lclk
-registers still pass with at least +388.01 ps. A duty-cycle error of lnk_clk_f
-at the block's pin adds to the shortfall. The phases during a rate switch were
-simulated on the RTL alone (section 4).
+At full rate one phase is still under the specification's 500 ps by less
+than a picosecond at each corner, the high phase by 0.63 ps at SS and the
+low phase by 0.47 ps at FF. High plus low is the period, so both phases can
+reach 500 ps only if the rise and fall delays through the mux are equal at
+each corner. The item is listed among sign-off's open items. The tree takes
+up to 2.7 ps more off the low phase, which is 497.55 ps at SS and 497.39 ps
+at FF at the registers. The pulse width checks of the lclk registers pass
+with at least +390.57 ps. A duty-cycle error of lnk_clk_f at the block's pin
+adds to the shortfall. The phases during a rate switch were simulated on the
+RTL alone (section 4).
 
 3. Resets
 =========
@@ -462,10 +478,10 @@ to step 4 (section 2.3). After a link reset the link side starts at the rate
 of ``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
 (section 3.2).
 
-In a simulation of the RTL, without gate delays, ten switches under traffic
-lost or duplicated no request, and no lclk phase was under 0.500 ns (README,
-table Targets and measured results). The phases of the layout during a
-switch were not measured.
+With the whole sign-off of run 15, the bench's rate-switch test passed on
+the RTL and on the final netlist, both without gate delays, and the RTL's
+phase simulation found no lclk phase under 0.500 ns in 15,607 phases over
+ten switches. The phases of the layout during a switch were not measured.
 
 5. Port budgets
 ===============
@@ -533,23 +549,26 @@ South: reg_*, scan_*, reg_rst_n            BUFx2_ASAP7_75t_R   3 fF
 =========================================  ==================  ========
 
 The slacks with which the block met these budgets and its internal paths are
-listed below. They are sign-off's, with its extraction and 5% OCV, and
+listed below. They are sign-off's, with its extraction and 5% OCV, from the
+whole sign-off of run 15. The functional modes give the same figures, and
 paths through a memory are estimates.
 
-==================================  ===============  ===========================
-Figure                              Layout of run 9  Layout of run 11
-==================================  ===============  ===========================
-Setup, func_full and func_half, SS  +44.5 ps         +74.6 ps (func_full)
-Setup, scan_shift, SS               +858.5 ps        not recorded
-Hold, worst mode, FF                +11.6 ps         +6.1 ps (scan_shift)
-Hold, func_full, SS                 +37.9 ps         not recorded
-==================================  ===============  ===========================
+=============================  ==========  ========================================================
+Figure                         Slack       Worst path
+=============================  ==========  ========================================================
+Setup, func_full, SS           +54.6 ps    ``u_csr/cfg_reserve_shift[0]`` to ``u_throttle/pending_q[4]``
+Setup at outputs, func, SS     +182.1 ps   ``u_pending/rel_issued`` to ``rel_issued``
+Hold, func_full, SS            +35.9 ps    ``u_front/data_q[21]`` to an SI pin of the pending table
+Hold, func_full, FF            +11.5 ps    ``u_out_fifo/fetch_ptr_q[2]`` to a read address of an
+                                           output FIFO memory (estimate)
+Hold at outputs, func, FF      +50.0 ps    ``u_pending/rel_txn_id[11]`` to ``rel_txn_id[11]``
+Setup, scan_shift, SS          +864.0 ps   ``fab_rst_n`` to the first stage of the core reset
+                                           synchronizer
+Hold, scan_shift, FF           +6.3 ps     ``scan_in[6]`` to an SI pin of the pending table
+=============================  ==========  ========================================================
 
-The run 9 figures come from its whole sign-off (run 12, record Whole sign-off
-of the scanned layout, section Figures), and the run 11 figures from the
-record Outline with scan cells, section Results. On run 11 the worst hold
-path runs from ``scan_in[6]`` to an SI pin of the pending table, and the worst
-in the functional modes is +11.7 ps at FF.
+The worst hold of the block is that of ``scan_in[6]`` in scan_shift
+(section 6.3).
 
 6. Test
 =======
@@ -591,11 +610,13 @@ Chain  Length  Register  Core  Link  Lockups  Lockup latches         Inverting
 7      1654    0         1654  0     0                               no
 =====  ======  ========  ====  ====  =======  =====================  =========
 
-The layout of run 11 also has eight chains of 1,654 and 1,655 flip-flops
-(record Outline with scan cells, section Results). The stitch writes the
-chains of each layout to the build folder, as their lengths, lockups and
-polarity and as the order of the flip-flops. That order is not among the
-hand-off views (section 7).
+The chains of run 15 have these lengths, lockups and polarity, as its stitch
+report gives them. After the tree is built, each run of one tree is
+reordered by clock leaf, which keeps every chain's flip-flops, lockup
+latches and polarity (record Hold buffers by class, section Fix). The stitch
+writes the chains of each layout to the build folder, as their lengths,
+lockups and polarity and as the order of the flip-flops. That order is not
+among the hand-off views (section 7).
 
 6.2 Shift protocol
 ------------------
@@ -624,24 +645,22 @@ are 4000 ps on scan_clk (section 5).
 
 The results of the scan paths are listed below.
 
-==========================  ============================  ============================================
-Figure                      Value                         Source
-==========================  ============================  ============================================
-Setup slack, SS             +858.5 ps in scan_shift       run 12, whole sign-off of run 9
-Hold slack, FF              +11.6 ps in every mode        run 12, whole sign-off of run 9
-Hold slack, scan_shift, FF  +6.1 ps, from ``scan_in[6]``  run 11, record Outline with scan cells
-Shift simulation            3,374 bits in each of the     run 9, record Scan insertion, section
-                            8 chains, none wrong          Results
-==========================  ============================  ============================================
+==========================  ================================  ============================================
+Figure                      Value                             Source
+==========================  ================================  ============================================
+Setup slack, SS             +864.0 ps in scan_shift           whole sign-off of run 15
+Hold slack, FF              +6.3 ps in scan_shift, from       whole sign-off of run 15
+                            ``scan_in[6]``
+Shift simulation            3,374 shifts in each of the 8     whole sign-off of run 15, shift simulation
+                            chains, every bit as expected     of the final netlist
+==========================  ================================  ============================================
 
-The shift simulation has no delays and has not been run on the layout of run
-11 (record Outline with scan cells, section Not run or still open). Capture,
-with ``scan_mode`` at 1 and ``scan_en`` at 0, is not a sign-off mode and was
-not timed. No ATPG was run, so stuck-at coverage and the capture patterns are
-unchecked (record Scan insertion, section Not run or still open). The hold
-slack of ``scan_in`` on run 11 is the smallest of the block, so the tester's
-scan_in must not change before the scan_clk edge at the block's mean register
-arrival.
+The shift simulation has no delays. Capture, with ``scan_mode`` at 1 and
+``scan_en`` at 0, is not a sign-off mode and was not timed. No ATPG was run,
+so stuck-at coverage and the capture patterns are unchecked (record Scan
+insertion, section Not run or still open). The hold slack of ``scan_in`` on
+run 15 is the smallest of the block, so the tester's scan_in must not change
+before the scan_clk edge at the block's mean register arrival.
 
 7. Views
 ========
@@ -670,7 +689,7 @@ Netlist      ``mse.v``                         every mode                      c
 Parasitics   ``mse.spef``                      one extraction                  copy of the flow's SPEF of the final
                                                                                layout
 Constraints  one file for each mode            func_full, func_half and        written from the sign-off constraints
-                                               scan_shift, every corner        of each mode
+                                               scan_shift, budgets of SS       of each mode
 ===========  ================================  ==============================  ==========================================
 
 Each timing view is written in a separate session, which reads the
@@ -687,17 +706,23 @@ uncertainty, the derates of cells, nets and memories, the port drivers and
 loads, the case analysis that puts one source on each tree, the crossing
 bounds and held-word exceptions with their reasons, and the mode's port
 budgets, counted from the mean clock arrival at the block's registers as at
-sign-off. How the files are written and how they were read back is not yet
-recorded. The hand-off that the implementation document describes in section
-Views copied the mode files instead, with the files that they source.
+sign-off. Each budget is written as a number, from the early or late arrival
+at SS of the register nearest that mean, which the file's header names with
+its layout (implementation document, section Views). At FF these numbers
+are pessimistic for hold at the outputs, as the header states. How the files
+of run 15 were written and read back is recorded in the record Hand-off
+views, sections Constraints and Layout of record.
 
 7.2 Checks
 ----------
 
-The hand-off check fails on any of the faults below, and it is seen to fail
-on three bad copies: an abstract without the pin req_ready, a func_half view
-at SS whose reg_ack is renamed, and a func_full view at SS labelled FF
-(implementation document, section Checks).
+The hand-off check fails on any of the faults below. It is seen to fail on
+six bad copies: an abstract without the pin req_ready, a func_half view at
+SS whose reg_ack is renamed, a func_full view at SS labelled FF, a func_full
+SDC without the release budget, a func_half SDC that names a select
+flip-flop the netlist lacks, and the sign-off scan_shift SDC, which sources
+other files (implementation document, section Checks). On run 15 the views
+passed and the six copies failed (record Hand-off views, section Checks).
 
 * A netlist port bit without a pin of the same name and direction in the
   abstract or in a timing view, or a pin that is no port.
@@ -705,23 +730,24 @@ at SS whose reg_ack is renamed, and a func_full view at SS labelled FF
 * A mode whose clock-to-output of req_ready does not fall from SS to TT to FF.
 * A GDS with any top cell other than mse alone.
 * A copy of the GDS, netlist or SPEF that differs from its source.
+* A constraint file that sources another file, holds a query or exception
+  list that matches nothing, draws a warning from ``check_setup``, or leaves
+  a path from or to a data port unconstrained.
 
 Sign-off's DRC, LVS and equivalence checks judge the flow's final GDS and
-netlist, of which the hand-off holds copies. They passed on the layout of run
-9 (run 12, record Whole sign-off of the scanned layout, section Result).
+netlist, of which the hand-off holds copies. They passed on the layout of
+run 15 (whole sign-off of run 15).
 
-The views that the implementation document describes were made from the
-layout of run 9, on the earlier outline, so their abstract is 133.488 x
-210.870 um. Their clock-to-output of req_ready is listed below, in ps, for the
+The views of run 15 have an abstract of 137.808 x 217.890 um with 439 signal
+pins. Their clock-to-output of req_ready is listed below, in ps, for the
 first entry of its table (implementation document, section Timing views).
-The views of the frozen outline are not yet recorded.
 
 ==========  =======  =======  =======
 Mode        SS       TT       FF
 ==========  =======  =======  =======
-func_full   442.49   309.76   236.09
-func_half   442.49   309.76   236.09
-scan_shift  495.80   354.12   275.13
+func_full   456.44   319.60   243.52
+func_half   456.44   319.60   243.52
+scan_shift  519.02   370.33   287.31
 ==========  =======  =======  =======
 
 7.3 Caveats
@@ -737,60 +763,62 @@ The views carry the caveats below.
   cells, and the flow's settings allow them to be empty.
 * The kit's memory views carry placeholder power tables (section 1.4).
 * The timing model writer leaves out exceptions with ``-through`` or ``-to``.
-  The crossing bounds into the synchronizer first stages and the lockup
-  exception are therefore not in the timing views, which can make them
-  tighter than the block.
-* In the views of run 9 the scan_out pins have no arc in func_full and
-  func_half, because both modes cut all paths to them.
-* The fab_clk pin shape reaches 0.096 um west of the die in the layouts built
-  so far, and the GDS starts there too (section 1.2).
+  The crossing bounds into the synchronizer first stages are therefore not
+  in the timing views, which can make them tighter than the block.
+* In func_full and func_half the scan_out pins have no arc, because their
+  gates with ``scan_en`` hold them at 0.
 * The abstract holds no antenna data (section 8).
-* The abstract was not compared with the GDS, the timing views were not
-  compared with sign-off's flat timing, and the SPEF and netlist were not read
-  together at a top (implementation document, section Checks).
+* Alone, a view leaves out the setup and hold uncertainty, and its
+  clock-to-output tables carry no derate. Timed with the block's derates and
+  uncertainty, one bit of each interface in each mode came within 1.0 ps of
+  the flat timing at SS and FF (run 15, record Hand-off views, section Views
+  against the flat timing). The other bits, the TT views and the clock tree
+  arcs were not compared.
+* The abstract was not compared with the GDS, and the SPEF and netlist were
+  not read together at a top (implementation document, section Checks).
 
 8. Left to the parent
 =====================
 
-The block is not signed off. The last whole run of sign-off, on the layout of
-run 9, failed on two items of the scan constraints, and the layout of the
-frozen outline has had only sign-off's slack and electrical checks (README,
-section Status). What was not checked at block level, and what the parent
+The block is not signed off. The whole sign-off of run 15, the layout of
+record, passed 28 checks and failed one, the record check, whose recorded
+die and core area, wire length and counts of exceptions and excepted
+endpoints are still those of the layout of run 9 on the earlier outline. Of
+the project's own checks run with it, the lclk phase of the layout failed
+(section 2.5). What was not checked at block level, and what the parent
 takes on, is listed below.
 
 =========================  =============================================  =============================================
 Item                       At block level                                 For the parent
 =========================  =============================================  =============================================
 Flat timing with parent    The block is flat, so sign-off's timing is     Time each interface flat with the netlist
-                           its flat timing. The timing views were not     and SPEF, or compare the views with flat
-                           compared with it (section 7.3).                timing before relying on them.
-Static drop                1.39% on VDD and 1.69% on VSS on the earlier   Keep its own drop to the feed points within
-                           outline (run 12). Not yet measured on the      what the chip's limit leaves, and feed every
-                           frozen outline.                                M9 strap (section 1.4).
+                           its flat timing. The timing views were         and SPEF, or compare the views with flat
+                           compared with it for one bit of each           timing before relying on them.
+                           interface (section 7.3).
+Static drop                1.68% on VDD and 1.34% on VSS (whole           Keep its own drop to the feed points within
+                           sign-off of run 15).                           what the chip's limit leaves, and feed every
+                                                                          M9 strap (section 1.4).
 Current density            Not judged by sign-off's drop check, as the    Check the M9 straps and their feeds.
                            command describes it.
 Antenna                    ASAP7 has no antenna rules, so sign-off's      Check the wires that reach the block's pins
-                           antenna check had nothing to judge (run 10),   with its own rules.
-                           and the abstract holds no antenna data.
+                           antenna check had nothing to judge (whole      with its own rules.
+                           sign-off of run 15), and the abstract holds
+                           no antenna data.
 DRC                        Run on a sample of the die's windows (62 of    Check the whole merged GDS.
-                           308 in run 10), with the memories as empty
-                           cells.
-Frozen outline             Only sign-off's slack and electrical checks    Until a whole sign-off run of that layout,
-                           and the project's outline, floorplan and       the figures of run 9 stand in for it where
-                           clock checks ran on run 11. Drop, DRC, LVS,    this document names them.
-                           crossings, structure, equivalence and the
-                           shift simulation did not.
-Scan constraints           Two items are open in sign-off's list. In      Read the functional constraints with these
-                           func_full and func_half, shift paths into      two items in mind until they are closed.
-                           scan-input pins cross between the trees
-                           without a bound, and 3 of 46 exceptions
-                           match no path.
-lclk phase                 The full-rate low phase at the mux output is   Keep the duty cycle of lnk_clk_f as close to
-                           464.35 ps at SS and 484.39 ps at FF, under     50% as it can, and judge the link side's
-                           the specification's 500 ps (section 2.5).      margin with this figure.
-Clock figures              The scan_clk trees of scan_shift and the       Balance scan_clk without block figures, or
-                           phases of the layout during a rate switch      measure them.
-                           were not measured. Duty-cycle error and
+                           308 in the whole sign-off of run 15), with
+                           the memories as empty cells. 49,828 markers
+                           in 15 rules that stock blocks also break
+                           were not judged.
+lclk phase                 At full rate the high phase at the mux         Keep the duty cycle of lnk_clk_f as close to
+                           output is 499.37 ps at SS and the low phase    50% as it can, and judge the link side's
+                           499.53 ps at FF, under the specification's     margin with these figures.
+                           500 ps, and the least low phase at the
+                           registers is 497.39 ps (section 2.5).
+Clock figures              The insertion and skew of scan_clk in          Balance scan_clk to the mean arrival of
+                           scan_shift and the phases of the layout        section 2.4, or measure the tree.
+                           during a rate switch were not measured, and
+                           sign-off gives only the mean scan_clk
+                           arrival (section 2.4). Duty-cycle error and
                            jitter were not analysed.
 Memories                   Typical views only, so each figure through     Take those figures as estimates, and supply
                            a memory is an estimate. No layout, and        the memories' layout and power.
@@ -802,11 +830,8 @@ Clock and reset rules      The conditions of sections 2.3 and 3.1 at      Guaran
                            inside the block.
 =========================  =============================================  =============================================
 
-The row on flat timing rests on the implementation document, section
-Checks. The antenna and DRC rows come from run 10 (record First whole
-sign-off of mse, sections Result and Still open), and the drop from run 12.
-The row on the frozen outline comes from the record Outline with scan cells,
-section Not run or still open, and the scan constraints from sign-off's list
-of open items. The lclk and clock rows come from the record Clock figures of
-the routed layout, sections lclk phases and Not checked, and the test row
-from the record Scan insertion, section Not run or still open.
+The row on flat timing rests on the record Hand-off views, section Views
+against the flat timing. The drop, antenna and DRC rows come from the whole
+sign-off of run 15. The lclk and clock rows come from the record Clock
+figures of the routed layout, sections lclk phases and Not checked, and the
+test row from the record Scan insertion, section Not run or still open.
