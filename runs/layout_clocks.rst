@@ -171,7 +171,10 @@ func_half  FF      ``u_link/lnk_flit[18]$_DFFE_PP_/CLK``        high   992.51   
 =========  ======  ===========================================  =====  ===========  =============  ==========
 
 No requirement in these reports exceeds 94.08 ps, so every pulse width check
-passes by a wide margin.
+passes by a wide margin. Sign-off's slack check, with its own extraction,
+gives a worst pulse width slack of +404.85 ps at SS and +458.21 ps at FF in
+func_full on run 15, both at ``u_link/lnk_flit[11]$_DFFE_PP_/CLK`` (whole
+sign-off of run 15).
 
 3. Clock trees
 ==============
@@ -255,8 +258,9 @@ before its pulse width section could not be judged.
 - The test of the phase check was not repeated on run 15.
 - The sources are the constraints' ideal 50% waveforms. A duty-cycle error of
   the clocks at the block's pins adds to the figures above.
-- These are steady-state figures. The phases during a rate switch are those
-  of the simulation check (``make lclk-phase``), which was not run here.
+- These are steady-state figures. During a rate switch only the RTL was
+  simulated (``make lclk-phase``, run with the whole sign-off of run 15),
+  and it gave no phase under 0.500 ns over ten switches.
 - scan_shift, where scan_clk drives the link mux, was not measured.
 - The FF figures use the wires of the only SPEF, not minimum RC.
 - The pulse width checks of the memories' clock pins are read by neither
@@ -265,5 +269,5 @@ before its pulse width section could not be judged.
   they were memory read outputs and CON pins of full-adder cells, none on a
   clock net. The count was not taken on run 15, and the checks do not test
   it.
-- The figures were not compared with the pulse width items of sign-off's
-  slack check.
+- The pulse width slacks here differ from sign-off's by up to 14.3 ps, and
+  the difference was not looked into.
