@@ -417,6 +417,14 @@ Scan inputs                  from ``scan_in[*]``, in func_full and           sca
 Exclusive groups (flow)      between the sources of each mux                 Sources that share a mux never drive it together.
 ===========================  ==============================================  =====================================================
 
+Sign-off counts 49 exception lines over the three modes, all with a written
+reason and none that matches no path (whole sign-off of run 15). They are the
+14 lines of common.sdc, which every mode reads (seven bounds, each with its
+hold cut, one pair of them inside the loop over the mux select stages), the
+four lines of the scan links in each of func_full and func_half, and the
+nine case analysis lines of each mode file, which section 6.3 gives. The
+exclusive groups belong to the flow's constraints alone.
+
 6.6 Port drivers and loads
 --------------------------
 
