@@ -4,16 +4,16 @@ mse,bench_cycles,14115
 mse,bench_held_requests,3133
 mse,bench_outcome_drops,361
 mse,bench_update_drops,0
-mse,cell_area_um2,10202
-mse,core_area_um2,26679.7
-mse,die_area_um2,28148.6
-mse,excepted_endpoints,2212
-mse,exceptions,46
+mse,cell_area_um2,10031.9
+mse,core_area_um2,28509
+mse,die_area_um2,30027
+mse,excepted_endpoints,2244
+mse,exceptions,49
 mse,hold_slack_ns,0.011588
 mse,max_delays_ns,1
 mse,period_ns,1.111
 mse,power_mw,48.7507
 mse,setup_slack_ns,0.044486
-mse,synth_cells,53732
+mse,synth_cells,53785
 mse,timed_endpoints,83002
-mse,wire_length_um,443232
+mse,wire_length_um,468297
