@@ -527,15 +527,15 @@ synchronizer's first stage. The step rewrites ``scan/chains.json`` and the
 chain lists, while the lengths and polarity in ``scan/chains.rpt`` stay as
 they were.
 
-The chains of the present layout are listed below. A chain of odd length
+The chains of run 15, the layout of record, are listed below. A chain of odd length
 inverts.
 
 =====  ======  ========  ====  =====  =======  ======================  ==========
 Chain  Length  Register  Core  Link   Lockups  Lockup latches          Inverting
 =====  ======  ========  ====  =====  =======  ======================  ==========
-0      1655    47        1268  340    2        register to core,       yes
+0      1655    46        1273  336    2        register to core,       yes
                                                core to link
-1      1655    50        1563  42     2        register to core,       yes
+1      1655    51        1558  46     2        register to core,       yes
                                                core to link
 2      1655    0         1655  0      0                                yes
 3      1654    0         1654  0      0                                no

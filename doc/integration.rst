@@ -591,16 +591,15 @@ first flip-flop takes the bit half a cycle after its launch, whatever the skew
 between the trees (implementation document, sections Chains and Lockup
 latches).
 
-The chains of the layout that the implementation document describes in
-section Chains are listed below. SDFHx1 has only an inverting output, so a
+The chains of run 15, the layout of record, are listed below. SDFHx1 has only an inverting output, so a
 chain of odd length returns its input inverted at ``scan_out``.
 
 =====  ======  ========  ====  ====  =======  =====================  =========
 Chain  Length  Register  Core  Link  Lockups  Lockup latches         Inverting
 =====  ======  ========  ====  ====  =======  =====================  =========
-0      1655    47        1268  340   2        register to core,      yes
+0      1655    46        1273  336   2        register to core,      yes
                                               core to link
-1      1655    50        1563  42    2        register to core,      yes
+1      1655    51        1558  46    2        register to core,      yes
                                               core to link
 2      1655    0         1655  0     0                               yes
 3      1654    0         1654  0     0                               no
@@ -610,8 +609,8 @@ Chain  Length  Register  Core  Link  Lockups  Lockup latches         Inverting
 7      1654    0         1654  0     0                               no
 =====  ======  ========  ====  ====  =======  =====================  =========
 
-The chains of run 15 have these lengths, lockups and polarity, as its stitch
-report gives them. After the tree is built, each run of one tree is
+The lengths, lockups and polarity come from the stitch report of run 15,
+and the counts by tree from its chain lists. After the tree is built, each run of one tree is
 reordered by clock leaf, which keeps every chain's flip-flops, lockup
 latches and polarity (record Hold buffers by class, section Fix). The stitch
 writes the chains of each layout to the build folder, as their lengths,
