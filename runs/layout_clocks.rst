@@ -129,10 +129,36 @@ each corner: the high phase is 499.37 ps at SS (0.63 ps short) and the low
 phase is 499.53 ps at FF (0.47 ps short). High plus low is the 1000 ps
 period, so both phases can reach 500 ps only if the mux's rise and fall
 delays are equal at each corner. At SS the fall is 0.63 ps faster than the
-rise in the early arrivals, and at FF 0.47 ps slower in the late ones. Cell
-swaps on the layout of run 11 in a timing session of their own found no
-NAND2 and NAND3 sizes that left both edges equal at both corners. The target
-as written is therefore still missed, and the item is listed as
+rise in the early arrivals, and at FF 0.47 ps slower in the late ones.
+
+Before the change, other cells were tried in the mux's place on the routed
+wires of run 11 by ``scripts/lclk_mux_cells.tcl``, one session a corner. The
+shortest full-rate phase of each, late or early, is listed below in ps. No
+pair leaves both phases at 500 ps at both corners, and the pair chosen was
+the closest. On run 15, where placement and wires differ, it gives
+499.37 ps. The script runs on the layout tool, as ``layout_tcl`` in
+``tools/tools.mk`` calls it, with ``LIBS`` set to one corner's libraries and
+``STAGE_ODB`` and ``STAGE_SPEF`` to the final database and SPEF of run 11.
+
+========================  ========  ========
+Cells                     SS        FF
+========================  ========  ========
+AND2 into OR3x1_R         478.2     490.4
+AND2 into OR3x2_R         465.9     486.5
+AND2 into OR3x4_R         449.8     480.3
+AND2 into OR3x1_L         484.7     492.6
+AND2 into OR3x4_L         464.3     484.4
+NAND2x2_R into NAND3x1_R  493.4     498.2
+NAND2x2_R into NAND3x2_R  499.3     499.4
+NAND2x2_R into NAND3x1_L  494.6     498.3
+NAND2x2_R into NAND3x2_L  499.7     499.7
+NAND2x1_R into NAND3x1_R  495.3     498.5
+NAND2x1_R into NAND3x2_R  495.8     498.7
+NAND2x1_R into NAND3x1_L  496.5     498.6
+NAND2x1_R into NAND3x2_L  497.9     499.6
+========================  ========  ========
+
+The target as written is therefore still missed, and the item is listed as
 ``lclk_phase_layout`` in sign-off's list of open items (``signoff/pending``).
 At half rate every phase is above 997 ps.
 
