@@ -18,6 +18,11 @@ described in ``outline.rst``. Run 13 reorders the chains by clock leaf after
 the tree (``hold.rst``), and its hold figure is sign-off's at FF. Run 14 gives
 the link clock mux NAND gates (``layout_clocks.rst``), and run 15 is the same
 layout built from the scan constraints that bound the links between trees.
+Run 16 is the whole sign-off of run 15 in the working build, and run 17 is
+release 1.0: ``make signoff`` in a clean clone of commit 3f2b2dd, which
+rebuilt the layout of run 15 byte for byte (``signoff_release.rst``,
+``release.rst``). Their area is sign-off's cells and macros (10,032 and
+6,134 um2).
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -37,4 +42,6 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 13   72 entries   chains by leaf, GDS     +35.7     0         +13.7     not read             0           not read
 14   72 entries   NAND link mux, GDS      +42.4     0         not read  14                   0           16,330
 15   72 entries   constraints, GDS        +42.4     0         see 16    14                   0           16,330
+16   72 entries   whole sign-off of 15    +54.6     0         +6.3      not read             0           16,166
+17   72 entries   release, clean clone    +54.6     0         +6.3      14                   0           16,166
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

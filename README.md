@@ -13,67 +13,90 @@ ways by 256 sets learns strides, confidence and probe outcomes per 4 KiB
 region, a pending table of 72 entries keeps reads of one line in order, and a
 throttle keeps credits for demand reads. It is one flat ASAP7 block with a
 900 MHz core clock, a 1 GHz or 500 MHz link clock, a register port and eight
-scan chains, about 68,000 placed cells and 15 SRAM macros.
+scan chains, with 60,659 placed cells and 15 SRAM macros in the layout of
+record (run 15).
 
 <img src="runs/layout.png" width="260" alt="routed layout of mse">
 
-The picture is the routed, scanned layout (`make picture`), with the tracker
-macros along the north edge, the request-body macros in the middle and the
-FIFO macros in the east strip.
+The picture is the routed, scanned layout of run 15 (`make picture`), with
+the tracker macros along the north edge, the request-body macros in the
+middle and the FIFO macros in the east strip.
 
 ## Status
 
-The block is **not signed off**. The last whole run of the sign-off command,
-on the scanned layout of commit 5ae83f4, gave SIGNOFF FAIL: 23 checks pass,
-among them setup and hold in all three modes at every corner, clocks, static
-drop, DRC and LVS. What fails is the constraints of the scan paths (two
-items), listed with their figures and causes in `signoff/pending`; three more
-items of that run were closed after it, as `runs/signoff_final.rst` says. The
-outline has since been derived again from the scanned netlist, which meets
-the starting utilization of 54%; that layout (run 11) has passed sign-off's
-slack and electrical checks, and its whole run is the next step.
+The block is **not signed off**, because one own check misses its target by
+under a picosecond. Release 1.0 is commit 3f2b2dd (`runs/release.rst`). In a
+clean clone of that commit, `make signoff` rebuilt the layout of record (run
+15) byte for byte, and the sign-off command gave **SIGNOFF PASS** (29 checks,
+run 17, `runs/signoff_release.rst`), with setup and hold met in all three
+modes at SS, TT and FF, the die within its 30,030 um2 goal, every crossing
+bounded, static drop, DRC and LVS clean. Every own check passed except the
+lclk phase at the link mux output from the routed timing: 499.37 ps at SS
+and 499.53 ps at FF against 500 ps. The two phases of a period add up to
+1000 ps, so both reach 500 ps only if the mux's rise and fall delays are
+equal at each corner; the item stands in `signoff/pending` with its cause.
+The rate-switch simulation gives no phase under 500 ps, and no request is
+lost or duplicated on the RTL or on the netlists.
 
-**RTL freeze.** The RTL is frozen at 72 pending entries, with the outline
+**RTL freeze.** The RTL was frozen at 72 pending entries, with the outline
 derived from it: a die of 137.808 x 217.890 um (30,027 um2) and a core of
-133.488 x 213.570 um at 54% starting utilization. Later RTL changes need a
-reason from a report, a review or a failing test.
+133.488 x 213.570 um at 54% starting utilization. One change was made after
+the freeze: the link clock mux took NAND2 gates into a NAND3 output in place
+of AND2 gates into an OR3 (commit 4f586b5), because the OR3 output fell about
+35 ps later than it rose and cut the full-rate low phase of lclk to 464 ps
+on the routed layout (`runs/layout_clocks.rst`). A review of the
+architecture changes made after the plan review found five faults in the
+specifications; each was met by the specifications, with the RTL unchanged
+(design review document, section 3).
 
 ## Targets and measured results
 
-Each figure names the run that measured it and the commit of the sources. Runs
-are described in `runs/`, and `runs/runs.rst` holds the table of layout runs.
-
-Setup and hold are sign-off's, on the final scanned layout of layout run 9
-(whole sign-off of commit 5ae83f4, `runs/signoff_final.rst`), unless a row
-says otherwise. Run 11 is the layout of the current outline (commit f7d6192,
-`runs/outline.rst`).
+Each figure names the run that measured it and the commit of the sources.
+Runs are described in `runs/`, and `runs/runs.rst` holds the table of layout
+runs. Run 17 is release 1.0: `make signoff` in a clean clone of commit 3f2b2dd,
+whose layout is that of run 15. Own checks at FF were run on run 15 in the
+working build, whose final DEF is byte for byte the one of run 17.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, func_full and func_half, SS with 5% OCV | >= 0 | +44.5 ps (run 11: +74.6 ps) | whole run, 5ae83f4 | met |
-| Setup, scan_shift, SS | >= 0 | +858.5 ps | whole run, 5ae83f4 | met |
-| Hold, every mode, FF (and SS) | >= 0 | +11.6 ps at FF, +37.9 ps at SS (run 11: +6.1 ps at FF) | whole run, 5ae83f4 | met |
-| Setup uncertainty 3% of each period, hold 8 ps | in every mode | as specified in the SDC; sdc check passes | whole run, 5ae83f4 | met |
-| Clock skew per domain | <= 80 ps | fab_clk 29.4, lclk 2.9, reg_clk 1.8 ps (sign-off 33.4 ps) | own check and whole run, 5ae83f4 | met |
-| Insertion delay, fab_clk and lclk | <= 350 ps | fab_clk 309 ps, lclk 172 ps | own check, 5ae83f4 | met |
-| SLVT share | <= 25% | 0% of 62,484 cells | own check, 5ae83f4 | met |
-| Starting utilization | 54% | 54.20% (run 9: 57.91%) | own check, run 11, f7d6192 | met on run 11 |
-| Outline height / width | 1.6 | 1.5999 | own check, run 11, f7d6192 | met on run 11 |
-| Signals M1 to M7, power M8 and M9 | layers | routing check passes; supply straps on M8 and M9, pins on M9 | whole run and own check, 5ae83f4 | met |
-| Static IR drop per rail | <= 3% | VDD 1.39%, VSS 1.69% | whole run, 5ae83f4 | met |
-| Ten rate switches: lclk phase | >= 500 ps | shortest 0.500 ns over 10 switches | own check `make lclk-phase`, 13d72f2 | met |
-| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes | whole run, 5ae83f4 | met |
-| Throughput | 1000 per 1000 cycles | 1000 | bench test=workload, whole run | met |
-| Placed cells | about 48,000 | 62,484 (53,732 synthesized at 72 entries) | whole run, 5ae83f4 | planned size corrected, see design specification section 10 |
-| Timing constraints complete | every crossing bounded, no idle exception | scan paths into scan-input pins unbounded in func modes; 3 exceptions match nothing | whole run, 5ae83f4 | open |
-| Mutants | 85% all, 70% control | 86.7% (26 of 30), 70% (14 of 20) | bench and mutants only, 27d85ac | met |
-| Coverage | 90% lines and branches | 99.8%, 97.5% | whole run, 5ae83f4 | met |
-| DRC, LVS | clean | 0 violations, pass | whole run, 5ae83f4 | met |
-| Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | own check `make scan-sim`, 5ae83f4 | met |
-| No unknown control output after reset | none | none in 400 cycles | own check `make xprop`, 13d72f2 | met |
-| Equivalence of the placed netlist with the RTL | proved | equivalent (exit 0) | `make eqcheck`, 86e0b7a | met |
+| Setup, func_full and func_half, SS with 5% OCV | >= 0 | +54.6 ps | run 17, 3f2b2dd | met |
+| Setup, scan_shift, SS | >= 0 | +864.0 ps | run 17, 3f2b2dd | met |
+| Hold, every mode, at FF (and SS, TT) | >= 0 | +6.3 ps at FF in scan_shift (scan_in[6] to its chain's first flip-flop); +11.5 ps at FF in func_full and func_half, at a memory input (estimate) | run 17, 3f2b2dd | met |
+| Setup uncertainty 3% of each period, hold 8 ps | in every mode | as specified in the SDC; sdc check passes | run 17, 3f2b2dd | met |
+| Clock skew per domain | <= 80 ps | SS: fab_clk 32.4, lclk 3.8, reg_clk 2.1 ps (run 17); FF: 25.6, 3.1, 1.4 ps (run 15) | own check `make check-clock-tree`, 3f2b2dd and 1207e81 | met |
+| Insertion delay, fab_clk and lclk | <= 350 ps | latest register at SS: fab_clk 296.6 ps, lclk 174.8 ps | own check, run 17, 3f2b2dd | met |
+| SLVT share | <= 25% | 0% of 60,659 cells | own check, run 17, 3f2b2dd | met |
+| Starting utilization | 54% | 54.15% | own check, run 17, 3f2b2dd | met |
+| Outline height / width | 1.6 | 1.5999 | own check, run 17, 3f2b2dd | met |
+| Die area (goal at RTL freeze) | <= 30,030 um2 | 30,027 um2 | run 17, 3f2b2dd | met |
+| Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | run 17 and own check, 3f2b2dd | met |
+| Static IR drop per rail | <= 3% | VDD 1.68%, VSS 1.34% | run 17, 3f2b2dd | met |
+| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 10 switches | own check `make lclk-phase`, run 17, 3f2b2dd | met |
+| Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.37 ps (high, SS), 499.53 ps (low, FF); half rate 997.09 ps | own check `make lclk-phase-layout`, run 17, 3f2b2dd | open, in `signoff/pending` |
+| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists | run 17, 3f2b2dd | met |
+| Throughput | 1000 per 1000 cycles | 1000 | bench test=workload, run 17 | met |
+| Placed cells | about 48,000 | 60,659 placed (53,785 synthesized at 72 entries) | run 17, 3f2b2dd | planned size corrected, see design specification section 10 |
+| Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | run 17, 3f2b2dd | met |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 85% (17 of 20) | run 17, 3f2b2dd | met |
+| Coverage | 90% lines and branches | 99.8%, 97.5% | run 17, 3f2b2dd | met |
+| DRC, LVS | clean | 0 violations, pass | run 17, 3f2b2dd | met |
+| Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | own check `make scan-sim`, run 17, 3f2b2dd | met |
+| No unknown control output after reset | none | none in 400 cycles | own check `make xprop`, run 17, 3f2b2dd | met |
+| Equivalence of the placed netlist with the RTL | proved | equivalent (exit 0) | `make equiv` in CI, clean clone of 79b332f | met |
+| Power (workload, TT) | none given | 48.8 mW, of which 26.6 mW in the memories | run 17, 3f2b2dd | reported |
 
 The block is flat, so sign-off's own timing is its flat timing.
+
+## Hand-off
+
+`make handoff` builds the hand-off views from the flow's final results: the
+GDS, the LEF abstract, nine Liberty views (func_full, func_half and
+scan_shift at SS, TT and FF), the netlist, the SPEF and three self-contained
+mode SDCs. It reads each view back against the netlist's ports and the GDS
+top cell, and each SDC alone on the hand-off netlist and SPEF. `make
+handoff-compare` times one arc of each interface from the views against the
+flat block. The integration notes in `doc/integration.rst` are the datasheet
+for the integrator, and `runs/handoff.rst` records the views of run 15.
 
 ## Build and test
 
@@ -85,18 +108,22 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks beside the flow through global placement, the placed-design checks,
 the equivalence check of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF, and the project's own checks on
-their bad inputs. `make signoff` rebuilds every stage from a clean checkout
-to GDS and runs the whole sign-off and every own check. Other targets: `make
-bench`, `make bench-four-state`, `make model` (protocol models, outside CI),
-`make gds`, `make timing`, `make owncheck`, `make scan-sim`, `make xprop`,
-`make lclk-phase`, `make eqcheck`.
+their bad inputs. `.ci/run` gives each run a new, empty build folder. A run took 16 min 37 s on this machine (clean clone of commit 79b332f).
+
+`make signoff` rebuilds every stage from a clean checkout to GDS and runs the
+whole sign-off and every own check, at 8 threads, at which the layout
+repeats exactly. Other targets: `make bench`, `make bench-four-state`, `make
+model` (protocol models, outside CI), `make gds`, `make timing`, `make
+owncheck`, `make scan-sim`, `make xprop`, `make lclk-phase`, `make
+lclk-phase-layout`, `make equiv`, `make handoff`, `make handoff-compare`,
+`make power-sources`.
 
 The project needs these installed tools:
 
 - the sign-off command `signoff`, configured in `signoff/`, which is the
   project's sign-off;
 - OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`), OpenROAD,
-  Verilator and Python 3;
+  Verilator and Python 3 with the klayout module;
 - the synthesis, layout, simulation and equivalence tools, whose versions and
   steps are listed in `tools/README.rst`;
 - the Debian packages `rumur` (for `make model`) and `imagemagick` (for `make
@@ -110,6 +137,6 @@ The documents in `doc/` are the interface specification (ports, transfers,
 registers, resets; what the bench verifies), the design specification (units,
 pipeline, memories, clocks and resets, test, power, sizing), the
 implementation document (floorplan, pins, power grid, clock trees,
-constraints, scan), the design review (findings and the runs that cover
-them) and the protocol models (what the two Murphi models check and the
-counterexamples they found).
+constraints, scan, hand-off views), the integration notes, the design review
+(findings and the runs that cover them) and the protocol models (what the two
+Murphi models check and the counterexamples they found).
