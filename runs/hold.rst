@@ -53,7 +53,7 @@ database. Cells are those of the final netlist. Hold slack is sign-off's
 worst at the fast corner, in the mode named.
 
 =======================================  ============  ============  ============
-Figure                                   Run 11        Run 13        Run 14
+Figure                                   Run 11        Run 13        Run 15
 =======================================  ============  ============  ============
 Hold buffers after the tree              3,623         1,103         1,132
 Hold buffers at global routing           1,354         614           603
@@ -63,15 +63,19 @@ Hold buffers in the final database       4,977         1,717         1,735
   driving memory inputs                  531           203           108
   driving other cells                    594           264           226
 Cells in the final netlist               63,986        60,680        60,659
-Worst hold at FF                         +6.1 ps       +13.7 ps      see below
-  path                                   scan_in[6]    fab_clk to
-                                         to an SI pin  fab_clk, D
+Worst hold at FF                         +6.1 ps       +13.7 ps      +6.3 ps
+  path                                   scan_in[6]    fab_clk to    scan_in[6]
+                                         to an SI pin  fab_clk, D    to an SI pin
 =======================================  ============  ============  ============
 
-Run 14 differs from run 13 only in the link clock mux, whose gates became
-NAND cells (section 2 of the layout clock record). Its sign-off figures are
-those of the layout of record in ``signoff_release.rst``.
+Run 15, the layout of record, differs from run 13 in the link clock mux,
+whose gates became NAND cells (layout clock record, section 2), and in the
+scan constraints. Its sign-off figures are in ``signoff_release.rst``. Its
+worst hold is again the path from ``scan_in[6]`` into the first flip-flop of
+its chain in scan_shift, through three hold buffers, with 6.3 ps to spare.
+In the functional modes the worst hold is +11.5 ps, at a memory input.
 
 The largest class left is the functional D pins, about 800 buffers on short
 paths between registers of one tree. It was not worked on further, because
-the worst hold slack is now on such a path with 13.7 ps to spare.
+every hold slack is positive and the count of the whole class is under a
+fifth of the buffers that the scan links took before.
