@@ -2,9 +2,9 @@
 .. signoff_release.rst: whole sign-off of the layout of record
 .. ==============================================================================
 
-=================================================
+==================================================
 Run record: whole sign-off of the layout of record
-=================================================
+==================================================
 
 1. What was run
 ===============

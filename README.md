@@ -28,13 +28,14 @@ The block is **not signed off**, because one own check misses its target by
 under a picosecond. Release 1.0 is commit 3f2b2dd (`runs/release.rst`). In a
 clean clone of that commit, `make signoff` rebuilt the layout of record (run
 15) byte for byte, and the sign-off command gave **SIGNOFF PASS** (29 checks,
-run 17, `runs/signoff_release.rst`), with setup and hold met in all three
-modes at SS, TT and FF, the die within its 30,030 um2 goal, every crossing
-bounded, static drop, DRC and LVS clean. Every own check passed except the
+run 17, `runs/signoff_release.rst`), as did `signoff run --release`. Setup
+and hold are met in all three modes at SS, TT and FF, the die is within its
+30,030 um2 goal, every crossing is bounded, and static drop, DRC and LVS are
+clean. Every own check passed except the
 lclk phase at the link mux output from the routed timing: 499.37 ps at SS
 and 499.53 ps at FF against 500 ps. The two phases of a period add up to
 1000 ps, so both reach 500 ps only if the mux's rise and fall delays are
-equal at each corner; the item stands in `signoff/pending` with its cause.
+equal at each corner. The item stands in `signoff/pending` with its cause.
 The rate-switch simulation gives no phase under 500 ps, and no request is
 lost or duplicated on the RTL or on the netlists.
 
