@@ -670,8 +670,10 @@ before the scan_clk edge at the block's mean register arrival.
 ``make handoff`` collects the views of the routed and scanned block in the
 folder handoff of the build folder. It reads the flow's final results and
 never rebuilds them, and it ends with a check that reads the views back
-(implementation document, sections Views and Checks). The views are listed
-below.
+(implementation document, sections Views and Checks). Release 1.0 (commit
+3f2b2dd) rebuilt the layout of run 15 byte for byte in a clean clone, and
+its views were made and checked there (run record Release 1.0). The views
+are listed below.
 
 ===========  ================================  ==============================  ==========================================
 View         File                              Modes and corners               Made by
