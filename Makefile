@@ -376,19 +376,20 @@ signoff-views:
 owncheck: $(OWN_CHECKS)
 
 # skew per domain and insertion delay, from the registers' clock pins of the
-# final layout at one corner (CLOCK_CORNER, slow unless given), in both
-# functional modes
+# final layout at one corner (CLOCK_CORNER, slow unless given), in each
+# mode, scan_clk per tree
 CLOCK_CORNER ?= SS
 check-clock-tree:
 	@mkdir -p $(OWNCHECK)
-	@for mode in func_full func_half; do \
+	@for mode in func_full func_half scan_shift; do \
 	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef \
 	  LIBS="$(call owncheck_libs,$(CLOCK_CORNER))" ARRIVALS=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.tsv \
 	  $(call layout_tcl,scripts/clock_arrivals.tcl,$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.log) \
 	  || { tail -5 $(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.log; exit 1; }; \
 	done
 	python3 scripts/check_clock_tree.py --corner $(CLOCK_CORNER) \
-	  func_full=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_func_full.tsv func_half=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_func_half.tsv
+	  func_full=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_func_full.tsv func_half=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_func_half.tsv \
+	  scan_shift=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_scan_shift.tsv
 
 # lclk phases at the link mux output and after the tree, with the pulse width
 # checks of its registers, at both corners in both functional modes
@@ -449,6 +450,11 @@ test-owncheck:
 	! python3 scripts/check_clock_tree.py func_full=tests/cases/clock_arrivals_bad.tsv > $(OWNCHECK)/clock_tree_bad.log
 	grep -q 'FAIL func_full: fab_clk skew 109.5 ps, over 80' $(OWNCHECK)/clock_tree_bad.log
 	grep -q 'FAIL func_full: fab_clk insertion delay 371.9 ps, over 350' $(OWNCHECK)/clock_tree_bad.log
+	! python3 scripts/check_clock_tree.py func_full=tests/cases/clock_arrivals_bad.tsv \
+	  scan_shift=tests/cases/clock_arrivals_scan_bad.tsv > $(OWNCHECK)/clock_tree_scan_bad.log
+	grep -q 'FAIL scan_shift: scan_clk skew 103.4 ps on the link tree, over 80' $(OWNCHECK)/clock_tree_scan_bad.log
+	grep -q 'FAIL scan_shift: u_front/data_q.1./CLK carries fab_clk, not scan_clk' $(OWNCHECK)/clock_tree_scan_bad.log
+	grep -q 'FAIL scan_shift: no register on the register tree' $(OWNCHECK)/clock_tree_scan_bad.log
 	! python3 scripts/check_slvt.py tests/cases/slvt_bad.v > $(OWNCHECK)/slvt_bad.log
 	grep -q 'FAIL SLVT share 50.0%, over 25%' $(OWNCHECK)/slvt_bad.log
 	! python3 scripts/check_outline.py --def tests/cases/outline_bad.def --lef $(OWNCHECK_LEFS) > $(OWNCHECK)/outline_bad.log
@@ -457,7 +463,7 @@ test-owncheck:
 	! python3 scripts/check_supply_layers.py --def tests/cases/supply_bad.def > $(OWNCHECK)/supply_bad.log
 	grep -q 'FAIL VSS: no vertical strap on M9' $(OWNCHECK)/supply_bad.log
 	grep -q 'FAIL VSS: pin VSS on M7, planned M9 only' $(OWNCHECK)/supply_bad.log
-	! python3 scripts/power_sources.py --def tests/cases/supply_bad.def --out signoff/power.toml --check > $(OWNCHECK)/power_bad.log
+	! python3 scripts/power_sources.py --def tests/cases/supply_bad.def --out signoff/power.toml --check > $(OWNCHECK)/power_bad.log 2>&1
 	grep -q 'no M9 strap of VSS' $(OWNCHECK)/power_bad.log
 	@echo "owncheck: every bad input failed as it must"
 
@@ -588,7 +594,7 @@ ci:
 	$(MAKE) --no-print-directory equiv THREADS=4 && \
 	$(MAKE) --no-print-directory signoff-views && \
 	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
-	$(MAKE) --no-print-directory test-check-floorplan test-xprop test-lclk-phase test-ref-model; \
+	$(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
 	test $$steps -eq 0 -a $$function -eq 0
 	@echo "ci: 1 passed, 0 failed"

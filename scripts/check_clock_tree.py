@@ -14,6 +14,11 @@ DOMAINS = {
     "func_half": ["fab_clk", "lnk_clk_h", "reg_clk"],
 }
 
+# In scan shift scan_clk drives all three trees, and the chains cross between
+# them through lockup latches, so its skew is judged on each tree. A register's
+# tree is the functional clock that it carries in func_full.
+TREES = {"fab_clk": "core tree", "lnk_clk_f": "link tree", "reg_clk": "register tree"}
+
 
 def read_arrivals(path):
     rows = []
@@ -27,6 +32,57 @@ def read_arrivals(path):
         pin, master, clocks, arrival = fields
         rows.append((pin, master, [c for c in clocks.split(",") if c], float(arrival)))
     return rows
+
+
+def tree_registers(path):
+    registers = {}
+    skipped = 0
+    for pin, master, clocks, arrival in read_arrivals(path):
+        # Memories are not registers here, and the clock-mux select flip-flops
+        # sit on the raw sources ahead of the trees, with no data path into them.
+        if "_ASAP7_75t_" not in master or "_clk_mux/" in pin:
+            skipped += 1
+            continue
+        registers[pin] = (clocks, arrival)
+    return registers, skipped
+
+
+def check_scan(corner, path, functional_path):
+    faults = []
+    lines = []
+    trees = {}
+    functional, _ = tree_registers(functional_path)
+    registers, skipped = tree_registers(path)
+    if set(registers) != set(functional):
+        faults.append(f"scan_shift: {len(set(registers) ^ set(functional))} registers not in both modes")
+    for pin, (clocks, arrival) in sorted(registers.items()):
+        if clocks != ["scan_clk"]:
+            faults.append(f"scan_shift: {pin} carries {','.join(clocks) or 'none'}, not scan_clk")
+            continue
+        functional_clocks = functional.get(pin, ([], 0.0))[0]
+        if len(functional_clocks) != 1 or functional_clocks[0] not in TREES:
+            faults.append(f"scan_shift: {pin} is on no tree in func_full")
+            continue
+        trees.setdefault(TREES[functional_clocks[0]], []).append(arrival)
+
+    for tree in TREES.values():
+        arrivals = trees.get(tree)
+        if not arrivals:
+            faults.append(f"scan_shift: no register on the {tree}")
+            continue
+        skew = max(arrivals) - min(arrivals)
+        mean = sum(arrivals) / len(arrivals)
+        lines.append(f"{corner} scan_shift scan_clk   {len(arrivals):6d} registers  "
+                     f"arrival {min(arrivals):6.1f} to {max(arrivals):6.1f} ps  mean {mean:6.1f} ps  "
+                     f"skew {skew:5.1f} ps on the {tree}")
+        if skew > SKEW_MAX_PS:
+            faults.append(f"scan_shift: scan_clk skew {skew:.1f} ps on the {tree}, over {SKEW_MAX_PS:.0f}")
+    if trees:
+        every = [arrival for arrivals in trees.values() for arrival in arrivals]
+        lines.append(f"{corner} scan_shift scan_clk   spread {max(every) - min(every):5.1f} ps across the trees, "
+                     f"taken by the lockup latches")
+    lines.append(f"{corner} scan_shift {skipped} clock pins of memories and clock-mux selects left out")
+    return faults, lines
 
 
 def check(mode, corner, path):
@@ -72,12 +128,17 @@ def main():
     parser.add_argument("arrivals", nargs="+", help="MODE=FILE, from clock_arrivals.tcl")
     args = parser.parse_args()
     faults = []
-    for item in args.arrivals:
-        mode, _, path = item.partition("=")
+    files = dict(item.partition("=")[::2] for item in args.arrivals)
+    for mode, path in files.items():
         try:
-            if mode not in DOMAINS:
+            if mode == "scan_shift":
+                if "func_full" not in files:
+                    raise ValueError("scan_shift needs the func_full arrivals to place registers on trees")
+                mode_faults, lines = check_scan(args.corner, path, files["func_full"])
+            elif mode not in DOMAINS:
                 raise ValueError(f"unknown mode '{mode}'")
-            mode_faults, lines = check(mode, args.corner, path)
+            else:
+                mode_faults, lines = check(mode, args.corner, path)
         except (OSError, ValueError) as error:
             mode_faults, lines = [f"{mode}: can't judge: {error}"], []
         faults += mode_faults
