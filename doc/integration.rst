@@ -271,17 +271,25 @@ link      lnk_clk_h  SS      430        173.5      171.0      174.7      3.8
 link      lnk_clk_h  FF      430        99.0       97.3       100.3      3.1
 register  reg_clk    SS      101        120.3      119.6      121.7      2.1
 register  reg_clk    FF      101        67.4       67.0       68.4       1.4
+core      scan_clk   SS      12,825     366.7      351.3      383.7      32.4
+core      scan_clk   FF      12,825     214.3      200.4      226.0      25.6
+link      scan_clk   SS      430        361.7      359.1      362.9      3.8
+link      scan_clk   FF      430        217.8      216.0      219.1      3.1
+register  scan_clk   SS      101        343.5      342.8      344.9      2.1
+register  scan_clk   FF      101        206.3      205.9      207.3      1.4
 ========  =========  ======  =========  =========  =========  =========  =========
 
 All three trees are within the specification's limits of 350 ps insertion and
 80 ps skew at both corners (implementation document, section Clock trees). The
 flow writes one SPEF, so the FF figures are those of the fast cells on the
-same wires as at SS, without a minimum-RC extraction. The trees were not
-measured with scan_clk in scan_shift, so the scan_clk insertion and skew are
-not yet measured at SS or FF. Sign-off's clock check gives only the mean
-scan_clk arrival at the registers in scan_shift, 342.0 ps at SS and
-201.2 ps at FF, from which no port register lies more than 20.5 ps at SS
-and 7.4 ps at FF (whole sign-off of run 15).
+same wires as at SS, without a minimum-RC extraction. In scan_shift
+scan_clk reaches all three trees, and its arrivals spread over 40.9 ps at SS
+and 25.6 ps at FF across them, which the lockup latches of the chains take
+(section 6). The specification sets no insertion limit on scan_clk.
+Sign-off's clock check gives the mean scan_clk arrival at the port
+registers in scan_shift, 342.0 ps at SS and 201.2 ps at FF, from which no
+port register lies more than 20.5 ps at SS and 7.4 ps at FF (whole sign-off
+of run 15).
 
 2.5 lclk phases
 ---------------
@@ -781,13 +789,10 @@ The views carry the caveats below.
 8. Left to the parent
 =====================
 
-The block is not signed off. The whole sign-off of run 15, the layout of
-record, passed 28 checks and failed one, the record check, whose recorded
-die and core area, wire length and counts of exceptions and excepted
-endpoints are still those of the layout of run 9 on the earlier outline. Of
-the project's own checks run with it, the lclk phase of the layout failed
-(section 2.5). What was not checked at block level, and what the parent
-takes on, is listed below.
+The block is not signed off. The whole sign-off of release 1.0 (run 17, the
+layout of run 15) gave SIGNOFF PASS, and of the project's own checks run
+with it only the lclk phase of the layout failed (section 2.5). What was
+not checked at block level, and what the parent takes on, is listed below.
 
 =========================  =============================================  =============================================
 Item                       At block level                                 For the parent
@@ -815,12 +820,9 @@ lclk phase                 At full rate the high phase at the mux         Keep t
                            499.53 ps at FF, under the specification's     margin with these figures.
                            500 ps, and the least low phase at the
                            registers is 497.39 ps (section 2.5).
-Clock figures              The insertion and skew of scan_clk in          Balance scan_clk to the mean arrival of
-                           scan_shift and the phases of the layout        section 2.4, or measure the tree.
-                           during a rate switch were not measured, and
-                           sign-off gives only the mean scan_clk
-                           arrival (section 2.4). Duty-cycle error and
-                           jitter were not analysed.
+Clock figures              The phases of the layout during a rate         Balance scan_clk to the arrivals of
+                           switch were not measured. Duty-cycle error     section 2.4.
+                           and jitter were not analysed.
 Memories                   Typical views only, so each figure through     Take those figures as estimates, and supply
                            a memory is an estimate. No layout, and        the memories' layout and power.
                            placeholder power tables in the kit's views.

@@ -243,6 +243,28 @@ cause was not looked into. Every tree is within the limits of 350 ps
 insertion and 80 ps skew at both corners, and the clock-tree check passed at
 each.
 
+In scan_shift scan_clk drives all three trees, and the chains cross between
+them through lockup latches, so the check judges its skew on each tree. A
+register is placed on the tree of the clock it carries in func_full. The
+figures of run 15 are listed below.
+
+========  ======  =========  =========  =========  =========  =========
+Tree      Corner  Registers  Mean (ps)  Min (ps)   Max (ps)   Skew (ps)
+========  ======  =========  =========  =========  =========  =========
+core      SS      12,825     366.7      351.3      383.7      32.4
+core      FF      12,825     214.3      200.4      226.0      25.6
+link      SS      430        361.7      359.1      362.9      3.8
+link      FF      430        217.8      216.0      219.1      3.1
+register  SS      101        343.5      342.8      344.9      2.1
+register  FF      101        206.3      205.9      207.3      1.4
+========  ======  =========  =========  =========  =========  =========
+
+The skew of each tree is the same as with its functional clock, and the
+arrivals are later by the way from the scan_clk pin to the three muxes
+(87.1 ps at SS on the core tree). Across the trees the arrivals spread over
+40.9 ps at SS and 25.6 ps at FF. The specification gives no insertion limit
+for scan_clk.
+
 4. Commands
 ===========
 
@@ -254,6 +276,15 @@ folder is the default of ``BUILD``.
    make check-clock-tree OWNCHECK=build/owncheck_ss CLOCK_CORNER=SS
    make check-clock-tree OWNCHECK=build/owncheck_ff CLOCK_CORNER=FF
    make lclk-phase-layout
+
+The scan_clk figures come from the same check at commit 3e14121, which added
+scan_shift, with ``THREADS=4`` and the default ``OWNCHECK``. It passed at
+both corners, and failed as it must on its bad input
+(``tests/cases/clock_arrivals_scan_bad.tsv``, in ``make test-owncheck``)::
+
+   check_clock_tree: SS scan_shift scan_clk    12825 registers  arrival  351.3 to  383.7 ps  mean  366.7 ps  skew  32.4 ps on the core tree
+   check_clock_tree: SS scan_shift scan_clk   spread  40.9 ps across the trees, taken by the lockup latches
+   check_clock_tree: FAIL scan_shift: scan_clk skew 103.4 ps on the link tree, over 80
 
 The phase sessions run ``scripts/lclk_phase_layout.tcl`` on two threads, and
 ``scripts/check_lclk_phase.py`` judges their reports, which are written to
@@ -287,7 +318,8 @@ before its pulse width section could not be judged.
 - These are steady-state figures. During a rate switch only the RTL was
   simulated (``make lclk-phase``, run with the whole sign-off of run 15),
   and it gave no phase under 0.500 ns over ten switches.
-- scan_shift, where scan_clk drives the link mux, was not measured.
+- The lclk phases in scan_shift, where scan_clk drives the link mux, were not
+  measured.
 - The FF figures use the wires of the only SPEF, not minimum RC.
 - The pulse width checks of the memories' clock pins are read by neither
   check.
