@@ -306,12 +306,13 @@ test-handoff-check:
 	! grep -q '^handoff_check: PASS' $(HANDOFF_BAD)/check.log
 	@echo "handoff-check: bad LEF pin, missing Liberty pin, slow fast view, missing budget, unknown pin and sourced files found as they must be"
 
-# Timing views against the block's flat timing, port by port, at the slow
-# and fast corners: one arc of each interface, as the view gives it alone and
-# at a top with the mode's derates and uncertainty
+# Timing views against the block's flat timing, port by port, at each
+# corner: a data bit and the handshakes of each interface, as the view gives
+# them alone and at a top with the mode's derates and uncertainty
 HANDOFF_COMPARE         := $(HANDOFF)/compare
-HANDOFF_COMPARE_PORTS   := req_data[0] prb_txn_id[0] rel_valid lnk_flit[0] lnk_credit_count[0] reg_wdata[0] reg_rdata[0]
-HANDOFF_COMPARE_CORNERS := SS FF
+HANDOFF_COMPARE_PORTS   := req_valid req_data[0] req_ready prb_valid prb_txn_id[0] rel_valid lnk_flit_valid lnk_flit[0] \
+                           lnk_credit_count[0] lnk_hdr_valid lnk_hdr[0] lnk_rate_ack reg_req reg_wdata[0] reg_ack reg_rdata[0]
+HANDOFF_COMPARE_CORNERS := SS TT FF
 
 # $(call handoff_timing,SOURCE,MODE,CORNER): port paths of the flat block
 # (flat), of a view alone (view) or of a view at a top (top)
@@ -347,7 +348,7 @@ OWNCHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
 # the project's simulation checks, run after the command
 SIGNOFF_SIM_CHECKS := xprop scan-sim lclk-phase
-OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers check-power-sources lclk-phase-layout
+OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers check-power-sources lclk-phase-layout clock-mux-gating
 
 .PHONY: signoff signoff-run signoff-views power-sources owncheck test-owncheck $(OWN_CHECKS)
 
@@ -425,6 +426,34 @@ test-lclk-phase-layout:
 	grep -q "FAIL can't judge: .*no section pulse_width, end" $(PHASE_OUT)/bad/cut.log
 	@echo "lclk-phase-layout: short duty cycle and cut report failed as they must"
 
+# enables of every clock mux against their own source at the gate, with the
+# selects released, at both corners
+GATING_OUT ?= build/owncheck_clock/gating
+
+# $(call gating_report,CORNER,SDC,DIR): one session a corner
+gating_report = MODE=func_full CORNER=$(1) MODE_SDC=$(2) STAGE_ODB=$(FINAL).odb \
+                STAGE_SPEF=$(FINAL).spef THREADS=2 LIBS="$(call owncheck_libs,$(1))" \
+                GATING_REPORT=$(3)/func_full_$(1).tsv \
+                $(call layout_tcl,scripts/clock_mux_gating.tcl,$(3)/func_full_$(1).log) \
+                || { tail -5 $(3)/func_full_$(1).log; exit 1; }
+
+.PHONY: clock-mux-gating test-clock-mux-gating
+clock-mux-gating:
+	@mkdir -p $(GATING_OUT)
+	@$(foreach corner,$(PHASE_CORNERS),$(call gating_report,$(corner),constraints/func_full.sdc,$(GATING_OUT)) &&) true
+	python3 scripts/check_clock_mux_gating.py $(foreach corner,$(PHASE_CORNERS),$(GATING_OUT)/func_full_$(corner).tsv)
+
+# The check must fail on the layout when a gating hold margin of 300 ps is
+# asked of the full-rate gate, more than its slack at SS.
+test-clock-mux-gating:
+	@mkdir -p $(GATING_OUT)/bad
+	{ cat constraints/func_full.sdc; echo 'set_clock_gating_check -hold 300 [get_cells u_link_clk_mux/u_gate0]'; } \
+	  > $(GATING_OUT)/bad/func_full.sdc
+	$(call gating_report,SS,$(GATING_OUT)/bad/func_full.sdc,$(GATING_OUT)/bad)
+	! python3 scripts/check_clock_mux_gating.py $(GATING_OUT)/bad/func_full_SS.tsv > $(GATING_OUT)/bad/margin.log
+	grep -E "FAIL func_full SS: u_link_clk_mux/u_gate0 hold of the enable's (rise|fall): slack -" $(GATING_OUT)/bad/margin.log
+	@echo "clock-mux-gating: hold margin over the slack failed as it must"
+
 check-slvt:
 	python3 scripts/check_slvt.py $(FINAL).v
 
@@ -455,6 +484,13 @@ test-owncheck:
 	grep -q 'FAIL scan_shift: scan_clk skew 103.4 ps on the link tree, over 80' $(OWNCHECK)/clock_tree_scan_bad.log
 	grep -q 'FAIL scan_shift: u_front/data_q.1./CLK carries fab_clk, not scan_clk' $(OWNCHECK)/clock_tree_scan_bad.log
 	grep -q 'FAIL scan_shift: no register on the register tree' $(OWNCHECK)/clock_tree_scan_bad.log
+	! python3 scripts/check_clock_mux_gating.py tests/cases/clock_mux_gating_bad.tsv > $(OWNCHECK)/gating_bad.log
+	grep -q "FAIL func_full SS: u_link_clk_mux/u_gate1 hold of the enable's fall: slack -12.40 ps" $(OWNCHECK)/gating_bad.log
+	grep -q "FAIL func_full SS: u_link_clk_mux/u_gate2 setup of the enable's rise: 0 paths, planned 1" $(OWNCHECK)/gating_bad.log
+	grep -q "FAIL func_full SS: u_reg_clk_mux/u_gate1 setup of the enable's rise on reg_clk, planned scan_clk" $(OWNCHECK)/gating_bad.log
+	head -n -1 tests/cases/clock_mux_gating_bad.tsv > $(OWNCHECK)/gating_cut.tsv
+	! python3 scripts/check_clock_mux_gating.py $(OWNCHECK)/gating_cut.tsv > $(OWNCHECK)/gating_cut.log
+	grep -q "FAIL can't judge: .*gating_cut.tsv: no end line" $(OWNCHECK)/gating_cut.log
 	! python3 scripts/check_slvt.py tests/cases/slvt_bad.v > $(OWNCHECK)/slvt_bad.log
 	grep -q 'FAIL SLVT share 50.0%, over 25%' $(OWNCHECK)/slvt_bad.log
 	! python3 scripts/check_outline.py --def tests/cases/outline_bad.def --lef $(OWNCHECK_LEFS) > $(OWNCHECK)/outline_bad.log

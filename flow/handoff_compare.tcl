@@ -69,20 +69,23 @@ if {$source eq "top"} {
 # Port paths
 # ------------------------------------------------------------------------------
 
-# Inputs: setup at the slow corner and hold at the fast one; outputs: the
-# latest clock-to-output at the slow corner and the earliest at the fast one.
-set side [expr {$::env(CORNER) eq "FF" ? "min" : "max"}]
+# Inputs: setup on the max side and hold on the min side; outputs: the latest
+# and the earliest clock-to-output. The slow corner gives the max side, the
+# fast one the min side, and the typical one both.
+set sides [dict get {SS max FF min TT {max min}} $::env(CORNER)]
 set out [open $::env(OUT_REPORT) w]
 foreach name $::env(PORTS) {
   set port [get_ports $name]
   set direction [get_property $port direction]
-  if {$direction eq "input"} {
-    with_output_to_variable report [list report_checks -path_delay $side -from $port -format full_clock_expanded -digits 3]
-  } else {
-    with_output_to_variable report [list report_checks -path_delay $side -to $port -format full_clock_expanded -digits 3]
+  foreach side $sides {
+    if {$direction eq "input"} {
+      with_output_to_variable report [list report_checks -path_delay $side -from $port -format full_clock_expanded -digits 3]
+    } else {
+      with_output_to_variable report [list report_checks -path_delay $side -to $port -format full_clock_expanded -digits 3]
+    }
+    puts $out "== $source $::env(MODE) $::env(CORNER) $name $direction $side"
+    puts $out $report
   }
-  puts $out "== $source $::env(MODE) $::env(CORNER) $name $direction $side"
-  puts $out $report
 }
 close $out
 puts "handoff_compare: $source $::env(MODE) $::env(CORNER): [llength $::env(PORTS)] port paths in $::env(OUT_REPORT)"

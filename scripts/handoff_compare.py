@@ -8,6 +8,7 @@ import re
 import sys
 
 NUMBER = r"(-?\d+\.\d+)"
+SIDES = {"SS": ["max"], "FF": ["min"], "TT": ["max", "min"]}
 
 
 def fail(message):
@@ -22,7 +23,7 @@ def read_reports(paths):
         for block in re.split(r"^== ", text, flags=re.M)[1:]:
             head, _, body = block.partition("\n")
             source, mode, corner, port, direction, side = head.split()
-            reports[(source, mode, corner, port)] = (direction, side, body)
+            reports[(source, mode, corner, port, side)] = (direction, side, body)
     return reports
 
 
@@ -58,7 +59,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--ports", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
-    parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--corners", nargs="+", required=True, choices=sorted(SIDES))
     parser.add_argument("--memories", nargs="+", required=True)
     parser.add_argument("--table", required=True)
     parser.add_argument("reports", nargs="+")
@@ -69,19 +70,20 @@ def main():
     for port in args.ports:
         for mode in args.modes:
             for corner in args.corners:
-                values = {}
-                for source in ("view", "flat", "top"):
-                    key = (source, mode, corner, port)
-                    if key not in reports:
-                        fail(f"no {source} report of {port} in {mode} at {corner}")
-                    check, values[source] = figure(*reports[key], " ".join(key))
-                # A memory has a typical view only, so a figure through one is
-                # an estimate at either corner.
-                if any(memory in reports[("flat", mode, corner, port)][2] for memory in args.memories):
-                    check += ", memory"
-                rows.append((port, mode, corner, check, values["view"], values["flat"],
-                             values["view"] - values["flat"], values["top"],
-                             values["top"] - values["flat"]))
+                for side in SIDES[corner]:
+                    values = {}
+                    for source in ("view", "flat", "top"):
+                        key = (source, mode, corner, port, side)
+                        if key not in reports:
+                            fail(f"no {source} report of {port} in {mode} at {corner}, {side} side")
+                        check, values[source] = figure(*reports[key], " ".join(key))
+                    # A memory has a typical view only, so a figure through one
+                    # is an estimate at any corner.
+                    if any(memory in reports[("flat", mode, corner, port, side)][2] for memory in args.memories):
+                        check += ", memory"
+                    rows.append((port, mode, corner, check, values["view"], values["flat"],
+                                 values["view"] - values["flat"], values["top"],
+                                 values["top"] - values["flat"]))
 
     # The view alone is read from its tables. At the top it also gets the
     # derates and the clock uncertainty of the mode.
