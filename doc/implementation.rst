@@ -356,6 +356,14 @@ their trees, with physically exclusive groups between the sources of each mux
 (fab_clk and scan_clk, reg_clk and scan_clk, and lnk_clk_f, lnk_clk_h and
 scan_clk), so one layout is built and repaired for every mode.
 
+Because the sign-off modes hold every enable constant, they never time the
+enables themselves. A switch analysis on the routed layout reads func_full
+with the case analysis of the seven enables released, so every source runs
+through its gate, and times each enable as a clock gating check at its gate
+(setup before the source rises, hold after it falls). Each enable flip-flop
+samples on the falling edge of its own source behind that source's tree, so
+both checks hold by far (``make clock-mux-gating``).
+
 6.4 Port budgets
 ----------------
 

@@ -318,8 +318,13 @@ each corner. The item is listed among sign-off's open items. The tree takes
 up to 2.7 ps more off the low phase, which is 497.55 ps at SS and 497.39 ps
 at FF at the registers. The pulse width checks of the lclk registers pass
 with at least +390.57 ps. A duty-cycle error of lnk_clk_f at the block's pin
-adds to the shortfall. The phases during a rate switch were simulated on the
-RTL alone (section 4).
+adds to the shortfall. During a switch each mux gate passes only whole
+phases of its source, because every enable changes while its source is low
+at the gate, with at least +105.52 ps of gating hold slack and +208.29 ps of
+gating setup slack on the link mux at SS and FF (same record, section
+Enables during a switch). The order of the enables in a switch was
+simulated on the RTL (section 4), and the phases of the layout during a
+switch were not simulated.
 
 3. Resets
 =========
@@ -821,8 +826,10 @@ lclk phase                 At full rate the high phase at the mux         Keep t
                            500 ps, and the least low phase at the
                            registers is 497.39 ps (section 2.5).
 Clock figures              The phases of the layout during a rate         Balance scan_clk to the arrivals of
-                           switch were not measured. Duty-cycle error     section 2.4.
-                           and jitter were not analysed.
+                           switch were not simulated, and only the mux    section 2.4.
+                           enables were timed for it (section 2.5).
+                           Duty-cycle error and jitter were not
+                           analysed.
 Memories                   Typical views only, so each figure through     Take those figures as estimates, and supply
                            a memory is an estimate. No layout, and        the memories' layout and power.
                            placeholder power tables in the kit's views.

@@ -350,6 +350,35 @@ figures of the routed layout, section Clock trees). The setup of
 ``prb_txn_id[0]`` grew by 30.6 ps, and its cause was not looked into. The
 views of both layouts passed the same checks.
 
+4.6 Every corner and the handshakes
+-----------------------------------
+
+The comparison was widened at commit 59e4728 to the TT views, on both sides,
+and to the handshakes and headers: ``req_valid``, ``req_ready``,
+``prb_valid``, ``lnk_flit_valid``, ``lnk_hdr_valid``, ``lnk_hdr[0]``,
+``lnk_rate_ack``, ``reg_req`` and ``reg_ack`` beside the seven ports above.
+It was run on the views of run 15 with ``make handoff-compare THREADS=4
+HANDOFF_COMPARE=build/handoff/compare_tt`` and timed 192 port paths, none
+through a memory. The figures at a top against the flat timing are
+summarized below (ps).
+
+======  ===============  =====  ==================
+Corner  Check            Paths  Top - flat (ps)
+======  ===============  =====  ==================
+SS      setup            27     -0.1 to 1.1
+SS      clock-to-output  21     -0.8 to 0.6
+TT      setup            27     0.0 to 1.1
+TT      hold             27     -1.3 to 0.1
+TT      clock-to-output  42     -1.2 to 0.3
+FF      hold             27     -1.0 to 0.0
+FF      clock-to-output  21     -0.9 to 0.0
+======  ===============  =====  ==================
+
+The largest difference is 1.3 ps, on the TT hold of ``req_valid`` in
+scan_shift (145.1 ps flat, 143.8 ps at a top). The views alone differ from
+the flat timing by the uncertainties and derates of section 4.4, at TT as at
+the other corners.
+
 5. Run 11
 =========
 
@@ -432,12 +461,11 @@ on run 15. Section 4.5 gives the figures that changed.
 6. Not compared or still open
 =============================
 
-- The three TT views were not compared, and of each interface one bit was.
-  The headers (``lnk_hdr``), the handshakes (``req_valid``, ``req_ready``,
-  ``prb_valid``, ``reg_ack``, ``lnk_flit_valid``, ``lnk_rate_ack``), the
-  scan ports and the asynchronous inputs were not compared. At SS only setup
-  and the latest clock-to-output were compared, and at FF only hold and the
-  earliest clock-to-output. The views' clock tree arcs were not compared.
+- Of each interface one data bit and its handshakes were compared (section
+  4.6). The scan ports and the asynchronous inputs were not compared. At SS
+  only setup and the latest clock-to-output were compared, and at FF only
+  hold and the earliest clock-to-output. The views' clock tree arcs were not
+  compared.
 - The top session takes the block's derates and uncertainty as the top's.
   A top with other figures gets other results.
 - The port slacks with the hand-off files against those with the sign-off

@@ -202,6 +202,46 @@ gives a worst pulse width slack of +404.85 ps at SS and +458.21 ps at FF in
 func_full on run 15, both at ``u_link/lnk_flit[11]$_DFFE_PP_/CLK`` (whole
 sign-off of run 15).
 
+2.5 Enables during a switch
+---------------------------
+
+The phases above are those of a steady source. During a switch each mux
+gate can shorten a phase only if its enable changes while its source is high
+at the gate. The mode constraints hold every select at its functional
+source, so sign-off never times the enables. ``make clock-mux-gating``
+(commit bda8900) reads func_full on run 15 with the case analysis of the
+seven enable flip-flops released, so that every source runs through its gate
+and each enable is timed as a clock gating check at the gate: setup before
+the source rises and hold after it falls, for each edge of the enable. The
+least slacks are listed below.
+
+==========  ======  ======================  ======================
+Mux         Corner  Setup, least (ps)       Hold, least (ps)
+==========  ======  ======================  ======================
+core        SS      +169.14 (fab_clk)       +297.62 (fab_clk)
+core        FF      +343.23 (fab_clk)       +148.16 (fab_clk)
+link        SS      +208.29 (lnk_clk_f)     +210.60 (lnk_clk_h)
+link        FF      +336.56 (lnk_clk_f)     +105.52 (lnk_clk_f)
+register    SS      +4470.61 (scan_clk)     +164.20 (scan_clk)
+register    FF      +4576.27 (scan_clk)     +80.73 (reg_clk)
+==========  ======  ======================  ======================
+
+Each enable flip-flop samples on the falling edge of its own source, behind
+that source's tree, so its output changes at least 80 ps after the source
+has fallen at the gate and long before it rises again. A gate therefore
+passes only whole phases of its source. The order of the enables in a
+switch (the old one off before the new one on) comes from the RTL and was
+simulated in ten switches (``make lclk-phase``). The check failed as it must
+on a 300 ps gating hold margin on the full-rate gate (``make
+test-clock-mux-gating``, -87.19 ps at SS) and on its kept bad report in
+``make test-owncheck``.
+
+::
+
+   check_clock_mux_gating: func_full SS    u_link_clk_mux/u_gate0   lnk_clk_f  hold  rise slack   212.81 ps
+   check_clock_mux_gating: func_full FF    u_link_clk_mux/u_gate0   lnk_clk_f  hold  rise slack   105.52 ps
+   check_clock_mux_gating: 0 faults
+
 3. Clock trees
 ==============
 
@@ -315,9 +355,10 @@ before its pulse width section could not be judged.
 - The test of the phase check was not repeated on run 15.
 - The sources are the constraints' ideal 50% waveforms. A duty-cycle error of
   the clocks at the block's pins adds to the figures above.
-- These are steady-state figures. During a rate switch only the RTL was
-  simulated (``make lclk-phase``, run with the whole sign-off of run 15),
-  and it gave no phase under 0.500 ns over ten switches.
+- These are steady-state figures. The phases of the layout during a rate
+  switch were not simulated. The enables are timed on the layout (section
+  2.5), and the RTL was simulated in ten switches (``make lclk-phase``, run
+  with the whole sign-off of run 15), with no phase under 0.500 ns.
 - The lclk phases in scan_shift, where scan_clk drives the link mux, were not
   measured.
 - The FF figures use the wires of the only SPEF, not minimum RC.
