@@ -784,10 +784,11 @@ The views carry the caveats below.
 * The abstract holds no antenna data (section 8).
 * Alone, a view leaves out the setup and hold uncertainty, and its
   clock-to-output tables carry no derate. Timed with the block's derates and
-  uncertainty, one bit of each interface in each mode came within 1.0 ps of
-  the flat timing at SS and FF (run 15, record Hand-off views, section Views
-  against the flat timing). The other bits, the TT views and the clock tree
-  arcs were not compared.
+  uncertainty, one data bit and the handshakes of each interface in each
+  mode came within 1.3 ps of the flat timing at SS, TT and FF (run 15,
+  record Hand-off views, section Every corner and the handshakes). The other
+  bits, the scan ports, the asynchronous inputs and the clock tree arcs were
+  not compared.
 * The abstract was not compared with the GDS, and the SPEF and netlist were
   not read together at a top (implementation document, section Checks).
 
@@ -804,8 +805,8 @@ Item                       At block level                                 For th
 =========================  =============================================  =============================================
 Flat timing with parent    The block is flat, so sign-off's timing is     Time each interface flat with the netlist
                            its flat timing. The timing views were         and SPEF, or compare the views with flat
-                           compared with it for one bit of each           timing before relying on them.
-                           interface (section 7.3).
+                           compared with it for one data bit and the      timing before relying on them.
+                           handshakes of each interface (section 7.3).
 Static drop                1.68% on VDD and 1.34% on VSS (whole           Keep its own drop to the feed points within
                            sign-off of run 15).                           what the chip's limit leaves, and feed every
                                                                           M9 strap (section 1.4).
