@@ -346,8 +346,9 @@ owncheck_libs = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(
 OWNCHECK_LIBS = $(call owncheck_libs,SS)
 OWNCHECK_LEFS = $(CELL_LEFS) $(MACRO_LEFS)
 
-# the project's simulation checks, run after the command
+# the project's simulation checks, and the own checks' bad inputs, run after the command
 SIGNOFF_SIM_CHECKS := xprop scan-sim lclk-phase
+OWN_CHECK_TESTS    := test-owncheck test-lclk-phase-layout test-clock-mux-gating
 OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers check-power-sources lclk-phase-layout clock-mux-gating
 
 .PHONY: signoff signoff-run signoff-views power-sources owncheck test-owncheck $(OWN_CHECKS)
@@ -357,7 +358,7 @@ OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-lay
 signoff: gds
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
-	for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS); do \
+	for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
 	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  else \
@@ -420,7 +421,7 @@ test-lclk-phase-layout:
 	grep -q 'waveform {0 400}' $(PHASE_OUT)/bad/common.sdc
 	$(call phase_report,func_full,SS,$(PHASE_OUT)/bad/func_full.sdc,$(PHASE_OUT)/bad)
 	! python3 scripts/check_lclk_phase.py $(PHASE_OUT)/bad/func_full_SS.tsv > $(PHASE_OUT)/bad/duty.log
-	grep -E 'FAIL func_full SS: lnk_clk_f high phase 4[0-9][0-9]\.[0-9]+ ps at the mux output, under 500' $(PHASE_OUT)/bad/duty.log
+	grep -E 'FAIL func_full SS: lnk_clk_f high phase [34][0-9][0-9]\.[0-9]+ ps at the mux output, under 500' $(PHASE_OUT)/bad/duty.log
 	sed '/^== pulse_width$$/,$$d' $(PHASE_OUT)/bad/func_full_SS.tsv > $(PHASE_OUT)/bad/cut.tsv
 	! python3 scripts/check_lclk_phase.py $(PHASE_OUT)/bad/cut.tsv > $(PHASE_OUT)/bad/cut.log
 	grep -q "FAIL can't judge: .*no section pulse_width, end" $(PHASE_OUT)/bad/cut.log

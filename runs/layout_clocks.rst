@@ -349,10 +349,15 @@ before its pulse width section could not be judged.
    check_lclk_phase: FAIL func_full SS: lnk_clk_f high phase 432.19 ps at the mux output, under 500
    check_lclk_phase: FAIL can't judge: build/owncheck_clock/phase/bad/cut.tsv: no section pulse_width, end
 
+On run 15 the same copy gave 399.37 ps, under the 400 ps of the source by the
+mux's own 0.63 ps, so the test's pattern, which took only 4xx ps, failed. It
+now takes 3xx or 4xx ps and passes on run 15 (commit of this record). The
+test of the phase check and that of the gating check are now steps of ``make
+signoff``, beside the kept bad inputs of ``make test-owncheck``.
+
 5. Not checked
 ==============
 
-- The test of the phase check was not repeated on run 15.
 - The sources are the constraints' ideal 50% waveforms. A duty-cycle error of
   the clocks at the block's pins adds to the figures above.
 - These are steady-state figures. The phases of the layout during a rate
