@@ -351,7 +351,7 @@ before its pulse width section could not be judged.
 
 On run 15 the same copy gave 399.37 ps, under the 400 ps of the source by the
 mux's own 0.63 ps, so the test's pattern, which took only 4xx ps, failed. It
-now takes 3xx or 4xx ps and passes on run 15 (commit of this record). The
+now takes 3xx or 4xx ps and passes on run 15 (commit 59ab37c). The
 test of the phase check and that of the gating check are now steps of ``make
 signoff``, beside the kept bad inputs of ``make test-owncheck``.
 
