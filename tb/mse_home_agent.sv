@@ -39,6 +39,7 @@ module mse_home_agent
   bit early_probes = 0;
   bit enabled      = 1;
   bit checking     = 0;
+  bit hold_across_reset = 0;
 
   item_t items[$];
 
@@ -76,6 +77,7 @@ module mse_home_agent
   longint      measure_cycles = 0;
   bit          measuring = 0;
   longint      not_ready_cycles = 0;
+  int          window_accepts[5] = '{0, 0, 0, 0, 0};
   longint      idle_limit = 20000;
   longint      last_progress = 0;
 
@@ -175,17 +177,21 @@ module mse_home_agent
   // Reset of the core: every outstanding request is discarded
   // ----------------------------------------------------------------------------
 
+  // With hold_across_reset the request on the port stays valid through the
+  // fall, and the ones that follow are driven in the reset too.
   always @(negedge fab_rst_n) begin
     in_reset = 1;
     fab_in_reset = 1;
     reset_edge = fab_cycle;
-    req_valid = 0;
     prb_valid = 0;
-    drove_valid = 0;
     drove_probe = 0;
     discard_all();
     probe_at.delete();
-    presenting = 0;
+    if (!hold_across_reset) begin
+      req_valid = 0;
+      drove_valid = 0;
+      presenting = 0;
+    end
   end
 
   always @(posedge fab_rst_n) begin
@@ -248,6 +254,14 @@ module mse_home_agent
       probe_at[p].hit = current.hit;
       presenting = 0;
     end
+    // accepted in the window of the reset, so discarded at once
+    if (drove_valid && !drove_garbage && ready_sampled === 1'b1 && in_reset) begin
+      void'(accept(current_body, at_edge, current.expected));
+      discard_all();
+      window_accepts[at_edge - reset_edge < 4 ? at_edge - reset_edge : 4]++;
+      last_accept = at_edge;
+      presenting = 0;
+    end
     if (measuring)
       measure_cycles++;
 
@@ -293,7 +307,7 @@ module mse_home_agent
     end
 
     // next request
-    if (!presenting && enabled && fab_rst_n) begin
+    if (!presenting && enabled && (fab_rst_n || hold_across_reset)) begin
       item_t item;
       bit have;
       have = 0;
@@ -316,7 +330,7 @@ module mse_home_agent
     drove_valid = 0;
     drove_garbage = 0;
     req_valid = 0;
-    if (presenting && fab_rst_n && (at_edge + 1 - last_accept >= current.gap || first_cycle_request)) begin
+    if (presenting && (fab_rst_n || hold_across_reset) && (at_edge + 1 - last_accept >= current.gap || first_cycle_request)) begin
       drove_valid = 1;
       req_valid = 1;
       req_data = current_body;

@@ -120,6 +120,52 @@ module mse_reg_driver
     ok = 1;
   endtask
 
+  // ----------------------------------------------------------------------------
+  // An access split at the acknowledge, so that a reset can fall in between
+  // ----------------------------------------------------------------------------
+
+  task automatic request_until_ack(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                   output logic [31:0] rdata, output bit ok);
+    int cycles;
+    ok = 0;
+    rdata = 0;
+    @(posedge reg_clk);
+    #0.1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = wdata;
+    reg_req = 1;
+    for (cycles = 1; cycles <= 13; cycles++) begin
+      @(posedge reg_clk);
+      if (reg_ack === 1'b1) begin
+        rdata = reg_rdata;
+        ok = 1;
+        return;
+      end
+    end
+    fail("3.8 register port", $sformatf("no reg_ack 13 reg_clk cycles after reg_req (address 0x%03h)", addr));
+  endtask
+
+  // reg_req stays high for hold more edges, at each of which reg_ack must
+  // still be 1, then falls, and reg_ack must follow it down.
+  task automatic release_after(input int hold, input logic [31:0] rdata, input string name);
+    for (int edge_count = 1; edge_count <= hold; edge_count++) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("7 fab reset", $sformatf("%s: reg_ack fell on reg_clk edge %0d of %0d with reg_req still 1", name, edge_count, hold));
+      else if (reg_rdata !== rdata)
+        fail("3.8 register port", $sformatf("%s: reg_rdata changed while reg_ack was 1", name));
+    end
+    #0.1;
+    reg_req = 0;
+    for (int edge_count = 1; edge_count <= 16; edge_count++) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1)
+        return;
+    end
+    fail("3.8 register port", $sformatf("%s: reg_ack still 1 16 cycles after reg_req fell", name));
+  endtask
+
   task automatic read(input logic [11:0] addr, output logic [31:0] data);
     bit ok;
     access(0, addr, 0, data, ok);

@@ -520,6 +520,146 @@ module mse_tb;
     fab_cycles(100);
     check_unmatched();
     credit_audit();
+    passed_over_phases();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: credit starvation, passed-over count of the speculative head
+  // ----------------------------------------------------------------------------
+
+  // Issue stops within 4 cycles of the slower clock after the engine samples
+  // the retrain, so 5 of them are allowed.
+  task automatic retrain_start();
+    link.stop_bound = 5 * (link.cur_half ? 2.0 : fab_period);
+    #0.3;
+    link.retrain_time = $realtime;
+    link.lnk_retrain = 1;
+    fab_cycles(20);
+  endtask
+
+  task automatic retrain_end();
+    #0.3;
+    link.lnk_retrain = 0;
+  endtask
+
+  // Three held requests train a new stream, then spec of its requests are
+  // speculated (late misses) and demand early misses give demand flits.
+  task automatic queue_spec_then_demand(int spec, int demand);
+    logic [39:0] region;
+    region = {rand32(), 8'(rand32())};
+    for (int offset = 0; offset < 3; offset++)
+      home.push({region, 6'(offset)}, 1, 3, 1, EXPECT_HELD, 0);
+    for (int offset = 3; offset < 3 + spec; offset++)
+      home.push({region, 6'(offset)}, 1, 56, 0, EXPECT_SPEC, 0);
+    for (int i = 0; i < demand; i++)
+      home.push({rand32(), rand32()}, 1, 2, 0, EXPECT_HELD, 0);
+    for (int cycles = 0; home.items.size() != 0 || home.presenting || home.probe_at.num() != 0; cycles++) begin
+      if (cycles == 5000) begin
+        fail("bench", "queued requests were not all accepted and probed");
+        break;
+      end
+      @(posedge fab_clk);
+    end
+    fab_cycles(100);
+  endtask
+
+  function automatic string flit_order();
+    string order;
+    order = "";
+    foreach (flit_log[i])
+      order = {order, flit_log[i] ? "S" : "D"};
+    return order;
+  endfunction
+
+  function automatic string repeat_text(string text, int count);
+    string result;
+    result = "";
+    for (int i = 0; i < count; i++)
+      result = {result, text};
+    return result;
+  endfunction
+
+  task automatic wait_flits(int count, string name);
+    for (int cycles = 0; flit_log.size() < count; cycles++) begin
+      if (cycles == 20000) begin
+        fail("3.4 flit choice", $sformatf("%s: %0d flits of %0d after 20000 link cycles", name, flit_log.size(), count));
+        break;
+      end
+      @(posedge lnk_clk_f);
+    end
+  endtask
+
+  task automatic check_order(string name, string expected);
+    string order;
+    order = flit_order();
+    if (order != expected)
+      fail("3.4 passed-over count", $sformatf("%s: flit order (D demand, S speculative)\n  seen     %s\n  expected %s",
+           name, order, expected));
+    else
+      $display("%s: %0d flits in the order of send rule 1", name, order.len());
+  endtask
+
+  task automatic passed_over_phases();
+    int behind;
+
+    // R = 0 makes the speculative head eligible in every cycle with a
+    // credit, so its count steps with every demand flit sent while it is
+    // held, and the order of flits no longer depends on when credits come.
+    regs.write(RESERVE, 32'h0000_0000);
+    fab_cycles(100);
+
+    // passed_over_16
+    // A retrain holds issue while three speculative flits and 56 demand
+    // flits behind them queue, so both heads are held when it ends. Each
+    // speculative head must then follow exactly 16 demand flits, and the
+    // count must clear when it is sent.
+    retrain_start();
+    queue_spec_then_demand(3, 56);
+    flit_logging = 1;
+    retrain_end();
+    wait_flits(59, "passed_over_16");
+    fab_cycles(200);
+    check_order("passed_over_16", {repeat_text({repeat_text("D", 16), "S"}, 3), repeat_text("D", 8)});
+    flit_logging = 0;
+    flit_log.delete();
+
+    // passed_over_summed
+    // One credit every 5 link cycles, and a switch to half rate after the
+    // sixth flit: the count is summed over the pauses and holds through the
+    // retrain and the switch. A link reset, under a second retrain, about 8
+    // demand flits behind the first speculative one empties the holding
+    // registers, so the next head starts again from 0 and must follow 16
+    // more.
+    link.trickle = 5;
+    retrain_start();
+    queue_spec_then_demand(2, 56);
+    flit_logging = 1;
+    retrain_end();
+    wait_flits(6, "passed_over_summed");
+    link.rate_switch(1);
+    wait_flits(16 + 1 + 8, "passed_over_summed");
+    retrain_start();
+    behind = flit_log.size() - 17;
+    if (behind < 1 || behind > 15)
+      fail("bench", $sformatf("passed_over_summed: %0d demand flits behind the first speculative one at the link reset", behind));
+    $display("passed_over_summed: link reset %0d demand flits behind the first speculative flit", behind);
+    link_reset();
+    fab_cycles(40);
+    retrain_end();
+    wait_flits(58, "passed_over_summed");
+    fab_cycles(200);
+    check_order("passed_over_summed", {repeat_text("D", 16), "S", repeat_text("D", behind + 16), "S",
+                repeat_text("D", 56 - 32 - behind)});
+    flit_logging = 0;
+    flit_log.delete();
+    link.trickle = 0;
+    link.rate_switch(0);
+
+    regs.write(RESERVE, 32'h0000_0808);
+    fab_cycles(100);
+    drain();
+    check_unmatched();
+    credit_audit();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1056,6 +1196,124 @@ module mse_tb;
     check_counts();
     check_unmatched(1);
     credit_audit();
+
+    // held_flit_reset, at half rate and then at full rate
+    held_flit_reset("held_flit_reset half rate", 8, 60);
+    link.rate_switch(0);
+    held_flit_reset("held_flit_reset full rate", 4, 64);
+
+    // window_accepts
+    window_accept_resets();
+  endtask
+
+  task automatic clear_counts();
+    unmatched_count = 0;
+    accepted_count = 0;
+    spec_flit_count = 0;
+    demand_flit_count = 0;
+  endtask
+
+  // Credits stop, so the engine spends those it holds, and then both queues
+  // fill behind their holding registers: spec speculative and demand demand
+  // flits, as many as the pending table takes. fab_rst_n at its minimum
+  // length must discard them all, the held ones too, and the credits that
+  // come back from the middle of the reset on must carry only flits of
+  // requests accepted after it, each exactly once.
+  task automatic held_flit_reset(string name, int spec, int demand);
+    logic [31:0] spec_queued;
+    logic [31:0] demand_queued;
+    longint flits_before;
+    int first;
+
+    // no credit left in the engine
+    link.hold_credits = 1;
+    repeat (2) @(posedge lnk_clk_f);
+    for (longint i = link.flits_since; i < link.cum; i++)
+      home.push({rand32(), rand32()}, 1, 2, 0);
+    for (int cycles = 0; link.cum != link.flits_since; cycles++) begin
+      if (cycles == 2000) begin
+        fail("3.5 credits", $sformatf("%s: the engine still holds %0d credits with flits queued", name,
+             link.cum - link.flits_since));
+        break;
+      end
+      @(posedge lnk_clk_f);
+    end
+    regs.write(SPEC_FLITS, 0);
+    regs.write(DEMAND_FLITS, 0);
+    flits_before = total_flits;
+
+    // both queues filled
+    queue_spec_then_demand(spec, demand);
+    read_counter(SPEC_FLITS, spec_queued);
+    read_counter(DEMAND_FLITS, demand_queued);
+    $display("%s: %0d speculative and %0d demand flits queued at the reset", name, spec_queued, demand_queued);
+    if (spec_queued != spec || demand_queued != demand || total_flits != flits_before)
+      fail("bench", $sformatf("%s: %0d speculative and %0d demand flits queued and %0d sent, planned %0d, %0d and 0", name,
+           spec_queued, demand_queued, total_flits - flits_before, spec, demand));
+
+    jitter();
+    fork
+      fab_reset();
+      begin
+        fab_cycles(8);
+        link.hold_credits = 0;
+      end
+    join
+    clear_counts();
+    wait (req_ready === 1'b1);
+    fab_cycles(8);
+
+    // new traffic after the reset
+    first = requests.size();
+    queue_spec_then_demand(4, 30);
+    for (int i = 0; i < 10; i++)
+      home.push({rand32(), rand32()}, 1, 56, 1);
+    settle();
+    for (int seq = first; seq < requests.size(); seq++) begin
+      if (!requests[seq].released || requests[seq].flits != (requests[seq].issued ? 1 : 0))
+        fail("1 one flit", $sformatf("%s: request %0d accepted after the reset: %s, %0d flits", name, seq,
+             !requests[seq].released ? "not released" : requests[seq].issued ? "released as issued" : "released as not issued",
+             requests[seq].flits));
+    end
+    check_counts();
+    check_unmatched(1);
+    credit_audit();
+  endtask
+
+  // The home agent holds req_valid across the fall of fab_rst_n with a new
+  // request in every cycle and ids from a range of 16, so that requests are
+  // accepted in the window and their ids are used again after the reset.
+  // None of them may be released or reach the link afterwards.
+  task automatic window_accept_resets();
+    int total;
+    home.id_lo = 16'h0300;
+    home.id_hi = 16'h030F;
+    home.delay_min = 5;
+    home.delay_max = 12;
+    home.hit_pct = 30;
+    home.hold_across_reset = 1;
+    home.auto_on = 1;
+    for (int i = 0; i < 8; i++) begin
+      fab_cycles(rand_range(600, 300));
+      jitter();
+      fab_reset();
+      clear_counts();
+    end
+    fab_cycles(600);
+    drain();
+    home.hold_across_reset = 0;
+    home.id_lo = 0;
+    home.id_hi = 16'hFFFF;
+    total = 0;
+    foreach (home.window_accepts[i])
+      total += home.window_accepts[i];
+    $display("window_accepts: %0d requests accepted in the window, %0d, %0d and %0d on edges 1 to 3, %0d later",
+             total, home.window_accepts[1], home.window_accepts[2], home.window_accepts[3], home.window_accepts[4]);
+    if (total == 0)
+      fail("bench", "window_accepts: no request was accepted in the window of eight resets");
+    check_counts();
+    check_unmatched(1);
+    credit_audit();
   endtask
 
   // ----------------------------------------------------------------------------
@@ -1288,6 +1546,58 @@ module mse_tb;
     regs.write(UNMATCHED, 0);
     unmatched_count = 0;
     check_unmatched(1);
+    ack_across_fab_reset();
+  endtask
+
+  // fab_rst_n falls while reg_ack is 1 and reg_req is still high, at a long
+  // length and then at the minimum one. The acknowledge must stay until
+  // reg_req falls, hold edges later, and a read of CONTROL started after
+  // that must be acknowledged only once the core has left reset, and return
+  // the reset value.
+  task automatic ack_across_fab_reset();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    realtime fab_release;
+    realtime ack_time;
+    bit started_in_reset;
+    bit ok;
+    string name;
+    for (int round = 0; round < 2; round++) begin
+      for (int hold = 0; hold < 8; hold++) begin
+        name = $sformatf("ack_across_fab_reset, %0d fab_clk cycles, hold %0d", round == 0 ? 200 : 64, hold);
+        regs.write(CONTROL, 32'hB);
+        regs.request_until_ack(0, ID, 0, rdata, ok);
+        if (!ok)
+          continue;
+        #(0.2 + rand_range(9000) * 0.001);
+        fork
+          fab_reset(round == 0 ? 200 : 64);
+        join_none
+        #0.001;
+        if (reg_ack !== 1'b1)
+          fail("bench", $sformatf("%s: reg_ack is not 1 at the fall of fab_rst_n", name));
+        regs.release_after(hold, rdata, name);
+        started_in_reset = !fab_rst_n;
+        ack_time = 0;
+        fork
+          regs.read(CONTROL, value);
+          begin
+            wait (reg_ack === 1'b1);
+            ack_time = $realtime;
+          end
+          begin
+            wait (fab_rst_n === 1'b1);
+            fab_release = $realtime;
+          end
+        join
+        if (started_in_reset && ack_time < fab_release)
+          fail("7 fab reset", $sformatf("%s: reg_ack rose %0.3f ns before fab_rst_n was released, for a read started in the reset",
+               name, fab_release - ack_time));
+        if (value[3:0] !== 4'h5)
+          fail("4 CONTROL", $sformatf("%s: the read started in the reset returned 0x%08h, the reset value is 0x5", name, value));
+        fab_cycles(300);
+      end
+    end
   endtask
 
   // ----------------------------------------------------------------------------

@@ -129,6 +129,10 @@ package mse_tb_pkg;
   int unsigned total_flits = 0;
   int unsigned total_spec_flits = 0;
 
+  // spec bit of every flit while a run logs them
+  bit flit_logging = 0;
+  bit flit_log[$];
+
   // link clock edges since fab_rst_n was last asserted, kept by the link model
   longint link_edges_since_fab_reset = 1000000;
   bit     fab_in_reset = 0;
@@ -263,6 +267,8 @@ package mse_tb_pkg;
            seq, link_edges_since_fab_reset));
       return;
     end
+    if (flit_logging)
+      flit_log.push_back(data[96]);
     requests[seq].flits++;
     if (requests[seq].flits > 1) begin
       fail("1 one flit", $sformatf("request %0d (txn 0x%04h) sent a second flit", seq, data[61:46]));
