@@ -223,13 +223,22 @@ The table lists the findings in the same form as above.
        them. The design specification (FIFOs, Link side, Resets) and the
        interface specification (Resets) now say that a held flit counts as
        queued and is discarded.
-     - Not covered by a test. ``test=reset_fab`` resets the core mid-traffic
-       at full and half rate, and ``test=reset_all`` asserts ``fab_rst_n`` in
-       each of 14 cycles of a demand flit's way to the link, but no run makes
-       sure that a flit is held at the instant of the reset. A directed case
-       would stop credits with both queues filled, assert ``fab_rst_n``, and
-       check that no flit of a discarded request follows and that traffic
-       resumes.
+     - ``test=reset_fab``, phase held_flit_reset, at half and then at full
+       rate. Credits stop, the engine spends those it holds, and the queues
+       fill behind both holding registers, with 8 speculative and 60 demand
+       flits and then 4 and 64, as ``SPEC_FLITS`` and ``DEMAND_FLITS``
+       confirm. ``fab_rst_n`` is asserted for its minimum of 64 cycles and
+       credits return from its eighth cycle on. No flit of a discarded
+       request may follow, and every request accepted after the reset must be
+       released and reach the link exactly once. The phase fails on a copy of
+       the RTL whose holding registers are cleared only by the link reset.
+       ``test=reset_fab`` also resets the core mid-traffic at both rates, and
+       ``test=reset_all`` asserts ``fab_rst_n`` in each of 14 cycles of a
+       demand flit's way to the link. No port shows the holding registers, so
+       the held flits follow from the rule that the link side holds the head
+       of each queue. With the default of 72 pending entries, two of which
+       ``req_ready`` keeps free, the two queues (72 rows together) are never
+       full at once.
    * - A3
      - Reset assertion reaches each domain through two flip-flops, so a port
        kept its last behaviour for up to 3 cycles of its clock after the
@@ -247,16 +256,29 @@ The table lists the findings in the same form as above.
        transfer in reset holds from the end of the window. ``reg_ack`` does
        not rise during ``fab_rst_n``, one already given stays until
        ``reg_req`` falls, and ``reg_rst_n`` clears it. RTL unchanged.
-     - Partly. ``test=reset_link`` resets the link mid-traffic at random
-       phases, and its link model takes the flits sampled on the first 4
-       edges of ``lnk_rst_n``. ``test=reset_reg`` asserts ``reg_rst_n`` in
-       each of 14 cycles of an access. ``test=reset_fab`` starts a read during
+     - Partly. ``test=reset_fab``, phase window_accepts, resets the core eight
+       times while the home agent holds ``req_valid`` across the fall with a
+       new request in every cycle and ids from a range of 16. It counts 24
+       requests accepted in the window, 8 on each of edges 1 to 3. None of them
+       may be released or reach the link afterwards, their ids are used again
+       after the reset, and the counters and live entries must match only the
+       requests accepted after it. ``test=reset_reg``, phase
+       ack_across_fab_reset, asserts ``fab_rst_n`` for 200 and then 64 cycles
+       while ``reg_ack`` is 1 and ``reg_req`` is high, and keeps ``reg_req``
+       high for 0 to 7 more edges. ``reg_ack`` must stay 1 until ``reg_req``
+       falls, and a read started after that must be acknowledged only once the
+       core has left reset, with the reset value of ``CONTROL``. The first
+       phase fails on a copy of the RTL whose request port registers keep their
+       value through the core reset, and the second on copies that drop
+       ``reg_ack`` when the core's acknowledge falls or that acknowledge during
+       the reset. ``test=reset_link`` resets the link mid-traffic at random
+       phases, and its link model takes the flits sampled on the first 4 edges
+       of ``lnk_rst_n``. ``test=reset_reg`` asserts ``reg_rst_n`` in each of 14
+       cycles of an access, and ``test=reset_fab`` starts a read during
        ``fab_rst_n`` and expects it to finish after the reset. No run checks
-       that a flit actually falls in the window. Requests accepted in the
-       window are not covered by a test, because the bench's home agent drops
-       ``req_valid`` as the reset falls. A home agent that holds ``req_valid``
-       across the fall would cover them. An acknowledge already given when
-       ``fab_rst_n`` falls is not covered by a test either.
+       that a flit actually falls in the window of ``lnk_rst_n``, and no run
+       aims a reset at the setup time of the first synchronizer stage, where
+       the window is one edge longer.
    * - A4
      - In one retrain the link controller changed ``lnk_rate_half`` and
        changed it back before ``lnk_rate_ack`` followed. The engine had
@@ -285,9 +307,21 @@ The table lists the findings in the same form as above.
        binding, and state that the head leaves once every credit is back and
        no demand flit is held, or once the count has reached 16 and the
        head is eligible.
-     - ``test=credit_starve`` (no demand flit waits while a credit is held,
-       and speculative flits leave on two credits under a reserve of 2) and
+     - ``test=credit_starve`` (no demand flit waits while a credit is held, and
+       speculative flits leave on two credits under a reserve of 2) and
        ``test=half_miss`` (speculative flits still leave at half rate with
-       every probe missing). The count of 16 itself is not covered by a test.
-       A directed case that keeps demand flits queued with C above R would
-       cover it.
+       every probe missing). ``test=credit_starve``, phases passed_over_16 and
+       passed_over_summed, set R to 0, so that the speculative head is eligible
+       in every cycle with a credit. A retrain holds issue while both queues
+       fill, and once it ends each speculative head must follow exactly 16
+       demand flits, the count clearing as the head is sent. In the second
+       phase one credit comes every 5 link cycles and a switch to half rate
+       falls after the sixth flit, so the count must be summed over the pauses
+       and hold through the switch. A link reset under a retrain then clears
+       it, and the next head must follow 16 more demand flits. The phases fail
+       on copies of the RTL with the bound at 17 or with the count kept when
+       the head is sent, and the second phase also with the count kept while no
+       head is held. Not covered are a reserve above 0, where demand flits sent
+       while the head is not eligible must leave the count alone, and a head
+       eligible only because C = M. The clear by ``fab_rst_n`` cannot be seen
+       apart from the discard of the head.
