@@ -21,8 +21,10 @@ layout built from the scan constraints that bound the links between trees.
 Run 16 is the whole sign-off of run 15 in the working build, and run 17 is
 release 1.0: ``make signoff`` in a clean clone of commit 3f2b2dd, which
 rebuilt the layout of run 15 byte for byte (``signoff_release.rst``,
-``release.rst``). Their area is sign-off's cells and macros (10,032 and
-6,134 um2).
+``release.rst``). Runs 18 and 19 are ``make signoff`` in clean clones of
+commits f7e6d86 and fa4e993, with the checks and bench phases added after
+the release, and rebuilt the same layout (``signoff_checks.rst``). Their
+area is sign-off's cells and macros (10,032 and 6,134 um2).
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -44,4 +46,6 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 15   72 entries   constraints, GDS        +42.4     0         see 16    14                   0           16,330
 16   72 entries   whole sign-off of 15    +54.6     0         +6.3      not read             0           16,166
 17   72 entries   release, clean clone    +54.6     0         +6.3      14                   0           16,166
+18   72 entries   added checks, clone     +54.6     0         +6.3      not read             0           16,166
+19   72 entries   added bench, clone      +54.6     0         +6.3      not read             0           16,166
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

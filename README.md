@@ -28,7 +28,11 @@ The block is **not signed off**, because one own check misses its target by
 under a picosecond. Release 1.0 is commit 3f2b2dd (`runs/release.rst`). In a
 clean clone of that commit, `make signoff` rebuilt the layout of record (run
 15) byte for byte, and the sign-off command gave **SIGNOFF PASS** (29 checks,
-run 17, `runs/signoff_release.rst`), as did `signoff run --release`. Setup
+run 17, `runs/signoff_release.rst`), as did `signoff run --release`. Commit
+fa4e993 adds own checks (scan_clk per tree, the gating checks of the clock
+mux enables) and bench phases for the review of the architecture changes,
+and its `make signoff` in a clean clone (run 19) rebuilt the same layout and
+gave SIGNOFF PASS again. Setup
 and hold are met in all three modes at SS, TT and FF, the die is within its
 30,030 um2 goal, every crossing is bounded, and static drop, DRC and LVS are
 clean. Every own check passed except the
@@ -37,7 +41,9 @@ and 499.53 ps at FF against 500 ps. The two phases of a period add up to
 1000 ps, so both reach 500 ps only if the mux's rise and fall delays are
 equal at each corner. The item stands in `signoff/pending` with its cause.
 The rate-switch simulation gives no phase under 500 ps, and no request is
-lost or duplicated on the RTL or on the netlists.
+lost or duplicated on the RTL or on the netlists. On the layout every mux
+enable changes only while its source is low at its gate, so a switch cuts no
+phase shorter than these steady-state figures.
 
 **RTL freeze.** The RTL was frozen at 72 pending entries, with the outline
 derived from it: a die of 137.808 x 217.890 um (30,027 um2) and a core of
@@ -54,37 +60,39 @@ specifications; each was met by the specifications, with the RTL unchanged
 
 Each figure names the run that measured it and the commit of the sources.
 Runs are described in `runs/`, and `runs/runs.rst` holds the table of layout
-runs. Run 17 is release 1.0: `make signoff` in a clean clone of commit 3f2b2dd,
-whose layout is that of run 15. Own checks at FF were run on run 15 in the
-working build, whose final DEF is byte for byte the one of run 17.
+runs. Run 19 is `make signoff` in a clean clone of commit fa4e993, whose
+layout is that of run 15 and of release 1.0 (run 17) byte for byte
+(`runs/signoff_checks.rst`). Own checks at FF were run on run 15 in the
+working build.
 
 | Target (specification) | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Setup, func_full and func_half, SS with 5% OCV | >= 0 | +54.6 ps | run 17, 3f2b2dd | met |
-| Setup, scan_shift, SS | >= 0 | +864.0 ps | run 17, 3f2b2dd | met |
-| Hold, every mode, at FF (and SS, TT) | >= 0 | +6.3 ps at FF in scan_shift (scan_in[6] to its chain's first flip-flop); +11.5 ps at FF in func_full and func_half, at a memory input (estimate) | run 17, 3f2b2dd | met |
-| Setup uncertainty 3% of each period, hold 8 ps | in every mode | as specified in the SDC; sdc check passes | run 17, 3f2b2dd | met |
-| Clock skew per domain | <= 80 ps | SS: fab_clk 32.4, lclk 3.8, reg_clk 2.1 ps (run 17); FF: 25.6, 3.1, 1.4 ps (run 15) | own check `make check-clock-tree`, 3f2b2dd and 1207e81 | met |
-| Insertion delay, fab_clk and lclk | <= 350 ps | latest register at SS: fab_clk 296.6 ps, lclk 174.8 ps | own check, run 17, 3f2b2dd | met |
-| SLVT share | <= 25% | 0% of 60,659 cells | own check, run 17, 3f2b2dd | met |
-| Starting utilization | 54% | 54.15% | own check, run 17, 3f2b2dd | met |
-| Outline height / width | 1.6 | 1.5999 | own check, run 17, 3f2b2dd | met |
-| Die area (goal at RTL freeze) | <= 30,030 um2 | 30,027 um2 | run 17, 3f2b2dd | met |
-| Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | run 17 and own check, 3f2b2dd | met |
-| Static IR drop per rail | <= 3% | VDD 1.68%, VSS 1.34% | run 17, 3f2b2dd | met |
-| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 10 switches | own check `make lclk-phase`, run 17, 3f2b2dd | met |
-| Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.37 ps (high, SS), 499.53 ps (low, FF); half rate 997.09 ps | own check `make lclk-phase-layout`, run 17, 3f2b2dd | open, in `signoff/pending` |
-| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists | run 17, 3f2b2dd | met |
-| Throughput | 1000 per 1000 cycles | 1000 | bench test=workload, run 17 | met |
-| Placed cells | about 48,000 | 60,659 placed (53,785 synthesized at 72 entries) | run 17, 3f2b2dd | planned size corrected, see design specification section 10 |
-| Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | run 17, 3f2b2dd | met |
-| Mutants | 85% all, 70% control | 90% (27 of 30), 85% (17 of 20) | run 17, 3f2b2dd | met |
-| Coverage | 90% lines and branches | 99.8%, 97.5% | run 17, 3f2b2dd | met |
-| DRC, LVS | clean | 0 violations, pass | run 17, 3f2b2dd | met |
-| Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | own check `make scan-sim`, run 17, 3f2b2dd | met |
-| No unknown control output after reset | none | none in 400 cycles | own check `make xprop`, run 17, 3f2b2dd | met |
-| Equivalence of the placed netlist with the RTL | proved | equivalent (exit 0) | `make equiv` in CI, clean clone of 79b332f | met |
-| Power (workload, TT) | none given | 48.8 mW, of which 26.6 mW in the memories | run 17, 3f2b2dd | reported |
+| Setup, func_full and func_half, SS with 5% OCV | >= 0 | +54.6 ps | run 19, fa4e993 | met |
+| Setup, scan_shift, SS | >= 0 | +864.0 ps | run 19, fa4e993 | met |
+| Hold, every mode, at FF (and SS, TT) | >= 0 | +6.3 ps at FF in scan_shift (scan_in[6] to its chain's first flip-flop); +11.5 ps at FF in func_full and func_half, at a memory input (estimate) | run 19, fa4e993 | met |
+| Setup uncertainty 3% of each period, hold 8 ps | in every mode | as specified in the SDC; sdc check passes | run 19, fa4e993 | met |
+| Clock skew per domain | <= 80 ps | SS: fab_clk 32.4, lclk 3.8, reg_clk 2.1 ps; scan_clk in scan_shift 32.4, 3.8, 2.1 ps on the core, link and register trees (run 19); FF: 25.6, 3.1, 1.4 ps, and the same for scan_clk (run 15) | own check `make check-clock-tree`, fa4e993 and f7e6d86 | met |
+| Insertion delay, fab_clk and lclk | <= 350 ps | latest register at SS: fab_clk 296.6 ps, lclk 174.8 ps | own check, run 19, fa4e993 | met |
+| SLVT share | <= 25% | 0% of 60,659 cells | own check, run 19, fa4e993 | met |
+| Starting utilization | 54% | 54.15% | own check, run 19, fa4e993 | met |
+| Outline height / width | 1.6 | 1.5999 | own check, run 19, fa4e993 | met |
+| Die area (goal at RTL freeze) | <= 30,030 um2 | 30,027 um2 | run 19, fa4e993 | met |
+| Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | run 19 and own check, fa4e993 | met |
+| Static IR drop per rail | <= 3% | VDD 1.68%, VSS 1.34% | run 19, fa4e993 | met |
+| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 10 switches | own check `make lclk-phase`, run 19, fa4e993 | met |
+| Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.37 ps (high, SS), 499.53 ps (low, FF); half rate 997.09 ps | own check `make lclk-phase-layout`, run 19, fa4e993 | open, in `signoff/pending` |
+| Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.73 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 19, fa4e993 | met |
+| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists | run 19, fa4e993 | met |
+| Throughput | 1000 per 1000 cycles | 1000 | bench test=workload, run 19, fa4e993 | met |
+| Placed cells | about 48,000 | 60,659 placed (53,785 synthesized at 72 entries) | run 19, fa4e993 | planned size corrected, see design specification section 10 |
+| Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | run 19, fa4e993 | met |
+| Mutants | 85% all, 70% control | 90% (27 of 30), 85% (17 of 20) | run 19, fa4e993 | met |
+| Coverage | 90% lines and branches | 99.8%, 97.5% | run 19, fa4e993 | met |
+| DRC, LVS | clean | 0 violations, pass | run 19, fa4e993 | met |
+| Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | own check `make scan-sim`, run 19, fa4e993 | met |
+| No unknown control output after reset | none | none in 400 cycles | own check `make xprop`, run 19, fa4e993 | met |
+| Equivalence of the placed netlist with the RTL | proved | equivalent (exit 0) | `make equiv` in CI, clean clone of f7e6d86 | met |
+| Power (workload, TT) | none given | 48.8 mW, of which 26.6 mW in the memories | run 19, fa4e993 | reported |
 
 The block is flat, so sign-off's own timing is its flat timing.
 
@@ -95,8 +103,8 @@ GDS, the LEF abstract, nine Liberty views (func_full, func_half and
 scan_shift at SS, TT and FF), the netlist, the SPEF and three self-contained
 mode SDCs. It reads each view back against the netlist's ports and the GDS
 top cell, and each SDC alone on the hand-off netlist and SPEF. `make
-handoff-compare` times one arc of each interface from the views against the
-flat block. The integration notes in `doc/integration.rst` are the datasheet
+handoff-compare` times a data bit and the handshakes of each interface from
+the views against the flat block at SS, TT and FF. The integration notes in `doc/integration.rst` are the datasheet
 for the integrator, and `runs/handoff.rst` records the views of run 15.
 
 ## Build and test
@@ -109,14 +117,14 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks beside the flow through global placement, the placed-design checks,
 the equivalence check of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF, and the project's own checks on
-their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s and 12 min 5 s on this machine (clean clones of commits 79b332f and 468d180).
+their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s and 14 min 23 s on this machine (clean clones of commits 79b332f, 468d180 and f7e6d86).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 whole sign-off and every own check, at 8 threads, at which the layout
 repeats exactly. Other targets: `make bench`, `make bench-four-state`, `make
 model` (protocol models, outside CI), `make gds`, `make timing`, `make
 owncheck`, `make scan-sim`, `make xprop`, `make lclk-phase`, `make
-lclk-phase-layout`, `make equiv`, `make handoff`, `make handoff-compare`,
+lclk-phase-layout`, `make clock-mux-gating`, `make equiv`, `make handoff`, `make handoff-compare`,
 `make power-sources`.
 
 The project needs these installed tools:
