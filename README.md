@@ -117,7 +117,7 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks beside the flow through global placement, the placed-design checks,
 the equivalence check of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF, and the project's own checks on
-their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s and 14 min 23 s on this machine (clean clones of commits 79b332f, 468d180 and f7e6d86).
+their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 whole sign-off and every own check, at 8 threads, at which the layout
