@@ -257,6 +257,34 @@ and ``fab_clk`` keeps running. A switch takes at most 40 ``fab_clk`` cycles from
 the change of ``lnk_rate_half`` to the change of ``lnk_rate_ack``, plus the time
 in step 2.
 
+The engine flags a breach of these rules in ``STATUS[1]``. The flag is set
+within 4 ``fab_clk`` cycles after the engine sees either breach below through
+its two-flip-flop synchronizers:
+
+- ``lnk_rate_half`` changes while a switch is in progress, which is from the
+  cycle in which the engine selects the new source until it applies the rate
+  (20 ``fab_clk`` cycles).
+- ``lnk_retrain`` falls while the rate applied differs from ``lnk_rate_half``.
+
+The flag stays set until ``fab_rst_n`` or a write of any value to ``STATUS``.
+A breach seen in the cycle of the write leaves it set. The engine can't see
+these breaches:
+
+- A change that is taken back before the engine selects the new source. The
+  rate in force is then the one that ``lnk_rate_half`` ends on, so ``lclk`` is
+  right.
+- A change of ``lnk_rate_half`` outside a retrain.
+- A level of ``lnk_rate_half`` or ``lnk_retrain`` held for less than
+  2 ``fab_clk`` cycles, which the synchronizers may miss.
+- A change taken back less than 3 ``fab_clk`` cycles before ``lnk_retrain``
+  falls, which the synchronizers may show after the fall.
+
+To recover, the link controller withholds credits, reads ``STATUS``, writes it
+to clear the flag, and runs a new retrain without changing ``lnk_rate_half``.
+The engine switches ``lclk`` to the rate of ``lnk_rate_half`` in that retrain,
+and ``lnk_rate_ack`` follows, as in steps 1 to 5. Queued flits are kept, so no
+request is lost or sent twice.
+
 3.8 Register port
 -----------------
 
@@ -288,16 +316,18 @@ by ``fab_rst_n``. Unlisted addresses read as 0 and ignore writes.
 =======  ==================  ====  ===========  =================================
 Address  Name                Type  Reset        Contents
 =======  ==================  ====  ===========  =================================
-0x000    ID                  RO    0x4D534501   block identifier
+0x000    ID                  RO    0x4D534502   block identifier, [7:0]
+                                                revision
 0x004    CONTROL             RW    0x00000005   [0] speculation enable, [3:1]
                                                 confidence threshold (1 to 7)
 0x008    WINDOW              RW    0x00000400   [15:0] throttle window in
                                                 fab_clk cycles, at least 16
 0x00C    RESERVE             RW    0x000A0801   [7:0] min, [15:8] max, [19:16]
                                                 shift of the reserve
-0x010    STATUS              RO    --           [0] half rate applied, [15:8]
-                                                reserve R, [23:16] live
-                                                pending entries
+0x010    STATUS              RO    --           [0] half rate applied, [1]
+                                                rate rule broken (cleared by
+                                                a write), [15:8] reserve R,
+                                                [23:16] live pending entries
 0x020    UNMATCHED_PROBES    RC    0            probe results dropped
 0x024    UPDATE_DROPS        RC    0            tracker updates not made
 0x028    OUTCOME_DROPS       RC    0            outcome updates dropped
@@ -486,3 +516,17 @@ it changes. With ``scan_en`` = 1 the eight chains shift from ``scan_in[i]`` to
 ``scan_out[i]``, one bit per ``scan_clk`` cycle. Chain lengths are given in the
 implementation document. Reset synchronizers and clock-mux select flip-flops
 are not on a chain.
+
+9. Releases
+===========
+
+This document describes release 1.1. The table lists what differs from
+release 1.0, which is otherwise the same at every port and register.
+
+=========  ===========================================  ===========================
+Item       Release 1.1                                  Release 1.0
+=========  ===========================================  ===========================
+ID         0x4D534502                                   0x4D534501
+STATUS[1]  rate rule broken (section 3.7), sticky,      reads 0, writes ignored
+           cleared by ``fab_rst_n`` and by a write
+=========  ===========================================  ===========================
