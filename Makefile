@@ -508,8 +508,10 @@ test-owncheck:
 # Simulation, model and bench
 # ==============================================================================
 
-SIM_BUILD  := build/sim
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+SIM_BUILD   ?= build/sim
+BENCH_RUNS  := $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("$(DESIGN)"))["bench"]["plusargs"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_INC   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["inc"]))')
 SIM_MODELS := $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v)
 
 .PHONY: bench bench-four-state xprop test-xprop lclk-phase test-lclk-phase ref-model test-ref-model ci
@@ -517,8 +519,8 @@ SIM_MODELS := $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v)
 # bench in the two-state simulator, every run of design.json
 bench:
 	@mkdir -p $(SIM_BUILD)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Itb \
-	  --top-module mse_tb -Mdir $(SIM_BUILD)/obj -o mse_tb $(RTL_FILES) $(SIM_MODELS) tb/mse_tb.sv > $(SIM_BUILD)/build.log 2>&1 \
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(BENCH_INC)) \
+	  --top-module mse_tb -Mdir $(SIM_BUILD)/obj -o mse_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/build.log; exit 1; }
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/run_$$(echo $$run | tr ',+=' '___').log; \
@@ -529,7 +531,7 @@ bench:
 # the same runs in four states
 bench-four-state:
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' --timescale 1ns/1ps -Itb $(RTL_FILES) $(SIM_MODELS) tb/mse_tb.sv > $(SIM_BUILD)/bench.f
+	@printf '%s\n' --timescale 1ns/1ps $(addprefix -I,$(BENCH_INC)) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/bench.f
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/four_state_$$(echo $$run | tr ',+=' '___').log; \
 	  $(call sim_four_state,$(SIM_BUILD)/bench.f,mse_tb,$$args +period_ns=1.111,$$log); \
@@ -615,6 +617,30 @@ test-equiv: equiv-inputs
 	@echo "equiv: the changed gate was found as it must be"
 
 include model/model.mk
+
+# ==============================================================================
+# ECO of release 1.1: patched copy of the frozen sources
+# ==============================================================================
+
+# The frozen RTL and bench stay as they are. Release 1.1 is built from a copy
+# with the patches of eco/ applied, which eco/design.json names.
+ECO_DIR     := build/eco
+ECO_SRC     := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src eco-bench
+
+eco-src:
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  test -s $$patch || { echo "eco-src: no $$patch"; exit 1; }; \
+	  patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $$patch || exit 1; done
+	@echo "eco-src: $(ECO_SRC) holds rtl/ and tb/ with $(ECO_PATCHES)"
+
+eco-bench: eco-src
+	$(MAKE) --no-print-directory bench DESIGN=eco/design.json SIM_BUILD=$(ECO_DIR)/sim
 
 # ==============================================================================
 # Continuous integration
