@@ -282,8 +282,12 @@ these breaches:
 To recover, the link controller withholds credits, reads ``STATUS``, writes it
 to clear the flag, and runs a new retrain without changing ``lnk_rate_half``.
 The engine switches ``lclk`` to the rate of ``lnk_rate_half`` in that retrain,
-and ``lnk_rate_ack`` follows, as in steps 1 to 5. Queued flits are kept, so no
-request is lost or sent twice.
+and ``lnk_rate_ack`` follows, as in steps 1 to 5. Because ``lnk_rate_ack`` may
+already equal ``lnk_rate_half`` while a switch is still under way, the link
+controller holds ``lnk_retrain`` in this retrain for at least 80 ``fab_clk``
+cycles after the time of step 2, two switch times, and then until
+``lnk_rate_ack`` equals ``lnk_rate_half``. Queued flits are kept, so no request
+is lost or sent twice.
 
 3.8 Register port
 -----------------

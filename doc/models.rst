@@ -22,16 +22,22 @@ multiply the states.
 Each model carries one constant per fix that it led to (``FIX_*``). The first
 runs, with the constants false, failed with the counterexamples of section 5.
 The specification has since taken every fix, so the constants are true, and
-``make model`` runs the three models below. It fails when a run finds an error
-or takes more than five minutes. The runs on 4 threads gave these results.
+``make model`` runs the four runs below. It fails when a run finds an error
+or takes more than five minutes. The runs on 8 threads gave these results.
 
 =====================  =============================  ==========  ========
 Run                    Result                         States      Time (s)
 =====================  =============================  ==========  ========
-messages               pass                           2,814,576   85
-pipeline               pass                           1,931,243   63
-pipeline_ids           pass                           3,438,399   97
+messages               pass                           9,381,920   227
+messages_breach        pass                           4,127,188   112
+pipeline               pass                           1,931,243   24
+pipeline_ids           pass                           3,438,399   47
 =====================  =============================  ==========  ========
+
+``messages_breach`` is the message model with one breach of the rate rule
+(section 2.2) and two requests instead of three, which keeps it within the
+time limit. ``make test-model`` runs it with ``FIX_RATE_FLAG`` false and must
+find the counterexample of section 5.7.
 
 ``pipeline_ids`` is the pipeline model with four transaction ids instead of
 two, so that four requests can be accepted back to back (section 5.6). 
@@ -45,8 +51,8 @@ two, so that four requests can be accepted back to back (section 5.6).
 The model has three pending entries, two lines, three requests on two
 transaction ids (the third request reuses the first id), a speculative and a
 demand queue of two rows each, a credit pool of two and a reserve of 0 to 2.
-It allows one link reset and one rate switch per run. Entries and lines are
-symmetric.
+It allows one link reset and one retrain per run, and no breach of the rate
+rule (one in ``messages_breach``). Entries and lines are symmetric.
 
 2.2 What it covers
 ------------------
@@ -62,8 +68,21 @@ section Flits, and advances the commit pointer, which reaches the core side
 later and retires the entry. The link controller returns one to three
 credits at a time. A link reset clears the credit and granted counts and
 returns the fetch pointers to the commit pointers, and the controller grants
-its whole pool again. A rate switch runs through retrain, stop, rate change,
-clock switch and the end of retrain.
+its whole pool again.
+
+The rate handshake is modelled at its pins. The link controller raises
+``lnk_retrain``, may change ``lnk_rate_half`` once, and lowers ``lnk_retrain``
+when ``lnk_rate_ack`` equals ``lnk_rate_half``, and returns no credits in a
+retrain. Each change of a pin passes the synchronizers as a separate step, in
+the order made. The engine stops issue once it sees the retrain, starts a
+switch when the seen rate differs from its select while issue is stopped,
+applies the rate at the end of the switch, and resumes issue when it sees the
+retrain low with no switch under way. ``lnk_rate_ack`` follows the applied
+rate in a step of its own. A breach either takes the change back or lowers
+``lnk_retrain`` while ``lnk_rate_ack`` still differs. ``STATUS[1]`` is set by
+the two conditions of the interface specification, section Rate switch. The
+recovery of that section then runs: the controller withholds credits, clears
+the flag and retrains without a change.
 
 Every message is checked against the state of its receiver. A probe result
 that matches no waiting entry or two entries, a release that no request
@@ -78,6 +97,11 @@ window is left out, so the reserve is fixed for a run. ``fab_rst_n``, the
 register port and response headers are not modelled. Delays are not counted,
 so the 4-cycle stop bound of a retrain and the two-cycle credit latency are not
 checked. The wait limit of rule 1 of the flit choice is 2 instead of 16.
+The synchronizers keep the order of the input changes, so a take-back closer
+to the fall of ``lnk_retrain`` than they resolve is not modelled. The
+recovery retrain ends only when the engine has stopped issue and finished any
+switch, which stands for the wait of the longest switch time (section 5.7).
+A change of ``lnk_rate_half`` outside a retrain is not modelled.
 
 3. Pipeline model
 =================
@@ -154,10 +178,17 @@ Data                                      each flit's line, transaction id and
                                           body come from one request
 Credits                                   credit count plus the controller's
                                           unreturned credits equals the pool
+Rate                                      message model: outside a retrain,
+                                          with every input change seen and no
+                                          switch under way, the applied rate
+                                          equals ``lnk_rate_half`` or
+                                          ``STATUS[1]`` is set
 Progress                                  message model: from every state, a
                                           state with all requests released and
                                           every committed read sent can be
-                                          reached, and no state is stuck;
+                                          reached, and no state is stuck
+                                          (there the rate is also applied
+                                          and the flag clear);
                                           pipeline model: no state other than
                                           a finished run stutters
 ========================================  =====================================
@@ -310,6 +341,27 @@ back-to-back requests with probe results 400 cycles late, so that the table
 fills. No request may be accepted without an entry, and the table must fill to
 exactly ``PENDING_ENTRIES`` live entries.
 
+5.7 Rate change taken back before the acknowledge
+-------------------------------------------------
+
+Found by ``messages_breach`` with ``FIX_RATE_FLAG`` false, as review finding
+A4 foresaw. The controller raises ``lnk_retrain`` and changes
+``lnk_rate_half``, the engine stops issue and starts the switch, and the
+controller takes the change back while ``lnk_rate_ack`` still shows the old
+rate. ``lnk_rate_ack`` then equals ``lnk_rate_half``, so the controller ends
+the retrain. The engine finishes its switch and applies the new rate, and
+``lclk`` runs on it after the retrain with nothing to show it (invariant
+"lclk runs on the rate of lnk_rate_half unless STATUS[1] is set"). Release
+1.1 sets ``STATUS[1]`` on this case, and the run passes with the flag.
+
+The first run with the flag found a second case, in the recovery: the
+controller cleared the flag and ended its recovery retrain at once, because
+``lnk_rate_ack`` still equalled ``lnk_rate_half`` while the switch of the
+breach was under way. The switch then applied the other rate with the flag
+clear. The interface specification therefore asks the recovery retrain to
+hold for the longest switch time. Bench case: ``test=rate_breach`` of
+release 1.1, which takes a change back and then recovers.
+
 6. Decisions
 ============
 
@@ -340,5 +392,9 @@ Effective reserve before a grant    0
 Credits after a link reset          the controller grants its whole pool again
 Flits during a retrain              may be driven until the link side stops
 Link reset                          only outside a rate switch
+Input synchronizers                 keep the order of the changes of
+                                    ``lnk_retrain`` and ``lnk_rate_half``
+Recovery retrain                    ends only after the engine has finished
+                                    any switch
 Transaction id reuse                after the home agent samples the release
 ==================================  ===========================================

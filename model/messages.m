@@ -13,6 +13,8 @@ const
   WAIT_LIMIT    : 2;
   LINK_RESETS   : 1;
   SWITCHES      : 1;
+  BREACHES      : 0;
+  INPUT_DEPTH   : 4;
 
   -- granted saturates here, which leaves min(R, granted - 1) unchanged
   GRANT_MAX     : RESERVE_MAX + 1;
@@ -20,6 +22,7 @@ const
   -- proposed fixes, false as the specification stands
   FIX_FREE_ORDER     : true;
   FIX_RESERVE_CLAMP  : true;
+  FIX_RATE_FLAG      : true;
 
 type
   entry_t   : scalarset(ENTRIES);
@@ -35,7 +38,9 @@ type
 
   fifo_t    : enum { SPEC_Q, DEMAND_Q };
   status_t  : enum { IDLE, ACCEPTED, PROBED, RELEASED };
-  phase_t   : enum { RUNNING, RETRAIN, STOPPED, RATE_SET, HELD };
+  control_t : enum { CTRL_RUN, CTRL_TRAIN, CTRL_WAIT };
+  input_t   : enum { RETRAIN_RISE, RETRAIN_FALL, RATE_FLIP };
+  depth_t   : 0..INPUT_DEPTH;
 
   entry_rec : record
     valid       : boolean;
@@ -87,9 +92,28 @@ var
   reserve   : reserve_t;
   spec_wait : wait_t;
 
-  phase     : phase_t;
   resets    : 0..LINK_RESETS;
   switches  : 0..SWITCHES;
+  breaches  : 0..BREACHES;
+
+  -- link controller: its pins and whether it withholds credits
+  control     : control_t;
+  pin_rate    : boolean;
+  recovering  : boolean;
+
+  -- input changes on their way through the synchronizers, oldest first
+  inputs      : array [0..INPUT_DEPTH-1] of input_t;
+  input_count : depth_t;
+
+  -- engine: synchronized inputs, issue stop, rate select and STATUS[1]
+  seen_retrain : boolean;
+  seen_rate    : boolean;
+  stopped      : boolean;
+  switching    : boolean;
+  selected     : boolean;
+  applied      : boolean;
+  ack          : boolean;
+  broken       : boolean;
 
 -- ==============================================================================
 -- Helpers
@@ -146,7 +170,9 @@ begin
             request[s].status = RELEASED
             & request[s].flits = (request[s].issued ? 1 : 0)
           end)
-       & (forall e : entry_t do !entry[e].valid end);
+       & (forall e : entry_t do !entry[e].valid end)
+       & control = CTRL_RUN & input_count = 0 & !stopped & !switching
+       & applied = pin_rate & !broken;
 end;
 
 function freeable(e : entry_t) : boolean;
@@ -177,6 +203,15 @@ begin
       end;
     end;
   end;
+end;
+
+procedure send_input(change : input_t);
+begin
+  if input_count = INPUT_DEPTH then
+    error "more input changes than the synchronizers hold";
+  end;
+  inputs[input_count] := change;
+  input_count := input_count + 1;
 end;
 
 procedure clear_link_side();
@@ -272,9 +307,22 @@ ruleset r : reserve_t do
     owed := POOL;
     reserve := r;
     spec_wait := 0;
-    phase := RUNNING;
     resets := 0;
     switches := 0;
+    breaches := 0;
+    control := CTRL_RUN;
+    pin_rate := false;
+    recovering := false;
+    undefine inputs;
+    input_count := 0;
+    seen_retrain := false;
+    seen_rate := false;
+    stopped := false;
+    switching := false;
+    selected := false;
+    applied := false;
+    ack := false;
+    broken := false;
   end;
 end;
 
@@ -442,7 +490,7 @@ end;
 -- ==============================================================================
 
 rule "link cycle"
-  (phase = RUNNING | phase = RETRAIN)
+  !stopped & !switching
   & (head_ready(SPEC_Q) & credits > effective_reserve()
      | head_ready(DEMAND_Q) & credits >= 1)
 ==>
@@ -476,7 +524,7 @@ end;
 
 ruleset count : 1..3 do
   rule "credit return"
-    phase = RUNNING & owed >= count
+    control = CTRL_RUN & !recovering & owed >= count
   ==>
   begin
     if credits + count > POOL then
@@ -496,7 +544,7 @@ ruleset count : 1..3 do
 end;
 
 rule "link reset"
-  resets < LINK_RESETS & phase = RUNNING
+  resets < LINK_RESETS & control = CTRL_RUN & input_count = 0 & !stopped & !switching
 ==>
 begin
   resets := resets + 1;
@@ -504,41 +552,138 @@ begin
   owed := POOL;
 end;
 
+-- link controller
 rule "retrain"
-  switches < SWITCHES & phase = RUNNING
+  switches < SWITCHES & control = CTRL_RUN & !recovering
 ==>
 begin
   switches := switches + 1;
-  phase := RETRAIN;
-end;
-
-rule "issue stopped"
-  phase = RETRAIN
-==>
-begin
-  phase := STOPPED;
+  control := CTRL_TRAIN;
+  send_input(RETRAIN_RISE);
 end;
 
 rule "rate changed"
-  phase = STOPPED
+  control = CTRL_TRAIN
 ==>
 begin
-  phase := RATE_SET;
+  pin_rate := !pin_rate;
+  control := CTRL_WAIT;
+  send_input(RATE_FLIP);
 end;
 
--- the link side was stopped for the retrain and keeps its credits
-rule "clock switched"
-  phase = RATE_SET
-==>
-begin
-  phase := HELD;
-end;
-
+-- A recovery retrain holds until the engine has stopped issue and finished
+-- any switch, which the link controller knows only by waiting for the longest
+-- switch time, because lnk_rate_ack may already equal lnk_rate_half.
 rule "retrain ends"
-  phase = HELD
+  control = CTRL_TRAIN
+  | control = CTRL_WAIT & ack = pin_rate & !recovering
+  | control = CTRL_WAIT & ack = pin_rate & recovering
+    & stopped & !switching & selected = seen_rate & applied = ack
 ==>
 begin
-  phase := RUNNING;
+  control := CTRL_RUN;
+  recovering := false;
+  send_input(RETRAIN_FALL);
+end;
+
+-- breaches of the rate rule, each seen by the engine
+rule "change taken back"
+  breaches < BREACHES & control = CTRL_WAIT & ack != pin_rate & !recovering
+==>
+begin
+  breaches := breaches + 1;
+  pin_rate := !pin_rate;
+  send_input(RATE_FLIP);
+end;
+
+rule "retrain ends early"
+  breaches < BREACHES & control = CTRL_WAIT & ack != pin_rate & !recovering
+==>
+begin
+  breaches := breaches + 1;
+  control := CTRL_RUN;
+  send_input(RETRAIN_FALL);
+end;
+
+-- The link controller withholds its credits, reads STATUS, clears it, and
+-- retrains without a change.
+rule "recovery"
+  control = CTRL_RUN & broken & input_count = 0
+==>
+begin
+  broken := false;
+  recovering := true;
+  control := CTRL_WAIT;
+  send_input(RETRAIN_RISE);
+end;
+
+-- The synchronizers keep the order of the changes (section 5.6).
+rule "input synchronized"
+  input_count > 0
+==>
+begin
+  switch inputs[0]
+  case RETRAIN_RISE:
+    seen_retrain := true;
+  case RETRAIN_FALL:
+    seen_retrain := false;
+    if FIX_RATE_FLAG & applied != seen_rate then
+      broken := true;
+    end;
+  case RATE_FLIP:
+    seen_rate := !seen_rate;
+    if FIX_RATE_FLAG & switching & seen_rate != selected then
+      broken := true;
+    end;
+  end;
+  for i : 0..INPUT_DEPTH-2 do
+    if i + 1 < input_count then
+      inputs[i] := inputs[i + 1];
+    else
+      undefine inputs[i];
+    end;
+  end;
+  undefine inputs[INPUT_DEPTH - 1];
+  input_count := input_count - 1;
+end;
+
+-- engine
+rule "issue stopped"
+  seen_retrain & !stopped
+==>
+begin
+  stopped := true;
+end;
+
+rule "switch starts"
+  seen_retrain & stopped & !switching & seen_rate != selected
+==>
+begin
+  selected := seen_rate;
+  switching := true;
+end;
+
+-- the link side keeps its credits and queued flits across the switch
+rule "clock switched"
+  switching
+==>
+begin
+  applied := selected;
+  switching := false;
+end;
+
+rule "ack follows"
+  ack != applied
+==>
+begin
+  ack := applied;
+end;
+
+rule "issue resumes"
+  !seen_retrain & stopped & !switching
+==>
+begin
+  stopped := false;
 end;
 
 rule "quiet"
@@ -553,6 +698,10 @@ end;
 
 invariant "credits conserved"
   credits + owed = POOL;
+
+invariant "lclk runs on the rate of lnk_rate_half unless STATUS[1] is set"
+  control = CTRL_RUN & input_count = 0 & !switching
+  -> applied = pin_rate | broken;
 
 invariant "hit without speculation sends nothing"
   forall s : seq_t do
