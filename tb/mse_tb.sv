@@ -1137,6 +1137,97 @@ module mse_tb;
           home.push(line_at(newer[i], offset), 1, 56, 0, unit_expect(offset), 1);
       buffer_phase_check($sformatf("history_post, way %0d", h));
     end
+    replacement_order_phases();
+  endtask
+
+  // ----------------------------------------------------------------------------
+  // Run: stride, replacement order of clean write-back buffer entries
+  // ----------------------------------------------------------------------------
+
+  // Four streams of tag bit 0 = 1 fill every way of a fresh set, so that a
+  // fifth stream evicts one of them into history way 1.
+  task automatic fill_set(output logic [7:0] set, input logic [1:0] fold);
+    set = set_of(fresh_region(fold));
+    for (int i = 0; i < 4; i++)
+      home.push(line_at(region_in_set(set, 1), 0), 4, 3, 1, EXPECT_HELD, 0);
+  endtask
+
+  // Every buffer empty, with its pointer and use bits at 0.
+  task automatic clear_tracker();
+    fab_reset();
+    wait (req_ready === 1'b1);
+    fab_cycles(8);
+    clear_counts();
+    foreach (set_taken[i])
+      set_taken[i] = 0;
+  endtask
+
+  task automatic replacement_order_phases();
+    logic [7:0]  full[8];
+    logic [39:0] evictor[8];
+    logic [39:0] stream[7];
+
+    clear_tracker();
+
+    // history_order
+    // Sets 0 and 1 are evicted into history way 1 alone, so the buffer
+    // holds set 0 in entry 0 and takes set 1 into entry 1, the entry after
+    // the last allocated. Set 0 then takes one request in each of three
+    // cycles out of four, while six more sets are evicted into the same
+    // buffer. Its word is buffered, so those requests skip the history
+    // read and leave the slot to the drain, every post finds a clean entry
+    // and no request is held. Had set 1 replaced the clean entry 0, every
+    // request would read the macro, no entry would drain, and the fifth and
+    // sixth posts would evict and hold a request each.
+    for (int i = 0; i < 8; i++)
+      fill_set(full[i], 2'(i));
+    for (int i = 0; i < 8; i++)
+      evictor[i] = region_in_set(full[i], 1);
+    buffer_phase_check("history_order, four streams in each of eight sets");
+    for (int i = 0; i < 2; i++) begin
+      home.push(line_at(evictor[i], 0), 20, 3, 1, EXPECT_HELD, 1);
+      settle();
+      fab_cycles(20);
+    end
+    for (int i = 2; i < 8; i++) begin
+      for (int offset = 3 * i - 5; offset < 3 * i - 2; offset++)
+        home.push(line_at(evictor[0], offset), 1, 3, 1, EXPECT_HELD, 1);
+      home.push(line_at(evictor[i], 0), 1, 3, 1, EXPECT_HELD, 1);
+    end
+    for (int offset = 19; offset < 25; offset++)
+      home.push(line_at(evictor[0], offset), 1, 3, 1, EXPECT_HELD, 1);
+    buffer_phase_check("history_order");
+
+    // counter_use_order
+    // Streams A to G of first way 1 are new in that order, each alone. A to
+    // D take counter entries 0 to 3, and E finds no unused entry, so it
+    // replaces A in entry 0 and clears the other use bits. The outcome of A
+    // comes while repeated lines of D pin entry 3, so it allocates the
+    // highest unused entry that is not pinned, 2, and F then takes entry 1.
+    // G must take entry 3, the only unused one, and leave E buffered. E's
+    // repeated lines, which post nothing, then skip the counter read while
+    // twelve outcomes of B queue behind each other, so the queue is read as
+    // fast as it fills and drops none. Had G replaced E, every repeated line
+    // would read the macro and the queue would drop the four oldest
+    // outcomes, the misses, so that H > M would hold B's next request.
+    clear_tracker();
+    for (int i = 0; i < 7; i++)
+      stream[i] = fresh_region(2'd1);
+    home.push(line_at(stream[0], 0), 1, 124, 1, EXPECT_HELD, 1);
+    for (int offset = 0; offset < 12; offset++)
+      home.push(line_at(stream[1], offset), offset == 0 ? 20 : 2, 190 - offset, offset >= 6, unit_expect(offset), 1);
+    home.push(line_at(stream[2], 0), 18, 3, 1, EXPECT_HELD, 1);
+    home.push(line_at(stream[3], 0), 20, 3, 1, EXPECT_HELD, 1);
+    home.push(line_at(stream[4], 0), 20, 3, 1, EXPECT_HELD, 1);
+    for (int i = 0; i < 16; i++)
+      home.push(line_at(stream[3], 0), i == 0 ? 20 : 1, 2, 1, EXPECT_HELD, 0);
+    home.push(line_at(stream[5], 0), 25, 3, 1, EXPECT_HELD, 1);
+    home.push(line_at(stream[6], 0), 20, 3, 1, EXPECT_HELD, 1);
+    for (int i = 0; i < 40; i++)
+      home.push(line_at(stream[4], 0), i == 0 ? 20 : 1, 80, 1, EXPECT_HELD, 0);
+    settle();
+    home.push(line_at(stream[1], 12), 20, 56, 0, EXPECT_SPEC, 1);
+    buffer_phase_check("counter_use_order");
   endtask
 
   // ----------------------------------------------------------------------------
