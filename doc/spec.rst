@@ -123,6 +123,51 @@ eight-entry queue for a free slot of that way's counter macro, where it is read
 and merged. A full queue drops its oldest update. Tracker state is a hint and
 never decides correctness, but every drop is counted.
 
+Which clean entry a post replaces decides which sets stay buffered, and so
+how many requests are held and outcomes dropped beyond the case that the
+interface specification guarantees. The order is therefore fixed as follows.
+An entry is replaceable when it is invalid, or clean and its set is not
+pinned. A post that finds its set merges into that entry. Otherwise it takes a
+replaceable entry in the order of the table below, and when none is
+replaceable it evicts the lowest-numbered dirty entry that is not pinned. A
+drain writes the same entry, in any cycle in which its macro has no other
+access. Every pointer and use bit is 0 after ``fab_rst_n``.
+
+=================  ============================================================
+Allocation         Entry taken
+=================  ============================================================
+tag or history     The entry after the one last allocated when it is
+                   replaceable, else the lowest-numbered replaceable entry. The
+                   pointer then names the entry after the one taken, after an
+                   eviction too.
+counter, post      The lowest-numbered replaceable entry whose use bit is
+                   clear, else the lowest-numbered replaceable entry.
+counter, outcome   The highest-numbered replaceable entry whose use bit is
+                   clear, else the highest-numbered replaceable entry.
+=================  ============================================================
+
+A counter entry's use bit is set when the entry is allocated and when a post
+or an outcome merges into it. An allocation that finds no replaceable entry
+with a clear use bit clears every use bit except those set in the same cycle.
+Only an outcome read from the macro through the queue allocates, when its set
+is not buffered and its partial tag matches the word read. Such an outcome is
+dropped when no entry is replaceable, or when a post takes the same entry in
+that cycle.
+
+A set is pinned in a cycle by the accesses listed below, so that a word is
+never replaced between its lookup and its use. Cycles count from the
+acceptance edge of the request.
+
+=================  ============================================================
+Buffer             Sets pinned
+=================  ============================================================
+tag or history     the requests in cycles 0-1 and 1-2, and the set posted
+counter            the requests in cycles 2-3 and 3-4, the queued outcome whose
+                   word is being read, and the set posted. For the choice of a
+                   post, also the outcomes of that way that try the buffer in
+                   the cycle.
+=================  ============================================================
+
 The macro words are laid out as below.
 
 ============  ===========  ======================================================
