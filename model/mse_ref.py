@@ -141,6 +141,156 @@ class Tracker:
 
 
 # ------------------------------------------------------------------------------
+# Write-back buffers
+# ------------------------------------------------------------------------------
+
+class WriteBackBuffer:
+    """Four-entry write-back buffer of the design specification, section 3.3.
+
+    kind is "pointer" for a tag or history buffer and "use" for a counter
+    buffer. order "lowest" replaces the lowest-numbered replaceable entry
+    instead, and serves only to show that a phase tells the orders apart.
+    """
+
+    def __init__(self, kind, order="specified"):
+        self.kind = kind
+        self.order = order
+        self.sets = [None] * 4
+        self.dirty = [False] * 4
+        self.used = [False] * 4
+        self.pointer = 0
+
+    def find(self, index):
+        return self.sets.index(index) if index in self.sets else None
+
+    def replaceable(self, pinned):
+        return [entry for entry in range(4) if self.sets[entry] is None
+                or (not self.dirty[entry] and self.sets[entry] not in pinned)]
+
+    def victim(self, pinned):
+        return next((entry for entry in range(4) if self.sets[entry] is not None
+                     and self.dirty[entry] and self.sets[entry] not in pinned), None)
+
+    def choose(self, candidates, highest):
+        if self.order == "lowest":
+            return candidates[0]
+        if self.kind == "pointer":
+            return self.pointer if self.pointer in candidates else candidates[0]
+        unused = [entry for entry in candidates if not self.used[entry]]
+        if not unused:
+            self.used = [False] * 4
+        pick = unused or candidates
+        return pick[-1] if highest else pick[0]
+
+    def take(self, entry, index):
+        self.sets[entry] = index
+        self.dirty[entry] = True
+        self.used[entry] = True
+        self.pointer = (entry + 1) & 3
+
+    def post(self, index, pinned=()):
+        """("merge" | "allocate" | "evict", entry)"""
+        pinned = set(pinned) | {index}
+        entry = self.find(index)
+        if entry is not None:
+            self.dirty[entry] = True
+            self.used[entry] = True
+            return "merge", entry
+        candidates = self.replaceable(pinned)
+        if candidates:
+            entry = self.choose(candidates, highest=False)
+            self.take(entry, index)
+            return "allocate", entry
+        entry = self.victim(pinned)
+        self.take(entry, index)
+        return "evict", entry
+
+    def outcome(self, index, pinned=()):
+        """A queued outcome read from the macro: ("merge" | "allocate" | "drop", entry)."""
+        entry = self.find(index)
+        if entry is not None:
+            self.dirty[entry] = True
+            self.used[entry] = True
+            return "merge", entry
+        candidates = self.replaceable(set(pinned))
+        if not candidates:
+            return "drop", None
+        entry = self.choose(candidates, highest=True)
+        self.take(entry, index)
+        return "allocate", entry
+
+    def drain(self, pinned=()):
+        entry = self.victim(set(pinned))
+        if entry is not None:
+            self.dirty[entry] = False
+        return entry
+
+
+def history_order_held(order):
+    """Held requests of the bench phase history_order, cycle by cycle.
+
+    Sets 0 and 1 are evicted into the history buffer alone. Then set 0 takes
+    three requests in every four cycles and sets 2 to 7 one each, in turn,
+    and each of those posts five cycles after its request. A post that
+    evicts while the request in cycle 0-1 reads the macro holds it.
+    """
+    buffer = WriteBackBuffer("pointer", order)
+    for index in (0, 1):
+        buffer.post(index)
+        while buffer.drain() is not None:
+            pass
+    requests = []
+    for index in range(2, 8):
+        requests += [0, 0, 0, index]
+    requests += [0] * 6 + [None] * 8
+    held = 0
+    for cycle, index in enumerate(requests):
+        pinned = {index, requests[cycle - 1] if cycle else None}
+        reads = index is not None and buffer.find(index) is None
+        posted = requests[cycle - 5] if cycle >= 5 else None
+        pinned.add(posted)
+        if posted not in (None, 0):
+            action, _ = buffer.post(posted, pinned)
+            held += action == "evict" and reads
+            if action == "evict":
+                continue
+        if not reads:
+            buffer.drain(pinned)
+    return held
+
+
+def counter_use_order_drops(order):
+    """Outcome drops of the bench phase counter_use_order.
+
+    Streams 0 to 6 (A to G) of one way are posted alone, and A's outcome is
+    allocated while D's repeated line pins D. Twelve outcomes of B then come
+    one a cycle while E repeats its line. The queue is read in a cycle in
+    which E skips the counter read, because its set is buffered.
+    """
+    buffer = WriteBackBuffer("use", order)
+    for index in range(5):
+        buffer.post(index)
+        buffer.drain()
+    buffer.outcome(0, pinned={3})
+    for index in (5, 6):
+        buffer.post(index)
+        buffer.drain()
+    slot_free = buffer.find(4) is not None
+    queued = 0
+    drops = 0
+    for _ in range(12):
+        queued += 1
+        if queued > 8:
+            queued = 8
+            drops += 1
+        if slot_free:
+            action, _ = buffer.outcome(1, pinned={4})
+            drops += action == "drop"
+            queued -= 1
+    return drops
+
+
+# ------------------------------------------------------------------------------
 # Release and flit rules
 # ------------------------------------------------------------------------------
 
@@ -681,6 +831,27 @@ def self_test(vector_path):
         speculate, handle = tracker.request(0x6000 << 6 | offset)
         tracker.outcome(handle, True)
     expect(not tracker.request(0x6000 << 6 | 4)[0], "H > M must hold")
+
+    # write-back buffers: pointer order, use bits, and the two bench phases
+    buffer = WriteBackBuffer("pointer")
+    expect([buffer.post(index)[1] for index in range(4)] == [0, 1, 2, 3], "posts fill entries 0 to 3")
+    for _ in range(4):
+        buffer.drain()
+    expect(buffer.post(4) == ("allocate", 0) and buffer.post(5) == ("allocate", 1),
+           "clean entries are replaced in turn from the entry after the last allocated")
+    expect(buffer.post(6, pinned={2}) == ("allocate", 3), "a pinned set is never replaced")
+    expect(buffer.post(7, pinned={2}) == ("evict", 0), "with every entry dirty or pinned the lowest dirty one is evicted")
+    buffer = WriteBackBuffer("use")
+    for index in range(4):
+        buffer.post(index)
+        buffer.drain()
+    expect(buffer.post(4) == ("allocate", 0) and buffer.used == [True, False, False, False],
+           "a post that finds no unused entry takes the lowest and clears the other use bits")
+    expect(buffer.outcome(9) == ("allocate", 3), "an outcome takes the highest unused entry")
+    expect(history_order_held("specified") == 0, "history_order holds no request in the specified order")
+    expect(history_order_held("lowest") == 2, "history_order holds two requests when the lowest entry is replaced")
+    expect(counter_use_order_drops("specified") == 0, "counter_use_order drops no outcome in the specified order")
+    expect(counter_use_order_drops("lowest") == 4, "counter_use_order drops four outcomes when the lowest entry is replaced")
 
     # release rules and one-line order
     expect(release_of(True, 56, 1) == (1, "spec"), "speculated hit issues")
