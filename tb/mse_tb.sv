@@ -655,11 +655,64 @@ module mse_tb;
     link.trickle = 0;
     link.rate_switch(0);
 
+    // passed_over_reserve
+    // R = 2 and a pool of 2 credits, so C > R never holds and the head is
+    // eligible only when C = M = 2. Credits come back in pulses of both at
+    // once, so that each pulse gives one cycle with C = 2, in which a demand
+    // flit is sent and the count steps, and one with C = 1, in which the
+    // next demand flit is sent while the head is not eligible and the count
+    // must stay. The first head must follow 32 demand flits, and the second,
+    // with 8 demand flits behind the first, leaves at the pulse after them.
+    regs.write(RESERVE, 32'h0000_0202);
+    fab_cycles(100);
+    link.reserve_known = 2;
+    link.pool = 2;
+    jitter();
+    link_reset();
+    fab_cycles(100);
+    link.hold_credits = 1;
+    retrain_start();
+    queue_spec_then_demand(2, 40);
+    flit_logging = 1;
+    retrain_end();
+    credit_pulses(42, "passed_over_reserve");
+    fab_cycles(200);
+    check_order("passed_over_reserve", {repeat_text("D", 32), "S", repeat_text("D", 8), "S"});
+    flit_logging = 0;
+    flit_log.delete();
+    link.hold_credits = 0;
+    link.reserve_known = -1;
+    link.pool = 48;
+    jitter();
+    link_reset();
+    fab_cycles(100);
+
     regs.write(RESERVE, 32'h0000_0808);
     fab_cycles(100);
     drain();
     check_unmatched();
     credit_audit();
+  endtask
+
+  // Once the engine has sent no flit for 8 link cycles and every credit that
+  // it spent is due, the link returns all of them in a single cycle.
+  task automatic credit_pulses(int flits, string name);
+    longint last;
+    for (int pulses = 0; flit_log.size() < flits; pulses++) begin
+      if (pulses == 64) begin
+        fail("3.4 flit choice", $sformatf("%s: %0d flits of %0d after 64 credit pulses", name, flit_log.size(), flits));
+        break;
+      end
+      do begin
+        last = link.flits_seen;
+        repeat (8) @(posedge lnk_clk_f);
+      end while (link.flits_seen != last || link.returns.size() != 0);
+      #0.1;
+      link.hold_credits = 0;
+      @(posedge lnk_clk_f);
+      #0.1;
+      link.hold_credits = 1;
+    end
   endtask
 
   // ----------------------------------------------------------------------------
