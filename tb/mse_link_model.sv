@@ -73,6 +73,7 @@ module mse_link_model
   longint  flits_seen = 0;
   longint  last_flit_cycle = 0;
   int      first_credit = 0;
+  int      window_flits[5] = '{0, 0, 0, 0, 0};
   bit      after_reset = 0;
   int      special_header = -1;
   int      junk_header_bytes = 16'h0100;
@@ -148,6 +149,8 @@ module mse_link_model
       last_flit_cycle = link_cycle;
       if (!lnk_rst_n && reset_edges > 4)
         fail("7 link reset", $sformatf("flit driven %0d link cycles into lnk_rst_n", reset_edges));
+      else if (!lnk_rst_n)
+        window_flits[reset_edges]++;
       if (lnk_retrain && $realtime - retrain_time > stop_bound)
         fail("3.7 rate switch", $sformatf("flit driven %0.3f ns after lnk_retrain rose (limit %0.3f ns)",
              $realtime - retrain_time, stop_bound));

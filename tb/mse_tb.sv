@@ -1484,6 +1484,8 @@ module mse_tb;
     link_reset();
     fab_cycles(500);
 
+    window_flit_resets("window_flits full rate");
+
     // at half rate: the link keeps lnk_rate_half and its clock
     home.auto_on = 1;
     link.rate_switch(1);
@@ -1494,6 +1496,7 @@ module mse_tb;
     end
     drain();
     credit_audit();
+    window_flit_resets("window_flits half rate");
 
     // a header in the first cycle after the reset, and credits and a header during it
     regs.write(RESERVE, 32'h0000_FF00);
@@ -1544,6 +1547,40 @@ module mse_tb;
     if (lnk_rate_ack !== link.lnk_rate_half)
       fail("8 scan", $sformatf("lnk_rate_ack is %b 100 scan_clk cycles after a link reset in scan mode with lnk_rate_half %b",
            lnk_rate_ack, link.lnk_rate_half));
+  endtask
+
+  // A retrain holds issue while 60 demand flits queue, and lnk_rst_n falls at
+  // a random phase 10 to 30 link cycles after it ends, while a flit leaves in
+  // every cycle. The link model takes the flits sampled on the first edges of
+  // the reset as sent, so none of them may come again after the reset, and
+  // every request must still reach the link exactly once.
+  task automatic window_flit_resets(string name);
+    int earlier[5];
+    int count;
+    link.window_flits = '{0, 0, 0, 0, 0};
+    for (int i = 0; i < 6; i++) begin
+      retrain_start();
+      for (int j = 0; j < 60; j++)
+        home.push({rand32(), rand32()}, 1, 2, 0);
+      wait (home.items.size() == 0 && !home.presenting && home.probe_at.num() == 0);
+      fab_cycles(20);
+      retrain_end();
+      repeat (rand_range(30, 10)) @(posedge lnk_clk_f);
+      jitter();
+      earlier = link.window_flits;
+      link_reset();
+      count = 0;
+      for (int k = 1; k <= 4; k++)
+        count += link.window_flits[k] - earlier[k];
+      if (count == 0)
+        fail("bench", $sformatf("%s: no flit sampled in the window of link reset %0d", name, i + 1));
+      fab_cycles(200);
+    end
+    drain();
+    $display("%s: flits sampled on edges 1 to 4 of lnk_rst_n: %0d, %0d, %0d and %0d", name,
+             link.window_flits[1], link.window_flits[2], link.window_flits[3], link.window_flits[4]);
+    check_unmatched(1);
+    credit_audit();
   endtask
 
   // ----------------------------------------------------------------------------
