@@ -46,9 +46,20 @@ The table lists every finding with its severity and status.
      - serious
      - Counter macros read only for the chosen way; merging write-back
        buffers; reads skipped for buffered sets; an eviction takes a read slot
-       and holds its request; drops counted.
+       and holds its request; drops counted. Clean entries are replaced in the
+       order that the design specification gives in section Tracker macros
+       and write-back buffers, which sets the counts beyond the interface's
+       guarantee.
      - ``test=stride`` (interleaved streams build confidence); drop figures of
-       ``test=workload``.
+       ``test=workload``. ``test=stride``, phases history_order and
+       counter_use_order, each from a cleared tracker: in the specified order
+       no request may be held and no outcome dropped, and the stream whose
+       outcomes were queued must be speculated next. They fail on copies of
+       the RTL whose history buffer 1 always replaces its lowest clean entry
+       (2 requests held) and whose counter buffer 1 sets the use bit of entry
+       3 at every outcome allocation (4 outcomes dropped). The reference
+       model's self-test replays both phases in that order and with the
+       lowest entry replaced.
    * - R3
      - Entries were freed at release; at half rate with missing probes the out
        FIFO filled, a freed entry was reused, and its flit left with another
@@ -159,7 +170,8 @@ The table lists every finding with its severity and status.
      - serious
      - Speculative flits get their own flip-flop FIFO; demand flits go first,
        with a 16-cycle bound on a passed-over speculative flit; lines stay in
-       the hazard chain until their flits leave; 72 entries sustain the workload.
+       the hazard chain until their flits leave; 72 entries sustain the
+       workload.
      - ``test=credit_starve``, ``test=half_miss``; message model.
    * - S6
      - A reset's asynchronous assertion reached pointer bits in a running
@@ -275,10 +287,17 @@ The table lists the findings in the same form as above.
        phases, and its link model takes the flits sampled on the first 4 edges
        of ``lnk_rst_n``. ``test=reset_reg`` asserts ``reg_rst_n`` in each of 14
        cycles of an access, and ``test=reset_fab`` starts a read during
-       ``fab_rst_n`` and expects it to finish after the reset. No run checks
-       that a flit actually falls in the window of ``lnk_rst_n``, and no run
-       aims a reset at the setup time of the first synchronizer stage, where
-       the window is one edge longer.
+       ``fab_rst_n`` and expects it to finish after the reset.
+       ``test=reset_link``, phase window_flits, resets the link six times at
+       full and six at half rate, 10 to 30 link cycles after a retrain that
+       queued 60 demand flits, while a flit leaves in every cycle. Each reset
+       must have a flit sampled in its window, none of them may come again, and
+       every request must complete. Every one of the twelve resets had a flit
+       on each of edges 1 to 3. The phase fails in every reset on a copy of the
+       RTL that does not commit a demand flit sent once the first synchronizer
+       stage of ``lnk_rst_n`` is set, which the mid-traffic resets of the same
+       run catch in 5 of 10. No run aims a reset at the setup time of the first
+       synchronizer stage, where the window is one edge longer.
    * - A4
      - In one retrain the link controller changed ``lnk_rate_half`` and
        changed it back before ``lnk_rate_ack`` followed. The engine had
@@ -321,7 +340,12 @@ The table lists the findings in the same form as above.
        it, and the next head must follow 16 more demand flits. The phases fail
        on copies of the RTL with the bound at 17 or with the count kept when
        the head is sent, and the second phase also with the count kept while no
-       head is held. Not covered are a reserve above 0, where demand flits sent
-       while the head is not eligible must leave the count alone, and a head
-       eligible only because C = M. The clear by ``fab_rst_n`` cannot be seen
-       apart from the discard of the head.
+       head is held. Phase passed_over_reserve sets R = 2 with a pool of 2
+       credits, so that the head is eligible only when C = M. Credits come back
+       in pulses of both at once, each of which sends one demand flit with the
+       head eligible and one without, and the first head must follow exactly 32
+       demand flits and the second 8 more. It fails on copies of the RTL
+       without the C = M term (40 of 42 flits, no head sent) and with the count
+       stepping while the head is not eligible (the first head after 16 demand
+       flits). The clear by ``fab_rst_n`` cannot be seen apart from the discard
+       of the head.
