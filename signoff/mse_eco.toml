@@ -1,0 +1,50 @@
+# ==============================================================================
+# mse_eco.toml: sign-off of the release 1.1 ECO
+# ==============================================================================
+
+include = ["signoff/mse.limits.toml", "signoff/power.toml", "signoff/mse_common.toml"]
+name    = "mse-eco"
+design  = "eco/design.json"
+
+# ------------------------------------------------------------------------------
+# Build outputs: the patched RTL synthesized, and the ECO layout
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/eco/synth/mse.v"
+def   = "build/flow/orfs/results/asap7/mse/eco/6_final.def"
+gds   = "build/flow/orfs/results/asap7/mse/eco/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Start database: the routed layout of release 1.0
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/orfs/results/asap7/mse/base/6_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["FILLER_*"]
+reason = "28 cells are added into the fill of the 1.0 layout and no other cell moves; the fill under each new cell is removed and its gaps are filled again. The two new flip-flops hang on leaf nets of the core clock tree, so the tree is not kept."
+
+# ------------------------------------------------------------------------------
+# Goals of the ECO plan: 26 gates and 2 flip-flops, their 51 nets routed
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "cells_added"
+max    = 28
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 60
