@@ -351,13 +351,32 @@ SIGNOFF_SIM_CHECKS := xprop scan-sim lclk-phase
 OWN_CHECK_TESTS    := test-owncheck test-lclk-phase-layout test-clock-mux-gating
 OWN_CHECKS         := check-clock-tree check-slvt check-outline check-supply-layers check-power-sources lclk-phase-layout clock-mux-gating
 
+# release 1.1: its configuration, and the own checks pointed at its layout and sources
+ECO_THREADS        := 8
+ECO_SIGNOFF_CONFIG := signoff/mse_eco.toml
+ECO_SIGNOFF_OUT    ?= build/signoff_eco
+ECO_CHECK_VARS      = FINAL=$(ECO_FINAL) OWNCHECK=$(ECO_DIR)/owncheck PHASE_OUT=$(ECO_DIR)/owncheck_clock/phase \
+                      GATING_OUT=$(ECO_DIR)/owncheck_clock/gating SCAN_NETLIST=$(ECO_FINAL).v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim \
+                      DESIGN=eco/design.json SIM_BUILD=$(ECO_DIR)/sim
+
 .PHONY: signoff signoff-run signoff-views power-sources owncheck test-owncheck $(OWN_CHECKS)
 
 # Every step runs, and the target fails at the end if any of them failed. A
-# simulation check whose target does not exist yet counts as failed.
+# simulation check whose target does not exist yet counts as failed. The ECO
+# of release 1.1 is built beside the 1.0 sign-off, and signed off beside the
+# 1.0 own checks; its own checks then run on its layout and patched sources.
 signoff: gds
+	@mkdir -p $(ECO_DIR)
 	@failed=""; \
+	$(MAKE) --no-print-directory eco-gds eco-synth THREADS=$(ECO_THREADS) > $(ECO_DIR)/build.log 2>&1 & eco_build=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
+	wait $$eco_build; eco_status=$$?; tail -3 $(ECO_DIR)/build.log; \
+	if [ $$eco_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	    > $(ECO_DIR)/signoff.log 2>&1 & eco_run=$$!; \
+	else \
+	  failed="$$failed eco-build"; eco_run=""; \
+	fi; \
 	for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
 	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -365,6 +384,13 @@ signoff: gds
 	    echo "signoff: no target $$check"; failed="$$failed $$check"; \
 	  fi; \
 	done; \
+	if [ -n "$$eco_run" ]; then \
+	  wait $$eco_run; eco_status=$$?; cat $(ECO_DIR)/signoff.log; \
+	  test $$eco_status -eq 0 || failed="$$failed eco:signoff-run"; \
+	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS) eco-timing; do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; \
+	  done; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -554,7 +580,7 @@ test-xprop: xprop
 # lclk phases through ten rate switches, and a forced short phase that must fail
 lclk-phase:
 	@mkdir -p $(SIM_BUILD)
-	@printf '%s\n' --timescale 1ns/1ps -Itb $(RTL_FILES) $(SIM_MODELS) tb/mse_tb.sv tests/lclk_phase_tb.sv > $(SIM_BUILD)/phase.f
+	@printf '%s\n' --timescale 1ns/1ps $(addprefix -I,$(BENCH_INC)) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/lclk_phase_tb.sv > $(SIM_BUILD)/phase.f
 	$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111,$(SIM_BUILD)/phase.log) \
 	  || { tail -5 $(SIM_BUILD)/phase.log; exit 1; }
 	@grep -E '^lclk phases' $(SIM_BUILD)/phase.log
@@ -628,7 +654,7 @@ ECO_DIR     := build/eco
 ECO_SRC     := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 
-.PHONY: eco-src eco-bench
+.PHONY: eco-src eco-bench eco-synth eco-synth-run
 
 eco-src:
 	rm -rf $(ECO_SRC)
@@ -642,24 +668,85 @@ eco-src:
 eco-bench: eco-src
 	$(MAKE) --no-print-directory bench DESIGN=eco/design.json SIM_BUILD=$(ECO_DIR)/sim
 
+# the patched RTL synthesized as the frozen one was, for the equivalence proof
+# and for the names of the new flip-flops
+eco-synth: eco-src
+	$(MAKE) --no-print-directory eco-synth-run DESIGN=eco/design.json SYNTH_DIR=$(ECO_DIR)/synth
+
+eco-synth-run:
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(SYNTH_RUN)
+
+# The ECO edits the routed 1.0 database and writes it as the fill stage of the
+# flow variant eco, whose final report, DEF and GDS the flow then writes.
+ECO_RESULTS    := $(ORFS_DIR)/results/asap7/mse/eco
+ECO_LOGS       := $(ORFS_DIR)/logs/asap7/mse/eco
+ECO_FINAL      := $(ECO_RESULTS)/6_final
+ECO_PAD_SITES  := 3
+ECO_FILL_CELLS := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                    $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+.PHONY: eco-layout eco-final eco-gds eco-timing
+
+eco-layout: final
+	$(STAGE) eco_layout --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc eco/layout.tcl \
+	  --settings "$(ECO_PAD_SITES)" "$(ECO_FILL_CELLS)" --outputs $(ECO_RESULTS)/6_1_fill.odb -- \
+	  'mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_DIR)/layout && cp $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc $(ECO_RESULTS)/ \
+	   && START_ODB=$(RESULTS)/6_final.odb ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_DIR=$(ECO_DIR)/layout THREADS=$(THREADS) \
+	      PAD_SITES=$(ECO_PAD_SITES) PLATFORM_DIR=$(PLATFORM_DIR) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	      $(call layout_tcl,eco/layout.tcl,$(ECO_LOGS)/eco_layout.log) \
+	   || { grep -E "^eco:|ERROR|Error" $(ECO_LOGS)/eco_layout.log | tail -20; exit 1; }'
+	@grep -E '^eco: [0-9]' $(ECO_LOGS)/eco_layout.log
+
+eco-final: eco-layout
+	$(STAGE) eco_final --inputs $(ECO_RESULTS)/6_1_fill.odb flow/config.mk flow/layer_rc.tcl $(SDC_FILES) \
+	  --outputs $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef -- \
+	  '$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report \
+	   && STAGE_ODB=$(ECO_FINAL).odb STAGE_DEF=$(ECO_FINAL).def $(call layout_tcl,flow/write_def.tcl,$(ECO_LOGS)/6_final.def.log)'
+
+eco-gds: eco-final
+	$(STAGE) eco_gds --inputs $(ECO_FINAL).odb --outputs $(ECO_FINAL).gds -- '$(ORFS) FLOW_VARIANT=eco do-gds'
+
+# worst setup and hold of every mode at each corner, before and after the ECO,
+# from the flow's extracted parasitics; one session a mode and corner
+ECO_TIMING         := $(ECO_DIR)/timing
+ECO_TIMING_CORNERS := SS TT FF
+
+# $(call eco_timing_report,LAYOUT,NAME,MODE,CORNER)
+eco_timing_report = MODE=$(3) MODE_SDC=constraints/$(3).sdc STAGE_ODB=$(1).odb STAGE_SPEF=$(1).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+                    PLACED=1 CLOCKED=1 LIBS="$(call owncheck_libs,$(4))" \
+                    $(call layout_tcl,flow/report_timing.tcl,$(ECO_TIMING)/$(2)_$(3)_$(4).rpt) \
+                    || { tail -5 $(ECO_TIMING)/$(2)_$(3)_$(4).rpt; exit 1; }
+
+eco-timing: eco-final
+	@mkdir -p $(ECO_TIMING)
+	@export THREADS=$(THREADS) && $(foreach corner,$(ECO_TIMING_CORNERS),$(foreach mode,$(MODES),\
+	  $(call eco_timing_report,$(FINAL),before,$(mode),$(corner)) && $(call eco_timing_report,$(ECO_FINAL),after,$(mode),$(corner)) &&)) true
+	python3 scripts/eco_timing_table.py --modes $(MODES) --corners $(ECO_TIMING_CORNERS) --dir $(ECO_TIMING)
+
 # ==============================================================================
 # Continuous integration
 # ==============================================================================
 
 CI_BUILD := build/ci
 
-# The function checks run beside the flow; every step must pass.
+# The function checks of both releases run beside the flow; every step must pass.
 ci:
 	@mkdir -p $(CI_BUILD)
+	$(MAKE) --no-print-directory eco-src
 	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/eco_function \
+	  > $(CI_BUILD)/eco_function.log 2>&1 & eco_run=$$!; \
 	$(MAKE) --no-print-directory ci-flow THREADS=4 && \
 	$(MAKE) --no-print-directory equiv THREADS=4 && \
 	$(MAKE) --no-print-directory signoff-views && \
 	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
 	$(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
-	test $$steps -eq 0 -a $$function -eq 0
+	wait $$eco_run; eco=$$?; cat $(CI_BUILD)/eco_function.log; \
+	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0
 	@echo "ci: 1 passed, 0 failed"
 
 
