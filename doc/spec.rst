@@ -374,6 +374,35 @@ On ``fab_rst_n`` the link side's copy of the reset reaches ``lclk`` two
 core takes two core cycles, a register and two ``lclk`` cycles to arrive. Issue
 is therefore blocked before the read side can see the write pointer jump.
 
+Release 1.1 adds a check of the link controller's rate-switch rules, which
+release 1.0 lacks. The rate controller keeps the synchronized ``lnk_retrain``
+of the previous cycle in ``retrain_seen_q``, a flip-flop without reset, and
+drives ``rate_broken`` to the CSR unit in each cycle in which one of the
+conditions below holds. A switch is in progress while ``rate_half_sel``
+differs from ``rate_applied``, that is for the 20 cycles of the count.
+
+================  ==========================================  ==========================================
+Condition         Holds when                                  Breach
+================  ==========================================  ==========================================
+change_in_switch  a switch is in progress and the             ``lnk_rate_half`` changed during a switch
+                  synchronized rate differs from
+                  ``rate_half_sel``
+early_end         ``retrain_seen_q`` is set, the              the retrain ended while the applied rate
+                  synchronized ``lnk_retrain`` is clear,      differs from ``lnk_rate_half``
+                  and ``rate_applied`` differs from the
+                  synchronized rate
+================  ==========================================  ==========================================
+
+``rate_broken`` is held low while ``core_link_rst`` is set. A link reset loads
+the select and the applied rate from the synchronized rate in each cycle, so
+a rate change or the end of a retrain within it leaves ``lclk`` on the right
+rate. ``rate_broken`` is decoded from registers and sampled into the flag of
+section 11 on the next edge. The flag is therefore set on the third core edge
+after the port change that causes the breach, or on the fourth when the first
+synchronizer stage misses the change. The breaches that the two conditions
+cannot see are listed in the interface specification, section Rate switch.
+The switch sequence itself is the same as in release 1.0.
+
 6.3 Resets
 ----------
 
@@ -493,3 +522,48 @@ that the scan swap replaces counted at their scan size (9,289 um2 of cells),
 54% starting utilization and a height 1.6 times the width give a core of
 133.488 x 213.570 um and a die of 137.808 x 217.890 um (30,027 um2). The
 implementation document, section Outline, gives the derivation step by step.
+
+11. Configuration and status registers
+======================================
+
+The CSR unit, ``mse_csr``, holds the registers that the interface
+specification lists in section Registers, on the core clock. An access starts
+when the synchronized ``reg_req`` is set, ``csr_ack`` is clear and the core is
+out of reset. On that edge ``csr_ack`` is set, a write updates the register
+that it addresses, and a read registers the word in ``csr_rdata``, which the
+register port returns on ``reg_rdata``. ``csr_ack`` clears once the
+synchronized request has fallen. The command (``csr_write``, ``csr_addr`` and
+``csr_wdata``) is sampled without synchronizers, because the register port
+holds it from the request until the acknowledge. The configuration registers
+and each counter have a clock gate, and each counter registers its events for
+one cycle before the saturating add.
+
+Release 1.1 adds the flag ``rate_broken_q``, which ``STATUS[1]`` reads and
+which release 1.0 lacks. It is a flip-flop on the ungated core clock, and its
+next value follows the priority below. A write to STATUS is a write access to
+address 0x010 (word 4), whatever its data.
+
+========  ===============================================  ==========
+Priority  Condition                                        Next value
+========  ===============================================  ==========
+1         ``core_rst``                                     0
+2         ``rate_broken`` from the rate controller         1
+3         write to STATUS                                  0
+4         none of the above                                unchanged
+========  ===============================================  ==========
+
+A breach in the cycle of a write to STATUS therefore leaves the flag set, and
+a breach seen while the core is in reset is not kept. ``lnk_rst_n`` does not
+clear the flag.
+
+The read data of ID and STATUS are given below for both releases. Release 1.0
+ignores a write to STATUS.
+
+========  ======================================================  ====================
+Word      Release 1.1                                             Release 1.0
+========  ======================================================  ====================
+ID        0x4D534502, revision 0x02 in bits [7:0]                 0x4D534501
+STATUS    [0] ``rate_applied``, [1] ``rate_broken_q``, [15:8]     [1] reads 0
+          reserve R (``reserve_now``), [23:16] live pending
+          entries (``live_entries``), other bits 0
+========  ======================================================  ====================
