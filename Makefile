@@ -551,7 +551,7 @@ bench:
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/run_$$(echo $$run | tr ',+=' '___').log; \
 	  timeout 300 $(SIM_BUILD)/obj/mse_tb $$args +period_ns=1.111 > $$log 2>&1; \
-	  if tail -3 $$log | grep -q '^BENCH PASS'; then echo "bench $$args: pass"; else echo "bench $$args: FAIL ($$log)"; failed=1; fi; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "bench $$args: pass"; else echo "bench $$args: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
 # the same runs in four states

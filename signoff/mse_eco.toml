@@ -22,8 +22,7 @@ gds   = "build/flow/orfs/results/asap7/mse/eco/6_final.gds"
 [frozen]
 start  = "build/flow/orfs/results/asap7/mse/base/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "28 cells are added into the fill of the 1.0 layout and no other cell moves; the fill under each new cell is removed and its gaps are filled again. The two new flip-flops hang on leaf nets of the core clock tree, so the tree is not kept."
+reason = "28 cells are added into the fill of the 1.0 layout and no other cell moves. The two new flip-flops hang on leaf nets of the core clock tree, so the tree is not kept."
 
 # ------------------------------------------------------------------------------
 # Goals of the ECO plan: 26 gates and 2 flip-flops, their 51 nets routed
