@@ -194,7 +194,10 @@ clean-flow:
 # Hand-off views of the routed block
 # ==============================================================================
 
-HANDOFF         := build/handoff
+# Views of release 1.1 come from the ECO's layout. Those of release 1.0 stay
+# buildable with HANDOFF_FROM=$(RESULTS) HANDOFF=build/handoff_1.0.
+HANDOFF_FROM    ?= $(ECO_RESULTS)
+HANDOFF         ?= build/handoff
 HANDOFF_CORNERS := SS FF TT
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
@@ -209,7 +212,7 @@ HANDOFF_LIBS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HA
 
 # Self-contained constraints, with the mean clock arrivals of one corner
 HANDOFF_SDC_CORNER := SS
-HANDOFF_LAYOUT     ?= $(RESULTS)/6_final
+HANDOFF_LAYOUT     ?= $(HANDOFF_FROM)/6_final
 
 # $(call handoff_sdc,MODE): one mode's sign-off constraints, read on the
 # final netlist and SPEF and written out alone
@@ -227,7 +230,7 @@ handoff_sdc_check = LIBS="$(call corner_libs,$(HANDOFF_SDC_CORNER))" NETLIST=$(H
 
 # $(call handoff_view,MODE,CORNER): one Liberty view in a session of its own
 handoff_view = echo "handoff: $(call view_name,$(1),$(2))" && \
-               LIBS="$(call corner_libs,$(2))" STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(RESULTS)/6_final.spef \
+               LIBS="$(call corner_libs,$(2))" STAGE_ODB=$(HANDOFF_FROM)/6_final.odb STAGE_SPEF=$(HANDOFF_FROM)/6_final.spef \
                MODE_SDC=$(HANDOFF)/model_sdc/mse_$(1).sdc LIBRARY_NAME=$(call view_name,$(1),$(2)) \
                MODEL_LIB=$(HANDOFF)/lib/$(call view_name,$(1),$(2)).lib \
                $(call layout_tcl,flow/handoff_model.tcl,$(HANDOFF)/logs/$(call view_name,$(1),$(2)).log) \
@@ -238,12 +241,12 @@ handoff_view = echo "handoff: $(call view_name,$(1),$(2))" && \
 # The flow's results are read, never rebuilt here.
 handoff:
 	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
-	  test -s $(RESULTS)/$$file || { echo "handoff: no $(RESULTS)/$$file"; exit 1; }; done
+	  test -s $(HANDOFF_FROM)/$$file || { echo "handoff: no $(HANDOFF_FROM)/$$file"; exit 1; }; done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/lib $(HANDOFF)/sdc $(HANDOFF)/model_sdc $(HANDOFF)/logs
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/mse.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/mse.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/mse.spef
+	cp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/mse.gds
+	cp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/mse.v
+	cp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/mse.spef
 	@export THREADS=$(THREADS) && $(foreach mode,$(MODES),$(call handoff_sdc,$(mode)) &&) true
 
 	# The models are written without the port drivers, because write_timing_model
@@ -252,7 +255,7 @@ handoff:
 	  sed '/^set_driving_cell/d' $(HANDOFF)/sdc/mse_$$mode.sdc > $(HANDOFF)/model_sdc/mse_$$mode.sdc || exit 1; done
 	! grep -n -e set_driving_cell -e '^source' $(HANDOFF)/model_sdc/*.sdc
 
-	STAGE_ODB=$(RESULTS)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/mse.lef THREADS=$(THREADS) \
+	STAGE_ODB=$(HANDOFF_FROM)/6_final.odb ABSTRACT_LEF=$(HANDOFF)/mse.lef THREADS=$(THREADS) \
 	  $(call layout_tcl,flow/handoff_lef.tcl,$(HANDOFF)/logs/mse_lef.log) || { tail -5 $(HANDOFF)/logs/mse_lef.log; exit 1; }
 	@export THREADS=$(THREADS) && $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_view,$(mode),$(corner)) &&)) true
 	$(MAKE) --no-print-directory handoff-check
@@ -271,9 +274,9 @@ handoff-check:
 	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); tops = layout.top_cells(); \
 	  print("handoff_check: GDS top cells", [cell.name for cell in tops], "box", tops[0].dbbox()); \
 	  sys.exit([cell.name for cell in tops] != ["mse"])' $(HANDOFF)/mse.gds
-	cmp $(RESULTS)/6_final.gds $(HANDOFF)/mse.gds
-	cmp $(RESULTS)/6_final.v $(HANDOFF)/mse.v
-	cmp $(RESULTS)/6_final.spef $(HANDOFF)/mse.spef
+	cmp $(HANDOFF_FROM)/6_final.gds $(HANDOFF)/mse.gds
+	cmp $(HANDOFF_FROM)/6_final.v $(HANDOFF)/mse.v
+	cmp $(HANDOFF_FROM)/6_final.spef $(HANDOFF)/mse.spef
 
 # The check must fail on its bad copies: a LEF without the pin req_ready, a
 # Liberty view that names reg_ack otherwise, a fast view that is the slow
