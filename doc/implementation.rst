@@ -24,6 +24,9 @@ that finds each object by query. The outline is fixed at RTL freeze. Figures
 in this document that rest on the memories' timing are estimates, because
 the fake memories have a typical view only.
 
+This document describes release 1.1, which is the routed layout of release
+1.0 with the ECO of section 10. Section 10 gives what differs between them.
+
 2. Floorplan
 ============
 
@@ -733,3 +736,194 @@ and the view with the mode's derates and uncertainty as a top would time it.
 The run record of the hand-off views holds the table. The abstract was not
 compared with the GDS, and the SPEF and netlist were not read together at a
 top.
+
+10. ECO of release 1.1
+======================
+
+10.1 Method
+-----------
+
+Release 1.1 adds the rate-rule flag in ``STATUS[1]`` and revision 0x02 of ID,
+as the design specification gives in sections Rate switch and Configuration
+and status registers. The RTL and the layout scripts of release 1.0 stay as
+they are, so that make still rebuilds the 1.0 database byte for byte.
+Release 1.1 is therefore made as an ECO on that database rather than by a
+new run of the flow. Its RTL change is ``eco/rtl.patch``, which is applied to
+a copy of the sources in the build folder, together with the bench patch
+``eco/tb.patch``. ``eco/design.json`` names that copy. The targets are listed
+below.
+
+==========  ===============================================================
+Target      Result
+==========  ===============================================================
+eco-src     ``build/eco/src``, a copy of rtl/ and tb/ with both patches
+eco-bench   the bench on the patched copy, phase rate_breach included
+eco-synth   synthesized netlist of the patched RTL in ``build/eco/synth``
+eco-layout  the ECO on the routed 1.0 database, after ``final``
+eco-final   final report, DEF, netlist and SPEF of the flow variant eco
+eco-gds     GDS of the flow variant eco
+eco-timing  worst setup and hold of each mode at SS, TT and FF, before and
+            after the ECO, from the flow's extracted parasitics
+==========  ===============================================================
+
+``make signoff`` builds the ECO beside the 1.0 sign-off and signs it off
+with the release 1.1 configuration, whose goals allow 28 cells added, none
+removed, resized or moved, and at most 60 nets rerouted.
+
+10.2 Synthesis for the proof
+----------------------------
+
+``make eco-synth`` synthesizes the patched copy with the script and settings
+of release 1.0. Its netlist is not laid out. It is the reference of the
+equivalence proof of release 1.1, which proves the final netlist of the ECO
+equal to it register by register, with each register's clock, edge and
+reset. The two new flip-flops of the layout therefore take the names that
+synthesis gives them, ``u_rate/retrain_seen_q$_DFF_P_`` and
+``u_csr/rate_broken_q$_DFFE_PP_``, and every other register keeps its 1.0
+name.
+
+10.3 Netlist change
+-------------------
+
+The ECO adds 26 gates and 2 flip-flops, and removes or resizes no cell. All
+28 are RVT cells (``_ASAP7_75t_R``). Every flip-flop in the block has only
+an inverting output (QN), so the gates read the inverted outputs of the
+registers and invert them again where the function needs it. Apart from the
+old D nets of two read data bits, described after the table, the gates take
+their inputs only from flip-flops, which the script finds by the names that
+synthesis keeps. The access and address decode of the CSR unit are
+therefore built again rather than tapped. The new cells are listed below,
+with the existing flip-flops whose QN each one reads.
+
+=================================  ========  ====================================  ====================================
+Cell                               Master    Function                              Flip-flops read (QN)
+=================================  ========  ====================================  ====================================
+eco_rate_seen_inv                  INVx1     synchronized retrain                  ``u_rate/u_retrain_sync/stage_q[1]``
+``u_rate/retrain_seen_q$_DFF_P_``  DFFHQNx1  ``retrain_seen_q``                    none
+eco_rate_select_xor                XOR2x1    select differs from applied rate      ``u_rate/rate_half_sel``,
+                                                                                   ``u_rate/rate_applied``
+eco_rate_seen_xor                  XOR2x1    rate seen differs from select         ``u_rate/u_rate_sync/stage_q[1]``,
+                                                                                   ``u_rate/rate_half_sel``
+eco_rate_other_xor                 XOR2x1    applied rate differs from rate seen   ``u_rate/rate_applied``,
+                                                                                   ``u_rate/u_rate_sync/stage_q[1]``
+eco_rate_fell                      NOR2x1    retrain fell                          none (new ``retrain_seen_q``)
+eco_rate_early                     AND2x2    ``early_end``                         none
+eco_rate_breach                    AO21x1    ``change_in_switch`` or               none
+                                             ``early_end``
+eco_rate_broken                    AND2x2    ``rate_broken``, low in link reset    ``u_core_link_rst_sync/stage_q[1]``
+eco_csr_request_inv                INVx1     synchronized request                  ``u_csr/u_req_sync/stage_q[1]``
+eco_csr_access                     AND3x1    access                                ``u_csr/csr_ack``,
+                                                                                   ``u_core_rst_sync/stage_q[1]``
+eco_csr_read_load                  AND2x2    read access                           ``u_regport/csr_write``
+eco_csr_write_inv                  INVx1     write command                         ``u_regport/csr_write``
+eco_csr_word_low                   AND5x1    address bits 2, 3, 5, 6 and 7 clear   ``u_regport/csr_addr`` bits 2, 3,
+                                                                                   5, 6 and 7
+eco_csr_word_high                  AND4x1    address bits 8 to 11 clear            ``u_regport/csr_addr`` bits 8 to 11
+eco_csr_word_id                    AND3x1    word 0 (ID)                           ``u_regport/csr_addr[4]``
+eco_csr_address_inv                INVx1     address bit 4                         ``u_regport/csr_addr[4]``
+eco_csr_word_status                AND3x1    word 4 (STATUS)                       none
+eco_csr_write_status               AND3x1    write to STATUS                       none
+``u_csr/rate_broken_q$_DFFE_PP_``  DFFHQNx1  ``rate_broken_q``                     none
+eco_csr_flag_kept                  NOR2x1    flag set and no write to STATUS       none (new ``rate_broken_q``)
+eco_csr_flag_next                  OA21x2    next flag, clear in core reset        ``u_core_rst_sync/stage_q[1]``
+eco_csr_flag_inv                   INVx1     flag                                  none (new ``rate_broken_q``)
+eco_csr_read_1_set                 AO21x1    bit 1 set for STATUS with the flag,   none
+                                             and for ID
+eco_csr_read_1_load                AND2x2    bit 1 set on a read                   none
+eco_csr_read_1                     OR2x2     next ``csr_rdata[1]``                 none
+eco_csr_read_0_keep                NAND2x1   no read of ID                         none
+eco_csr_read_0                     AND2x2    next ``csr_rdata[0]``                 none
+=================================  ========  ====================================  ====================================
+
+The D pins of ``u_csr/csr_rdata[0]`` and ``csr_rdata[1]`` move to the outputs
+of eco_csr_read_0 and eco_csr_read_1. The other input of each is the net that
+drove the D pin in release 1.0, which keeps its driver. A read of ID thus
+clears bit 0 and sets bit 1, which gives revision 0x02, and a read of STATUS
+sets bit 1 while the flag is set.
+
+10.4 Placement
+--------------
+
+Each new cell is placed into the fill nearest the centroid of the pins that
+it shares with placed cells. It takes a run of fill and empty sites, in a row
+within 40 rows of the centroid, that holds the cell with 3 sites of fill to
+spare on either side. A first try with abutted new cells left 56 shorts in
+the dense register logic, where the new pins outnumbered the free tracks, so
+no new cell abuts another or an existing cell. A cell with no placed
+neighbour waits until one of its new neighbours has a place, so the
+flip-flops follow their gates. The fill under each new cell and its margin
+is removed, and the gaps are filled again after detailed routing with
+FILLERxp5, FILLER and DECAPx1, x2, x4, x6 and x10 cells, in LVT and RVT.
+No cell of the start database moves.
+
+10.5 Routing
+------------
+
+The global router is put in incremental mode before the first edit, with the
+layers and the layer adjustment of the flow (0.25 on M2 to M7, clock nets on
+M4 to M7), so that it follows each change. Once the cells are placed, the
+wires of the 51 touched nets are destroyed and the incremental global route
+ends by routing them again. The touched nets are listed below.
+
+=============================================================  =====
+Nets                                                           Count
+=============================================================  =====
+new nets of the ECO                                            28
+QN nets of the flip-flops read                                 19
+clock leaf nets of the new flip-flops                          2
+nets that drove the D pins of ``csr_rdata[0]`` and ``[1]``     2
+=============================================================  =====
+
+Detailed routing on M2 to M7 then ends with 0 violations, and the antenna
+check finds 0 violations. The script stops when a touched net with more
+than one pin has no wire. It does not count the route and antenna
+violations itself, which the routing and antenna checks of the release 1.1
+sign-off do.
+
+10.6 Clock
+----------
+
+The two new flip-flops hang on the leaf nets of their neighbours.
+``u_rate/retrain_seen_q`` is on the leaf of
+``u_rate/u_retrain_sync/stage_q[1]``, and ``u_csr/rate_broken_q`` on the leaf
+of ``u_csr/csr_rdata[1]``. Both are ungated leaves of the core tree, as the
+RTL clocks both registers from the core clock. The tree gains two
+sinks and no buffer. The frozen check of the release 1.1 sign-off therefore
+keeps the ports, pins, pin order, outline and placement of release 1.0, but
+not the clock tree.
+
+10.7 Scan
+---------
+
+The two new flip-flops are plain DFFHQNx1 cells and stay off the eight
+chains. The chain lengths and order of release 1.0 are therefore unchanged,
+and the shift simulation of section 8.6 applies to release 1.1 as it is,
+which is why they are not stitched. The cost is two more flip-flops that
+scan capture can neither control nor observe, 134 in all with the 132 of
+section 8.1, and the function of the two is tested by the bench phase
+rate_breach instead.
+
+10.8 Files
+----------
+
+The ECO database is written as the fill stage of the flow variant eco, and
+the flow's later stages then read it as they read the 1.0 fill stage. The
+files written are listed below. The layout files lie in the results folder
+of the variant eco, and the reports of the ECO step in ``build/eco/layout``.
+
+=======================================  ============  ==========================================
+File                                     Target        Contents
+=======================================  ============  ==========================================
+``6_1_fill.odb``                         eco-layout    ECO database
+``6_1_fill.sdc``, ``5_route.sdc``        eco-layout    constraints of release 1.0, copied
+``congestion.rpt``, ``route_drc.rpt``,   eco-layout    global route congestion, detailed route
+``antenna.rpt``                                        and antenna violations
+``6_final.odb`` and final report         eco-final     the flow's final stage
+``6_final.def``                          eco-final     DEF of the final database
+``6_final.v``                            eco-final     final netlist
+``6_final.spef``                         eco-final     extracted parasitics
+``6_final.gds``                          eco-gds       layout
+=======================================  ============  ==========================================
+
+The worst setup and hold before and after the ECO, which ``make eco-timing``
+tables, and the run times are given in the run record ECO of release 1.1.
