@@ -27,7 +27,7 @@ proc pin_net {inst_name pin} {
   return $net
 }
 
-# output of a register: every flip-flop of the kit has QN only
+# output of a register: every flip-flop of the block has QN only
 proc register_qn {name} {
   return [pin_net $name QN]
 }
@@ -377,13 +377,19 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 check_antennas -report_file $::env(ECO_DIR)/antenna.rpt
 
+# The router and the antenna check leave their reports empty when clean.
+foreach report {route_drc.rpt antenna.rpt} {
+  if {![file exists $::env(ECO_DIR)/$report] || [file size $::env(ECO_DIR)/$report] > 0} {
+    error "eco: violations in $::env(ECO_DIR)/$report"
+  }
+}
 set rerouted 0
 foreach net $touched_nets {
-  if {[$net getWire] == "NULL" && [llength [$net getITerms]] > 1} {
+  if {[$net getWire] == "NULL"} {
     error "eco: net [$net getName] is not routed"
   }
   incr rerouted
 }
-puts "eco: $rerouted nets routed"
+puts "eco: $rerouted nets routed, no route or antenna violation"
 
 write_db $::env(ECO_ODB)
