@@ -390,7 +390,7 @@ signoff: gds
 	if [ -n "$$eco_run" ]; then \
 	  wait $$eco_run; eco_status=$$?; cat $(ECO_DIR)/signoff.log; \
 	  test $$eco_status -eq 0 || failed="$$failed eco:signoff-run"; \
-	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS) eco-timing; do \
+	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS) eco-timing test-eco-timing; do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; \
 	  done; \
 	fi; \
@@ -690,7 +690,7 @@ ECO_PAD_SITES  := 3
 ECO_FILL_CELLS := $(foreach vt,L R,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
                     $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
-.PHONY: eco-layout eco-final eco-gds eco-timing
+.PHONY: eco-layout eco-final eco-gds eco-timing test-eco-timing
 
 eco-layout: final
 	$(STAGE) eco_layout --inputs $(RESULTS)/6_final.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/5_route.sdc eco/layout.tcl \
@@ -716,17 +716,34 @@ eco-gds: eco-final
 ECO_TIMING         := $(ECO_DIR)/timing
 ECO_TIMING_CORNERS := SS TT FF
 
+# the registers whose inputs the ECO changes or adds
+ECO_ENDPOINTS := u_csr/csr_rdata?0??_DFFE_PP_/D u_csr/csr_rdata?1??_DFFE_PP_/D u_csr/rate_broken_q?_DFFE_PP_/D \
+                 u_rate/retrain_seen_q?_DFF_P_/D
+
 # $(call eco_timing_report,LAYOUT,NAME,MODE,CORNER)
 eco_timing_report = MODE=$(3) MODE_SDC=constraints/$(3).sdc STAGE_ODB=$(1).odb STAGE_SPEF=$(1).spef PLATFORM_DIR=$(PLATFORM_DIR) \
-                    PLACED=1 CLOCKED=1 LIBS="$(call owncheck_libs,$(4))" \
+                    PLACED=1 CLOCKED=1 LIBS="$(call owncheck_libs,$(4))" ENDPOINTS="$(ECO_ENDPOINTS)" \
                     $(call layout_tcl,flow/report_timing.tcl,$(ECO_TIMING)/$(2)_$(3)_$(4).rpt) \
                     || { tail -5 $(ECO_TIMING)/$(2)_$(3)_$(4).rpt; exit 1; }
 
 eco-timing: eco-final
 	@mkdir -p $(ECO_TIMING)
 	@export THREADS=$(THREADS) && $(foreach corner,$(ECO_TIMING_CORNERS),$(foreach mode,$(MODES),\
-	  $(call eco_timing_report,$(FINAL),before,$(mode),$(corner)) && $(call eco_timing_report,$(ECO_FINAL),after,$(mode),$(corner)) &&)) true
+	  $(call eco_timing_report,$(RESULTS)/6_final,before,$(mode),$(corner)) && $(call eco_timing_report,$(ECO_FINAL),after,$(mode),$(corner)) &&)) true
 	python3 scripts/eco_timing_table.py --modes $(MODES) --corners $(ECO_TIMING_CORNERS) --dir $(ECO_TIMING)
+
+# The table must fail on a copy whose hold slack after the ECO is negative
+# and on one without its endpoint lines.
+test-eco-timing:
+	@mkdir -p $(ECO_TIMING)/bad
+	cp $(ECO_TIMING)/before_func_full_FF.rpt $(ECO_TIMING)/bad/
+	sed 's/^worst slack min .*/worst slack min -3.2/' $(ECO_TIMING)/after_func_full_FF.rpt > $(ECO_TIMING)/bad/after_func_full_FF.rpt
+	! python3 scripts/eco_timing_table.py --modes func_full --corners FF --dir $(ECO_TIMING)/bad > $(ECO_TIMING)/bad/negative.log
+	grep -q 'FAIL func_full FF: worst hold slack -3.2 ps after the ECO' $(ECO_TIMING)/bad/negative.log
+	grep -v '^endpoint' $(ECO_TIMING)/after_func_full_FF.rpt > $(ECO_TIMING)/bad/after_func_full_FF.rpt
+	! python3 scripts/eco_timing_table.py --modes func_full --corners FF --dir $(ECO_TIMING)/bad > $(ECO_TIMING)/bad/cut.log 2>&1
+	grep -q "FAIL can't judge: .*after_func_full_FF.rpt has no endpoint line" $(ECO_TIMING)/bad/cut.log
+	@echo "eco-timing: negative hold and missing endpoints failed as they must"
 
 # ==============================================================================
 # Continuous integration

@@ -36,3 +36,28 @@ if {$::env(CLOCKED)} {
   report_clock_skew -digits 1
   report_clock_min_period
 }
+
+# slack at chosen register inputs, each pattern one pin
+if {[info exists ::env(ENDPOINTS)]} {
+  foreach pattern $::env(ENDPOINTS) {
+    set pins [get_pins -quiet $pattern]
+    if {[llength $pins] == 0} {
+      puts "endpoint $pattern none"
+      continue
+    }
+    if {[llength $pins] > 1} {
+      error "endpoint $pattern matches [llength $pins] pins"
+    }
+    foreach delay {max min} {
+      set slacks {}
+      foreach path [find_timing_paths -to $pins -path_delay $delay] {
+        lappend slacks [get_property $path slack]
+      }
+      if {[llength $slacks] == 0} {
+        puts "endpoint [get_full_name $pins] $delay unconstrained"
+      } else {
+        puts [format "endpoint %s %s %.1f" [get_full_name $pins] $delay [tcl::mathfunc::min {*}$slacks]]
+      }
+    }
+  }
+}
