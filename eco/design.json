@@ -89,7 +89,6 @@
       "+test=half_miss",
       "+test=credit_starve",
       "+test=rate_switch",
-      "+test=rate_breach",
       "+test=hazard",
       "+test=stride",
       "+test=reset_fab",

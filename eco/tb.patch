@@ -10,21 +10,26 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // ----------------------------------------------------------------------------
    // Clocks
    // ----------------------------------------------------------------------------
-@@ -767,6 +769,275 @@
+@@ -767,6 +769,277 @@
    endtask
  
    // ----------------------------------------------------------------------------
 +  // Run: broken rate-switch rules, STATUS[1] and the recovery
 +  // ----------------------------------------------------------------------------
 +
-+  // lclk edges at the mux output and changes of lnk_rate_ack
-+  longint  lclk_rises = 0;
-+  realtime lclk_last_rise = 0;
++  // flit changes at the port and changes of lnk_rate_ack
++  longint  flit_changes = 0;
++  realtime flit_last_change = 0;
++  realtime flit_gap = 0;
 +  int      ack_changes = 0;
 +
-+  always @(posedge dut.link_clk) begin
-+    lclk_rises++;
-+    lclk_last_rise = $realtime;
++  // Changes of one time step count once, so a netlist's settling is no gap.
++  always @(lnk_flit) begin
++    if (lnk_flit_valid === 1'b1 && $realtime - flit_last_change > 0.1) begin
++      flit_gap = $realtime - flit_last_change;
++      flit_last_change = $realtime;
++      flit_changes++;
++    end
 +  end
 +
 +  always @(lnk_rate_ack)
@@ -48,14 +53,19 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    join
 +  endtask
 +
-+  // Mean period of the rising edges in 64 ns; 0 when lclk is stopped.
++  // lclk's period seen at the port: the shortest gap between two flits of
++  // a backlog of 24 demand flits, which leave back to back; 0 when none left.
 +  task automatic lclk_period(output realtime period);
-+    longint  rises;
-+    realtime previous;
-+    rises = lclk_rises;
-+    previous = lclk_last_rise;
-+    #64.0;
-+    period = lclk_rises == rises ? 0.0 : (lclk_last_rise - previous) / (lclk_rises - rises);
++    longint first;
++    for (int i = 0; i < 24; i++)
++      home.push({rand32(), rand32()}, 1, 2, 0);
++    first = flit_changes;
++    period = 0.0;
++    for (int cycles = 0; cycles < 2000 && flit_changes < first + 24; cycles++) begin
++      @(posedge lnk_clk_f);
++      if (flit_changes > first + 1 && (period == 0.0 || flit_gap < period))
++        period = flit_gap;
++    end
 +  endtask
 +
 +  task automatic expect_flag(bit want, string name);
@@ -138,19 +148,15 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +  // lnk_rate_half. The engine then applies the new rate after the retrain,
 +  // so lclk runs on the other rate until the recovery.
 +  task automatic breach_take_back_short(string name);
-+    bit      rate_before;
-+    realtime period;
-+    realtime want;
++    bit rate_before;
 +    raise_and_change(name, 1.0 / 3.0, rate_before);
 +    link.lnk_rate_half = rate_before;
 +    fab_cycles(5);
 +    retrain_end();
 +    fab_cycles(100);
-+    lclk_period(period);
-+    want = rate_before ? 2.0 : 1.0;
-+    if (period > want - 0.005 && period < want + 0.005)
-+      fail("bench", $sformatf("%s: lclk period %0.3f ns after the breach, already the rate of lnk_rate_half, so the recovery has nothing to mend",
-+           name, period));
++    if (lnk_rate_ack !== !rate_before)
++      fail("bench", $sformatf("%s: lnk_rate_ack %b after the breach, already the rate of lnk_rate_half, so the recovery has nothing to mend",
++           name, lnk_rate_ack));
 +  endtask
 +
 +  // take_back_fall
@@ -193,9 +199,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    fab_cycles(20);
 +    expect_flag(1, {name, ", after the breach"});
 +    fab_cycles(100);
-+    lclk_period(period);
-+    $display("%s: lclk period %0.3f ns after the breach, lnk_rate_half %b, lnk_rate_ack %b", name, period,
-+             link.lnk_rate_half, lnk_rate_ack);
++    $display("%s: after the breach lnk_rate_half %b, lnk_rate_ack %b", name, link.lnk_rate_half, lnk_rate_ack);
 +
 +    // read and clear
 +    regs.read(STATUS, value);
@@ -228,19 +232,17 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    retrain_end();
 +    link.switching = 0;
 +
-+    // lclk at the rate of lnk_rate_half
++    // credits resume, and lclk runs at the rate of lnk_rate_half
 +    fab_cycles(10);
++    flits_before = total_flits;
++    link.hold_credits = 0;
 +    lclk_period(period);
 +    want = link.lnk_rate_half ? 2.0 : 1.0;
 +    if (period < want - 0.005 || period > want + 0.005)
-+      fail("3.7 recovery", $sformatf("%s: lclk period %0.3f ns after the recovery, lnk_rate_half %b wants %0.3f ns", name, period,
++      fail("3.7 recovery", $sformatf("%s: flits %0.3f ns apart after the recovery, lnk_rate_half %b wants %0.3f ns", name, period,
 +           link.lnk_rate_half, want));
 +    else
-+      $display("%s: lclk period %0.3f ns after the recovery", name, period);
-+
-+    // credits resume
-+    flits_before = total_flits;
-+    link.hold_credits = 0;
++      $display("%s: flits %0.3f ns apart after the recovery", name, period);
 +    fab_cycles(400);
 +    if (total_flits == flits_before)
 +      fail("3.7 recovery", $sformatf("%s: no flit in 400 cycles after credits resumed, with %0d requests open", name, open_count()));
@@ -286,7 +288,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -1594,7 +1865,7 @@
+@@ -1594,7 +1867,7 @@
      longint start_cycle;
  
      // reset values
@@ -295,7 +297,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
      read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
      read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-@@ -1616,7 +1887,7 @@
+@@ -1616,7 +1889,7 @@
      read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
      read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
      regs.write(ID, 32'h0);
@@ -304,7 +306,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      regs.write(12'h014, 32'hFFFF_FFFF);
      read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
      regs.write(CONTROL, 32'h0);
-@@ -1802,7 +2073,7 @@
+@@ -1802,7 +2075,7 @@
          reg_reset();
        join
        regs.read(ID, value);
@@ -313,7 +315,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
          fail("7 resets", "ID read after all three resets failed");
      end
      drain();
-@@ -1844,7 +2115,7 @@
+@@ -1844,7 +2117,7 @@
            reg_reset();
          end
        join
@@ -322,11 +324,15 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      end
      unmatched_count = 0;
      regs.write(UNMATCHED, 0);
-@@ -1919,6 +2190,7 @@
+@@ -1918,7 +2191,10 @@
+       "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();
-       "rate_switch":   run_rate_switch();
-+      "rate_breach":   run_rate_breach();
+-      "rate_switch":   run_rate_switch();
++      "rate_switch": begin
++        run_rate_switch();
++        run_rate_breach();
++      end
        "hazard":        run_hazard();
        "stride":        run_stride();
        "reset_fab":     run_reset_fab();
