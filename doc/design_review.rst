@@ -308,10 +308,17 @@ The table lists the findings in the same form as above.
      - Met by a handshake rule in the interface specification, section Rate
        switch: ``lnk_rate_half`` changes at most once in a retrain, only
        while ``lnk_retrain`` is 1, and the link controller then holds both
-       until ``lnk_rate_ack`` equals ``lnk_rate_half``. RTL unchanged.
+       until ``lnk_rate_ack`` equals ``lnk_rate_half``. Release 1.1 adds
+       ``STATUS[1]``, set when the engine sees the rule broken, and a
+       recovery by a new retrain held for two switch times (ECO, RTL of 1.0
+       unchanged).
      - ``test=rate_switch`` (ten switches under traffic, with a link model
-       that follows the rule). A change taken back breaks the rule and is
-       not tested.
+       that follows the rule). In release 1.1 the same run then breaks the
+       rule four ways (a change taken back with three timings of the end of
+       the retrain, and a retrain ended early), reads ``STATUS[1]`` and
+       recovers; it fails on the 1.0 RTL. Message model run
+       ``messages_breach`` (models document, section 5.7). Breaches the
+       synchronizers cannot resolve are not tested.
    * - A5
      - The bound on a passed-over speculative flit did not say whether its
        cycles were consecutive or summed, or when the count cleared, and
