@@ -757,7 +757,7 @@ below.
 Target      Result
 ==========  ===============================================================
 eco-src     ``build/eco/src``, a copy of rtl/ and tb/ with both patches
-eco-bench   the bench on the patched copy, phase rate_breach included
+eco-bench   the bench on the patched copy, breach phases included
 eco-synth   synthesized netlist of the patched RTL in ``build/eco/synth``
 eco-layout  the ECO on the routed 1.0 database, after ``final``
 eco-final   final report, DEF, netlist and SPEF of the flow variant eco
@@ -900,8 +900,8 @@ chains. The chain lengths and order of release 1.0 are therefore unchanged,
 and the shift simulation of section 8.6 applies to release 1.1 as it is,
 which is why they are not stitched. The cost is two more flip-flops that
 scan capture can neither control nor observe, 134 in all with the 132 of
-section 8.1, and the function of the two is tested by the bench phase
-rate_breach instead.
+section 8.1, and the function of the two is tested by the breach phases of
+the rate_switch run instead.
 
 10.8 Files
 ----------

@@ -359,8 +359,8 @@ controller cleared the flag and ended its recovery retrain at once, because
 ``lnk_rate_ack`` still equalled ``lnk_rate_half`` while the switch of the
 breach was under way. The switch then applied the other rate with the flag
 clear. The interface specification therefore asks the recovery retrain to
-hold for the longest switch time. Bench case: ``test=rate_breach`` of
-release 1.1, which takes a change back and then recovers.
+hold for the longest switch time. Bench case: the breach phases of
+``test=rate_switch`` in release 1.1, which take a change back and recover.
 
 6. Decisions
 ============
