@@ -390,8 +390,11 @@ signoff: gds
 	if [ -n "$$eco_run" ]; then \
 	  wait $$eco_run; eco_status=$$?; cat $(ECO_DIR)/signoff.log; \
 	  test $$eco_status -eq 0 || failed="$$failed eco:signoff-run"; \
-	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS) eco-timing test-eco-timing; do \
+	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; \
+	  done; \
+	  for check in eco-timing test-eco-timing; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -712,7 +715,8 @@ eco-gds: eco-final
 	$(STAGE) eco_gds --inputs $(ECO_FINAL).odb --outputs $(ECO_FINAL).gds -- '$(ORFS) FLOW_VARIANT=eco do-gds'
 
 # worst setup and hold of every mode at each corner, before and after the ECO,
-# from the flow's extracted parasitics; one session a mode and corner
+# from the flow's extracted parasitics; one session a mode and corner. The
+# layouts are read, never rebuilt here.
 ECO_TIMING         := $(ECO_DIR)/timing
 ECO_TIMING_CORNERS := SS TT FF
 
@@ -726,7 +730,7 @@ eco_timing_report = MODE=$(3) MODE_SDC=constraints/$(3).sdc STAGE_ODB=$(1).odb S
                     $(call layout_tcl,flow/report_timing.tcl,$(ECO_TIMING)/$(2)_$(3)_$(4).rpt) \
                     || { tail -5 $(ECO_TIMING)/$(2)_$(3)_$(4).rpt; exit 1; }
 
-eco-timing: eco-final
+eco-timing:
 	@mkdir -p $(ECO_TIMING)
 	@export THREADS=$(THREADS) && $(foreach corner,$(ECO_TIMING_CORNERS),$(foreach mode,$(MODES),\
 	  $(call eco_timing_report,$(RESULTS)/6_final,before,$(mode),$(corner)) && $(call eco_timing_report,$(ECO_FINAL),after,$(mode),$(corner)) &&)) true
