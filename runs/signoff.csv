@@ -17,3 +17,21 @@ mse,setup_slack_ns,0.044486
 mse,synth_cells,53785
 mse,timed_endpoints,83002
 mse,wire_length_um,468297
+mse-eco,bench_accept_per_kcycle,1000
+mse-eco,bench_cycles,14115
+mse-eco,bench_held_requests,3133
+mse-eco,bench_outcome_drops,361
+mse-eco,bench_update_drops,0
+mse-eco,cell_area_um2,10034.8
+mse-eco,core_area_um2,28509
+mse-eco,die_area_um2,30027
+mse-eco,excepted_endpoints,2248
+mse-eco,exceptions,49
+mse-eco,hold_slack_ns,0.005811
+mse-eco,max_delays_ns,1
+mse-eco,period_ns,1.111
+mse-eco,power_mw,48.8131
+mse-eco,setup_slack_ns,0.054672
+mse-eco,synth_cells,53807
+mse-eco,timed_endpoints,83032
+mse-eco,wire_length_um,468795
