@@ -485,7 +485,12 @@ The rate controller switches the mux only once the link side has stopped, so
 ``lnk_rate_half`` may be set in any cycle of the retrain (design
 specification, section Rate switch). A change must not be taken back before
 the acknowledge, because ``lnk_rate_ack`` shows only the rate applied, and
-lclk could then run on the other rate once the retrain ends. Queued flits
+lclk could then run on the other rate once the retrain ends. Release 1.1
+sets ``STATUS[1]`` when it sees such a breach. The link controller then
+withholds credits, clears the flag and runs a retrain without a change, held
+for at least 80 fab_clk cycles after step 1 and then until ``lnk_rate_ack``
+equals ``lnk_rate_half`` (interface specification, section Rate switch).
+Release 1.0 has no flag, and its ``STATUS[1]`` reads 0. Queued flits
 and credits are kept across the switch. Both link clocks must run from step 1
 to step 4 (section 2.3). After a link reset the link side starts at the rate
 of ``lnk_rate_half``, since the link mux follows it during ``lnk_rst_n``
@@ -680,13 +685,17 @@ before the scan_clk edge at the block's mean register arrival.
 7.1 Files
 ---------
 
-``make handoff`` collects the views of the routed and scanned block in the
-folder handoff of the build folder. It reads the flow's final results and
-never rebuilds them, and it ends with a check that reads the views back
-(implementation document, sections Views and Checks). Release 1.0 (commit
-3f2b2dd) rebuilt the layout of run 15 byte for byte in a clean clone, and
-its views were made and checked there (run record Release 1.0). The views
-are listed below.
+``make handoff`` collects the views of release 1.1 in the folder handoff
+of the build folder, from the final results of the ECO on the layout of
+release 1.0 (implementation document, section ECO of release 1.1). It reads
+those results and never rebuilds them, and it ends with a check that reads
+the views back (implementation document, sections Views and Checks). The
+views of release 1.0 are made the same way from the flow's own results,
+with ``HANDOFF_FROM`` set to them and ``HANDOFF`` to another folder. Both
+releases have the same outline, pins, power grid and port timing within the
+figures of the run records, and differ in 28 cells and the routing around
+them. Where each release was built and its views were checked is given in
+the run record Release. The views are listed below.
 
 ===========  ================================  ==============================  ==========================================
 View         File                              Modes and corners               Made by
