@@ -26,7 +26,10 @@ commits f7e6d86 and fa4e993, with the checks and bench phases added after
 the release, and rebuilt the same layout (``signoff_checks.rst``). Their
 area is sign-off's cells and macros (10,032 and 6,134 um2). Run 20 is the ECO of
 release 1.1 on the layout of run 15, signed off in the working build
-(``eco.rst``), with sign-off's area.
+(``eco.rst``), with sign-off's area. Run 21 is release 1.1: ``make
+signoff`` in a clean clone of commit 2dc6ab2, which rebuilt the layouts of
+runs 15 and 20 byte for byte and signed off both (``release.rst``); its row
+gives the figures of release 1.1.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -51,4 +54,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 18   72 entries   added checks, clone     +54.6     0         +6.3      not read             0           16,166
 19   72 entries   added bench, clone      +54.6     0         +6.3      not read             0           16,166
 20   1.1 ECO      ECO, final, GDS         +54.7     0         +5.8      not read             0           16,169
+21   1.1 ECO      release, clean clone    +54.7     0         +5.8      not read             0           16,169
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
