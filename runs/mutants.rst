@@ -209,3 +209,11 @@ The survivors of run 4 are 6, 26 and 29 in the all-modules draw and 93, 101
 and 108 in the control draw, as sections 4 and 5 give. The runs were made on
 the RTL only. The gate-level runs of the new phases were not made, and no
 other seed of the draw was tried.
+
+The replacement order of clean write-back buffer entries is now specified
+(design specification, section 3.3), and the stride run checks it at the
+ports through ``HELD_REQUESTS`` and ``OUTCOME_DROPS`` (phases history_order
+and counter_use_order). In run 21 (``release.rst``) the mutant check gave 28
+of 30 (93%) in the all-modules draw and 18 of 20 (90%) in the control draw,
+for both releases. The survivors are 6 and 29 (all) and 101 and 108
+(control); 26 and 93 are caught.
