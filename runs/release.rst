@@ -38,11 +38,12 @@ Step                                               Time            Verdict
                                                                    ``lclk-phase-layout``, so the target ends with
                                                                    ``signoff: failed: lclk-phase-layout
                                                                    eco:lclk-phase-layout``
-``signoff run signoff/mse_eco.toml --release``     RELEASE_TIME    RELEASE_VERDICT
-``make handoff``                                   HANDOFF_TIME    HANDOFF_VERDICT
-``make handoff-compare``                           COMPARE_TIME    COMPARE_VERDICT
-``make handoff`` of release 1.0 (``HANDOFF_FROM``  HANDOFF10_TIME  HANDOFF10_VERDICT
-and ``HANDOFF`` set)
+``signoff run signoff/mse_eco.toml --release``     37 min 9 s      SIGNOFF PASS, 30 checks
+``make handoff``                                   1 min 59 s      ``handoff_check: PASS``, and each of the three SDCs PASS
+                                                                   when read alone
+``make handoff-compare``                           33 s            192 port paths compared, 0 through a memory
+``make handoff`` of release 1.0 (``HANDOFF_FROM``  2 min 1 s       ``handoff_check: PASS``, each SDC PASS, and the copies
+and ``HANDOFF`` set)                                               equal the flow's results of run 15
 =================================================  ==============  ===========================================================
 
 ``make signoff`` rebuilt the 1.0 layout from synthesis to GDS, and its final
@@ -96,7 +97,16 @@ ECO timing table, worst slacks          equal to 1.0 within 0.1 ps     not appli
 1.4 Hand-off views
 ------------------
 
-HANDOFF_TEXT
+``make handoff`` wrote the views of release 1.1 from the ECO's final
+results: the GDS, the LEF abstract, nine Liberty views, the netlist, the
+SPEF and the three self-contained mode SDCs. Its check read each view back
+against the netlist's ports and the GDS top cell, whose box is (0, 0) to
+(137.808, 217.890) um, and each SDC alone on the hand-off netlist and SPEF.
+``make handoff-compare`` timed 192 port paths from the views against the
+flat block at SS, TT and FF, and every top figure was within 1.3 ps of the
+flat timing, as for release 1.0. The views of release 1.0 were built and
+checked again in the same clone from the flow's own results. The views are
+built by ``make handoff`` from the release commit and are not committed.
 
 1.5 Open
 --------
