@@ -34,7 +34,8 @@ whose RTL and scripts are unchanged (`runs/eco.rst`). In a clean clone of
 the sign-off command gave **SIGNOFF PASS** for `mse` (29 checks); it then
 built the ECO, whose layout equals that of run 20 byte for byte, and gave
 **SIGNOFF PASS** for `mse-eco`, the ECO's configuration with the same limits, a
-frozen check against the 1.0 layout and the ECO's own goals. Setup and hold
+frozen check against the 1.0 layout and the ECO's own goals, as did
+`signoff run signoff/mse_eco.toml --release`. Setup and hold
 are met in all three modes at SS, TT and FF in both releases, the die is
 within its 30,030 um2 goal, every crossing is bounded, and static drop, DRC
 and LVS are clean. Every own check passed on both layouts except the lclk
