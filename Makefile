@@ -362,7 +362,15 @@ ECO_CHECK_VARS      = FINAL=$(ECO_FINAL) OWNCHECK=$(ECO_DIR)/owncheck PHASE_OUT=
                       GATING_OUT=$(ECO_DIR)/owncheck_clock/gating SCAN_NETLIST=$(ECO_FINAL).v SCAN_SIM_DIR=$(ECO_DIR)/scan_sim \
                       DESIGN=eco/design.json SIM_BUILD=$(ECO_DIR)/sim
 
-.PHONY: signoff signoff-run signoff-views power-sources owncheck test-owncheck $(OWN_CHECKS)
+# the bench at every fab_clk period, on both releases
+SIGNOFF_BENCH_CHECKS := bench-periods
+
+# the 1 GHz speed grade: function checks on the patched sources of 1.1, which
+# the ECO's build leaves in build/eco/src
+GRADE_SIGNOFF_CONFIG := signoff/mse_1g.toml
+GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
+
+.PHONY: signoff signoff-run signoff-views power-sources owncheck test-owncheck grade-function $(OWN_CHECKS)
 
 # Every step runs, and the target fails at the end if any of them failed. A
 # simulation check whose target does not exist yet counts as failed. The ECO
@@ -380,7 +388,7 @@ signoff: gds
 	else \
 	  failed="$$failed eco-build"; eco_run=""; \
 	fi; \
-	for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
+	for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS) $(SIGNOFF_BENCH_CHECKS); do \
 	  if $(MAKE) -n $$check > /dev/null 2>&1; then \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  else \
@@ -393,12 +401,15 @@ signoff: gds
 	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; \
 	  done; \
-	  for check in eco-timing test-eco-timing; do \
+	  for check in eco-timing test-eco-timing grade-function; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
+
+grade-function:
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(GRADE_FUNCTION_OUT)
 
 signoff-run: signoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
@@ -546,19 +557,58 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 BENCH_INC   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["inc"]))')
 SIM_MODELS := $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v)
 
-.PHONY: bench bench-four-state xprop test-xprop lclk-phase test-lclk-phase ref-model test-ref-model ci
+.PHONY: bench bench-build bench-run bench-periods bench-four-state xprop test-xprop lclk-phase test-lclk-phase ref-model test-ref-model ci
 
 # bench in the two-state simulator, every run of design.json
-bench:
+BENCH_PERIOD ?= 1.111
+
+bench: bench-build
+	@$(MAKE) --no-print-directory bench-run
+
+bench-build:
 	@mkdir -p $(SIM_BUILD)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(BENCH_INC)) \
 	  --top-module mse_tb -Mdir $(SIM_BUILD)/obj -o mse_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/build.log; exit 1; }
+
+# every run at one fab_clk period, a log each
+bench-run:
+	@test -n "$(BENCH_RUNS)" || { echo "bench: $(DESIGN) lists no runs"; exit 1; }
 	@failed=0; for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/run_$$(echo $$run | tr ',+=' '___').log; \
-	  timeout 300 $(SIM_BUILD)/obj/mse_tb $$args +period_ns=1.111 > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "bench $$args: pass"; else echo "bench $$args: FAIL ($$log)"; failed=1; fi; \
+	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/run_$(BENCH_PERIOD)_$$(echo $$run | tr ',+=' '___').log; \
+	  timeout 300 $(SIM_BUILD)/obj/mse_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "bench $(BENCH_PERIOD) $$args: pass"; \
+	  else echo "bench $(BENCH_PERIOD) $$args: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
+
+# Every run at six fab_clk periods, on the RTL and bench of 1.0 and of 1.1.
+# fab_clk is asynchronous to both link clocks. At 1.042 ns the ratio to the
+# link clock (521:500) repeats only after 500 cycles, so the crossings pass
+# through many phases.
+BENCH_PERIODS    := 1.000 1.042 1.111 1.250 1.600 2.000
+BENCH_PERIOD_DIR := build/bench_periods
+BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json
+
+# The 1.1 sources are patched into a folder of their own, so that the run can
+# go beside the ECO's synthesis, which reads build/eco/src.
+bench-periods:
+	@mkdir -p $(BENCH_PERIOD_DIR)
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/src
+	sed 's|"$(ECO_SRC)/|"$(BENCH_PERIOD_DIR)/src/|' eco/design.json > $(BENCH_PERIOD_DIR)/design_1.1.json
+	! grep -q '"$(ECO_SRC)/' $(BENCH_PERIOD_DIR)/design_1.1.json
+	@pids=""; for release in $(BENCH_RELEASES); do \
+	  $(MAKE) --no-print-directory bench-build DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} \
+	    > $(BENCH_PERIOD_DIR)/build_$${release%%:*}.log 2>&1 & pids="$$pids $$!"; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	test $$failed -eq 0 || { tail -5 $(BENCH_PERIOD_DIR)/build_*.log; exit 1; }
+	@rm -f $(BENCH_PERIOD_DIR)/verdicts.txt; \
+	for release in $(BENCH_RELEASES); do for period in $(BENCH_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-run DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} BENCH_PERIOD=$$period \
+	    | sed "s/^/$${release%%:*} /" >> $(BENCH_PERIOD_DIR)/verdicts.txt; done; done
+	@cat $(BENCH_PERIOD_DIR)/verdicts.txt
+	@expected=$$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
+	passed=$$(grep -c ': pass$$' $(BENCH_PERIOD_DIR)/verdicts.txt); \
+	echo "bench-periods: $$passed of $$expected runs passed"; test $$passed -eq $$expected
 
 # the same runs in four states
 bench-four-state:
@@ -763,6 +813,8 @@ ci:
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/eco_function \
 	  > $(CI_BUILD)/eco_function.log 2>&1 & eco_run=$$!; \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/grade_function \
+	  > $(CI_BUILD)/grade_function.log 2>&1 & grade_run=$$!; \
 	$(MAKE) --no-print-directory ci-flow THREADS=4 && \
 	$(MAKE) --no-print-directory equiv THREADS=4 && \
 	$(MAKE) --no-print-directory signoff-views && \
@@ -770,7 +822,8 @@ ci:
 	$(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
 	wait $$eco_run; eco=$$?; cat $(CI_BUILD)/eco_function.log; \
-	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0
+	wait $$grade_run; grade=$$?; cat $(CI_BUILD)/grade_function.log; \
+	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0 -a $$grade -eq 0
 	@echo "ci: 1 passed, 0 failed"
 
 
@@ -781,3 +834,5 @@ ci:
 help:
 	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture"
 	@echo "scan: scan-sim test-scan-sim"
+	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
+	@echo "sign-off: signoff grade-function handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
