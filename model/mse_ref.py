@@ -332,6 +332,8 @@ EXPECT_SPEC = 1
 EXPECT_ANY = 2
 
 PROBE_DELAY = 56
+UNIT_HELD_DELAY = 90
+UNIT_GAP = 48
 RELEASE_LAG = 2
 DECISION_EDGE = 5
 
@@ -375,9 +377,9 @@ def stride_items():
     items = []
     used = set()
 
-    def stream(region, offsets, gap=1, hit=0):
+    def stream(region, offsets, gap=1, hit=0, delay=PROBE_DELAY):
         for offset in offsets:
-            items.append(Item(KIND_REQUEST, gap, PROBE_DELAY, hit, region << 6 | offset))
+            items.append(Item(KIND_REQUEST, gap, delay, hit, region << 6 | offset))
 
     # a loose drain excuses decisions that differ when the tracker counted a
     # held request or a dropped update, which several streams in one set allow
@@ -385,11 +387,16 @@ def stride_items():
         items.append(Item(KIND_DRAIN, value=1 if strict else 0))
 
     # unit stride, one request per cycle, across four regions
+    # At a fab_clk period equal to lclk's the link has no cycle to spare for
+    # demand flits, so the held misses of each region are probed late enough
+    # for theirs to leave after its speculative flits, before the next region.
     base = 0x123456 << 4
     for step in range(4):
         region = base + step
         used.add(region)
-        stream(region, range(64))
+        stream(region, [0], gap=1 if step == 0 else UNIT_GAP, delay=UNIT_HELD_DELAY)
+        stream(region, range(1, 3), delay=UNIT_HELD_DELAY)
+        stream(region, range(3, 64))
     drain()
 
     # other strides, a stride change and a repeated line
@@ -750,6 +757,117 @@ def simulate(items, global_victim, zero_step_outcome, early):
     return decisions
 
 
+# ------------------------------------------------------------------------------
+# Room in the speculative FIFO
+# ------------------------------------------------------------------------------
+
+SPEC_ROWS = 8
+DEMAND_EDGE = 3
+FAB_RANGE = (1.0, 2.0)
+LCLK_FULL = 1.0
+
+
+def row_life(fab_period, lclk_period):
+    """Longest time from a row's write at edge 6 until a write sees its place free.
+
+    The row reaches the holding register within 3 lclk cycles, is committed
+    one lclk cycle after it is chosen, and the commit pointer reaches the
+    write side's full flag through two flip-flops, for the next edge.
+    """
+    return 3 * lclk_period, lclk_period + 3 * fab_period
+
+
+def full_risks(items, fab_period, lclk_period, offset=0.0):
+    """Requests expected speculated whose row may find the FIFO full.
+
+    The link sends one flit per lclk cycle, demand flits first, with every
+    crossing at its longest. Credits are taken as plenty, and a drain
+    empties both queues.
+    """
+    reach, free_after = row_life(fab_period, lclk_period)
+    risks = []
+    cycle = 0
+    rows = []
+    demands = []
+
+    def serve():
+        flits = sorted([(time, 0, None) for time in demands]
+                       + [(time + reach, 1, number) for time, number in rows])
+        ready = []
+        sent = {}
+        slot = None
+        position = 0
+        while position < len(flits) or ready:
+            if not ready:
+                start = flits[position][0]
+                steps = -(-(start - offset) // lclk_period)
+                candidate = offset + steps * lclk_period
+                slot = candidate if slot is None or candidate > slot else slot
+            while position < len(flits) and flits[position][0] <= slot + 1e-9:
+                ready.append(flits[position])
+                position += 1
+            if ready:
+                ready.sort(key=lambda flit: (flit[1], flit[0]))
+                _, kind, number = ready.pop(0)
+                if kind:
+                    sent[number] = slot + free_after
+                slot += lclk_period
+        writes = [time for time, _ in rows]
+        for index, (time, number) in enumerate(rows):
+            held = sum(1 for earlier in range(index)
+                       if writes[earlier] < time and sent[rows[earlier][1]] > time + 1e-9)
+            if held >= SPEC_ROWS:
+                risks.append(number)
+
+    for number, item in enumerate(items):
+        if item.kind == KIND_DRAIN:
+            serve()
+            rows, demands = [], []
+            cycle += 400
+            continue
+        if item.kind != KIND_REQUEST:
+            continue
+        cycle += item.gap
+        early = 1 <= item.delay <= 4
+        if item.expect != EXPECT_HELD and not early:
+            rows.append(((cycle + DECISION_EDGE + 1) * fab_period, number))
+        elif not item.hit and item.delay:
+            demands.append((cycle + item.delay + DEMAND_EDGE) * fab_period + 2 * lclk_period)
+    serve()
+    return risks
+
+
+def room_periods(step=0.01):
+    """fab_clk periods of the specified range, in steps, with the link at full rate."""
+    count = int(round((FAB_RANGE[1] - FAB_RANGE[0]) / step))
+    return [round(FAB_RANGE[0] + number * step, 4) for number in range(count + 1)]
+
+
+def strict_room_failures(items, periods=None):
+    """room_failures limited to phases that end in a strict drain."""
+    strict = set()
+    phase = []
+    for number, item in enumerate(items):
+        if item.kind == KIND_DRAIN:
+            if item.value & 1:
+                strict.update(phase)
+            phase = []
+        elif item.kind == KIND_REQUEST:
+            phase.append(number)
+    failures = room_failures(items, periods)
+    return {number: periods for number, periods in failures.items() if number in strict}
+
+
+def room_failures(items, periods=None):
+    """{request: [fab_clk periods]} where a speculated request may find no room."""
+    found = {}
+    for fab_period in periods or room_periods():
+        for offset in (0.0, 0.5):
+            for number in full_risks(items, fab_period, LCLK_FULL, offset * LCLK_FULL):
+                found.setdefault(number, set()).add(fab_period)
+    return {number: sorted(values) for number, values in found.items()}
+
+
 def write_vectors(path, items, generator):
     requests = [item for item in items if item.kind == KIND_REQUEST]
     loose = sum(1 for item in requests if item.expect == EXPECT_ANY)
@@ -853,6 +971,20 @@ def self_test(vector_path):
     expect(counter_use_order_drops("specified") == 0, "counter_use_order drops no outcome in the specified order")
     expect(counter_use_order_drops("lowest") == 4, "counter_use_order drops four outcomes when the lowest entry is replaced")
 
+    # room in the speculative FIFO: four unit-stride regions at one request
+    # per cycle, with the held misses probed at edge 56, fill it near the end
+    # of each region at a fab_clk period of 1.000 ns and leave it room at 2.000 ns
+    crowded = []
+    for step in range(4):
+        for offset in range(64):
+            crowded.append(Item(KIND_REQUEST, 1, PROBE_DELAY, 0, (0x7000 + step) << 6 | offset))
+    crowded.append(Item(KIND_DRAIN, value=1))
+    crowded = expect_items(crowded)
+    risks = full_risks(crowded, 1.0, LCLK_FULL)
+    expect(risks and all(number % 64 >= 56 for number in risks),
+           "the last requests of each region must find the FIFO full at 1.000 ns")
+    expect(not full_risks(crowded, 2.0, LCLK_FULL), "every request must find room at 2.000 ns")
+
     # release rules and one-line order
     expect(release_of(True, 56, 1) == (1, "spec"), "speculated hit issues")
     expect(release_of(True, 3, 1) == (0, None), "an early hit holds")
@@ -891,6 +1023,9 @@ def self_test(vector_path):
                    "the deep table phase must leave req_ready high")
             expect([item.expect for item in deep if item.kind == KIND_REQUEST][-8:] == [EXPECT_SPEC] * 8,
                    "the last request of each deep table stream must be speculated")
+            for number, periods in sorted(strict_room_failures(expect_items(stride_items())).items()):
+                failures.append("request %d of a strict phase may find the speculative FIFO full "
+                                "at fab_clk %.3f to %.3f ns" % (number, periods[0], periods[-1]))
             expect([item.expect for item in stride_check[:3]] == [EXPECT_HELD] * 3
                    and all(item.expect == EXPECT_SPEC for item in stride_check[3:]),
                    "the first unit-stride stream must speculate from offset 3")
@@ -916,8 +1051,14 @@ def main():
     options = parser.parse_args()
 
     if options.vectors:
-        write_vectors(options.vectors, expect_items(stride_items()),
-                      "model/mse_ref.py --vectors")
+        items = expect_items(stride_items())
+        failures = strict_room_failures(items)
+        if failures:
+            for number, periods in sorted(failures.items()):
+                print("FAIL request %d may find the speculative FIFO full at fab_clk %.3f to %.3f ns"
+                      % (number, periods[0], periods[-1]))
+            return 1
+        write_vectors(options.vectors, items, "model/mse_ref.py --vectors")
         return 0
     if options.self_test:
         return self_test(options.check)
