@@ -22,7 +22,7 @@ TRIAL_STAGE       := python3 flow/stage.py --stamps $(TRIAL_DIR)/stamps
 trial_design    = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TRIAL_DESIGN_FILE)"))["$(1)"]))')
 TRIAL_SDC_FILES = $(wildcard $(TRIAL_SDC_DIR)/*.sdc)
 
-.PHONY: trial-src trial-sdc trial-synth trial-floorplan trial-place trial-timing trial-slvt
+.PHONY: trial-src trial-sdc trial-synth trial-floorplan trial-place trial-timing trial-slvt trial-check
 
 # ------------------------------------------------------------------------------
 # Sources and constraints
@@ -127,3 +127,16 @@ trial-slvt: trial-timing
 	python3 scripts/path_classes.py --dir $(TRIAL_TIMING)/slvt --modes $(MODES) --margin $(TRIAL_MARGIN_PS) \
 	  --out $(TRIAL_TIMING)/slvt/classes.rst
 	python3 scripts/check_slvt.py $(TRIAL_RESULTS)/3_3_place_gp_slvt.v
+
+# ------------------------------------------------------------------------------
+# Placed-design and floorplan checks of the flow
+# ------------------------------------------------------------------------------
+
+trial-check: trial-place
+	STAGE_ODB=$(TRIAL_RESULTS)/3_3_place_gp.odb MSE_SDC=$(TRIAL_SDC_DIR)/flow.sdc LIBS="$(SYNTH_CELL_LIBS) $(MACRO_LIBS)" \
+	  LAYER_RC=flow/layer_rc.tcl $(call layout_tcl,flow/check_placed.tcl,$(TRIAL_DIR)/check_placed.log) \
+	  || { grep -E 'check_placed|rror' $(TRIAL_DIR)/check_placed.log; exit 1; }
+	@grep -E '^check_placed:' $(TRIAL_DIR)/check_placed.log
+	@! grep -E 'unconstrained endpoint|missing set_(input|output)_delay|not found|no matches' $(TRIAL_DIR)/check_placed.log
+	python3 scripts/check_floorplan.py --def $(TRIAL_RESULTS)/3_3_place_gp.def --plan $(TRIAL_DIR)/floorplan/floorplan.json \
+	  --config flow/config.mk --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(TRIAL_DIR)/scan/chains.json
