@@ -78,6 +78,10 @@ module mse_link_model
   int      special_header = -1;
   int      junk_header_bytes = 16'h0100;
 
+  // the run's fab_clk period, also set by the top level
+  initial
+    void'($value$plusargs("period_ns=%f", fab_period));
+
   initial begin
     lnk_credit_valid = 0;
     lnk_credit_count = 0;

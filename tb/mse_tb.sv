@@ -248,7 +248,8 @@ module mse_tb;
     reg_rst_n = 0;
     #20;
     home.checking = 1;
-    #60.5;
+    // every reset for the longest minimum: 8 reg_clk or 64 fab_clk cycles
+    #(64 * fab_period > 80.0 ? 64 * fab_period - 19.5 : 60.5);
     fab_rst_n = 1;
     lnk_rst_n = 1;
     reg_rst_n = 1;
@@ -1587,10 +1588,24 @@ module mse_tb;
   // Run: register port and reg_rst_n
   // ----------------------------------------------------------------------------
 
+  // A window of WINDOW fab_clk cycles takes between ceil(x) - 1 and
+  // floor(x) + 1 of headers spaced evenly, x = window * T_fab / (spacing * T_lclk).
+  task automatic reserve_bounds(int window, int spacing, int bytes, int shift, int low_limit, int high_limit,
+                                output int low, output int high);
+    real headers;
+    headers = window * fab_period / (spacing * (link.cur_half ? 2.0 : 1.0));
+    low = ((int'($ceil(headers)) - 1) * bytes) >> shift;
+    high = ((int'($floor(headers)) + 1) * bytes) >> shift;
+    low = low < low_limit ? low_limit : low > high_limit ? high_limit : low;
+    high = high < low_limit ? low_limit : high > high_limit ? high_limit : high;
+  endtask
+
   task automatic run_reset_reg();
     logic [31:0] value;
     logic [31:0] second;
     int sent;
+    int reserve_low;
+    int reserve_high;
     longint start_cycle;
 
     // reset values
@@ -1662,7 +1677,7 @@ module mse_tb;
     if (unmatched_count != 3)
       fail("bench", $sformatf("the bench counted %0d stray results", unmatched_count));
 
-    // header drops: headers at 1 GHz outrun the 900 MHz core
+    // header drops: a header in every link cycle, read at one per fab_clk cycle
     link.headers_on = 0;
     read_expect(HEADER_DROPS, 0, '1, "HEADER_DROPS before the flood");
     start_cycle = fab_cycle;
@@ -1683,8 +1698,10 @@ module mse_tb;
     link.header_bytes = 64;
     fab_cycles(700);
     regs.read(STATUS, value);
-    if (value[15:8] < 130 || value[15:8] > 155)
-      fail("3.6 reserve", $sformatf("reserve %0d, expected about 142 (2276 bytes per window, shift 4)", value[15:8]));
+    reserve_bounds(256, 8, 64, 4, 0, 255, reserve_low, reserve_high);
+    if (value[15:8] < reserve_low || value[15:8] > reserve_high)
+      fail("3.6 reserve", $sformatf("reserve %0d, expected %0d to %0d (window 256, 64 bytes every 8 link cycles, shift 4)",
+           value[15:8], reserve_low, reserve_high));
     regs.write(RESERVE, 32'h0004_3200);
     fab_cycles(700);
     read_expect(STATUS, 32'h3200, 32'hFF00, "STATUS reserve clamped to max 50");
