@@ -398,3 +398,24 @@ Recovery retrain                    ends only after the engine has finished
                                     any switch
 Transaction id reuse                after the home agent samples the release
 ==================================  ===========================================
+
+7. Reference model of the decision
+==================================
+
+The stride vectors of the bench (``test=stride``) come from the reference
+model of the speculation decision, which follows the interface specification,
+section 5, for each request in acceptance order. Each vector holds the
+expected decision, or leaves it open where the specification allows either.
+
+The model also checks that every request that it expects to be speculated in
+a phase without held requests finds room in the speculative FIFO at edge 6, by
+the rule of the interface specification, section 3.3. It sends one flit per
+``lclk`` cycle, demand flits first, with every crossing at its longest, for
+``fab_clk`` periods from 1.0 to 2.0 ns in steps of 10 ps and two phases of a
+full-rate ``lclk``. The vectors are written only when no such request can find
+the FIFO full. With the held misses of each region probed at edge 56, the
+check finds the four unit-stride regions of the first phase full near their
+ends at 1.000 ns, where the design held the same requests in the bench, and
+the self-test keeps that case. The vectors therefore probe those misses at
+edge 90 and start each later region 48 cycles after the last request of the
+one before.

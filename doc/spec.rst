@@ -320,6 +320,20 @@ speculative FIFO is 8 rows of 96 bits in flip-flops, written on the core clock
 and read on ``lclk`` through a multiplexer whose select comes from the
 synchronized write pointer.
 
+A speculative row keeps its place, as the write side sees it, from its write
+at edge 6 until the commit pointer that passes it has crossed back. The write
+pointer reaches the read side on the second ``lclk`` edge after the write, and
+the row is fetched into the holding register on the next edge. The commit
+pointer steps on the edge that ends the cycle in which the flit is sent, and
+reaches ``wr_full`` on the second core-clock edge after that, for the write at
+the following edge. With no wait on the link a row therefore keeps its place
+for at most 4 T_lclk + 3 T_fab, which is at most 7 T_fab while
+T_lclk <= T_fab, so eight rows carry one write per core-clock cycle. Every
+demand flit that the link sends in the meantime delays the rows behind it by
+one ``lclk`` cycle. At T_lclk = T_fab the link has no cycle to spare for it,
+and a stream of one speculated request per cycle then finds the FIFO full
+after a few demand flits (the interface specification, section 3.3).
+
 5.3 Link side
 -------------
 
