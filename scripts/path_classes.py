@@ -98,7 +98,7 @@ def worst_table(rows, count):
     table = []
     for rank, row in enumerate(sorted(rows, key=lambda row: row["slack"])[:count], 1):
         table.append([rank, f"{row['slack']:+.1f}", plain(row["start"]), plain(row["end"]), row["cells"], row["class"]])
-    return rst_table(["#", "Slack (ps)", "Start", "End", "Cells", "Class"], table)
+    return rst_table(["Rank", "Slack (ps)", "Start", "End", "Cells", "Class"], table)
 
 
 def main():
