@@ -91,8 +91,8 @@ trial-place: trial-floorplan
 TRIAL_TIMING := $(TRIAL_DIR)/timing
 TRIAL_LIBS    = $(call owncheck_libs,SS)
 
-# Endpoints under this slack are listed too, since the clock tree, repair and
-# routing still move them.
+# Endpoints under this slack are counted apart in the class tables, since
+# the clock tree, repair and routing still move them.
 TRIAL_MARGIN_PS ?= 50
 
 # $(call trial_timing,STAGE,TAG): one session a mode, then the class table
