@@ -836,3 +836,7 @@ help:
 	@echo "scan: scan-sim test-scan-sim"
 	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
 	@echo "sign-off: signoff grade-function handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
+	@echo "1 GHz trial: trial-synth trial-floorplan trial-place trial-timing trial-slvt trial-check"
+
+# the 1 GHz speed grade's trial through global placement
+include flow/trial.mk

@@ -29,7 +29,11 @@ release 1.1 on the layout of run 15, signed off in the working build
 (``eco.rst``), with sign-off's area. Run 21 is release 1.1: ``make
 signoff`` in a clean clone of commit 2dc6ab2, which rebuilt the layouts of
 runs 15 and 20 byte for byte and signed off both (``release.rst``); its row
-gives the figures of release 1.1.
+gives the figures of release 1.1. Run 22 is the 1 GHz trial: the 1.1 sources
+synthesized at a fab_clk period of 1.000 ns and placed through global
+placement on the 1.0 outline with ideal clocks (``trial_1g.rst``). Its hold
+is that of func_full at SS, and 40 cells swapped to SLVT on its two failing
+paths leave +11.3 ps.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -55,4 +59,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 19   72 entries   added bench, clone      +54.6     0         +6.3      not read             0           16,166
 20   1.1 ECO      ECO, final, GDS         +54.7     0         +5.8      not read             0           16,169
 21   1.1 ECO      release, clean clone    +54.7     0         +5.8      not read             0           16,169
+22   1.1, 1 GHz   global placement        -39.4     -50.9     +19.6     not routed           not routed  15,874
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
