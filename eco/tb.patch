@@ -10,7 +10,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // ----------------------------------------------------------------------------
    // Clocks
    // ----------------------------------------------------------------------------
-@@ -767,6 +769,277 @@
+@@ -768,6 +770,383 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -184,35 +184,12 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    retrain_end();
 +  endtask
 +
-+  // Credits are still withheld. STATUS is read and written, back or with
-+  // clear_value, and a retrain that keeps lnk_rate_half must bring lclk and
-+  // lnk_rate_ack to its rate.
-+  task automatic recover(string name, bit write_back, logic [31:0] clear_value);
-+    logic [31:0] value;
-+    realtime period;
-+    realtime want;
++  // A retrain that keeps lnk_rate_half must bring lnk_rate_ack to its rate.
++  // lnk_rate_ack may equal lnk_rate_half while a switch is still under way,
++  // so the retrain is held for two switch times after step 2 first.
++  task automatic retrain_keep(string name);
 +    realtime start;
-+    longint  flits_before;
 +    bit      reached;
-+
-+    // after the breach
-+    fab_cycles(20);
-+    expect_flag(1, {name, ", after the breach"});
-+    fab_cycles(100);
-+    $display("%s: after the breach lnk_rate_half %b, lnk_rate_ack %b", name, link.lnk_rate_half, lnk_rate_ack);
-+
-+    // read and clear
-+    regs.read(STATUS, value);
-+    if (value[1] !== 1'b1)
-+      fail("3.7 STATUS[1]", $sformatf("%s: STATUS reads 0x%08h at the recovery, rate rule broken %b, expected 1", name, value, value[1]));
-+    if (write_back)
-+      clear_value = value;
-+    regs.write(STATUS, clear_value);
-+    expect_flag(0, $sformatf("%s, after a write of 0x%08h to STATUS", name, clear_value));
-+
-+    // retrain without a change
-+    // lnk_rate_ack may equal lnk_rate_half while a switch is still under way,
-+    // so the retrain is held for two switch times after step 2 first.
 +    link.ack_free = 0;
 +    link.switching = 1;
 +    link.target_half = link.lnk_rate_half;
@@ -231,22 +208,144 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +      repeat (4) @(posedge lnk_clk_f);
 +    retrain_end();
 +    link.switching = 0;
++  endtask
 +
-+    // credits resume, and lclk runs at the rate of lnk_rate_half
++  // Credits resume, and lclk must run at the given rate, which STATUS[0]
++  // must show with STATUS[1] clear.
++  task automatic check_lclk(string name, bit half);
++    realtime period;
++    realtime want;
++    longint  flits_before;
 +    fab_cycles(10);
 +    flits_before = total_flits;
 +    link.hold_credits = 0;
 +    lclk_period(period);
-+    want = link.lnk_rate_half ? 2.0 : 1.0;
++    want = half ? 2.0 : 1.0;
 +    if (period < want - 0.005 || period > want + 0.005)
-+      fail("3.7 recovery", $sformatf("%s: flits %0.3f ns apart after the recovery, lnk_rate_half %b wants %0.3f ns", name, period,
-+           link.lnk_rate_half, want));
++      fail("3.7 rate switch", $sformatf("%s: flits %0.3f ns apart, lclk should run at %0.3f ns with lnk_rate_half %b", name, period,
++           want, link.lnk_rate_half));
 +    else
-+      $display("%s: flits %0.3f ns apart after the recovery", name, period);
++      $display("%s: flits %0.3f ns apart", name, period);
 +    fab_cycles(400);
 +    if (total_flits == flits_before)
-+      fail("3.7 recovery", $sformatf("%s: no flit in 400 cycles after credits resumed, with %0d requests open", name, open_count()));
-+    read_expect(STATUS, {31'b0, link.lnk_rate_half}, 32'h3, {name, ": STATUS after the recovery"});
++      fail("3.7 rate switch", $sformatf("%s: no flit in 400 cycles after credits resumed, with %0d requests open", name, open_count()));
++    read_expect(STATUS, {31'b0, half}, 32'h3, {name, ": STATUS"});
++  endtask
++
++  // Credits are still withheld. STATUS is read and written, back or with
++  // clear_value, and a retrain that keeps lnk_rate_half must bring lclk and
++  // lnk_rate_ack to its rate.
++  task automatic recover(string name, bit write_back, logic [31:0] clear_value);
++    logic [31:0] value;
++
++    // after the breach
++    fab_cycles(20);
++    expect_flag(1, {name, ", after the breach"});
++    fab_cycles(100);
++    $display("%s: after the breach lnk_rate_half %b, lnk_rate_ack %b", name, link.lnk_rate_half, lnk_rate_ack);
++
++    // read and clear
++    regs.read(STATUS, value);
++    if (value[1] !== 1'b1)
++      fail("3.7 STATUS[1]", $sformatf("%s: STATUS reads 0x%08h at the recovery, rate rule broken %b, expected 1", name, value, value[1]));
++    if (write_back)
++      clear_value = value;
++    regs.write(STATUS, clear_value);
++    expect_flag(0, $sformatf("%s, after a write of 0x%08h to STATUS", name, clear_value));
++
++    retrain_keep(name);
++    check_lclk({name, ", after the recovery"}, link.lnk_rate_half);
++  endtask
++
++  // rising edges of fab_clk and reg_clk
++  realtime fab_rise = 0;
++  realtime fab_rise_period = 0;
++  realtime reg_rise = 0;
++  realtime reg_period = 0;
++
++  always @(posedge fab_clk) begin
++    fab_rise_period = $realtime - fab_rise;
++    fab_rise = $realtime;
++  end
++
++  always @(posedge reg_clk) begin
++    reg_period = $realtime - reg_rise;
++    reg_rise = $realtime;
++  end
++
++  localparam int WRITE_OFFSETS[6] = '{-6, -2, -1, 0, 1, 2};
++
++  task automatic wait_until(realtime when);
++    if (when > $realtime)
++      #(when - $realtime);
++  endtask
++
++  // write_cycle
++  // As in early_fall, the change stands and lnk_retrain falls before
++  // lnk_rate_ack follows, here offset fab_clk cycles after the cycle in which
++  // a write to STATUS raises csr_req. Both pass two core flip-flops, so at
++  // offset 0 the breach is seen in the cycle of the write. A breach seen 5
++  // or more cycles before it must be cleared by it, and one seen in it or
++  // later must leave STATUS[1] set.
++  task automatic breach_at_write(int offset);
++    string       name;
++    bit          rate_before;
++    bit          reached;
++    realtime     aligned;
++    realtime     request;
++    realtime     period;
++    realtime     fall;
++    logic [31:0] value;
++
++    name = $sformatf("write_cycle %0d", offset);
++    rate_before = link.lnk_rate_half;
++    expect_flag(0, {name, ", before the breach"});
++    link.ack_free = 1;
++    retrain_start();
++
++    // reg_req rises after the next reg_clk edge but one, and csr_req on the
++    // second edge after that
++    @(posedge reg_clk);
++    aligned = $realtime;
++    request = aligned + 4 * reg_period;
++    period = fab_rise_period;
++    fall = fab_rise + $floor((request - fab_rise) / period) * period + (offset + 0.5) * period;
++    fork
++      begin
++        @(posedge reg_clk);
++        regs.write(STATUS, 32'h0);
++      end
++      begin
++        wait_until(fall - 10 * period);
++        link.lnk_rate_half = !rate_before;
++        wait_until(fall);
++        link.cur_half = !rate_before;
++        link.lnk_retrain = 0;
++      end
++      begin
++        @(posedge reg_req);
++        if ($realtime <= aligned + 2 * reg_period || $realtime >= aligned + 3 * reg_period)
++          fail("bench", $sformatf("%s: reg_req rose %0.3f ns after the reg_clk edge, so the write is not where the breach was placed",
++               name, $realtime - aligned));
++      end
++    join
++
++    fab_cycles(20);
++    regs.read(STATUS, value);
++    $display("%s: STATUS[1] %b after the write", name, value[1]);
++    if (offset >= 0 && value[1] !== 1'b1)
++      fail("3.7 STATUS[1]", $sformatf("%s: breach seen %0d cycles after the cycle of the write, STATUS reads 0x%08h, rate rule broken %b, expected 1",
++           name, offset, value, value[1]));
++    if (offset <= -5 && value[1] !== 1'b0)
++      fail("3.7 STATUS[1]", $sformatf("%s: breach seen %0d cycles before the write, STATUS reads 0x%08h, rate rule broken %b, expected 0",
++           name, -offset, value, value[1]));
++    if (value[1] === 1'b1) begin
++      regs.write(STATUS, 32'h0);
++      expect_flag(0, {name, ", after a second write"});
++    end
++    wait_ack(!rate_before, switch_limit(), reached);
++    if (!reached)
++      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack still %b after a change that stood", name, lnk_rate_ack));
 +  endtask
 +
 +  task automatic run_rate_breach();
@@ -276,6 +375,13 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    breach_early_fall("early_fall");
 +    recover("early_fall", 0, 32'hFFFF_FFFF);
 +
++    // breaches around the cycle of a write to STATUS
++    spend_credits("write_cycle");
++    foreach (WRITE_OFFSETS[i])
++      breach_at_write(WRITE_OFFSETS[i]);
++    retrain_keep("write_cycle");
++    check_lclk("write_cycle, after a retrain", link.lnk_rate_half);
++
 +    fab_cycles(500);
 +    drain();
 +    check_counts();
@@ -288,7 +394,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -1594,7 +1867,7 @@
+@@ -1609,7 +1988,7 @@
      longint start_cycle;
  
      // reset values
@@ -297,7 +403,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
      read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
      read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-@@ -1616,7 +1889,7 @@
+@@ -1631,7 +2010,7 @@
      read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
      read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
      regs.write(ID, 32'h0);
@@ -306,7 +412,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      regs.write(12'h014, 32'hFFFF_FFFF);
      read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
      regs.write(CONTROL, 32'h0);
-@@ -1802,7 +2075,7 @@
+@@ -1819,7 +2198,7 @@
          reg_reset();
        join
        regs.read(ID, value);
@@ -315,7 +421,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
          fail("7 resets", "ID read after all three resets failed");
      end
      drain();
-@@ -1844,7 +2117,7 @@
+@@ -1861,7 +2240,7 @@
            reg_reset();
          end
        join
@@ -324,7 +430,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      end
      unmatched_count = 0;
      regs.write(UNMATCHED, 0);
-@@ -1918,7 +2191,10 @@
+@@ -1935,7 +2314,10 @@
        "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();
