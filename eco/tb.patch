@@ -10,7 +10,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // ----------------------------------------------------------------------------
    // Clocks
    // ----------------------------------------------------------------------------
-@@ -768,6 +770,383 @@
+@@ -768,6 +770,461 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -348,6 +348,74 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack still %b after a change that stood", name, lnk_rate_ack));
 +  endtask
 +
++  // short_rate
++  // In a retrain after step 2, lnk_rate_half takes the other rate for width
++  // fab_clk cycles, less than 2. Either the engine misses the level and
++  // nothing changes, or it selects the new source and the level's end is a
++  // change in the switch. STATUS[1] must be set exactly when lnk_rate_ack
++  // showed the other rate, and lnk_rate_ack must end on lnk_rate_half.
++  task automatic short_rate_level(real width);
++    string       name;
++    bit          rate_before;
++    bit          reached;
++    logic [31:0] value;
++
++    name = $sformatf("short_rate %0.2f", width);
++    rate_before = link.lnk_rate_half;
++    spend_credits(name);
++    expect_flag(0, {name, ", before the level"});
++    link.ack_free = 1;
++    ack_changes = 0;
++    retrain_start();
++    @(posedge fab_clk);
++    #(0.25 * fab_rise_period);
++    link.lnk_rate_half = !rate_before;
++    #(width * fab_rise_period);
++    link.lnk_rate_half = rate_before;
++    #(2 * switch_limit());
++    wait_ack(rate_before, switch_limit(), reached);
++    if (!reached)
++      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack still %b with lnk_retrain held, lnk_rate_half %b", name, lnk_rate_ack,
++           rate_before));
++    retrain_end();
++
++    fab_cycles(20);
++    regs.read(STATUS, value);
++    $display("%s: lnk_rate_ack changed %0d times, STATUS[1] %b", name, ack_changes, value[1]);
++    if (value[1] !== 1'(ack_changes != 0) || (ack_changes != 0 && ack_changes != 2))
++      fail("3.7 STATUS[1]", $sformatf("%s: lnk_rate_ack changed %0d times and STATUS reads 0x%08h, so the level was neither missed nor seen as a change taken back in the switch",
++           name, ack_changes, value));
++    if (value[1] === 1'b1) begin
++      regs.write(STATUS, 32'h0);
++      expect_flag(0, {name, ", after a write"});
++    end
++    check_lclk(name, rate_before);
++  endtask
++
++  // short_retrain
++  // lnk_retrain is raised for width fab_clk cycles, less than 2, with
++  // lnk_rate_half unchanged. Seen or missed, no rule is broken.
++  task automatic short_retrain_level(real width);
++    string name;
++    name = $sformatf("short_retrain %0.2f", width);
++    spend_credits(name);
++    expect_flag(0, {name, ", before the level"});
++    link.ack_free = 0;
++    ack_changes = 0;
++    @(posedge fab_clk);
++    #(0.25 * fab_rise_period);
++    link.stop_bound = 5 * (link.cur_half ? 2.0 : fab_period);
++    link.retrain_time = $realtime;
++    link.lnk_retrain = 1;
++    #(width * fab_rise_period);
++    link.lnk_retrain = 0;
++    #(switch_limit());
++    expect_flag(0, {name, ", after the level"});
++    if (ack_changes != 0)
++      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack changed %0d times with lnk_rate_half unchanged", name, ack_changes));
++    check_lclk(name, link.lnk_rate_half);
++  endtask
++
 +  task automatic run_rate_breach();
 +    read_expect(ID, ID_VALUE, '1, "ID");
 +    expect_flag(0, "after power-up");
@@ -382,6 +450,16 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    retrain_keep("write_cycle");
 +    check_lclk("write_cycle, after a retrain", link.lnk_rate_half);
 +
++    // levels shorter than 2 cycles, at both rates
++    for (int rate = 0; rate < 2; rate++) begin
++      short_rate_level(0.5);
++      short_rate_level(1.5);
++      short_retrain_level(0.5);
++      short_retrain_level(1.5);
++      timed_switch(!link.cur_half);
++      fab_cycles(300);
++    end
++
 +    fab_cycles(500);
 +    drain();
 +    check_counts();
@@ -394,7 +472,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -1609,7 +1988,7 @@
+@@ -1609,7 +2066,7 @@
      longint start_cycle;
  
      // reset values
@@ -403,7 +481,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
      read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
      read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-@@ -1631,7 +2010,7 @@
+@@ -1631,7 +2088,7 @@
      read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
      read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
      regs.write(ID, 32'h0);
@@ -412,7 +490,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      regs.write(12'h014, 32'hFFFF_FFFF);
      read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
      regs.write(CONTROL, 32'h0);
-@@ -1819,7 +2198,7 @@
+@@ -1819,7 +2276,7 @@
          reg_reset();
        join
        regs.read(ID, value);
@@ -421,7 +499,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
          fail("7 resets", "ID read after all three resets failed");
      end
      drain();
-@@ -1861,7 +2240,7 @@
+@@ -1861,7 +2318,7 @@
            reg_reset();
          end
        join
@@ -430,7 +508,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      end
      unmatched_count = 0;
      regs.write(UNMATCHED, 0);
-@@ -1935,7 +2314,10 @@
+@@ -1935,7 +2392,10 @@
        "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();
