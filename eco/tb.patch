@@ -10,7 +10,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // ----------------------------------------------------------------------------
    // Clocks
    // ----------------------------------------------------------------------------
-@@ -768,6 +770,461 @@
+@@ -768,6 +770,519 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -416,6 +416,58 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    check_lclk(name, link.lnk_rate_half);
 +  endtask
 +
++  // take_back_early
++  // lnk_rate_half changes as lnk_retrain rises and is taken back 1.75 cycles
++  // of the old lclk later. The link side can't stop issue before 2 of its
++  // cycles, so the engine can't select the new source. STATUS[1] must stay
++  // 0, and lnk_rate_ack and lclk keep the rate.
++  task automatic breach_take_back_early(string name);
++    bit rate_before;
++    rate_before = link.lnk_rate_half;
++    spend_credits(name);
++    expect_flag(0, {name, ", before the breach"});
++    link.ack_free = 0;
++    ack_changes = 0;
++    link.stop_bound = 5 * (link.cur_half ? 2.0 : fab_period);
++    #0.3;
++    link.retrain_time = $realtime;
++    link.lnk_retrain = 1;
++    link.lnk_rate_half = !rate_before;
++    #(1.75 * (rate_before ? 2.0 : 1.0));
++    link.lnk_rate_half = rate_before;
++    fab_cycles(20);
++    #(2 * switch_limit());
++    retrain_end();
++    fab_cycles(20);
++    expect_flag(0, {name, ", after the retrain"});
++    if (ack_changes != 0)
++      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack changed %0d times for a change taken back before the engine could select it",
++           name, ack_changes));
++    check_lclk(name, rate_before);
++  endtask
++
++  // outside_retrain
++  // lnk_rate_half changes with lnk_retrain low and stays. The engine
++  // switches only in a retrain, so STATUS[1] stays 0 and lclk keeps the old
++  // rate until a retrain that keeps lnk_rate_half brings it to the new one.
++  task automatic breach_outside_retrain(string name);
++    bit rate_before;
++    rate_before = link.lnk_rate_half;
++    spend_credits(name);
++    expect_flag(0, {name, ", before the breach"});
++    link.ack_free = 0;
++    ack_changes = 0;
++    link.lnk_rate_half = !rate_before;
++    #(2 * switch_limit());
++    expect_flag(0, {name, ", after the change"});
++    check_lclk({name, ", before a retrain"}, rate_before);
++    if (ack_changes != 0)
++      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack changed %0d times with lnk_retrain low", name, ack_changes));
++    spend_credits(name);
++    retrain_keep(name);
++    check_lclk({name, ", after a retrain"}, !rate_before);
++  endtask
++
 +  task automatic run_rate_breach();
 +    read_expect(ID, ID_VALUE, '1, "ID");
 +    expect_flag(0, "after power-up");
@@ -460,6 +512,12 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +      fab_cycles(300);
 +    end
 +
++    // breaches the engine can't see, at both rates
++    for (int rate = 0; rate < 2; rate++) begin
++      breach_take_back_early("take_back_early");
++      breach_outside_retrain("outside_retrain");
++    end
++
 +    fab_cycles(500);
 +    drain();
 +    check_counts();
@@ -472,7 +530,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -1609,7 +2066,7 @@
+@@ -1609,7 +2124,7 @@
      longint start_cycle;
  
      // reset values
@@ -481,7 +539,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
      read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
      read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-@@ -1631,7 +2088,7 @@
+@@ -1631,7 +2146,7 @@
      read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
      read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
      regs.write(ID, 32'h0);
@@ -490,7 +548,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      regs.write(12'h014, 32'hFFFF_FFFF);
      read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
      regs.write(CONTROL, 32'h0);
-@@ -1819,7 +2276,7 @@
+@@ -1819,7 +2334,7 @@
          reg_reset();
        join
        regs.read(ID, value);
@@ -499,7 +557,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
          fail("7 resets", "ID read after all three resets failed");
      end
      drain();
-@@ -1861,7 +2318,7 @@
+@@ -1861,7 +2376,7 @@
            reg_reset();
          end
        join
@@ -508,7 +566,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      end
      unmatched_count = 0;
      regs.write(UNMATCHED, 0);
-@@ -1935,7 +2392,10 @@
+@@ -1935,7 +2450,10 @@
        "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();
