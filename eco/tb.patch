@@ -46,7 +46,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +      begin
 +        wait (link.lnk_rate_half === to_half);
 +        changed = $realtime;
-+        while (lnk_rate_ack !== to_half && $realtime - changed < 200.0)
++        while (lnk_rate_ack !== to_half && $realtime - changed < 2 * switch_limit())
 +          #0.05;
 +        switch_time[to_half] = $realtime - changed;
 +      end
