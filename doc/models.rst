@@ -361,6 +361,13 @@ breach was under way. The switch then applied the other rate with the flag
 clear. The interface specification therefore asks the recovery retrain to
 hold for the longest switch time. Bench case: the breach phases of
 ``test=rate_switch`` in release 1.1, which take a change back and recover.
+The same run places a breach in the cycle of a write to ``STATUS``, drives
+levels shorter than 2 ``fab_clk`` cycles, and checks that the flag stays 0
+for a change taken back before the engine selects the new source and for a
+change outside a retrain. A take-back that the synchronizers show after the
+fall of ``lnk_retrain`` is not run. The models keep the order of the input
+changes (section 6), and so does the simulator, so the take-back is always
+seen first.
 
 6. Decisions
 ============

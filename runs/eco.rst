@@ -131,7 +131,24 @@ the 1.0 mux and tree), which stands in ``signoff/pending``.
 6. Not checked
 ==============
 
-The breach phases do not check that the flag stays 0 for the breaches that
-the engine can't see, and no breach falls in the cycle of a write to
-``STATUS``. The neighbouring nets that the router rerouted were judged only
-by sign-off's routing, DRC, LVS and timing checks.
+The breach phases place a breach in the cycle of a write to ``STATUS`` and in
+the cycles around it, and check that the flag stays 0 for a change taken back
+before the engine selects the new source and for a change outside a retrain.
+Levels shorter than 2 ``fab_clk`` cycles are run as well. These items are
+still open:
+
+- The breach for the write is placed from the RTL's latencies, two core
+  flip-flops for ``lnk_retrain`` and for the register port's request. A
+  breach seen 1 to 4 cycles before the write is reported but not checked,
+  because the flag may be set up to 4 cycles after the breach is seen.
+- A change taken back less than 3 ``fab_clk`` cycles before ``lnk_retrain``
+  falls is not run. The simulator's synchronizers keep the order of the two
+  changes, so the take-back is always seen first and the flag is set.
+- In the simulator a short level is missed only when no ``fab_clk`` edge
+  falls in it. A level that spans an edge and is still missed, as a
+  metastable synchronizer can do, is not run.
+- The lclk phases in the breach switches were measured on the RTL only, by
+  the lclk phase check, and not on the layout.
+
+The neighbouring nets that the router rerouted were judged only by sign-off's
+routing, DRC, LVS and timing checks.
