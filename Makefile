@@ -596,12 +596,12 @@ bench-periods:
 	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/src
 	sed 's|"$(ECO_SRC)/|"$(BENCH_PERIOD_DIR)/src/|' eco/design.json > $(BENCH_PERIOD_DIR)/design_1.1.json
 	! grep -q '"$(ECO_SRC)/' $(BENCH_PERIOD_DIR)/design_1.1.json
-	@pids=""; for release in $(BENCH_RELEASES); do \
+	@mkdir -p $(BENCH_PERIOD_DIR); pids=""; for release in $(BENCH_RELEASES); do \
 	  $(MAKE) --no-print-directory bench-build DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} \
 	    > $(BENCH_PERIOD_DIR)/build_$${release%%:*}.log 2>&1 & pids="$$pids $$!"; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	test $$failed -eq 0 || { tail -5 $(BENCH_PERIOD_DIR)/build_*.log; exit 1; }
-	@rm -f $(BENCH_PERIOD_DIR)/verdicts.txt; \
+	@mkdir -p $(BENCH_PERIOD_DIR); rm -f $(BENCH_PERIOD_DIR)/verdicts.txt; \
 	for release in $(BENCH_RELEASES); do for period in $(BENCH_PERIODS); do \
 	  $(MAKE) --no-print-directory bench-run DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} BENCH_PERIOD=$$period \
 	    | sed "s/^/$${release%%:*} /" >> $(BENCH_PERIOD_DIR)/verdicts.txt; done; done
