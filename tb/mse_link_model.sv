@@ -129,6 +129,7 @@ module mse_link_model
   function automatic void link_edge();
     longint allowed;
     int give;
+    realtime next_edge;
     link_cycle++;
     link_edges_since_fab_reset++;
     reset_edges++;
@@ -184,13 +185,15 @@ module mse_link_model
       credit_free = 0;
     end
 
-    // credits and headers for the next edge
+    // credits and headers for the next edge, which is the one that samples
+    // them, so the first real ones are sampled 32 fab_clk cycles after the rise
+    next_edge = $realtime + (cur_half ? 2.0 : 1.0);
     lnk_credit_valid <= 0;
     lnk_credit_count <= 2'(rand32());
     lnk_hdr_valid <= 0;
     lnk_hdr <= {rand32(), rand32()};
     // credits and headers that the engine must ignore, past the synchronizer
-    if ((!lnk_rst_n && reset_edges > 4) || (lnk_rst_n && $realtime < link_ready_time)) begin
+    if ((!lnk_rst_n && reset_edges > 4) || (lnk_rst_n && next_edge < link_ready_time)) begin
       if (junk_in_reset) begin
         lnk_credit_valid <= 1;
         lnk_credit_count <= 3;
@@ -201,7 +204,7 @@ module mse_link_model
     end
     if (!lnk_rst_n)
       return;
-    if (lnk_retrain || $realtime < link_ready_time)
+    if (lnk_retrain || next_edge < link_ready_time)
       return;
     for (int i = returns.size() - 1; i >= 0; i--) begin
       if (returns[i] <= link_cycle) begin

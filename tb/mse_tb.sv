@@ -1533,6 +1533,10 @@ module mse_tb;
     check_unmatched(1);
     credit_audit();
 
+    release_at_edges("release_at_edges half rate");
+    link.rate_switch(0);
+    release_at_edges("release_at_edges full rate");
+
     // scan_mode
     // Every tree runs on scan_clk, so a link reset that changes the rate
     // must still end with lnk_rate_ack at the new rate, which only lclk
@@ -1548,6 +1552,47 @@ module mse_tb;
     if (lnk_rate_ack !== link.lnk_rate_half)
       fail("8 scan", $sformatf("lnk_rate_ack is %b 100 scan_clk cycles after a link reset in scan mode with lnk_rate_half %b",
            lnk_rate_ack, link.lnk_rate_half));
+  endtask
+
+  // lnk_rst_n rises 1 ps before, at and 1 ps after an edge of fab_clk and of
+  // lclk, so that each of its synchronizers takes the release on one edge or
+  // the next. Demand flits wait without credits, and junk credits and headers
+  // come for the first 16 fab_clk cycles after the rise. Whichever edge is
+  // taken, the link side must ignore the junk, leave reset within 32 fab_clk
+  // cycles, take the credits returned from then on, and send each flit once.
+  task automatic release_at_edges(string name);
+    realtime link_period;
+    link_period = link.cur_half ? 2.0 : 1.0;
+    for (int clock = 0; clock < 2; clock++) begin
+      for (int offset = -1; offset <= 1; offset++) begin
+        link.hold_credits = 1;
+        repeat (2) @(posedge lnk_clk_f);
+        for (longint i = link.flits_since; i < link.cum + 12; i++)
+          home.push({rand32(), rand32()}, 1, 2, 0);
+        wait (home.items.size() == 0 && !home.presenting && home.probe_at.num() == 0);
+        fab_cycles(40);
+        link.junk_in_reset = 1;
+        lnk_rst_n = 0;
+        #(16 * 2.0 + 0.01);
+        if (clock == 0) begin
+          @(posedge fab_clk);
+          #(offset < 0 ? fab_period - 0.001 : offset * 0.001);
+        end else begin
+          if (link.cur_half)
+            @(posedge lnk_clk_h);
+          else
+            @(posedge lnk_clk_f);
+          #(offset < 0 ? link_period - 0.001 : offset * 0.001);
+        end
+        lnk_rst_n = 1;
+        link.hold_credits = 0;
+        #(16 * fab_period);
+        link.junk_in_reset = 0;
+        fab_cycles(100);
+        credit_audit();
+      end
+    end
+    $display("%s: six releases around edges of fab_clk and lclk", name);
   endtask
 
   // A retrain holds issue while 60 demand flits queue, and lnk_rst_n falls at
