@@ -530,7 +530,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -1609,7 +2124,7 @@
+@@ -1654,7 +2169,7 @@
      longint start_cycle;
  
      // reset values
@@ -539,7 +539,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
      read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
      read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-@@ -1631,7 +2146,7 @@
+@@ -1676,7 +2191,7 @@
      read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
      read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
      regs.write(ID, 32'h0);
@@ -548,7 +548,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      regs.write(12'h014, 32'hFFFF_FFFF);
      read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
      regs.write(CONTROL, 32'h0);
-@@ -1819,7 +2334,7 @@
+@@ -1864,7 +2379,7 @@
          reg_reset();
        join
        regs.read(ID, value);
@@ -557,7 +557,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
          fail("7 resets", "ID read after all three resets failed");
      end
      drain();
-@@ -1861,7 +2376,7 @@
+@@ -1906,7 +2421,7 @@
            reg_reset();
          end
        join
@@ -566,7 +566,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
      end
      unmatched_count = 0;
      regs.write(UNMATCHED, 0);
-@@ -1935,7 +2450,10 @@
+@@ -1980,7 +2495,10 @@
        "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();
