@@ -296,8 +296,13 @@ The table lists the findings in the same form as above.
        on each of edges 1 to 3. The phase fails in every reset on a copy of the
        RTL that does not commit a demand flit sent once the first synchronizer
        stage of ``lnk_rst_n`` is set, which the mid-traffic resets of the same
-       run catch in 5 of 10. No run aims a reset at the setup time of the first
-       synchronizer stage, where the window is one edge longer.
+       run catch in 5 of 10. Phase release_at_edges releases ``lnk_rst_n`` 1 ps
+       before, at and 1 ps after an edge of ``fab_clk`` and of ``lclk``, at
+       both rates, so that each synchronizer takes the release on either edge,
+       with junk credits and headers in the first 16 cycles and demand flits
+       waiting. It fails at 1.000 ns on a copy of the RTL whose link side
+       settles 28 cycles instead of 20 after the reset. Metastability itself
+       is not simulated.
    * - A4
      - In one retrain the link controller changed ``lnk_rate_half`` and
        changed it back before ``lnk_rate_ack`` followed. The engine had
@@ -317,8 +322,11 @@ The table lists the findings in the same form as above.
        rule four ways (a change taken back with three timings of the end of
        the retrain, and a retrain ended early), reads ``STATUS[1]`` and
        recovers; it fails on the 1.0 RTL. Message model run
-       ``messages_breach`` (models document, section 5.7). Breaches the
-       synchronizers cannot resolve are not tested.
+       ``messages_breach`` (models document, section 5.7). The phases of
+       section 4 (B3 to B5) add a breach in the cycle of a write to
+       ``STATUS``, levels shorter than 2 cycles, and the breaches that the
+       engine can't see. Breaches that only metastability decides are not
+       tested.
    * - A5
      - The bound on a passed-over speculative flit did not say whether its
        cycles were consecutive or summed, or when the count cleared, and
@@ -356,3 +364,88 @@ The table lists the findings in the same form as above.
        stepping while the head is not eligible (the first head after 16 demand
        flits). The clear by ``fab_rst_n`` cannot be seen apart from the discard
        of the head.
+
+4. Clock ratios and the rate flag
+=================================
+
+Until release 1.1 every run of the bench used the one ratio of 1.111 ns to
+1 ns, which walks the crossings through few distinct phases. Ahead of the
+1 GHz speed grade the bench was run at other ``fab_clk`` periods, and the
+gaps that the records of release 1.1 list as not tested were closed. The
+findings are listed below. The RTL of both releases is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The bench held the clock ratio of 1.111 ns as a constant. At 1.000,
+       1.250, 1.600 and 2.000 ns ``test=reset_reg`` expected a reserve of
+       about 142 where the design gave 128, 160, 204 and 255, as the window
+       and header spacing require. At 1.000 and 1.042 ns ``test=stride``
+       found 10 and 5 decisions that differ from the reference model,
+       because the speculative FIFO had no room at edge 6 when demand flits
+       took the link, a rule that the model lacked. The power-up reset was
+       shorter than 64 ``fab_clk`` cycles above 1.258 ns.
+     - serious
+     - The interface specification states the range of ``fab_clk`` over
+       which its rules hold (1.0 to 2.0 ns) and gives the FIFO's room
+       (section 3.3) and the reserve (section 3.6) as formulas of the
+       periods. The reference model takes the room rule, the stride vectors
+       were regenerated, and every bound of the bench follows the run's
+       period.
+     - ``make bench-periods``: all twelve runs at 1.000, 1.042, 1.111,
+       1.250, 1.600 and 2.000 ns on the sources of both releases, a step of
+       ``make signoff``. ``signoff/mse_1g.toml`` runs the bench at 1.000 ns
+       in CI. The reserve check fails on a copy of the RTL whose window is 16
+       cycles too long, which the old bounds let pass.
+   * - B2
+     - At a ``fab_clk`` period of 1.000 ns the sustained workload accepts
+       999 requests in 1000 cycles. The 72 pending entries leave no spare
+       entry, and after a run of held requests whose probes miss the table is
+       full for one cycle. The same happens at 1.111 ns in 2 of 100 seeds.
+     - minor for releases 1.0 and 1.1, serious for the 1 GHz grade
+     - No RTL change. The interface specification, section Sustained request
+       rate, gives the bound on the rate as a formula of the periods, flits
+       per request, credits and entries, and the half-rate limit. The design
+       specification, section Sizing, lists it as a known issue. The grade
+       needs 76 entries.
+     - Record Workload throughput at 1 GHz (seeds 1 to 100 at 1.000, 1.042
+       and 1.111 ns, and 76 entries in a copy).
+   * - B3
+     - No breach of the rate rule fell in the cycle of a write to ``STATUS``,
+       for which the specification keeps the flag set.
+     - minor
+     - Gap in the bench.
+     - ``test=rate_switch`` (release 1.1), phase write_cycle: an early end
+       of the retrain at -6 to +2 cycles from the write, the flag read after
+       each. It fails on a copy of the patched RTL in which the write wins.
+   * - B4
+     - The specification said only that a level shorter than 2 ``fab_clk``
+       cycles may be missed, which left the flag and ``lclk`` without an
+       outcome to check.
+     - minor
+     - The interface specification, section Rate switch: a missed level
+       changes nothing, and a level that is seen counts as a change and its
+       take-back.
+     - ``test=rate_switch`` (release 1.1), phases short_rate and
+       short_retrain at 0.5 and 1.5 cycles at both rates. They fail on a copy
+       of the patched RTL that applies the rate of ``lnk_rate_half`` in
+       place of the selected source.
+   * - B5
+     - The bench never checked that the flag stays 0 for the breaches that
+       the engine can't see.
+     - minor
+     - The interface specification, section Rate switch, gives ``lclk`` and
+       ``lnk_rate_ack`` after a change outside a retrain.
+     - ``test=rate_switch`` (release 1.1), phases take_back_early and
+       outside_retrain at both rates, with ``lclk`` measured at the port.
+       They fail on copies of the patched RTL that start a switch before
+       issue has stopped or outside a retrain. A take-back less than 3 cycles
+       before the end of the retrain is not tested, because the simulator
+       keeps the order of the two changes.

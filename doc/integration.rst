@@ -848,6 +848,15 @@ Test                       No ATPG, capture not timed, and the chain      Genera
 Clock and reset rules      The conditions of sections 2.3 and 3.1 at      Guarantee them.
                            the clock and reset ports cannot be checked
                            inside the block.
+Request rate               One request a cycle at full rate only while    Let the home agent hold requests while
+                           the 72 pending entries have room (interface    req_ready is 0, expect a refused request
+                           specification, section Sustained request       after a run of held requests whose probes
+                           rate). Known issue of 1.0 and 1.1: the         miss, and grant the link side at least
+                           workload refused one request in 1000 cycles    f r T_cr / T_fab credits beyond the reserve
+                           in 2 of 100 seeds at 900 MHz (record           (same section).
+                           Workload throughput at 1 GHz). At half rate
+                           the link sets the rate, 0.78 of a request a
+                           cycle at 900 MHz.
 =========================  =============================================  =============================================
 
 The row on flat timing rests on the record Hand-off views, section Views

@@ -85,6 +85,11 @@ scan_out               out   8      scan_clk    scan chain outputs
 force, and drives ``lnk_credit_*`` and ``lnk_hdr*`` from it. The port timing is
 given in the implementation document, section Constraints.
 
+The rules of this document hold for every ``fab_clk`` period T_fab from 1.0 to
+2.0 ns, with ``lclk`` at either rate (T_lclk of 1.0 or 2.0 ns). Where a
+behaviour depends on the ratio of the clocks, it is given as a formula of
+T_fab and T_lclk.
+
 3. Transfers
 ============
 
@@ -147,6 +152,16 @@ eight-entry speculative FIFO has room at edge 6. A probe
 result sampled at edges 1 to 4 therefore always makes the request held, so the
 release and the link agree. The speculative flit is written to the speculative
 FIFO at edge 6.
+
+A row of the speculative FIFO reaches the holding register of the link side
+within 3 T_lclk after edge 6. Its place is free again for the first write at
+a ``fab_clk`` edge at least T_lclk + 3 T_fab after the start of the ``lclk``
+cycle in which it is sent. The FIFO has room at edge 6 when fewer than eight
+earlier rows still hold their places by this rule. The link sends one flit per
+``lclk`` cycle, demand flits first (section 3.4), so a row waits longer while
+demand flits leave. A stream of one speculated request per ``fab_clk`` cycle,
+with no demand flit sent in the meantime, always finds room when
+T_lclk <= T_fab, because 4 T_lclk + 3 T_fab is then at most 8 T_fab.
 
 3.4 Flits
 ---------
@@ -227,6 +242,13 @@ leaves once every credit is back and no demand flit is held, or in the first
 cycle in which it is eligible after its passed-over count has reached 16.
 While it is not eligible, its wait has no bound in cycles.
 
+With headers of B bytes every P ``lclk`` cycles, a window takes n headers,
+where ceil(x) - 1 <= n <= floor(x) + 1 and x = ``WINDOW`` T_fab / (P T_lclk).
+The reserve is then R = min(``RESERVE.max``, max(``RESERVE.min``,
+min(255, (n B) >> ``RESERVE.shift``))). For example, 64 bytes every 8 cycles
+of a full-rate ``lclk`` over a window of 256 cycles give n = 35 or 36 at
+T_fab = 1.111 ns, and R = 140 to 144 with a shift of 4.
+
 3.7 Rate switch
 ---------------
 
@@ -273,9 +295,16 @@ these breaches:
 - A change that is taken back before the engine selects the new source. The
   rate in force is then the one that ``lnk_rate_half`` ends on, so ``lclk`` is
   right.
-- A change of ``lnk_rate_half`` outside a retrain.
+- A change of ``lnk_rate_half`` outside a retrain. ``lclk`` and
+  ``lnk_rate_ack`` keep the old rate until the next retrain, in which the
+  engine switches to the rate of ``lnk_rate_half``.
 - A level of ``lnk_rate_half`` or ``lnk_retrain`` held for less than
-  2 ``fab_clk`` cycles, which the synchronizers may miss.
+  2 ``fab_clk`` cycles, which the synchronizers may miss. A missed level
+  leaves ``STATUS[1]``, ``lclk`` and ``lnk_rate_ack`` as they were. A level
+  that is seen counts as a change and its take-back under the rules above.
+  A level of ``lnk_rate_half`` in a retrain therefore sets the flag exactly
+  when the engine has selected the new source, and ``lnk_rate_ack`` then
+  shows the new rate before a retrain held as in a recovery brings it back.
 - A change taken back less than 3 ``fab_clk`` cycles before ``lnk_retrain``
   falls, which the synchronizers may show after the fall.
 
@@ -308,6 +337,47 @@ while ``fab_clk`` runs. While the core is in reset, ``reg_ack`` does not rise;
 the access is performed once the core leaves reset. Reads have no side effect,
 and a write repeated after a register-port reset leaves the same state.
 Addresses are byte addresses of 32-bit registers; bits [1:0] are ignored.
+
+3.9 Sustained request rate
+--------------------------
+
+Every accepted request holds a pending entry from edge 1 until its probe
+result has been looked up. An entry whose request owes a demand flit stays
+live until that flit has been driven and the FIFO's commit pointer has come
+back to the core. Because ``req_ready`` falls while fewer than two entries are
+free (section 3.1), one request is accepted in every ``fab_clk`` cycle only
+while D + L_d + X + 3 <= E holds in every cycle. E is the number of pending
+entries (72), and D is the edge of the probe result. L_d is the number of
+``fab_clk`` cycles that a demand entry lives after its lookup when its flit
+waits for nothing, 8 + 4 T_lclk / T_fab rounded up, and one cycle more when
+both clock crossings take their longest. X is the number of entries held
+longer at the same time by a line hazard (section 6), by the link or by
+credits.
+
+Over a longer time the accepted rate r, in requests per ``fab_clk`` cycle, is
+bounded as below, where f is the number of flits and f_d the number of demand
+flits per accepted request, C is the number of credits that the link
+controller grants, and T_cr is the time from a flit to the reuse of its
+credit.
+
+   r <= min(1, T_fab / (f T_lclk), C T_fab / (f T_cr), (E - 2) / (D + f_d L_d + 1 - f_d))
+
+At half rate the link sends one flit in every ``lclk`` cycle, and r is
+T_fab / (f T_lclk) whatever the number of entries. The figures of the
+sustained workload of the testbench (D = 56, f about 0.75 at full rate and
+0.71 at half rate) are listed below. With 72 entries the pending table has no
+spare entry, so one request in 1000 cycles can be refused after a run of held
+requests whose probes miss. At 900 MHz this was seen in 2 of 100 seeds of the
+workload, and at 1 GHz, where both crossings can take their longest for long
+stretches, in 49 of 100 (record Workload throughput at 1 GHz).
+
+=========  =======  ========  =========  ================================  =========
+fab_clk    Entries  L_d       X allowed  Full rate                         Half rate
+=========  =======  ========  =========  ================================  =========
+900 MHz    72       12 to 13  0 to 1     1 request per cycle, no margin    0.78
+1 GHz      72       13        0          999 per 1000 cycles in the run    0.70
+1 GHz      76       13        4          1 request per cycle               0.71
+=========  =======  ========  =========  ================================  =========
 
 4. Registers
 ============
@@ -386,8 +456,8 @@ Updates and outcomes that find no free slot are dropped and counted in
 distinct sets and at most four of them with each value of f, at up to
 one request per cycle, no update or outcome is dropped or held, and the
 decisions are exactly those above, as long as the speculative FIFO has room
-(the link keeps up with the flits). When both history ways hold the tag, way 0
-is used. A hit with d = 0 changes nothing. With a unit-stride
+(the link keeps up with the flits, section 3.3). When both history ways hold
+the tag, way 0 is used. A hit with d = 0 changes nothing. With a unit-stride
 stream at one request per cycle, the request at offset k (k >= 3 from a new
 stream with no history) is speculated at the default threshold of 2.
 

@@ -530,6 +530,12 @@ the throughput target. At 64 entries the block would be 48,000 cells but would
 accept only 94% of the requests, so the planned size is corrected to about
 52,000 synthesized cells rather than the throughput target being missed.
 
+The table was measured at 900 MHz with one seed of the workload. Seventy-two
+entries leave no spare entry, so one request in 1000 cycles was refused in 2
+of 100 seeds at 900 MHz and in 49 of 100 at 1 GHz. This is a known issue of
+releases 1.0 and 1.1. The 1 GHz grade needs 76 entries (interface
+specification, section Sustained request rate).
+
 The RTL is frozen at 72 entries. Its synthesized netlist has 53,732 standard
 cells (8,324 um2) and the 15 macros (6,134 um2). With the 13,238 flip-flops
 that the scan swap replaces counted at their scan size (9,289 um2 of cells),
