@@ -559,7 +559,9 @@ SIM_MODELS := $(wildcard rtl/macros/*.v) $(wildcard tb/cells/*.v)
 
 .PHONY: bench bench-build bench-run bench-periods bench-four-state xprop test-xprop lclk-phase test-lclk-phase ref-model test-ref-model ci
 
-# bench in the two-state simulator, every run of design.json
+# bench in the two-state simulator, every run of design.json. The bench's
+# largest file takes over 20 minutes to compile optimized, and under one at
+# -O0, where the runs take a few seconds each.
 BENCH_PERIOD ?= 1.111
 
 bench: bench-build
@@ -567,7 +569,9 @@ bench: bench-build
 
 bench-build:
 	@mkdir -p $(SIM_BUILD)
-	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(BENCH_INC)) \
+	verilator --binary --timing -j $(THREADS) --output-split 3000 --output-split-cfuncs 3000 \
+	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+	  --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(addprefix -I,$(BENCH_INC)) \
 	  --top-module mse_tb -Mdir $(SIM_BUILD)/obj -o mse_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/build.log; exit 1; }
 
@@ -601,10 +605,12 @@ bench-periods:
 	    > $(BENCH_PERIOD_DIR)/build_$${release%%:*}.log 2>&1 & pids="$$pids $$!"; done; \
 	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
 	test $$failed -eq 0 || { tail -5 $(BENCH_PERIOD_DIR)/build_*.log; exit 1; }
-	@mkdir -p $(BENCH_PERIOD_DIR); rm -f $(BENCH_PERIOD_DIR)/verdicts.txt; \
+	@mkdir -p $(BENCH_PERIOD_DIR); rm -f $(BENCH_PERIOD_DIR)/verdicts*.txt; pids=""; \
 	for release in $(BENCH_RELEASES); do for period in $(BENCH_PERIODS); do \
 	  $(MAKE) --no-print-directory bench-run DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} BENCH_PERIOD=$$period \
-	    | sed "s/^/$${release%%:*} /" >> $(BENCH_PERIOD_DIR)/verdicts.txt; done; done
+	    | sed "s/^/$${release%%:*} /" > $(BENCH_PERIOD_DIR)/verdicts_$${release%%:*}_$$period.txt & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done; pids=""; done
+	@cat $(BENCH_PERIOD_DIR)/verdicts_*.txt > $(BENCH_PERIOD_DIR)/verdicts.txt
 	@cat $(BENCH_PERIOD_DIR)/verdicts.txt
 	@expected=$$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
 	passed=$$(grep -c ': pass$$' $(BENCH_PERIOD_DIR)/verdicts.txt); \
