@@ -1,8 +1,8 @@
 name,figure,value
 mse,bench_accept_per_kcycle,1000
 mse,bench_cycles,14115
-mse,bench_held_requests,3133
-mse,bench_outcome_drops,361
+mse,bench_held_requests,3119
+mse,bench_outcome_drops,417
 mse,bench_update_drops,0
 mse,cell_area_um2,10031.9
 mse,core_area_um2,28509
@@ -19,8 +19,8 @@ mse,timed_endpoints,83002
 mse,wire_length_um,468297
 mse-eco,bench_accept_per_kcycle,1000
 mse-eco,bench_cycles,14115
-mse-eco,bench_held_requests,3133
-mse-eco,bench_outcome_drops,361
+mse-eco,bench_held_requests,3119
+mse-eco,bench_outcome_drops,417
 mse-eco,bench_update_drops,0
 mse-eco,cell_area_um2,10034.8
 mse-eco,core_area_um2,28509
