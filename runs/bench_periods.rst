@@ -104,9 +104,11 @@ Both releases also passed every run at 1.013, 1.377, 1.777 and 1.999 ns
 (48 of 48, by hand). ``signoff run signoff/mse_1g.toml --only
 lock,design,bench`` passed (design 14 of 14, bench 19 of 19) with
 ``bench_accept_per_kcycle=999``, which the record Workload throughput at
-1 GHz explains. The figures of the workload at 1.111 ns moved with the new
-link reset phases, which shift the random traffic: outcome drops 361 to 417,
-held requests 3133 to 3119, throughput still 1000.
+1 GHz explains. The figures of the workload at 1.111 ns moved because the
+link model now returns its first credits after a reset on the first edge
+that the specification allows, which shifts the random traffic: outcome
+drops 361 to 417, held requests 3133 to 3119, throughput still 1000. The
+sign-off record took the new figures.
 
 5. Not checked
 ==============
