@@ -100,6 +100,25 @@ Release 1.0            12     12     12     12     12     12
 Release 1.1, patched   12     12     12     12     12     12
 =====================  =====  =====  =====  =====  =====  =====
 
+In run 23, ``make signoff`` in a clean clone of commit 9046421 (49 min 59 s
+on 8 threads), the step passed again and both layouts were rebuilt byte for
+byte. The verdicts of that run are listed below.
+
+::
+
+   SIGNOFF PASS mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   bench-periods: 144 of 144 runs passed
+   SIGNOFF PASS mse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL mse_1g (not signed off): 3 passed; not run: coverage, mutants, ...
+   signoff: failed: lclk-phase-layout eco:lclk-phase-layout
+
+The two failed steps are the lclk phase at the link mux output (499.37 and
+499.36 ps high at SS, 499.53 ps low at FF), which stands in
+``signoff/pending`` for both releases. The mutant check gave 93.3% (28 of
+30) and 90.0% (18 of 20) with the survivors 6, 29, 101 and 108 of the
+earlier runs, and coverage 99.75% of lines and 97.5% of branches (release
+1.1: 99.76% and 98.1%).
+
 Both releases also passed every run at 1.013, 1.377, 1.777 and 1.999 ns
 (48 of 48, by hand). ``signoff run signoff/mse_1g.toml --only
 lock,design,bench`` passed (design 14 of 14, bench 19 of 19) with

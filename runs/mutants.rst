@@ -217,3 +217,15 @@ and counter_use_order). In run 21 (``release.rst``) the mutant check gave 28
 of 30 (93%) in the all-modules draw and 18 of 20 (90%) in the control draw,
 for both releases. The survivors are 6 and 29 (all) and 101 and 108
 (control); 26 and 93 are caught.
+
+The bench was then made right at fab_clk periods of 1.000 to 2.000 ns
+(``bench_periods.rst``), and new phases were added to ``test=reset_link`` and,
+in release 1.1, to ``test=rate_switch``. In run 23 (a clean clone of commit
+9046421) the mutant check gave the same scores for both releases, 28 of 30
+(93.3%) and 18 of 20 (90.0%), with the same survivors 6, 29, 101 and 108.
+The check runs the bench at the first clock's period (1.111 ns) only. The
+new link reset phase catches a copy of the RTL that settles 28 cycles after
+a link reset only at 1.000 ns, so it does not raise the score. The new rate
+flag phases were each seen to fail on a mutated copy of the 1.1 sources
+(design review, rows B3 to B5). The survivors of ``mse-eco`` in run 23 are
+the same four.

@@ -33,7 +33,10 @@ gives the figures of release 1.1. Run 22 is the 1 GHz trial: the 1.1 sources
 synthesized at a fab_clk period of 1.000 ns and placed through global
 placement on the 1.0 outline with ideal clocks (``trial_1g.rst``). Its hold
 is that of func_full at SS, and 40 cells swapped to SLVT on its two failing
-paths leave +11.3 ps.
+paths leave +11.3 ps. Run 23 is ``make signoff`` in a clean clone of commit
+9046421, with the bench at six fab_clk periods and the grade's function
+checks (``bench_periods.rst``). It rebuilt the layouts of runs 15 and 20 byte
+for byte and signed off both, and its row gives the figures of release 1.1.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -60,4 +63,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 20   1.1 ECO      ECO, final, GDS         +54.7     0         +5.8      not read             0           16,169
 21   1.1 ECO      release, clean clone    +54.7     0         +5.8      not read             0           16,169
 22   1.1, 1 GHz   global placement        -39.4     -50.9     +19.6     not routed           not routed  15,874
+23   1.1 ECO      bench periods, clone    +54.7     0         +5.8      not read             0           16,169
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

@@ -51,6 +51,36 @@ shorter than these steady-state figures. The ECO's first plan allowed 60
 rerouted nets and sign-off counted 438, because the router's repair reroutes
 neighbours; the plan now allows 500, and `runs/eco.rst` records the miss.
 
+**Ahead of the 1 GHz speed grade.** Every earlier run of the bench used
+the one fab_clk period of 1.111 ns, which hid two expected values that held
+only at that ratio (design review, row B1). The bench now passes all twelve
+runs at fab_clk periods of 1.000, 1.042, 1.111, 1.250, 1.600 and 2.000 ns on
+the sources of both releases (`make bench-periods`, 144 runs, a step of `make
+signoff`; `runs/bench_periods.rst`), and the interface specification gives
+its ratio-dependent rules as formulas of the periods. The grade's
+configuration `signoff/mse_1g.toml` (locked limits `mse_1g.limits.toml`)
+passes sign-off's lock, design and bench checks at 1.000 ns on the 1.1
+sources, in CI and in `make signoff`. The tests of the rate flag now cover a
+breach in the cycle of a write to `STATUS`, levels shorter than the
+synchronizers' two cycles and the breaches that the engine can't see (rows
+B3 to B5), and a link reset released 1 ps before, at and after a clock edge
+(row A3). A trial synthesized the 1.1 sources at 1.000 ns and placed them on
+the 1.0 outline (`make trial-slvt`, `runs/trial_1g.rst`, run 22): at global
+placement func_full and func_half miss by 39.4 ps, all in the tracker's
+update loops, and 40 cells swapped to SLVT on the two failing paths leave
++11.3 ps. No RTL changed, and `make signoff` in a clean clone of 9046421 (run 23)
+rebuilt both layouts byte for byte with SIGNOFF PASS for `mse` and `mse-eco`.
+
+**Known issue of releases 1.0 and 1.1.** The 72 pending entries leave no
+spare entry. The workload accepts 1000 requests in 1000 cycles with its own
+seed, but 999 in 2 of 100 seeds at 900 MHz and in 49 of 100 at 1 GHz, when a
+run of held requests whose probes miss fills the table for one cycle. The
+RTL keeps the rules of its specifications, so this is a sizing limit; the
+interface specification, section Sustained request rate, now gives the bound
+and the half-rate limit (0.78 of a request per cycle at 900 MHz, set by the
+link). The 1 GHz grade needs 76 entries (`runs/throughput_1g.rst`, design
+review row B2).
+
 **RTL freeze.** The RTL was frozen at 72 pending entries, with the outline
 derived from it: a die of 137.808 x 217.890 um (30,027 um2) and a core of
 133.488 x 213.570 um at 54% starting utilization. One change was made after
@@ -68,7 +98,10 @@ Each figure names the run that measured it and the commit of the sources.
 Runs are described in `runs/`, and `runs/runs.rst` holds the table of layout
 runs. Run 21 is `make signoff` in a clean clone of commit 2dc6ab2, release
 1.1: the layout of release 1.1 is the ECO of run 20 on the layout of run 15
-(release 1.0), each byte for byte (`runs/release.rst`). Figures are those of
+(release 1.0), each byte for byte (`runs/release.rst`). Run 23 is `make
+signoff` in a clean clone of commit 9046421, with the bench at six periods: it
+rebuilt both layouts byte for byte again, so every layout figure of run 21
+stands, and the function figures below are those of run 23. Figures are those of
 release 1.1 (sign-off configuration `mse-eco`); release 1.0's figures in the
 same run differ only where noted.
 
@@ -90,12 +123,15 @@ same run differ only where noted.
 | Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37 and 499.53 ps | own check `make lclk-phase-layout`, run 21, 2dc6ab2 | open, in `signoff/pending` |
 | Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.79 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 21, 2dc6ab2 | met |
 | Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 21, 2dc6ab2 | met |
-| Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches, cleared by a write, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 21, 2dc6ab2 | met |
-| Throughput | 1000 per 1000 cycles | 1000 | bench test=workload, run 21, 2dc6ab2 | met |
+| Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches and by a breach in the cycle of a write, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 23, 9046421 | met |
+| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 144 of 144 (12 runs at 6 periods, 1.0 and 1.1 sources) | `make bench-periods`, run 23, 9046421 | met |
+| 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass; workload 999 per 1000 cycles (goal judged with the grade's layout) | `signoff/mse_1g.toml`, run 23, 9046421 | met; throughput open for the grade |
+| 1 GHz trial at global placement (no target) | none | setup -39.4 ps in func_full and func_half; +11.3 ps with 40 cells (0.07%) in SLVT | run 22, 5138303 | reported |
+| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | bench test=workload, run 23, 9046421; `runs/throughput_1g.rst` | met, no margin (known issue) |
 | Placed cells | about 48,000 | 60,687 placed (53,807 synthesized at 72 entries) | run 21, 2dc6ab2 | planned size corrected, see design specification section 10 |
 | Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | run 21, 2dc6ab2 | met |
-| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20) | run 21, 2dc6ab2 | met |
-| Coverage | 90% lines and branches | 99.8%, 98.1% | run 21, 2dc6ab2 | met |
+| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20); survivors 6, 29, 101 and 108 as before | run 23, 9046421 | met |
+| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | run 23, 9046421 | met |
 | DRC, LVS | clean | 0 violations, pass | run 21, 2dc6ab2 | met |
 | ECO: frozen ports, pins, pin order, outline, placement | unchanged | 28 cells added, none removed, resized or moved | run 21, 2dc6ab2 | met |
 | ECO: rerouted nets (own goal) | <= 500 (first plan 60) | 438 | run 21, 2dc6ab2 | met; first plan missed, see `runs/eco.rst` |
@@ -125,11 +161,12 @@ The test command, which continuous integration runs (`.ci/run`), is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, and the lock, design and bench checks of release 1.1 on the patched
-copy of the sources, beside the flow through global placement, the placed-design checks,
+checks, the lock, design and bench checks of release 1.1 on the patched
+copy of the sources, and those of the 1 GHz grade (`signoff/mse_1g.toml`) on
+the same copy at 1.000 ns, beside the flow through global placement, the placed-design checks,
 the equivalence check of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF, and the project's own checks on
-their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5), and 15 min 32 s with the checks of release 1.1 (clean clone of 8217bc1, at low priority beside a sign-off run).
+their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5), 15 min 32 s with the checks of release 1.1 (clean clone of 8217bc1, at low priority beside a sign-off run), and 8 min 9 s with the grade's checks too, on a faster machine (clean clone of 675c88a).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 whole sign-off and every own check, at 8 threads, at which the layout
@@ -138,7 +175,10 @@ and bench (`make eco-src`, patches in `eco/`), its synthesis for the
 equivalence proof, and the ECO on the routed 1.0 database (`eco/layout.tcl`,
 `make eco-gds`), and runs the sign-off of `signoff/mse_eco.toml`, every own
 check on the ECO's layout and sources, and the ECO timing table (`make
-eco-timing`). Other targets: `make bench`, `make bench-four-state`, `make
+eco-timing`), the bench at six fab_clk periods on both releases (`make
+bench-periods`) and the 1 GHz grade's function checks (`make
+grade-function`). `make trial-slvt` repeats the 1 GHz trial (`flow/trial.mk`,
+period and design file as variables). Other targets: `make bench`, `make bench-four-state`, `make
 model` (protocol models, outside CI), `make gds`, `make timing`, `make
 owncheck`, `make scan-sim`, `make xprop`, `make lclk-phase`, `make
 lclk-phase-layout`, `make clock-mux-gating`, `make equiv`, `make handoff`, `make handoff-compare`,
