@@ -56,7 +56,7 @@ the one fab_clk period of 1.111 ns, which hid two expected values that held
 only at that ratio (design review, row B1). The bench now passes all twelve
 runs at fab_clk periods of 1.000, 1.042, 1.111, 1.250, 1.600 and 2.000 ns on
 the sources of both releases (`make bench-periods`, 144 runs, a step of `make
-signoff`; `runs/bench_periods.rst`), and the interface specification gives
+signoff`, record `runs/bench_periods.rst`), and the interface specification gives
 its ratio-dependent rules as formulas of the periods. The grade's
 configuration `signoff/mse_1g.toml` (locked limits `mse_1g.limits.toml`)
 passes sign-off's lock, design and bench checks at 1.000 ns on the 1.1
@@ -75,7 +75,7 @@ rebuilt both layouts byte for byte with SIGNOFF PASS for `mse` and `mse-eco`.
 spare entry. The workload accepts 1000 requests in 1000 cycles with its own
 seed, but 999 in 2 of 100 seeds at 900 MHz and in 49 of 100 at 1 GHz, when a
 run of held requests whose probes miss fills the table for one cycle. The
-RTL keeps the rules of its specifications, so this is a sizing limit; the
+RTL keeps the rules of its specifications, so this is a sizing limit. The
 interface specification, section Sustained request rate, now gives the bound
 and the half-rate limit (0.78 of a request per cycle at 900 MHz, set by the
 link). The 1 GHz grade needs 76 entries (`runs/throughput_1g.rst`, design
