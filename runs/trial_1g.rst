@@ -234,6 +234,15 @@ views in the flow's corners. Flip-flops were not swapped
 to the RTL, the bench was not run at 1.000 ns in this run, and the sign-off
 command, power and IR drop were not run.
 
+The floorplan stage writes its constraints after the scan swap, and that
+write keeps 17 exception lines where the constraints of the flow give 24, for
+example the bound on the ``csr_rdata`` crossing. The flow's placement and its
+repairs therefore run without those exceptions, in the release build too
+(17 lines in ``2_floorplan.sdc`` and ``3_place.sdc`` of run 23, 26 again in
+``4_cts.sdc``, where the tree's hook reads the constraints anew). The trial's
+own timing reads the mode constraints, so its figures are not affected. The
+grade's flow should read the constraints anew after the scan swap.
+
 The outputs are kept in ``build/trial``: the class tables and ten worst
 endpoints of each mode in ``timing/placed/classes.rst`` and
 ``timing/slvt/classes.rst``, every endpoint's worst slack in the
