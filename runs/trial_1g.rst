@@ -235,11 +235,11 @@ to the RTL, the bench was not run at 1.000 ns in this run, and the sign-off
 command, power and IR drop were not run.
 
 The floorplan stage writes its constraints after the scan swap, and that
-write keeps 17 exception lines where the constraints of the flow give 24, for
-example the bound on the ``csr_rdata`` crossing. The flow's placement and its
-repairs therefore run without those exceptions, in the release build too
-(17 lines in ``2_floorplan.sdc`` and ``3_place.sdc`` of run 23, 26 again in
-``4_cts.sdc``, where the tree's hook reads the constraints anew). The trial's
+write keeps 17 exception lines, where the same write after the clock tree,
+whose hook reads the constraints anew, gives 26 (``2_floorplan.sdc``,
+``3_place.sdc`` and ``4_cts.sdc`` of run 23). Among those left out is the
+bound on the ``csr_rdata`` crossing. The flow's placement and its repairs
+therefore run without them, in the release build too. The trial's
 own timing reads the mode constraints, so its figures are not affected. The
 grade's flow should read the constraints anew after the scan swap.
 
