@@ -119,7 +119,7 @@ same run differ only where noted.
 | Die area (goal at RTL freeze) | <= 30,030 um2 | 30,027 um2 | run 21, 2dc6ab2 | met |
 | Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | run 21 and own check, 2dc6ab2 | met |
 | Static IR drop per rail | <= 3% | 1.68% at most | run 21, 2dc6ab2 | met |
-| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 14 switches, breaches included (1.0: 10 switches) | own check `make lclk-phase`, run 21, 2dc6ab2 | met |
+| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 18 switches and 57,047 phases, breaches included (1.0: 10 switches, 14,388 phases) | own check `make lclk-phase`, run 23, 9046421 | met |
 | Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37 and 499.53 ps | own check `make lclk-phase-layout`, run 21, 2dc6ab2 | open, in `signoff/pending` |
 | Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.79 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 21, 2dc6ab2 | met |
 | Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 21, 2dc6ab2 | met |
