@@ -122,7 +122,7 @@ same run differ only where noted.
 | Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 18 switches and 57,047 phases, breaches included (1.0: 10 switches, 14,388 phases) | own check `make lclk-phase`, run 23, 9046421 | met |
 | Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37 and 499.53 ps | own check `make lclk-phase-layout`, run 21, 2dc6ab2 | open, in `signoff/pending` |
 | Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.79 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 21, 2dc6ab2 | met |
-| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 21, 2dc6ab2 | met |
+| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 23, 9046421 | met |
 | Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches and by a breach in the cycle of a write, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 23, 9046421 | met |
 | Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 144 of 144 (12 runs at 6 periods, 1.0 and 1.1 sources) | `make bench-periods`, run 23, 9046421 | met |
 | 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass; workload 999 per 1000 cycles (goal judged with the grade's layout) | `signoff/mse_1g.toml`, run 23, 9046421 | met; throughput open for the grade |
