@@ -365,8 +365,7 @@ ECO_CHECK_VARS      = FINAL=$(ECO_FINAL) OWNCHECK=$(ECO_DIR)/owncheck PHASE_OUT=
 # the bench at every fab_clk period, on both releases
 SIGNOFF_BENCH_CHECKS := bench-periods
 
-# the 1 GHz speed grade: function checks on the patched sources of 1.1, which
-# the ECO's build leaves in build/eco/src
+# the 1 GHz speed grade: function checks on its patched sources
 GRADE_SIGNOFF_CONFIG := signoff/mse_1g.toml
 GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 
@@ -408,7 +407,7 @@ signoff: gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-grade-function:
+grade-function: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(GRADE_FUNCTION_OUT)
 
 signoff-run: signoff-views
@@ -585,21 +584,25 @@ bench-run:
 	  else echo "bench $(BENCH_PERIOD) $$args: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
-# Every run at six fab_clk periods, on the RTL and bench of 1.0 and of 1.1.
+# Every run at six fab_clk periods, on the RTL and bench of 1.0, of 1.1 and
+# of the 1 GHz grade.
 # fab_clk is asynchronous to both link clocks. At 1.042 ns the ratio to the
 # link clock (521:500) repeats only after 500 cycles, so the crossings pass
 # through many phases.
 BENCH_PERIODS    := 1.000 1.042 1.111 1.250 1.600 2.000
 BENCH_PERIOD_DIR := build/bench_periods
-BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json
+BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json 1g:$(BENCH_PERIOD_DIR)/design_1g.json
 
-# The 1.1 sources are patched into a folder of their own, so that the run can
-# go beside the ECO's synthesis, which reads build/eco/src.
+# The 1.1 and grade sources are patched into folders of their own, so that
+# the run can go beside the ECO's synthesis, which reads build/eco/src.
 bench-periods:
 	@mkdir -p $(BENCH_PERIOD_DIR)
 	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/src
 	sed 's|"$(ECO_SRC)/|"$(BENCH_PERIOD_DIR)/src/|' eco/design.json > $(BENCH_PERIOD_DIR)/design_1.1.json
 	! grep -q '"$(ECO_SRC)/' $(BENCH_PERIOD_DIR)/design_1.1.json
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/grade_src ECO_PATCHES="$(GRADE_PATCHES)"
+	sed 's|"$(GRADE_SRC)/|"$(BENCH_PERIOD_DIR)/grade_src/|' design_1g.json > $(BENCH_PERIOD_DIR)/design_1g.json
+	! grep -q '"$(GRADE_SRC)/' $(BENCH_PERIOD_DIR)/design_1g.json
 	@mkdir -p $(BENCH_PERIOD_DIR); pids=""; for release in $(BENCH_RELEASES); do \
 	  $(MAKE) --no-print-directory bench-build DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} \
 	    > $(BENCH_PERIOD_DIR)/build_$${release%%:*}.log 2>&1 & pids="$$pids $$!"; done; \
@@ -727,6 +730,17 @@ eco-src:
 	  patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch -s < $$patch || exit 1; done
 	@echo "eco-src: $(ECO_SRC) holds rtl/ and tb/ with $(ECO_PATCHES)"
 
+# The 1 GHz speed grade: the sources of 1.1 with the grade's own patch, in a
+# copy of their own.
+GRADE_DIR     := build/grade
+GRADE_SRC     := $(GRADE_DIR)/src
+GRADE_PATCHES := $(ECO_PATCHES) grade/rtl.patch
+
+.PHONY: grade-src
+
+grade-src:
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(GRADE_SRC) ECO_PATCHES="$(GRADE_PATCHES)"
+
 eco-bench: eco-src
 	$(MAKE) --no-print-directory bench DESIGN=eco/design.json SIM_BUILD=$(ECO_DIR)/sim
 
@@ -815,6 +829,7 @@ CI_BUILD := build/ci
 ci:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory grade-src
 	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/eco_function \

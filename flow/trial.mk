@@ -30,9 +30,9 @@ TRIAL_SDC_FILES = $(wildcard $(TRIAL_SDC_DIR)/*.sdc)
 
 # patched copy of rtl/ and tb/, and the design file pointed at it
 trial-src:
-	$(MAKE) --no-print-directory eco-src ECO_SRC=$(TRIAL_SRC)
-	sed 's|"$(ECO_DIR)/src/|"$(TRIAL_SRC)/|' $(TRIAL_DESIGN) > $(TRIAL_DESIGN_FILE)
-	! grep -n '"$(ECO_DIR)/src/' $(TRIAL_DESIGN_FILE)
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(TRIAL_SRC) ECO_PATCHES="$(GRADE_PATCHES)"
+	sed 's|"$(GRADE_SRC)/|"$(TRIAL_SRC)/|' $(TRIAL_DESIGN) > $(TRIAL_DESIGN_FILE)
+	! grep -n '"$(GRADE_SRC)/' $(TRIAL_DESIGN_FILE)
 	@for file in $(call trial_design,files); do test -s $$file || { echo "trial-src: no $$file"; exit 1; }; done
 
 trial-sdc:
