@@ -1,16 +1,16 @@
 diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 --- a/tb/mse_tb.sv
 +++ b/tb/mse_tb.sv
-@@ -115,6 +115,8 @@
-   localparam logic [11:0] HELD_REQUESTS = 12'h038;
-   localparam logic [11:0] ACCEPTED      = 12'h03C;
+@@ -122,7 +122,7 @@
+   // +pending_entries=N and +id=HEX state the design's size and ID register.
+   // Every run reads both back at its end, so a misstated run fails.
+   int          pending_entries = 72;
+-  logic [31:0] id_value        = 32'h4D534501;
++  logic [31:0] id_value        = 32'h4D534502;
  
-+  localparam logic [31:0] ID_VALUE      = 32'h4D534502;
-+
-   // ----------------------------------------------------------------------------
-   // Clocks
-   // ----------------------------------------------------------------------------
-@@ -768,6 +770,519 @@
+   initial begin
+     void'($value$plusargs("pending_entries=%d", pending_entries));
+@@ -782,6 +782,572 @@
    endtask
  
    // ----------------------------------------------------------------------------
@@ -274,6 +274,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +  end
 +
 +  localparam int WRITE_OFFSETS[6] = '{-6, -2, -1, 0, 1, 2};
++  localparam real LATE_CYCLES[6] = '{0.0, 0.5, 1.0, 2.0, 3.0, 5.0};
 +
 +  task automatic wait_until(realtime when);
 +    if (when > $realtime)
@@ -446,6 +447,50 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +    check_lclk(name, rate_before);
 +  endtask
 +
++  // take_back_late
++  // The change stands until lnk_rate_ack follows. lnk_rate_half is then taken
++  // back, and lnk_retrain falls the given number of fab_clk cycles later.
++  // From 3 cycles on the engine must see the take-back first and flag a
++  // retrain that ends on a rate other than the one applied. Under 3 cycles it
++  // may see the fall first and leave STATUS[1] clear, and lclk and
++  // lnk_rate_ack must then keep the rate applied until the next retrain. The
++  // link moves to the clock of that rate before the fall.
++  task automatic breach_take_back_late(real cycles);
++    string       name;
++    bit          rate_before;
++    bit          reached;
++    logic [31:0] value;
++    name = $sformatf("take_back_late %0.1f", cycles);
++    raise_and_change(name, 0.5, rate_before);
++    wait_ack(!rate_before, switch_limit(), reached);
++    if (!reached)
++      fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack still %b %0.1f ns after the change", name, lnk_rate_ack,
++           switch_limit()));
++    fab_cycles(4);
++    #0.3;
++    link.lnk_rate_half = rate_before;
++    link.cur_half = !rate_before;
++    #(cycles * fab_period);
++    link.lnk_retrain = 0;
++    fab_cycles(20);
++    regs.read(STATUS, value);
++    $display("%s: STATUS[1] %b, lnk_rate_ack %b", name, value[1], lnk_rate_ack);
++    if (value[1] === 1'b1) begin
++      recover(name, 0, 32'h0);
++    end else if (cycles >= 3.0) begin
++      fail("3.7 STATUS[1]", $sformatf("%s: STATUS reads 0x%08h, rate rule broken %b, expected 1 for a take-back %0.1f cycles before the fall",
++           name, value, value[1], cycles));
++    end else begin
++      if (lnk_rate_ack !== !rate_before || ack_changes != 1)
++        fail("3.7 rate switch", $sformatf("%s: lnk_rate_ack %b after %0d changes with STATUS[1] clear, expected the rate applied, %b",
++             name, lnk_rate_ack, ack_changes, !rate_before));
++      check_lclk({name, ", with STATUS[1] clear"}, !rate_before);
++      spend_credits(name);
++      retrain_keep(name);
++      check_lclk({name, ", after a retrain"}, rate_before);
++    end
++  endtask
++
 +  // outside_retrain
 +  // lnk_rate_half changes with lnk_retrain low and stays. The engine
 +  // switches only in a retrain, so STATUS[1] stays 0 and lclk keeps the old
@@ -469,7 +514,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +  endtask
 +
 +  task automatic run_rate_breach();
-+    read_expect(ID, ID_VALUE, '1, "ID");
++    read_expect(ID, id_value, '1, "ID");
 +    expect_flag(0, "after power-up");
 +    home.auto_on = 1;
 +    fab_cycles(500);
@@ -518,6 +563,14 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
 +      breach_outside_retrain("outside_retrain");
 +    end
 +
++    // take-backs shortly before the fall, at both rates
++    for (int rate = 0; rate < 2; rate++) begin
++      foreach (LATE_CYCLES[i])
++        breach_take_back_late(LATE_CYCLES[i]);
++      timed_switch(!link.cur_half);
++      fab_cycles(300);
++    end
++
 +    fab_cycles(500);
 +    drain();
 +    check_counts();
@@ -530,43 +583,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -1654,7 +2169,7 @@
-     longint start_cycle;
- 
-     // reset values
--    read_expect(ID, 32'h4D534501, '1, "ID");
-+    read_expect(ID, ID_VALUE, '1, "ID");
-     read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
-     read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
-     read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-@@ -1676,7 +2191,7 @@
-     read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
-     read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
-     regs.write(ID, 32'h0);
--    read_expect(ID, 32'h4D534501, '1, "ID after a write");
-+    read_expect(ID, ID_VALUE, '1, "ID after a write");
-     regs.write(12'h014, 32'hFFFF_FFFF);
-     read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
-     regs.write(CONTROL, 32'h0);
-@@ -1864,7 +2379,7 @@
-         reg_reset();
-       join
-       regs.read(ID, value);
--      if (value !== 32'h4D534501)
-+      if (value !== ID_VALUE)
-         fail("7 resets", "ID read after all three resets failed");
-     end
-     drain();
-@@ -1906,7 +2421,7 @@
-           reg_reset();
-         end
-       join
--      read_expect(ID, 32'h4D534501, '1, "ID in the first access after reg_rst_n");
-+      read_expect(ID, ID_VALUE, '1, "ID in the first access after reg_rst_n");
-     end
-     unmatched_count = 0;
-     regs.write(UNMATCHED, 0);
-@@ -1980,7 +2495,10 @@
+@@ -2019,7 +2585,10 @@
        "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();

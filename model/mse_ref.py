@@ -504,7 +504,11 @@ def stride_items():
     for region, stride in rotation(items, used, drain, 2, 8):
         items.append(Item(KIND_REQUEST, 1, 150, 0, region << 6 | 10 * stride))
     drain(strict=False)
-    rotation(items, used, drain, 1, 7)
+    # Bursts of 56 requests, one per cycle. Every probe result of a burst
+    # comes after its last request, so a request that an eviction holds can't
+    # delay the burst's speculative flits with its demand flit, and each hold
+    # is one that HELD_REQUESTS counts. The pause keeps req_ready high.
+    rotation(items, used, drain, 1, 7, steps=8, delay_base=56, spread=8, burst=2, pause=96)
 
     victim_study(items, used, drain)
 
@@ -588,13 +592,15 @@ def set_study(items, used, drain):
     drain(strict=False)
 
 
-def rotation(items, used, drain, gap, count):
+def rotation(items, used, drain, gap, count, steps=10, delay_base=50, spread=24, burst=0, pause=0):
     """Four streams in each of count sets, one request of each in turn.
 
     Every way's buffers see count sets between two requests of a stream, so
     words and outcomes keep passing through the macros and the outcome
-    queue. Every probe misses, so the outcome times never change a decision,
-    and the probe delays spread the outcomes over the next requests.
+    queue. Every probe misses, so the outcome times never change a decision.
+    From a delay_base of 50 the probe delays spread the outcomes over the next
+    requests. With burst, the steps come in bursts of that many, and the first
+    request of each burst after the first waits pause cycles.
     """
     taken = {set_index(region) for region in used}
     sets = [index for index in range(256) if index not in taken][:count]
@@ -603,10 +609,11 @@ def rotation(items, used, drain, gap, count):
         start = 0x07D00000 + gap * 0x100000 + number * 0x10000
         for slot, region in enumerate(regions_of_set(index, 4, used, start, 0)):
             streams.append((region, 1 + (number + slot) % 5))
-    for step in range(10):
+    for step in range(steps):
         for number, (region, stride) in enumerate(streams):
-            delay = 50 + (number * 7 + step * 3) % 24
-            items.append(Item(KIND_REQUEST, gap, delay, 0, region << 6 | step * stride))
+            delay = delay_base + (number * 7 + step * 3) % spread
+            wait = pause if burst and step and step % burst == 0 and number == 0 else gap
+            items.append(Item(KIND_REQUEST, wait, delay, 0, region << 6 | step * stride))
     drain(strict=False)
     return streams
 
@@ -649,6 +656,11 @@ def victim_study(items, used, drain):
 
 DEEP_DELAY = 128
 PENDING_ENTRIES = 72
+
+
+def set_entries(count):
+    global PENDING_ENTRIES
+    PENDING_ENTRIES = count
 
 
 def deep_table(items, used, drain):
@@ -782,9 +794,11 @@ def full_risks(items, fab_period, lclk_period, offset=0.0):
 
     The link sends one flit per lclk cycle, demand flits first, with every
     crossing at its longest. Credits are taken as plenty, and a drain
-    empties both queues.
+    empties both queues. In a loose phase any request may be held by an
+    eviction, so each missing one is also taken to give a demand flit.
     """
     reach, free_after = row_life(fab_period, lclk_period)
+    loose = loose_requests(items)
     risks = []
     cycle = 0
     rows = []
@@ -831,7 +845,7 @@ def full_risks(items, fab_period, lclk_period, offset=0.0):
         early = 1 <= item.delay <= 4
         if item.expect != EXPECT_HELD and not early:
             rows.append(((cycle + DECISION_EDGE + 1) * fab_period, number))
-        elif not item.hit and item.delay:
+        if (item.expect == EXPECT_HELD or number in loose) and not item.hit and item.delay:
             demands.append((cycle + item.delay + DEMAND_EDGE) * fab_period + 2 * lclk_period)
     serve()
     return risks
@@ -843,19 +857,18 @@ def room_periods(step=0.01):
     return [round(FAB_RANGE[0] + number * step, 4) for number in range(count + 1)]
 
 
-def strict_room_failures(items, periods=None):
-    """room_failures limited to phases that end in a strict drain."""
-    strict = set()
+def loose_requests(items):
+    """Numbers of the requests in phases that end in a loose drain."""
+    loose = set()
     phase = []
     for number, item in enumerate(items):
         if item.kind == KIND_DRAIN:
-            if item.value & 1:
-                strict.update(phase)
+            if not item.value & 1:
+                loose.update(phase)
             phase = []
         elif item.kind == KIND_REQUEST:
             phase.append(number)
-    failures = room_failures(items, periods)
-    return {number: periods for number, periods in failures.items() if number in strict}
+    return loose
 
 
 def room_failures(items, periods=None):
@@ -1023,8 +1036,10 @@ def self_test(vector_path):
                    "the deep table phase must leave req_ready high")
             expect([item.expect for item in deep if item.kind == KIND_REQUEST][-8:] == [EXPECT_SPEC] * 8,
                    "the last request of each deep table stream must be speculated")
-            for number, periods in sorted(strict_room_failures(expect_items(stride_items())).items()):
-                failures.append("request %d of a strict phase may find the speculative FIFO full "
+            expect(all(count <= PENDING_ENTRIES - 2 for _, count in in_flight(expect_items(stride_items()))),
+                   "every phase must leave req_ready high")
+            for number, periods in sorted(room_failures(expect_items(stride_items())).items()):
+                failures.append("request %d may find the speculative FIFO full "
                                 "at fab_clk %.3f to %.3f ns" % (number, periods[0], periods[-1]))
             expect([item.expect for item in stride_check[:3]] == [EXPECT_HELD] * 3
                    and all(item.expect == EXPECT_SPEC for item in stride_check[3:]),
@@ -1048,11 +1063,17 @@ def main():
     parser.add_argument("--vectors", metavar="FILE", help="write the stride vectors")
     parser.add_argument("--check", metavar="FILE", default=default,
                         help="vectors compared by the self-test")
+    parser.add_argument("--entries", type=int, default=PENDING_ENTRIES,
+                        help="pending entries of the design that runs the vectors")
     options = parser.parse_args()
+    set_entries(options.entries)
 
     if options.vectors:
         items = expect_items(stride_items())
-        failures = strict_room_failures(items)
+        if any(count > PENDING_ENTRIES - 2 for _, count in in_flight(items)):
+            print("FAIL more than %d requests in flight, so req_ready may fall" % (PENDING_ENTRIES - 2))
+            return 1
+        failures = room_failures(items)
         if failures:
             for number, periods in sorted(failures.items()):
                 print("FAIL request %d may find the speculative FIFO full at fab_clk %.3f to %.3f ns"

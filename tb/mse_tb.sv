@@ -116,6 +116,20 @@ module mse_tb;
   localparam logic [11:0] ACCEPTED      = 12'h03C;
 
   // ----------------------------------------------------------------------------
+  // Configuration of the design, from the run
+  // ----------------------------------------------------------------------------
+
+  // +pending_entries=N and +id=HEX state the design's size and ID register.
+  // Every run reads both back at its end, so a misstated run fails.
+  int          pending_entries = 72;
+  logic [31:0] id_value        = 32'h4D534501;
+
+  initial begin
+    void'($value$plusargs("pending_entries=%d", pending_entries));
+    void'($value$plusargs("id=%h", id_value));
+  end
+
+  // ----------------------------------------------------------------------------
   // Clocks
   // ----------------------------------------------------------------------------
 
@@ -799,7 +813,24 @@ module mse_tb;
     end
   endtask
 
-  localparam int PENDING_ENTRIES = 72;
+  // Back-to-back requests with late probe results fill the table, which must
+  // take exactly pending_entries of them and give each an entry.
+  task automatic ready_burst();
+    logic [31:0] value;
+    int first;
+    first = requests.size();
+    for (int i = 0; i < pending_entries + 8; i++)
+      home.push({rand32(), rand32()}, 1, 400, i % 2, EXPECT_ANY, 0);
+    fab_cycles(160);
+    regs.read(STATUS, value);
+    if (value[23:16] != pending_entries)
+      fail("3.1 req_ready", $sformatf("ready_burst: %0d live pending entries with the table full, expected %0d",
+           value[23:16], pending_entries));
+    if (requests.size() != first + pending_entries)
+      fail("3.1 req_ready", $sformatf("ready_burst: %0d requests accepted before the first release, expected %0d",
+           requests.size() - first, pending_entries));
+    settle();
+  endtask
 
   task automatic run_hazard();
     logic [45:0] line;
@@ -835,21 +866,7 @@ module mse_tb;
       end
     end
 
-    // ready_burst
-    // Back-to-back requests with late probe results fill the table, which
-    // must take exactly PENDING_ENTRIES of them and give each an entry.
-    first = requests.size();
-    for (int i = 0; i < PENDING_ENTRIES + 8; i++)
-      home.push({rand32(), rand32()}, 1, 400, i % 2, EXPECT_ANY, 0);
-    fab_cycles(160);
-    regs.read(STATUS, value);
-    if (value[23:16] != PENDING_ENTRIES)
-      fail("3.1 req_ready", $sformatf("ready_burst: %0d live pending entries with the table full, expected %0d",
-           value[23:16], PENDING_ENTRIES));
-    if (requests.size() != first + PENDING_ENTRIES)
-      fail("3.1 req_ready", $sformatf("ready_burst: %0d requests accepted before the first release, expected %0d",
-           requests.size() - first, PENDING_ENTRIES));
-    settle();
+    ready_burst();
 
     // same line 1, 2 and 3 cycles apart, older held or speculated, younger hit or miss
     for (int gap = 1; gap <= 3; gap++) begin
@@ -944,6 +961,7 @@ module mse_tb;
     logic [31:0] held;
     logic [31:0] updates;
     logic [31:0] outcomes;
+    bit          sets[logic [7:0]];
     int phase;
     link.headers_on = 0;
     link.pool = 64;
@@ -972,12 +990,21 @@ module mse_tb;
           if (word[0] && (held != 0 || updates != 0 || outcomes != 0))
             fail("5 decisions", $sformatf("phase %0d: %0d held, %0d update and %0d outcome drops where section 5 allows none",
                  phase, held, updates, outcomes));
+          // Each held request or dropped update changes the tracker state of
+          // its own set only, so no more sets than these may decide otherwise.
+          sets.delete();
+          foreach (mismatch_regions[region])
+            sets[set_of(region)] = 1;
           if (expect_mismatches != 0 && (word[0] || (held == 0 && updates == 0 && outcomes == 0)))
             fail("5 decisions", $sformatf("phase %0d: %0d decisions differ from the reference model", phase, expect_mismatches));
+          else if (sets.num() > held + updates + outcomes)
+            fail("5 decisions", $sformatf("phase %0d: decisions differ in %0d sets, more than the %0d held requests and %0d dropped updates can change",
+                 phase, sets.num(), held, updates + outcomes));
           else if (expect_mismatches != 0)
-            note($sformatf("phase %0d: %0d decisions differ, excused by %0d held requests and %0d dropped updates",
-                 phase, expect_mismatches, held, updates + outcomes));
+            note($sformatf("phase %0d: %0d decisions differ in %0d sets, excused by %0d held requests and %0d dropped updates",
+                 phase, expect_mismatches, sets.num(), held, updates + outcomes));
           expect_mismatches = 0;
+          mismatch_regions.delete();
           regs.write(HELD_REQUESTS, 0);
           regs.write(UPDATE_DROPS, 0);
           regs.write(OUTCOME_DROPS, 0);
@@ -1058,6 +1085,7 @@ module mse_tb;
     if (expect_mismatches != 0)
       fail("5 decisions", $sformatf("%s: %0d decisions differ from section 5", name, expect_mismatches));
     expect_mismatches = 0;
+    mismatch_regions.delete();
     regs.write(HELD_REQUESTS, 0);
     regs.write(UPDATE_DROPS, 0);
     regs.write(OUTCOME_DROPS, 0);
@@ -1540,7 +1568,7 @@ module mse_tb;
     // scan_mode
     // Every tree runs on scan_clk, so a link reset that changes the rate
     // must still end with lnk_rate_ack at the new rate, which only lclk
-    // can drive. The run ends in scan mode.
+    // can drive.
     link.ack_free = 1;
     scan_mode = 1;
     repeat (8) @(posedge scan_clk);
@@ -1552,6 +1580,16 @@ module mse_tb;
     if (lnk_rate_ack !== link.lnk_rate_half)
       fail("8 scan", $sformatf("lnk_rate_ack is %b 100 scan_clk cycles after a link reset in scan mode with lnk_rate_half %b",
            lnk_rate_ack, link.lnk_rate_half));
+
+    // back to the functional clocks and the rate from before
+    scan_mode = 0;
+    repeat (8) @(posedge scan_clk);
+    link.lnk_rate_half = link.cur_half;
+    jitter();
+    link_reset();
+    wait (lnk_rate_ack === link.lnk_rate_half);
+    fab_cycles(40);
+    link.ack_free = 0;
   endtask
 
   // lnk_rst_n rises 1 ps before, at and 1 ps after an edge of fab_clk and of
@@ -1654,7 +1692,7 @@ module mse_tb;
     longint start_cycle;
 
     // reset values
-    read_expect(ID, 32'h4D534501, '1, "ID");
+    read_expect(ID, id_value, '1, "ID");
     read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
     read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
     read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
@@ -1676,7 +1714,7 @@ module mse_tb;
     read_expect(12'h005, 32'hB, 32'hF, "CONTROL at byte address 0x005");
     read_expect(12'h007, 32'hB, 32'hF, "CONTROL at byte address 0x007");
     regs.write(ID, 32'h0);
-    read_expect(ID, 32'h4D534501, '1, "ID after a write");
+    read_expect(ID, id_value, '1, "ID after a write");
     regs.write(12'h014, 32'hFFFF_FFFF);
     read_expect(12'h014, 0, '1, "unlisted 0x014 after a write");
     regs.write(CONTROL, 32'h0);
@@ -1864,7 +1902,7 @@ module mse_tb;
         reg_reset();
       join
       regs.read(ID, value);
-      if (value !== 32'h4D534501)
+      if (value !== id_value)
         fail("7 resets", "ID read after all three resets failed");
     end
     drain();
@@ -1906,7 +1944,7 @@ module mse_tb;
           reg_reset();
         end
       join
-      read_expect(ID, 32'h4D534501, '1, "ID in the first access after reg_rst_n");
+      read_expect(ID, id_value, '1, "ID in the first access after reg_rst_n");
     end
     unmatched_count = 0;
     regs.write(UNMATCHED, 0);
@@ -1974,7 +2012,8 @@ module mse_tb;
 
   initial begin
     #0.001;
-    link.cur_half = test == "half_miss";
+    // +half_rate runs any test on the half-rate link from power-up
+    link.cur_half = test == "half_miss" || $test$plusargs("half_rate");
     power_up();
     case (test)
       "workload":      run_workload();
@@ -1990,6 +2029,8 @@ module mse_tb;
       "stress":        run_stress();
       default:         fail("bench", $sformatf("unknown test %s", test));
     endcase
+    read_expect(ID, id_value, '1, "ID at the end of the run");
+    ready_burst();
     finish();
   end
 

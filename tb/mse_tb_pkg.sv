@@ -126,6 +126,7 @@ package mse_tb_pkg;
   int unsigned demand_flit_count = 0;
   int unsigned unmatched_count = 0;
   int unsigned expect_mismatches = 0;
+  bit          mismatch_regions[logic [39:0]];
   int unsigned total_flits = 0;
   int unsigned total_spec_flits = 0;
 
@@ -331,6 +332,7 @@ package mse_tb_pkg;
     if (requests[seq].expected == EXPECT_HELD || requests[seq].expected == EXPECT_SPEC) begin
       if (speculated != (requests[seq].expected == EXPECT_SPEC)) begin
         expect_mismatches++;
+        mismatch_regions[requests[seq].body[45:6]] = 1;
         if (expect_mismatches <= note_limit)
           note($sformatf("request %0d, line 0x%h (offset %0d): %s, the reference model says %s", seq,
                requests[seq].body[45:0], requests[seq].body[5:0], speculated ? "speculated" : "held",
