@@ -618,6 +618,12 @@ bench-periods:
 	@expected=$$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
 	passed=$$(grep -c ': pass$$' $(BENCH_PERIOD_DIR)/verdicts.txt); \
 	echo "bench-periods: $$passed of $$expected runs passed"; test $$passed -eq $$expected
+	@# a run that misstates the size or the ID must fail
+	@for case in "1.1 +pending_entries=76 live" "1.1 +id=4D534503 ID" "1g +pending_entries=72,+id=4D534503 live" \
+	  "1g +pending_entries=76,+id=4D534502 ID"; do set -- $$case; log=$(BENCH_PERIOD_DIR)/misstated_$$1_$$(echo $$2 | tr -d '+' | tr '=,' '__').log; \
+	  $(BENCH_PERIOD_DIR)/$$1/obj/mse_tb +test=stress +seed=1 $$(echo $$2 | tr ',' ' ') +period_ns=1.111 > "$$log" 2>&1; \
+	  if grep -q '^BENCH FAIL' "$$log" && grep -q "BENCH ERROR.*$$3" "$$log"; then echo "bench-periods: $$1 $$2 failed as it must"; \
+	  else echo "bench-periods: $$1 $$2 did not fail on its $$3 check ($$log)"; exit 1; fi; done
 
 # the same runs in four states
 bench-four-state:

@@ -1686,6 +1686,7 @@ module mse_tb;
   task automatic run_reset_reg();
     logic [31:0] value;
     logic [31:0] second;
+    realtime     run_period;
     int sent;
     int reserve_low;
     int reserve_high;
@@ -1761,8 +1762,16 @@ module mse_tb;
       fail("bench", $sformatf("the bench counted %0d stray results", unmatched_count));
 
     // header drops: a header in every link cycle, read at one per fab_clk cycle
+    // The core drops headers only while it is slower than the link, so below
+    // 1.25 ns fab_clk slows to 1.25 ns for the flood and then returns.
+    run_period = fab_period;
     link.headers_on = 0;
     read_expect(HEADER_DROPS, 0, '1, "HEADER_DROPS before the flood");
+    if (run_period < 1.25) begin
+      fab_period = 1.25;
+      link.fab_period = fab_period;
+      fab_cycles(4);
+    end
     start_cycle = fab_cycle;
     sent = int'(link.headers_sent);
     link.flood = 1;
@@ -1771,8 +1780,11 @@ module mse_tb;
     sent = int'(link.headers_sent) - sent;
     fab_cycles(20);
     regs.read(HEADER_DROPS, value);
-    if (value > sent || int'(value) < sent - int'(fab_cycle - start_cycle) - 64 - 4)
+    if (value > sent || int'(value) < sent - int'(fab_cycle - start_cycle) - 64 - 4 || value == 0)
       fail("3.5 HEADER_DROPS", $sformatf("%0d drops of %0d headers sent in %0d core cycles", value, sent, fab_cycle - start_cycle));
+    fab_period = run_period;
+    link.fab_period = fab_period;
+    fab_cycles(4);
 
     // reserve from the header bytes: 64 bytes every 8 link cycles, window 256, shift 4
     regs.write(WINDOW, 32'h100);
