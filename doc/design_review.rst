@@ -372,7 +372,9 @@ Until release 1.1 every run of the bench used the one ratio of 1.111 ns to
 1 ns, which walks the crossings through few distinct phases. Ahead of the
 1 GHz speed grade the bench was run at other ``fab_clk`` periods, and the
 gaps that the records of release 1.1 list as not tested were closed. The
-findings are listed below. The RTL of both releases is unchanged.
+findings are listed below. Rows B6 to B8 come from readying the bench for
+the 1 GHz grade, whose sources differ from release 1.1 only in the table
+size and the ID. The RTL of both releases is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -446,6 +448,50 @@ findings are listed below. The RTL of both releases is unchanged.
      - ``test=rate_switch`` (release 1.1), phases take_back_early and
        outside_retrain at both rates, with ``lclk`` measured at the port.
        They fail on copies of the patched RTL that start a switch before
-       issue has stopped or outside a retrain. A take-back less than 3 cycles
-       before the end of the retrain is not tested, because the simulator
-       keeps the order of the two changes.
+       issue has stopped or outside a retrain. Phase take_back_late takes the
+       change back after ``lnk_rate_ack`` has followed and lowers
+       ``lnk_retrain`` 0 to 5 cycles later, at both rates. The specification
+       now says that such a take-back under 3 cycles counts as a change
+       outside a retrain. The phase fails on a copy that flags the fall
+       against the selected source in place of the applied rate, which
+       leaves the flag clear with ``lclk`` already moved back. The simulator
+       keeps the order of the two changes, so the RTL is seen only to flag
+       every one of them.
+   * - B6
+     - The bench held the table size of releases 1.0 and 1.1 as a constant
+       (72 in ready_burst) and the ID of each release as a literal, so the
+       bench of a grade with another size or ID could not be run unchanged.
+     - minor
+     - The run states both (``+pending_entries`` and ``+id``, by default 72
+       and the release's ID), every expectation follows from them, and every
+       run reads the ID and fills the table at its end. The stride vectors
+       keep at most 65 requests in flight, which the reference model checks
+       against the stated size.
+     - ``make bench-periods``: the grade's sources as a third set, and four
+       runs that state the other size or ID, each of which must fail.
+   * - B7
+     - Stride phase 25 excused any number of differing decisions by a
+       nonzero held-request or drop count, while holds for want of room in
+       the speculative FIFO, which no register counts, could also occur in
+       it. A copy of the RTL that did not count one kind of hold passed with
+       99 decisions excused by one dropped update.
+     - minor
+     - The phase comes in bursts whose probe results follow the burst, so by
+       the model's worst case no request finds the FIFO full at any period.
+       The model checks every phase for room and for the table size. A loose
+       phase now fails when decisions differ in more sets than there are
+       counted holds and drops, since each changes only its own set.
+     - ``test=stride``. It fails on that copy and on one whose
+       ``HELD_REQUESTS`` counts one hold at most, which the old bench passed.
+   * - B8
+     - At ``fab_clk`` periods up to the link's, the core reads headers as fast
+       as they come, so the header flood of ``test=reset_reg`` dropped none
+       at 1.000 ns and the drop count was not checked at the grade's period.
+     - minor
+     - The flood runs at a ``fab_clk`` period of 1.25 ns when the run's is
+       shorter, and at least one drop is required. The interface
+       specification now allows the period to change within its range while
+       the block runs.
+     - ``test=reset_reg``. It fails at 1.000 ns on a copy with one bit of the
+       drop count's synchronizer inverted, which survived the grade's mutant
+       check.

@@ -864,3 +864,30 @@ against the flat timing. The drop, antenna and DRC rows come from the whole
 sign-off of run 15. The lclk and clock rows come from the record Clock
 figures of the routed layout, sections lclk phases and Not checked, and the
 test row from the record Scan insertion, section Not run or still open.
+
+9. The 1 GHz speed grade
+========================
+
+The 1 GHz grade runs the function of release 1.1 at a ``fab_clk`` period of
+1.000 ns, on the outline and pin plan of release 1.0. Its RTL differs from
+release 1.1 only in the pending table, which has 76 entries, and in its ID,
+so that software can tell the two apart. The grade's layout and hand-off
+views are not made yet, so section 7 applies to releases 1.0 and 1.1 only.
+The table lists what an integrator sees differ from release 1.1.
+
+==================  ============================================  ============================
+Item                1 GHz grade                                   Release 1.1
+==================  ============================================  ============================
+``fab_clk``         1.000 ns, so the probe and release budget     1.111 ns, budget 722 ps
+                    of 65% is 650 ps
+ID register         0x4D534503                                    0x4D534502
+Live entries        ``STATUS[23:16]`` up to 76                    up to 72
+Request rate        One request a cycle at 1.000 ns in 100 of     999 per 1000 cycles at
+                    100 seeds of the workload. At half rate the   1.000 ns with the workload's
+                    link sets the rate, 0.70 of a request a       seed (known issue)
+                    cycle.
+Synthesized cells   55,603 at 1.000 ns                            53,043 at 1.000 ns
+==================  ============================================  ============================
+
+The request rate comes from the record Function of the 1 GHz grade, and the
+cell counts from the synthesis of the 1 GHz trial (record 1 GHz trial).

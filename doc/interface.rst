@@ -88,7 +88,9 @@ given in the implementation document, section Constraints.
 The rules of this document hold for every ``fab_clk`` period T_fab from 1.0 to
 2.0 ns, with ``lclk`` at either rate (T_lclk of 1.0 or 2.0 ns). Where a
 behaviour depends on the ratio of the clocks, it is given as a formula of
-T_fab and T_lclk.
+T_fab and T_lclk. T_fab may also change from one cycle to the next within
+that range while the block runs, and such a formula then holds with the
+periods in force.
 
 3. Transfers
 ============
@@ -306,7 +308,10 @@ these breaches:
   when the engine has selected the new source, and ``lnk_rate_ack`` then
   shows the new rate before a retrain held as in a recovery brings it back.
 - A change taken back less than 3 ``fab_clk`` cycles before ``lnk_retrain``
-  falls, which the synchronizers may show after the fall.
+  falls, which the synchronizers may show after the fall. The take-back then
+  counts as a change outside a retrain. From 3 cycles on the engine sees the
+  take-back first, and the fall sets the flag unless the switch back has
+  ended.
 
 To recover, the link controller withholds credits, reads ``STATUS``, writes it
 to clear the flag, and runs a new retrain without changing ``lnk_rate_half``.
@@ -347,7 +352,8 @@ live until that flit has been driven and the FIFO's commit pointer has come
 back to the core. Because ``req_ready`` falls while fewer than two entries are
 free (section 3.1), one request is accepted in every ``fab_clk`` cycle only
 while D + L_d + X + 3 <= E holds in every cycle. E is the number of pending
-entries (72), and D is the edge of the probe result. L_d is the number of
+entries (72, and 76 in the 1 GHz grade of section 9), and D is the edge of the
+probe result. L_d is the number of
 ``fab_clk`` cycles that a demand entry lives after its lookup when its flit
 waits for nothing, 8 + 4 T_lclk / T_fab rounded up, and one cycle more when
 both clock crossings take their longest. X is the number of entries held
@@ -369,14 +375,16 @@ sustained workload of the testbench (D = 56, f about 0.75 at full rate and
 spare entry, so one request in 1000 cycles can be refused after a run of held
 requests whose probes miss. At 900 MHz this was seen in 2 of 100 seeds of the
 workload, and at 1 GHz, where both crossings can take their longest for long
-stretches, in 49 of 100 (record Workload throughput at 1 GHz).
+stretches, in 49 of 100 (record Workload throughput at 1 GHz). With the 76
+entries of the 1 GHz grade, all 100 seeds accept one request per cycle at
+1.000, 1.042 and 1.111 ns (record Function of the 1 GHz grade).
 
 =========  =======  ========  =========  ================================  =========
 fab_clk    Entries  L_d       X allowed  Full rate                         Half rate
 =========  =======  ========  =========  ================================  =========
 900 MHz    72       12 to 13  0 to 1     1 request per cycle, no margin    0.78
 1 GHz      72       13        0          999 per 1000 cycles in the run    0.70
-1 GHz      76       13        4          1 request per cycle               0.71
+1 GHz      76       13        4          1 request per cycle               0.70
 =========  =======  ========  =========  ================================  =========
 
 4. Registers
@@ -452,7 +460,8 @@ A request that matches the line of a live pending entry is never speculated
 (section 6). Neither is a request held because an eviction took its way's
 read slot; it makes no tracker update and is counted in ``HELD_REQUESTS``.
 Updates and outcomes that find no free slot are dropped and counted in
-``UPDATE_DROPS`` and ``OUTCOME_DROPS``. With one stream, or with streams in
+``UPDATE_DROPS`` and ``OUTCOME_DROPS``. Each held request and each dropped
+update or outcome changes the tracker state of its own set alone. With one stream, or with streams in
 distinct sets and at most four of them with each value of f, at up to
 one request per cycle, no update or outcome is dropped or held, and the
 decisions are exactly those above, as long as the speculative FIFO has room
@@ -604,3 +613,16 @@ ID         0x4D534502                                   0x4D534501
 STATUS[1]  rate rule broken (section 3.7), sticky,      reads 0, writes ignored
            cleared by ``fab_rst_n`` and by a write
 =========  ===========================================  ===========================
+
+The 1 GHz speed grade is release 1.1 with 76 pending entries, for a
+``fab_clk`` period of 1.000 ns. Its ports, rules and registers are those of
+release 1.1 except for the items in the table below.
+
+=============  ===========================================  ===========================
+Item           1 GHz grade                                  Release 1.1
+=============  ===========================================  ===========================
+ID             0x4D534503                                   0x4D534502
+STATUS[23:16]  0 to 76 live pending entries                 0 to 72
+Request rate   one request per cycle at 1.000 ns, with X    999 per 1000 cycles in the
+               up to 4 (section 3.9)                        workload at 1.000 ns
+=============  ===========================================  ===========================

@@ -536,6 +536,13 @@ of 100 seeds at 900 MHz and in 49 of 100 at 1 GHz. This is a known issue of
 releases 1.0 and 1.1. The 1 GHz grade needs 76 entries (interface
 specification, section Sustained request rate).
 
+The 1 GHz grade sets ``PENDING_ENTRIES`` to 76 (interface specification,
+section Releases). Synthesized for 1.000 ns, its sources give 55,603
+standard cells and 13,768 registers, against 53,043 and 13,372 for the
+72-entry sources at the same period, so each added entry takes about 640
+cells and 99 registers. The grade keeps the outline of release 1.0, and its
+utilization comes with its own layout.
+
 The RTL is frozen at 72 entries. Its synthesized netlist has 53,732 standard
 cells (8,324 um2) and the 15 macros (6,134 um2). With the 13,238 flip-flops
 that the scan swap replaces counted at their scan size (9,289 um2 of cells),
