@@ -410,6 +410,17 @@ signoff: gds
 grade-function: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(GRADE_FUNCTION_OUT)
 
+# The grade's netlist from the trial's synthesis in sign-off's gate-level
+# check, before the grade has a layout. The check's item for the final
+# netlist fails for want of one, so the verdict is read, not required.
+GRADE_GATES_OUT ?= build/grade_gatesim
+
+.PHONY: grade-gates
+
+grade-gates: grade-src trial-synth signoff-views
+	printf 'include = ["$(GRADE_SIGNOFF_CONFIG)"]\n\n[files]\nsynth = "$(TRIAL_NETLIST)"\n' > $(GRADE_DIR)/gates.toml
+	-signoff run $(GRADE_DIR)/gates.toml --only gatesim -j 4 --out $(GRADE_GATES_OUT)
+
 signoff-run: signoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
@@ -862,7 +873,7 @@ help:
 	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture"
 	@echo "scan: scan-sim test-scan-sim"
 	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
-	@echo "sign-off: signoff grade-function handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
+	@echo "sign-off: signoff grade-function grade-gates handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
 	@echo "1 GHz trial: trial-synth trial-floorplan trial-place trial-timing trial-slvt trial-check"
 
 # the 1 GHz speed grade's trial through global placement

@@ -927,3 +927,26 @@ File                                     Target        Contents
 
 The worst setup and hold before and after the ECO, which ``make eco-timing``
 tables, and the run times are given in the run record ECO of release 1.1.
+
+11. Sources of the 1 GHz grade
+==============================
+
+The 1 GHz grade has the RTL of release 1.1 with 76 pending entries and ID
+revision 0x03. Its change is ``grade/rtl.patch``, which make applies after
+both patches of release 1.1 to a copy of its own, so that ``rtl/`` and
+``eco/`` stay as they are. ``design_1g.json`` names that copy and states the
+entry count and the ID to the bench. The grade keeps the outline and pin plan
+of release 1.0, and its layout is not made yet. The targets are listed below.
+
+==============  ===============================================================
+Target          Result
+==============  ===============================================================
+grade-src       ``build/grade/src``, rtl/ and tb/ with the three patches
+grade-function  sign-off's lock, design and bench checks of
+                ``signoff/mse_1g.toml`` at 1.000 ns
+grade-gates     sign-off's gate-level check on the trial's synthesized
+                netlist, whose final-netlist item fails for want of a layout
+trial-synth     the grade's netlist synthesized for 1.000 ns (``flow/trial.mk``)
+trial-place     that netlist on the 1.0 outline, through global placement
+trial-timing    timing of the placed trial at SS in every mode, by path class
+==============  ===============================================================
