@@ -34,6 +34,10 @@ Period     Reason
 ``BENCH PASS``. It is a step of ``make signoff``. The speed grade's
 configuration ``signoff/mse_1g.toml`` runs sign-off's lock, design and bench
 checks at 1.000 ns on the 1.1 sources, in CI and in ``make signoff``.
+From commit ad7674e the target also runs the sources of the 1 GHz grade as a
+third set (216 runs) and ends with four runs that misstate the table size or
+the ID, and the grade's configuration names the grade's own sources (record
+Function of the 1 GHz grade).
 
 2. Failures before the fix
 ==========================
@@ -142,5 +146,7 @@ sign-off record took the new figures.
 - Stride phase 25 is a loose phase. Its mismatches (128 at 1.000 ns) are
   excused by the held-request and drop counters, but holds for want of FIFO
   room are not counted in ``HELD_REQUESTS``, so the excuse is weak there.
+  The phase was made free of such holds later (record Function of the 1 GHz
+  grade, section 4).
 - The workload at 1.000 ns gives 999 and not 1000 (known issue of the
   72-entry table, record Workload throughput at 1 GHz).

@@ -229,3 +229,16 @@ a link reset only at 1.000 ns, so it does not raise the score. The new rate
 flag phases were each seen to fail on a mutated copy of the 1.1 sources
 (design review, rows B3 to B5). The survivors of ``mse-eco`` in run 23 are
 the same four.
+
+The 1 GHz grade draws the same 51 mutants as release 1.1 in run 23, in the
+same places with the same changes, and its configuration runs them at
+1.000 ns. Its first run (commit 26ff0ea) gave 27 of 30 (90.0%) and 18 of 20
+(90.0%), with mutant 13 surviving besides the four: bit 1 of the header-drop
+count's synchronizer inverted in the core. At 1.000 ns the core reads
+headers as fast as the link sends them, so no header was dropped and the
+count was never checked. The header flood of ``test=reset_reg`` now runs
+with ``fab_clk`` at 1.25 ns below that period and requires a drop (design
+review, row B8). The second run (commit 7e060fc) gave 28 of 30 (93.3%) and
+18 of 20 (90.0%), with survivors 6, 29, 101 and 108, whose reasons in
+section 4 hold at 1.000 ns too (record Function of the 1 GHz grade,
+section 5).
