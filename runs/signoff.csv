@@ -1,6 +1,6 @@
 name,figure,value
 mse,bench_accept_per_kcycle,1000
-mse,bench_cycles,14115
+mse,bench_cycles,15030
 mse,bench_held_requests,3119
 mse,bench_outcome_drops,417
 mse,bench_update_drops,0
@@ -18,7 +18,7 @@ mse,synth_cells,53785
 mse,timed_endpoints,83002
 mse,wire_length_um,468297
 mse-eco,bench_accept_per_kcycle,1000
-mse-eco,bench_cycles,14115
+mse-eco,bench_cycles,15030
 mse-eco,bench_held_requests,3119
 mse-eco,bench_outcome_drops,417
 mse-eco,bench_update_drops,0
