@@ -183,7 +183,31 @@ so the verdict of the check is ERROR::
    ERROR gatesim      12 of 13 items passed
            error final/build: the configuration has no files.odb (the routed database; files.def serves too)
 
-7. Not run
+7. Clean-checkout runs
+======================
+
+Run 24, ``make signoff`` in a clean clone of commit 508ca55, rebuilt both
+layouts byte for byte (DEF sha256 540ca8ca and e4c77c15) and failed only
+sign-off's record check in both configurations::
+
+   FAIL  record       19 of 20 items passed, 0 s
+           fail bench_cycles: 15030, recorded as 14115 (within 282)
+
+The workload run is 915 cycles longer, because every run now ends with the
+configuration check. ``runs/signoff.csv`` took 15,030. Run 25, ``make
+signoff`` in a clean clone of commit 35dd0b9, took 53 min 14 s::
+
+   SIGNOFF PASS mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   bench-periods: 216 of 216 runs passed
+   SIGNOFF PASS mse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PARTIAL mse_1g (not signed off): 3 passed; ...
+   signoff: failed: lclk-phase-layout eco:lclk-phase-layout
+
+Both layouts again equal those of run 23 byte for byte. The two failures
+are the lclk phase at the mux output, which stands in ``signoff/pending``
+for both releases. CI in a clean clone of 35dd0b9 passed in 8 min 19 s.
+
+8. Not run
 ==========
 
 - The final netlist of the grade, which does not exist yet.

@@ -37,6 +37,15 @@ paths leave +11.3 ps. Run 23 is ``make signoff`` in a clean clone of commit
 9046421, with the bench at six fab_clk periods and the grade's function
 checks (``bench_periods.rst``). It rebuilt the layouts of runs 15 and 20 byte
 for byte and signed off both, and its row gives the figures of release 1.1.
+Run 24 is ``make signoff`` in a clean clone of commit 508ca55, after the
+bench took the grade's size and ID from the run (``grade_function.rst``). It
+rebuilt both layouts byte for byte, and every check passed but sign-off's
+record check, in both configurations, on ``bench_cycles``: 15,030 against
+the 14,115 recorded, because every run now ends with the configuration
+check. ``signoff.csv`` took the new figure. Run 25 is ``make signoff`` in a
+clean clone of commit 35dd0b9, which rebuilt both layouts byte for byte again
+and signed off both. The rows of runs 24 and 25 give the figures of release
+1.1.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -64,4 +73,6 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 21   1.1 ECO      release, clean clone    +54.7     0         +5.8      not read             0           16,169
 22   1.1, 1 GHz   global placement        -39.4     -50.9     +19.6     not routed           not routed  15,874
 23   1.1 ECO      bench periods, clone    +54.7     0         +5.8      not read             0           16,169
+24   1.1 ECO      grade bench, clone      +54.7     0         +5.8      not read             0           16,169
+25   1.1 ECO      grade bench, clone      +54.7     0         +5.8      not read             0           16,169
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

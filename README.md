@@ -57,10 +57,7 @@ only at that ratio (design review, row B1). The bench now passes all twelve
 runs at fab_clk periods of 1.000, 1.042, 1.111, 1.250, 1.600 and 2.000 ns on
 the sources of both releases (`make bench-periods`, 144 runs, a step of `make
 signoff`, record `runs/bench_periods.rst`), and the interface specification gives
-its ratio-dependent rules as formulas of the periods. The grade's
-configuration `signoff/mse_1g.toml` (locked limits `mse_1g.limits.toml`)
-passes sign-off's lock, design and bench checks at 1.000 ns on the 1.1
-sources, in CI and in `make signoff`. The tests of the rate flag now cover a
+its ratio-dependent rules as formulas of the periods. The tests of the rate flag now cover a
 breach in the cycle of a write to `STATUS`, levels shorter than the
 synchronizers' two cycles and the breaches that the engine can't see (rows
 B3 to B5), and a link reset released 1 ps before, at and after a clock edge
@@ -71,6 +68,29 @@ update loops, and 40 cells swapped to SLVT on the two failing paths leave
 +11.3 ps. No RTL changed, and `make signoff` in a clean clone of 9046421 (run 23)
 rebuilt both layouts byte for byte with SIGNOFF PASS for `mse` and `mse-eco`.
 
+**Function of the 1 GHz grade.** The grade is release 1.1 with 76 pending
+entries and ID 0x4D534503, as a patch of its own (`grade/rtl.patch`, `make
+grade-src`), with `rtl/` and `eco/` unchanged. The bench now takes the table
+size and the ID from the run (`+pending_entries`, `+id`; `design_1g.json`
+states 76 and 0x4D534503), and every run reads both back at its end, so a
+misstated run fails (design review, row B6). `make bench-periods` runs the
+grade's sources as a third set, 216 of 216 runs passing, and four misstated
+runs fail as they must. With 76 entries the workload gives 1000 in 100 of
+100 seeds at 1.000, 1.042 and 1.111 ns, and 0.701 of a request per cycle at
+half rate against the interface specification's bound of 0.704.
+`signoff/mse_1g.toml` passes lock, design, bench, coverage (99.76%, 98.14%)
+and mutants (93.3%, 90.0%) at 1.000 ns on the grade's sources, and sign-off's
+gate-level check passes all twelve runs on the trial's synthesized netlist,
+its final-netlist item failing for want of a layout (`make grade-gates`).
+Three weaknesses of the bench were closed, each seen to fail on a mutated
+copy of the RTL: stride phase 25 no longer excuses decisions by counts that
+miss holds for FIFO room (row B7), a take-back shortly before the end of a
+retrain is tested (row B5), and the header-drop count is checked at 1.000 ns
+(row B8). The record is `runs/grade_function.rst`. The grade's layout is
+not made yet. In a clean clone of 35dd0b9 (run 25), `make signoff` rebuilt
+both release layouts byte for byte with SIGNOFF PASS for `mse` and `mse-eco`,
+and its only failures were the pending lclk phase of both layouts.
+
 **Known issue of releases 1.0 and 1.1.** The 72 pending entries leave no
 spare entry. The workload accepts 1000 requests in 1000 cycles with its own
 seed, but 999 in 2 of 100 seeds at 900 MHz and in 49 of 100 at 1 GHz, when a
@@ -78,8 +98,8 @@ run of held requests whose probes miss fills the table for one cycle. The
 RTL keeps the rules of its specifications, so this is a sizing limit. The
 interface specification, section Sustained request rate, now gives the bound
 and the half-rate limit (0.78 of a request per cycle at 900 MHz, set by the
-link). The 1 GHz grade needs 76 entries (`runs/throughput_1g.rst`, design
-review row B2).
+link). The 1 GHz grade has 76 entries for this reason (`runs/throughput_1g.rst`,
+design review row B2).
 
 **RTL freeze.** The RTL was frozen at 72 pending entries, with the outline
 derived from it: a die of 137.808 x 217.890 um (30,027 um2) and a core of
@@ -98,10 +118,10 @@ Each figure names the run that measured it and the commit of the sources.
 Runs are described in `runs/`, and `runs/runs.rst` holds the table of layout
 runs. Run 21 is `make signoff` in a clean clone of commit 2dc6ab2, release
 1.1: the layout of release 1.1 is the ECO of run 20 on the layout of run 15
-(release 1.0), each byte for byte (`runs/release.rst`). Run 23 is `make
-signoff` in a clean clone of commit 9046421, with the bench at six periods: it
-rebuilt both layouts byte for byte again, so every layout figure of run 21
-stands, and the function figures below are those of run 23. Figures are those of
+(release 1.0), each byte for byte (`runs/release.rst`). Run 25 is `make
+signoff` in a clean clone of commit 35dd0b9, with the bench of the grade's
+function: it rebuilt both layouts byte for byte again, so every layout figure
+of run 21 stands, and the function figures below are those of run 25. Figures are those of
 release 1.1 (sign-off configuration `mse-eco`); release 1.0's figures in the
 same run differ only where noted.
 
@@ -119,26 +139,29 @@ same run differ only where noted.
 | Die area (goal at RTL freeze) | <= 30,030 um2 | 30,027 um2 | run 21, 2dc6ab2 | met |
 | Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | run 21 and own check, 2dc6ab2 | met |
 | Static IR drop per rail | <= 3% | 1.68% at most | run 21, 2dc6ab2 | met |
-| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 18 switches and 57,047 phases, breaches included (1.0: 10 switches, 14,388 phases) | own check `make lclk-phase`, run 23, 9046421 | met |
+| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 24 switches and 88,266 phases, breaches included (1.0: 10 switches, 16,409 phases) | own check `make lclk-phase`, run 25, 35dd0b9 | met |
 | Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37 and 499.53 ps | own check `make lclk-phase-layout`, run 21, 2dc6ab2 | open, in `signoff/pending` |
 | Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.79 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 21, 2dc6ab2 | met |
-| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 23, 9046421 | met |
-| Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches and by a breach in the cycle of a write, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 23, 9046421 | met |
-| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 144 of 144 (12 runs at 6 periods, 1.0 and 1.1 sources) | `make bench-periods`, run 23, 9046421 | met |
-| 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass; workload 999 per 1000 cycles (goal judged with the grade's layout) | `signoff/mse_1g.toml`, run 23, 9046421 | met; throughput open for the grade |
+| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 25, 35dd0b9 | met |
+| Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches, by a breach in the cycle of a write and by a take-back 0 to 5 cycles before the retrain ends, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 25, 35dd0b9 | met |
+| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 216 of 216 (12 runs at 6 periods, 1.0, 1.1 and grade sources); four runs that misstate size or ID fail | `make bench-periods`, run 25, 35dd0b9 | met |
+| 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass | `make grade-function`, run 25, 35dd0b9; CI | met |
+| 1 GHz grade: coverage and mutants at 1.000 ns | 90% lines and branches; 85% all, 70% control | 99.76%, 98.14%; 93.3% (28 of 30), 90.0% (18 of 20), survivors 6, 29, 101, 108 | `signoff run signoff/mse_1g.toml --only lock,design,bench,coverage,mutants`, 7e060fc (`runs/grade_function.rst`) | met |
+| 1 GHz grade: throughput | 1000 per 1000 cycles | 1000 in 100 of 100 seeds at 1.000, 1.042 and 1.111 ns; half rate 0.701 against a bound of 0.704 | bench test=workload, 7e060fc (`runs/grade_function.rst`) | met |
+| 1 GHz grade: bench on the synthesized netlist at 1.000 ns | every run passes | 12 of 12 runs from three random starts and all ones; the final netlist awaits the grade's layout | sign-off's gatesim, `make grade-gates`, a04425c | met for the synthesized netlist; final netlist not run |
 | 1 GHz trial at global placement (no target) | none | setup -39.4 ps in func_full and func_half; +11.3 ps with 40 cells (0.07%) in SLVT | run 22, 5138303 | reported |
-| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | bench test=workload, run 23, 9046421; `runs/throughput_1g.rst` | met, no margin (known issue) |
+| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | bench test=workload, run 25, 35dd0b9; `runs/throughput_1g.rst` | met, no margin (known issue) |
 | Placed cells | about 48,000 | 60,687 placed (53,807 synthesized at 72 entries) | run 21, 2dc6ab2 | planned size corrected, see design specification section 10 |
 | Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | run 21, 2dc6ab2 | met |
-| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20); survivors 6, 29, 101 and 108 as before | run 23, 9046421 | met |
-| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | run 23, 9046421 | met |
+| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20); survivors 6, 29, 101 and 108 as before | run 25, 35dd0b9 | met |
+| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | run 25, 35dd0b9 | met |
 | DRC, LVS | clean | 0 violations, pass | run 21, 2dc6ab2 | met |
 | ECO: frozen ports, pins, pin order, outline, placement | unchanged | 28 cells added, none removed, resized or moved | run 21, 2dc6ab2 | met |
 | ECO: rerouted nets (own goal) | <= 500 (first plan 60) | 438 | run 21, 2dc6ab2 | met; first plan missed, see `runs/eco.rst` |
 | Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | own check `make scan-sim`, run 21, 2dc6ab2 | met |
 | No unknown control output after reset | none | none in 400 cycles | own check `make xprop`, run 21, 2dc6ab2 | met |
 | Equivalence with the RTL | proved | sign-off's equiv of the ECO netlist against the resynthesized patched RTL passes; `make equiv` of the 1.0 placed netlist in CI exits 0 | run 21 and CI, 2dc6ab2 and 8217bc1 | met |
-| Power (workload, TT) | none given | 48.8 mW, of which 26.6 mW in the memories | run 21, 2dc6ab2 | reported |
+| Power (workload, TT) | none given | 48.5 mW, of which 26.6 mW in the memories | run 25, 35dd0b9 | reported |
 
 The block is flat, so sign-off's own timing is its flat timing.
 
@@ -163,10 +186,10 @@ The test command, which continuous integration runs (`.ci/run`), is
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the lock, design and bench checks of release 1.1 on the patched
 copy of the sources, and those of the 1 GHz grade (`signoff/mse_1g.toml`) on
-the same copy at 1.000 ns, beside the flow through global placement, the placed-design checks,
+its own patched copy at 1.000 ns, beside the flow through global placement, the placed-design checks,
 the equivalence check of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF, and the project's own checks on
-their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5), 15 min 32 s with the checks of release 1.1 (clean clone of 8217bc1, at low priority beside a sign-off run), and 8 min 9 s with the grade's checks too, on a faster machine (clean clone of 675c88a).
+their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5), 15 min 32 s with the checks of release 1.1 (clean clone of 8217bc1, at low priority beside a sign-off run), 8 min 9 s with the grade's checks too, on a faster machine (clean clone of 675c88a), and 8 min 19 s with the grade's own sources (clean clone of 35dd0b9).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 whole sign-off and every own check, at 8 threads, at which the layout
@@ -175,10 +198,12 @@ and bench (`make eco-src`, patches in `eco/`), its synthesis for the
 equivalence proof, and the ECO on the routed 1.0 database (`eco/layout.tcl`,
 `make eco-gds`), and runs the sign-off of `signoff/mse_eco.toml`, every own
 check on the ECO's layout and sources, and the ECO timing table (`make
-eco-timing`), the bench at six fab_clk periods on both releases (`make
-bench-periods`) and the 1 GHz grade's function checks (`make
-grade-function`). `make trial-slvt` repeats the 1 GHz trial (`flow/trial.mk`,
-period and design file as variables). Other targets: `make bench`, `make bench-four-state`, `make
+eco-timing`), the bench at six fab_clk periods on both releases and the
+grade (`make bench-periods`) and the 1 GHz grade's function checks (`make
+grade-function`, on the copy that `make grade-src` patches with
+`grade/rtl.patch`). `make grade-gates` runs sign-off's gate-level check on
+the grade's synthesized netlist, and `make trial-slvt` repeats the 1 GHz
+trial (`flow/trial.mk`, period and design file as variables). Other targets: `make bench`, `make bench-four-state`, `make
 model` (protocol models, outside CI), `make gds`, `make timing`, `make
 owncheck`, `make scan-sim`, `make xprop`, `make lclk-phase`, `make
 lclk-phase-layout`, `make clock-mux-gating`, `make equiv`, `make handoff`, `make handoff-compare`,
