@@ -414,9 +414,11 @@ model of the speculation decision, which follows the interface specification,
 section 5, for each request in acceptance order. Each vector holds the
 expected decision, or leaves it open where the specification allows either.
 
-The model also checks that every request that it expects to be speculated in
-a phase without held requests finds room in the speculative FIFO at edge 6, by
-the rule of the interface specification, section 3.3. It sends one flit per
+The model also checks that every request that it may expect to be speculated
+finds room in the speculative FIFO at edge 6, by the rule of the interface
+specification, section 3.3, in every phase. In a loose phase, where an
+eviction can hold any request, each request whose probe misses is also taken
+to give a demand flit. It sends one flit per
 ``lclk`` cycle, demand flits first, with every crossing at its longest, for
 ``fab_clk`` periods from 1.0 to 2.0 ns in steps of 10 ps and two phases of a
 full-rate ``lclk``. The vectors are written only when no such request can find
@@ -425,4 +427,9 @@ check finds the four unit-stride regions of the first phase full near their
 ends at 1.000 ns, where the design held the same requests in the bench, and
 the self-test keeps that case. The vectors therefore probe those misses at
 edge 90 and start each later region 48 cycles after the last request of the
-one before.
+one before. The loose phase of one request per cycle in seven sets runs in
+bursts of 56 requests whose probe results follow the burst, for the same
+reason. The vectors are also written only when no phase keeps more requests
+in flight than two fewer than the stated table size (``--entries``, 72 by
+default), since ``req_ready`` would then fall and move every later request.
+At most 65 are in flight.
