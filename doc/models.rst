@@ -429,7 +429,7 @@ the self-test keeps that case. The vectors therefore probe those misses at
 edge 90 and start each later region 48 cycles after the last request of the
 one before. The loose phase of one request per cycle in seven sets runs in
 bursts of 56 requests whose probe results follow the burst, for the same
-reason. The vectors are also written only when no phase keeps more requests
-in flight than two fewer than the stated table size (``--entries``, 72 by
-default), since ``req_ready`` would then fall and move every later request.
-At most 65 are in flight.
+reason. The vectors are also written only when no phase keeps more than
+E - 2 requests in flight, where E is the stated table size (``--entries``,
+72 by default), since ``req_ready`` would then fall and move every later
+request. At most 65 are in flight.
