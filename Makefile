@@ -585,11 +585,16 @@ bench-build:
 	  --top-module mse_tb -Mdir $(SIM_BUILD)/obj -o mse_tb $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) > $(SIM_BUILD)/build.log 2>&1 \
 	  || { tail -20 $(SIM_BUILD)/build.log; exit 1; }
 
-# every run at one fab_clk period, a log each
+# every run at one fab_clk period, a log each; BENCH_ARGS is added to every
+# run, and runs that BENCH_SKIP names are left out
+BENCH_ARGS ?=
+BENCH_SKIP ?=
+
 bench-run:
 	@test -n "$(BENCH_RUNS)" || { echo "bench: $(DESIGN) lists no runs"; exit 1; }
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ',' ' '); log=$(SIM_BUILD)/run_$(BENCH_PERIOD)_$$(echo $$run | tr ',+=' '___').log; \
+	@failed=0; for run in $(filter-out $(foreach skip,$(BENCH_SKIP),$(skip)%),$(BENCH_RUNS)); do \
+	  args="$$(echo $$run | tr ',' ' ') $(BENCH_ARGS)"; \
+	  log=$(SIM_BUILD)/run_$(BENCH_PERIOD)_$$(echo $$run $(BENCH_ARGS) | tr ',+= ' '____').log; \
 	  timeout 300 $(SIM_BUILD)/obj/mse_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "bench $(BENCH_PERIOD) $$args: pass"; \
 	  else echo "bench $(BENCH_PERIOD) $$args: FAIL ($$log)"; failed=1; fi; \
@@ -603,6 +608,11 @@ bench-run:
 BENCH_PERIODS    := 1.000 1.042 1.111 1.250 1.600 2.000
 BENCH_PERIOD_DIR := build/bench_periods
 BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json 1g:$(BENCH_PERIOD_DIR)/design_1g.json
+
+# Every other run is also repeated with the link at half rate from power-up.
+# half_miss already runs there, and the stride vectors give the decisions of
+# a full-rate link, whose speculative FIFO has room sooner.
+BENCH_FULL_RATE_ONLY := +test=stride +test=half_miss
 
 # The 1.1 and grade sources are patched into folders of their own, so that
 # the run can go beside the ECO's synthesis, which reads build/eco/src.
@@ -624,9 +634,16 @@ bench-periods:
 	  $(MAKE) --no-print-directory bench-run DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} BENCH_PERIOD=$$period \
 	    | sed "s/^/$${release%%:*} /" > $(BENCH_PERIOD_DIR)/verdicts_$${release%%:*}_$$period.txt & pids="$$pids $$!"; \
 	done; for pid in $$pids; do wait $$pid; done; pids=""; done
+	@# the runs of the full-rate link again at half rate
+	@for release in $(BENCH_RELEASES); do for period in $(BENCH_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-run DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} BENCH_PERIOD=$$period \
+	    BENCH_ARGS=+half_rate BENCH_SKIP="$(BENCH_FULL_RATE_ONLY)" \
+	    | sed "s/^/$${release%%:*} /" > $(BENCH_PERIOD_DIR)/verdicts_half_$${release%%:*}_$$period.txt & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid; done; pids=""; done
 	@cat $(BENCH_PERIOD_DIR)/verdicts_*.txt > $(BENCH_PERIOD_DIR)/verdicts.txt
 	@cat $(BENCH_PERIOD_DIR)/verdicts.txt
-	@expected=$$(( $(words $(BENCH_RUNS)) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
+	@runs=$(words $(BENCH_RUNS)); half=$(words $(filter-out $(foreach skip,$(BENCH_FULL_RATE_ONLY),$(skip)%),$(BENCH_RUNS))); \
+	expected=$$(( ($$runs + $$half) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
 	passed=$$(grep -c ': pass$$' $(BENCH_PERIOD_DIR)/verdicts.txt); \
 	echo "bench-periods: $$passed of $$expected runs passed"; test $$passed -eq $$expected
 	@# a run that misstates the size or the ID must fail

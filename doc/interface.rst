@@ -478,9 +478,14 @@ Where requests meet on one address or resource, the outcome is as follows.
 =====================================  ======================================
 Case                                   Outcome
 =====================================  ======================================
-Two requests for one line, any gap     The younger is never speculated. Its
-                                       demand flit, if any, leaves after the
-                                       flit of every older request of that
+Two requests for one line, any gap     The younger is never speculated while
+                                       the older holds its entry (section
+                                       3.9): when accepted at or before the
+                                       edge that samples the older's probe
+                                       result, or later while the older owes
+                                       a demand flit that has not been driven.
+                                       Its demand flit, if any, leaves after
+                                       the flit of every older request of that
                                        line has been driven.
 Same set and way, back to back         The younger sees the older's update.
 Probe result at edges 1 to 4           The request is held (section 3.3).

@@ -583,7 +583,7 @@ diff -ruN a/tb/mse_tb.sv b/tb/mse_tb.sv
    // Run: collisions on one line and early probe results
    // ----------------------------------------------------------------------------
  
-@@ -2031,7 +2597,10 @@
+@@ -2033,7 +2599,10 @@
        "workload":      run_workload();
        "half_miss":     run_half_miss();
        "credit_starve": run_credit_starve();

@@ -1697,7 +1697,7 @@ module mse_tb;
     read_expect(CONTROL, 32'h5, 32'hF, "CONTROL");
     read_expect(WINDOW, 32'h400, 32'hFFFF, "WINDOW");
     read_expect(RESERVE, 32'h000A0801, 32'hFFFFF, "RESERVE");
-    read_expect(STATUS, 32'h0, 32'h00FF0001, "STATUS");
+    read_expect(STATUS, {31'b0, link.cur_half}, 32'h00FF0001, "STATUS");
     for (logic [11:0] addr = 12'h020; addr <= 12'h03C; addr += 4)
       read_expect(addr, 0, '1, $sformatf("counter 0x%03h", addr));
     read_expect(12'h014, 0, '1, "unlisted 0x014");
@@ -1762,12 +1762,13 @@ module mse_tb;
       fail("bench", $sformatf("the bench counted %0d stray results", unmatched_count));
 
     // header drops: a header in every link cycle, read at one per fab_clk cycle
-    // The core drops headers only while it is slower than the link, so below
-    // 1.25 ns fab_clk slows to 1.25 ns for the flood and then returns.
+    // The core drops headers only while it is slower than the link, so at
+    // full rate below 1.25 ns fab_clk slows to 1.25 ns for the flood and then
+    // returns. At half rate the core keeps up at every period.
     run_period = fab_period;
     link.headers_on = 0;
     read_expect(HEADER_DROPS, 0, '1, "HEADER_DROPS before the flood");
-    if (run_period < 1.25) begin
+    if (!link.cur_half && run_period < 1.25) begin
       fab_period = 1.25;
       link.fab_period = fab_period;
       fab_cycles(4);
@@ -1780,7 +1781,8 @@ module mse_tb;
     sent = int'(link.headers_sent) - sent;
     fab_cycles(20);
     regs.read(HEADER_DROPS, value);
-    if (value > sent || int'(value) < sent - int'(fab_cycle - start_cycle) - 64 - 4 || value == 0)
+    if (value > sent || int'(value) < sent - int'(fab_cycle - start_cycle) - 64 - 4 ||
+        (value == 0 && !link.cur_half))
       fail("3.5 HEADER_DROPS", $sformatf("%0d drops of %0d headers sent in %0d core cycles", value, sent, fab_cycle - start_cycle));
     fab_period = run_period;
     link.fab_period = fab_period;

@@ -89,8 +89,8 @@ package mse_tb_pkg;
     bit          released;
     bit          issued;
     int          flits;
+    longint      flit_edge;
     bit          spec;
-    bit          no_spec_line;
     bit          no_spec_probe;
     bit          overtaken;
     bit          discarded;
@@ -142,12 +142,27 @@ package mse_tb_pkg;
     return body[81:62];
   endfunction
 
-  function automatic bit line_is_live(request_t r);
-    if (r.discarded || r.finished)
+  // older requests of the same line still open at each acceptance
+  int line_olders[int][$];
+
+  // An older request holds its entry, and so the line, up to the edge that
+  // samples its probe result, and after that while it owes a demand flit that
+  // has not been driven. Only the first is known for certain before the
+  // older's own flit has been seen.
+  function automatic bit line_was_live(int seq, bit certain_only);
+    if (!line_olders.exists(seq))
       return 0;
-    if (!r.released)
-      return 1;
-    return r.issued && r.flits == 0;
+    foreach (line_olders[seq][i]) begin
+      request_t older;
+      older = requests[line_olders[seq][i]];
+      if (older.discarded)
+        continue;
+      if (older.probe < 0 || requests[seq].accept <= older.probe)
+        return 1;
+      if (!certain_only && !older.hit && !older.spec && (older.flits == 0 || older.flit_edge >= requests[seq].accept))
+        return 1;
+    end
+    return 0;
   endfunction
 
   // ----------------------------------------------------------------------------
@@ -164,8 +179,8 @@ package mse_tb_pkg;
     r.expected = expected;
     seq = requests.size();
     foreach (open_list[i]) begin
-      if (requests[open_list[i]].body[45:0] == body[45:0] && line_is_live(requests[open_list[i]]))
-        r.no_spec_line = 1;
+      if (requests[open_list[i]].body[45:0] == body[45:0] && !requests[open_list[i]].discarded)
+        line_olders[seq].push_back(open_list[i]);
     end
     if (active_by_txn.exists(int'(body[61:46])))
       fail("3.1 id reuse", $sformatf("bench reused txn 0x%04h before its release", body[61:46]));
@@ -235,7 +250,7 @@ package mse_tb_pkg;
     if (requests[seq].hit && requests[seq].no_spec_probe && issued === 1'b1)
       fail("3.3 early probe", $sformatf("request %0d hit with its probe result at edge %0d and was released as issued",
            seq, requests[seq].probe - requests[seq].accept));
-    if (requests[seq].hit && requests[seq].no_spec_line && issued === 1'b1)
+    if (requests[seq].hit && line_was_live(seq, 1) && issued === 1'b1)
       fail("6 same line", $sformatf("request %0d of a live line hit and was released as issued, so it was speculated", seq));
     if (requests[seq].flits != 0 && issued !== 1'b1)
       fail("1 release agrees with link", $sformatf("request %0d was released with rel_issued 0 after its flit was driven", seq));
@@ -271,6 +286,7 @@ package mse_tb_pkg;
     if (flit_logging)
       flit_log.push_back(data[96]);
     requests[seq].flits++;
+    requests[seq].flit_edge = fab_cycle;
     if (requests[seq].flits > 1) begin
       fail("1 one flit", $sformatf("request %0d (txn 0x%04h) sent a second flit", seq, data[61:46]));
       return;
@@ -287,7 +303,7 @@ package mse_tb_pkg;
     if (data[96] && requests[seq].no_spec_probe)
       fail("3.3 early probe", $sformatf("request %0d was speculated although its probe result came at edge %0d",
            seq, requests[seq].probe - requests[seq].accept));
-    if (data[96] && requests[seq].no_spec_line)
+    if (data[96] && line_was_live(seq, 0))
       fail("6 same line", $sformatf("request %0d was speculated although an older request of line 0x%h was live",
            seq, data[45:0]));
     if (!data[96] && (requests[seq].probe < 0 || requests[seq].hit))
