@@ -372,7 +372,7 @@ Until release 1.1 every run of the bench used the one ratio of 1.111 ns to
 1 ns, which walks the crossings through few distinct phases. Ahead of the
 1 GHz speed grade the bench was run at other ``fab_clk`` periods, and the
 gaps that the records of release 1.1 list as not tested were closed. The
-findings are listed below. Rows B6 to B8 come from readying the bench for
+findings are listed below. Rows B6 to B9 come from readying the bench for
 the 1 GHz grade, whose sources differ from release 1.1 only in the table
 size and the ID. The RTL of both releases is unchanged.
 
@@ -495,3 +495,21 @@ size and the ID. The RTL of both releases is unchanged.
      - ``test=reset_reg``. It fails at 1.000 ns on a copy with one bit of the
        drop count's synchronizer inverted, which survived the grade's mutant
        check.
+   * - B9
+     - The runs of the full-rate link had never run at half rate. Repeated
+       there, ``test=hazard`` at 1.250 ns and ``test=reset_fab`` at 1.600 ns
+       failed on the 72-entry sources: the bench held an older request's
+       line live until its release, while the entry of a request that owes
+       no flit ends at its lookup, and the engine speculated a younger
+       request accepted in between. ``test=reset_reg`` expected the full
+       rate in ``STATUS[0]`` and a header drop that half rate can't give.
+     - minor
+     - The bench holds the line live as interface specification section 6
+       now states it, and ``test=reset_reg`` follows the rate. The rule can
+       be seen at the ports only where the older request made no tracker
+       update, because a younger request of the same line otherwise has
+       d = 0 and is not speculated. A copy of the RTL in which only entries
+       before their lookup block speculation passed ``test=hazard``, so that
+       part of the rule stays untested.
+     - ``make bench-periods``: every run but stride and half_miss again with
+       the link at half rate, 396 runs on the three source sets.

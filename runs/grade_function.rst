@@ -13,13 +13,14 @@ The 1 GHz grade is release 1.1 with 76 pending entries and ID 0x4D534503, as
 ``grade/rtl.patch`` on the 1.1 copy (``make grade-src``). Its bench is the
 bench of release 1.1, which now takes the table size and the ID from the run
 (``+pending_entries``, ``+id``). The runs below were made on the sources of
-commits 26ff0ea to 7e060fc, each named with its figures. Every bench build
+commits 26ff0ea to b4a1e15, each named with its figures. Every bench build
 used the options of ``make bench`` (-O0).
 
 ==========================  ======================================================================
 Run                         Command
 ==========================  ======================================================================
-Bench at six periods        ``make bench-periods`` (1.0, 1.1 and grade sources, 216 runs)
+Bench at six periods        ``make bench-periods`` (1.0, 1.1 and grade sources, 216 runs, and
+                            180 more at half rate from commit b4a1e15)
 Workload seeds              ``OBJ/mse_tb +test=workload +pending_entries=76 +id=4D534503
                             +seed=N +period_ns=P``, N = 1 to 100, P = 1.000, 1.042, 1.111
 Half rate                   the same with ``+half_rate``, N = 1 to 20, P = 1.000
@@ -141,11 +142,37 @@ required. A copy with that bit inverted fails at 1.000 and 1.111 ns::
 
    [3.5 HEADER_DROPS] 133294 drops of 3750 headers sent in 3093 core cycles
 
+**Full-rate runs at half rate** (row B9). ``make bench-periods`` now repeats
+every run but stride and half_miss with ``+half_rate``. Its first run, before
+the fixes below, passed 392 of 396. ``test=hazard`` at
+1.250 ns and ``test=reset_fab`` at 1.600 ns failed on the sources of 1.0 and
+1.1::
+
+   [6 same line] request 1993 was speculated although an older request of line 0x3c9055cfdc5a was live
+
+The older request was accepted at edge 10,869, its probe result (a hit) came
+at edge 10,877 and its release at 10,880. The younger was accepted at 10,879,
+after the older's lookup had freed its entry, as interface section 3.9
+allows. The bench had held the line live until the release. It now holds it
+up to the edge that samples the older's probe result, and after that while
+the older owes a demand flit that has not been driven. ``test=reset_reg``
+expected ``STATUS[0]`` of the full rate after reset and a header drop, which
+the core can't make at half rate. All 396 runs then passed.
+
+A copy of the 1.1 RTL in which only entries before their lookup block
+speculation passed ``test=hazard`` at 1.111 and 1.000 ns. A younger request
+of the same line has d = 0 and is not speculated in any case, unless the
+older made no tracker update, which only an eviction hold or a dropped update
+gives. That part of the rule is therefore untested. A copy whose entries stop
+ordering demand flits after their lookup failed ``test=hazard`` on the
+one-line order.
+
 5. Function sign-off at 1.000 ns
 ================================
 
-Both runs passed lock, design, bench, coverage and mutants. The second is
-the state of the bench that the lock takes.
+Both runs passed lock, design, bench, coverage and mutants. A third run, on
+commit b4a1e15 with the half-rate fixes of section 4, gave the figures of
+run 2, and its bench is the one that the lock takes.
 
 ==========================  ========================  ========================
 Item                        Run 1 (26ff0ea)           Run 2 (7e060fc)
@@ -176,7 +203,7 @@ mutant 13 was caught there at 1.111 ns.
 
 Sign-off's gate-level check runs before a layout on ``files.synth``, the
 netlist of ``make trial-synth`` (55,603 cells), with the grade's bench at
-1.000 ns. All twelve runs passed from three random starts and from all ones.
+1.000 ns (``make grade-gates``, commits a04425c and b4a1e15, the same result). All twelve runs passed from three random starts and from all ones.
 Its item for the final netlist failed, because the grade has no layout yet,
 so the verdict of the check is ERROR::
 
@@ -214,8 +241,11 @@ for both releases. CI in a clean clone of 35dd0b9 passed in 8 min 19 s.
 - Metastability is not simulated. The synchronizers keep the order of two
   changes a cycle apart, so the RTL flags every late take-back, and the
   outcome with a clear flag was seen only on a mutated copy.
-- Runs that use the full-rate link were not repeated at half rate, and the
-  half-rate workload was run with 20 seeds at 1.000 ns only.
+- Stride and half_miss were not repeated at half rate and full rate
+  respectively, and the half-rate workload figure was taken with 20 seeds at
+  1.000 ns only.
+- The rule that a younger request of a line is not speculated while an older
+  one owes a demand flit after its lookup (section 4).
 - Sign-off's checks of releases 1.0 and 1.1 still run the bench at 1.111 ns
   only. ``make bench-periods`` runs the RTL of all three at six periods, not
   the netlists or mutants.

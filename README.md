@@ -74,8 +74,10 @@ grade-src`), with `rtl/` and `eco/` unchanged. The bench now takes the table
 size and the ID from the run (`+pending_entries`, `+id`; `design_1g.json`
 states 76 and 0x4D534503), and every run reads both back at its end, so a
 misstated run fails (design review, row B6). `make bench-periods` runs the
-grade's sources as a third set, 216 of 216 runs passing, and four misstated
-runs fail as they must. With 76 entries the workload gives 1000 in 100 of
+grade's sources as a third set and repeats every run but stride and
+half_miss with the link at half rate, 396 of 396 runs passing, and four
+misstated runs fail as they must. The half-rate repeats found the bench
+holding a line live longer than the specification says (row B9). With 76 entries the workload gives 1000 in 100 of
 100 seeds at 1.000, 1.042 and 1.111 ns, and 0.701 of a request per cycle at
 half rate against the interface specification's bound of 0.704.
 `signoff/mse_1g.toml` passes lock, design, bench, coverage (99.76%, 98.14%)
@@ -144,11 +146,11 @@ same run differ only where noted.
 | Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.79 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 21, 2dc6ab2 | met |
 | Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 25, 35dd0b9 | met |
 | Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches, by a breach in the cycle of a write and by a take-back 0 to 5 cycles before the retrain ends, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 25, 35dd0b9 | met |
-| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 216 of 216 (12 runs at 6 periods, 1.0, 1.1 and grade sources); four runs that misstate size or ID fail | `make bench-periods`, run 25, 35dd0b9 | met |
+| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 396 of 396 (12 runs at 6 periods and 10 of them again at half rate, on 1.0, 1.1 and grade sources); four runs that misstate size or ID fail | `make bench-periods`, run 25, 35dd0b9 | met |
 | 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass | `make grade-function`, run 25, 35dd0b9; CI | met |
-| 1 GHz grade: coverage and mutants at 1.000 ns | 90% lines and branches; 85% all, 70% control | 99.76%, 98.14%; 93.3% (28 of 30), 90.0% (18 of 20), survivors 6, 29, 101, 108 | `signoff run signoff/mse_1g.toml --only lock,design,bench,coverage,mutants`, 7e060fc (`runs/grade_function.rst`) | met |
+| 1 GHz grade: coverage and mutants at 1.000 ns | 90% lines and branches; 85% all, 70% control | 99.76%, 98.14%; 93.3% (28 of 30), 90.0% (18 of 20), survivors 6, 29, 101, 108 | `signoff run signoff/mse_1g.toml --only lock,design,bench,coverage,mutants`, b4a1e15 (`runs/grade_function.rst`) | met |
 | 1 GHz grade: throughput | 1000 per 1000 cycles | 1000 in 100 of 100 seeds at 1.000, 1.042 and 1.111 ns; half rate 0.701 against a bound of 0.704 | bench test=workload, 7e060fc (`runs/grade_function.rst`) | met |
-| 1 GHz grade: bench on the synthesized netlist at 1.000 ns | every run passes | 12 of 12 runs from three random starts and all ones; the final netlist awaits the grade's layout | sign-off's gatesim, `make grade-gates`, a04425c | met for the synthesized netlist; final netlist not run |
+| 1 GHz grade: bench on the synthesized netlist at 1.000 ns | every run passes | 12 of 12 runs from three random starts and all ones; the final netlist awaits the grade's layout | sign-off's gatesim, `make grade-gates`, b4a1e15 | met for the synthesized netlist; final netlist not run |
 | 1 GHz trial at global placement (no target) | none | setup -39.4 ps in func_full and func_half; +11.3 ps with 40 cells (0.07%) in SLVT | run 22, 5138303 | reported |
 | Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | bench test=workload, run 25, 35dd0b9; `runs/throughput_1g.rst` | met, no margin (known issue) |
 | Placed cells | about 48,000 | 60,687 placed (53,807 synthesized at 72 entries) | run 21, 2dc6ab2 | planned size corrected, see design specification section 10 |
