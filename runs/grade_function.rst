@@ -233,6 +233,9 @@ signoff`` in a clean clone of commit 35dd0b9, took 53 min 14 s::
 Both layouts again equal those of run 23 byte for byte. The two failures
 are the lclk phase at the mux output, which stands in ``signoff/pending``
 for both releases. CI in a clean clone of 35dd0b9 passed in 8 min 19 s.
+Run 26, the same in a clean clone of commit 5e4f024 with the half-rate
+repeats, took 59 min 57 s and gave the same verdicts, with
+``bench-periods: 396 of 396 runs passed`` and the same layouts.
 
 8. Not run
 ==========

@@ -44,8 +44,9 @@ record check, in both configurations, on ``bench_cycles``: 15,030 against
 the 14,115 recorded, because every run now ends with the configuration
 check. ``signoff.csv`` took the new figure. Run 25 is ``make signoff`` in a
 clean clone of commit 35dd0b9, which rebuilt both layouts byte for byte again
-and signed off both. The rows of runs 24 and 25 give the figures of release
-1.1.
+and signed off both. Run 26 is the same in a clean clone of commit 5e4f024,
+after the full-rate runs were repeated at half rate (``make bench-periods``,
+396 runs). The rows of runs 24 to 26 give the figures of release 1.1.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -75,4 +76,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 23   1.1 ECO      bench periods, clone    +54.7     0         +5.8      not read             0           16,169
 24   1.1 ECO      grade bench, clone      +54.7     0         +5.8      not read             0           16,169
 25   1.1 ECO      grade bench, clone      +54.7     0         +5.8      not read             0           16,169
+26   1.1 ECO      half-rate runs, clone   +54.7     0         +5.8      not read             0           16,169
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

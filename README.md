@@ -89,7 +89,7 @@ copy of the RTL: stride phase 25 no longer excuses decisions by counts that
 miss holds for FIFO room (row B7), a take-back shortly before the end of a
 retrain is tested (row B5), and the header-drop count is checked at 1.000 ns
 (row B8). The record is `runs/grade_function.rst`. The grade's layout is
-not made yet. In a clean clone of 35dd0b9 (run 25), `make signoff` rebuilt
+not made yet. In a clean clone of 5e4f024 (run 26), `make signoff` rebuilt
 both release layouts byte for byte with SIGNOFF PASS for `mse` and `mse-eco`,
 and its only failures were the pending lclk phase of both layouts.
 
@@ -120,10 +120,10 @@ Each figure names the run that measured it and the commit of the sources.
 Runs are described in `runs/`, and `runs/runs.rst` holds the table of layout
 runs. Run 21 is `make signoff` in a clean clone of commit 2dc6ab2, release
 1.1: the layout of release 1.1 is the ECO of run 20 on the layout of run 15
-(release 1.0), each byte for byte (`runs/release.rst`). Run 25 is `make
-signoff` in a clean clone of commit 35dd0b9, with the bench of the grade's
+(release 1.0), each byte for byte (`runs/release.rst`). Run 26 is `make
+signoff` in a clean clone of commit 5e4f024, with the bench of the grade's
 function: it rebuilt both layouts byte for byte again, so every layout figure
-of run 21 stands, and the function figures below are those of run 25. Figures are those of
+of run 21 stands, and the function figures below are those of run 26. Figures are those of
 release 1.1 (sign-off configuration `mse-eco`); release 1.0's figures in the
 same run differ only where noted.
 
@@ -141,29 +141,29 @@ same run differ only where noted.
 | Die area (goal at RTL freeze) | <= 30,030 um2 | 30,027 um2 | run 21, 2dc6ab2 | met |
 | Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | run 21 and own check, 2dc6ab2 | met |
 | Static IR drop per rail | <= 3% | 1.68% at most | run 21, 2dc6ab2 | met |
-| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 24 switches and 88,266 phases, breaches included (1.0: 10 switches, 16,409 phases) | own check `make lclk-phase`, run 25, 35dd0b9 | met |
+| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 24 switches and 88,266 phases, breaches included (1.0: 10 switches, 16,409 phases) | own check `make lclk-phase`, run 26, 5e4f024 | met |
 | Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37 and 499.53 ps | own check `make lclk-phase-layout`, run 21, 2dc6ab2 | open, in `signoff/pending` |
 | Ten rate switches: every mux enable changes while its source is low at the gate, on the layout | no phase cut short by a switch | least +169.14 ps setup and +80.79 ps hold over the seven gates at SS and FF; +208.29 ps and +105.52 ps on the link mux | own check `make clock-mux-gating`, run 21, 2dc6ab2 | met |
-| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 25, 35dd0b9 | met |
-| Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches, by a breach in the cycle of a write and by a take-back 0 to 5 cycles before the retrain ends, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 25, 35dd0b9 | met |
-| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 396 of 396 (12 runs at 6 periods and 10 of them again at half rate, on 1.0, 1.1 and grade sources); four runs that misstate size or ID fail | `make bench-periods`, run 25, 35dd0b9 | met |
-| 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass | `make grade-function`, run 25, 35dd0b9; CI | met |
+| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists, with the breach phases of 1.1 | run 26, 5e4f024 | met |
+| Broken rate rule flagged (release 1.1) | STATUS[1] | set by each of four breaches, by a breach in the cycle of a write and by a take-back 0 to 5 cycles before the retrain ends, 0 for the breaches the engine can't see, outcome of levels under 2 cycles as specified, recovery by a retrain; fails on the 1.0 RTL | bench test=rate_switch, run 26, 5e4f024 | met |
+| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 396 of 396 (12 runs at 6 periods and 10 of them again at half rate, on 1.0, 1.1 and grade sources); four runs that misstate size or ID fail | `make bench-periods`, run 26, 5e4f024 | met |
+| 1 GHz grade: lock, design and bench at 1.000 ns | pass | pass | `make grade-function`, run 26, 5e4f024; CI | met |
 | 1 GHz grade: coverage and mutants at 1.000 ns | 90% lines and branches; 85% all, 70% control | 99.76%, 98.14%; 93.3% (28 of 30), 90.0% (18 of 20), survivors 6, 29, 101, 108 | `signoff run signoff/mse_1g.toml --only lock,design,bench,coverage,mutants`, b4a1e15 (`runs/grade_function.rst`) | met |
 | 1 GHz grade: throughput | 1000 per 1000 cycles | 1000 in 100 of 100 seeds at 1.000, 1.042 and 1.111 ns; half rate 0.701 against a bound of 0.704 | bench test=workload, 7e060fc (`runs/grade_function.rst`) | met |
 | 1 GHz grade: bench on the synthesized netlist at 1.000 ns | every run passes | 12 of 12 runs from three random starts and all ones; the final netlist awaits the grade's layout | sign-off's gatesim, `make grade-gates`, b4a1e15 | met for the synthesized netlist; final netlist not run |
 | 1 GHz trial at global placement (no target) | none | setup -39.4 ps in func_full and func_half; +11.3 ps with 40 cells (0.07%) in SLVT | run 22, 5138303 | reported |
-| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | bench test=workload, run 25, 35dd0b9; `runs/throughput_1g.rst` | met, no margin (known issue) |
+| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | bench test=workload, run 26, 5e4f024; `runs/throughput_1g.rst` | met, no margin (known issue) |
 | Placed cells | about 48,000 | 60,687 placed (53,807 synthesized at 72 entries) | run 21, 2dc6ab2 | planned size corrected, see design specification section 10 |
 | Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | run 21, 2dc6ab2 | met |
-| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20); survivors 6, 29, 101 and 108 as before | run 25, 35dd0b9 | met |
-| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | run 25, 35dd0b9 | met |
+| Mutants | 85% all, 70% control | 93% (28 of 30), 90% (18 of 20); survivors 6, 29, 101 and 108 as before | run 26, 5e4f024 | met |
+| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | run 26, 5e4f024 | met |
 | DRC, LVS | clean | 0 violations, pass | run 21, 2dc6ab2 | met |
 | ECO: frozen ports, pins, pin order, outline, placement | unchanged | 28 cells added, none removed, resized or moved | run 21, 2dc6ab2 | met |
 | ECO: rerouted nets (own goal) | <= 500 (first plan 60) | 438 | run 21, 2dc6ab2 | met; first plan missed, see `runs/eco.rst` |
 | Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | own check `make scan-sim`, run 21, 2dc6ab2 | met |
 | No unknown control output after reset | none | none in 400 cycles | own check `make xprop`, run 21, 2dc6ab2 | met |
 | Equivalence with the RTL | proved | sign-off's equiv of the ECO netlist against the resynthesized patched RTL passes; `make equiv` of the 1.0 placed netlist in CI exits 0 | run 21 and CI, 2dc6ab2 and 8217bc1 | met |
-| Power (workload, TT) | none given | 48.5 mW, of which 26.6 mW in the memories | run 25, 35dd0b9 | reported |
+| Power (workload, TT) | none given | 48.5 mW, of which 26.6 mW in the memories | run 26, 5e4f024 | reported |
 
 The block is flat, so sign-off's own timing is its flat timing.
 
@@ -191,7 +191,7 @@ copy of the sources, and those of the 1 GHz grade (`signoff/mse_1g.toml`) on
 its own patched copy at 1.000 ns, beside the flow through global placement, the placed-design checks,
 the equivalence check of the placed netlist against the RTL, the sign-off
 command's early check on the placed DEF, and the project's own checks on
-their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5), 15 min 32 s with the checks of release 1.1 (clean clone of 8217bc1, at low priority beside a sign-off run), 8 min 9 s with the grade's checks too, on a faster machine (clean clone of 675c88a), and 8 min 19 s with the grade's own sources (clean clone of 35dd0b9).
+their bad inputs. `.ci/run` gives each run a new, empty build folder. Runs took 16 min 37 s, 12 min 5 s, 14 min 23 s and 13 min 2 s on this machine (clean clones of commits 79b332f, 468d180, f7e6d86 and 23ff9a5), 15 min 32 s with the checks of release 1.1 (clean clone of 8217bc1, at low priority beside a sign-off run), 8 min 9 s with the grade's checks too, on a faster machine (clean clone of 675c88a), 8 min 19 s with the grade's own sources (clean clone of 35dd0b9), and 9 min 10 s with the bench that the grade's lock takes (clean clone of 5e4f024).
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 whole sign-off and every own check, at 8 threads, at which the layout
