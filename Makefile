@@ -218,7 +218,7 @@ HANDOFF_LAYOUT     ?= $(HANDOFF_FROM)/6_final
 # final netlist and SPEF and written out alone
 handoff_sdc = echo "handoff: mse_$(1).sdc" && \
               LIBS="$(call corner_libs,$(HANDOFF_SDC_CORNER))" NETLIST=$(HANDOFF)/mse.v SPEF=$(HANDOFF)/mse.spef \
-              MODE=$(1) MODE_SDC=constraints/$(1).sdc CORNER=$(HANDOFF_SDC_CORNER) OUT_SDC=$(HANDOFF)/sdc/mse_$(1).sdc \
+              MODE=$(1) MODE_SDC=$(OWNCHECK_SDC)/$(1).sdc CORNER=$(HANDOFF_SDC_CORNER) OUT_SDC=$(HANDOFF)/sdc/mse_$(1).sdc \
               LAYOUT="$(HANDOFF_LAYOUT)" SPEF_SHA256=$$(sha256sum $(HANDOFF)/mse.spef | cut -c1-16) \
               $(call layout_tcl,flow/handoff_sdc.tcl,$(HANDOFF)/logs/mse_$(1)_sdc.log) \
               || { tail -5 $(HANDOFF)/logs/mse_$(1)_sdc.log; exit 1; }
@@ -295,8 +295,8 @@ test-handoff-check:
 	grep -q 'FAIL mse_func_full.sdc: the path to rel_valid is unconstrained$$' $(HANDOFF_BAD)/sdc_check_full.log
 	! THREADS=$(THREADS) $(call handoff_sdc_check,$(HANDOFF_BAD)/mse_func_half.sdc,$(HANDOFF_BAD)/sdc_check_half.log)
 	grep -q 'FAIL mse_func_half.sdc: get_pins u_link_clk_mux/u_en3_s1/D matches nothing$$' $(HANDOFF_BAD)/sdc_check_half.log
-	! THREADS=$(THREADS) $(call handoff_sdc_check,constraints/scan_shift.sdc,$(HANDOFF_BAD)/sdc_check_signoff.log)
-	grep -q 'FAIL scan_shift.sdc sources constraints/common.sdc$$' $(HANDOFF_BAD)/sdc_check_signoff.log
+	! THREADS=$(THREADS) $(call handoff_sdc_check,$(OWNCHECK_SDC)/scan_shift.sdc,$(HANDOFF_BAD)/sdc_check_signoff.log)
+	grep -q 'FAIL scan_shift.sdc sources $(OWNCHECK_SDC)/common.sdc$$' $(HANDOFF_BAD)/sdc_check_signoff.log
 	sed -e 's/^  PIN req_ready$$/  PIN req_ready_bad/' -e 's/^  END req_ready$$/  END req_ready_bad/' $(HANDOFF)/mse.lef > $(HANDOFF_BAD)/mse.lef
 	sed 's/pin("reg_ack")/pin("reg_ack_bad")/' $(HANDOFF)/lib/mse_func_half_ss.lib > $(HANDOFF_BAD)/mse_func_half_ss.lib
 	sed 's/^library (mse_func_full_ss)/library (mse_func_full_ff)/' $(HANDOFF)/lib/mse_func_full_ss.lib > $(HANDOFF_BAD)/mse_func_full_ff.lib
@@ -340,6 +340,8 @@ SIGNOFF_CONFIG ?= signoff/mse.toml
 SIGNOFF_OUT    ?= build/signoff_full
 SIGNOFF_JOBS   ?= 8
 OWNCHECK       := build/owncheck
+# the constraints that the own checks and hand-off views read
+OWNCHECK_SDC   ?= constraints
 FINAL          := $(RESULTS)/6_final
 
 # $(call owncheck_libs,CORNER): every flavour of one corner, so that any
@@ -410,15 +412,15 @@ signoff: gds
 grade-function: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(GRADE_FUNCTION_OUT)
 
-# The grade's netlist from the trial's synthesis in sign-off's gate-level
+# The grade's synthesized netlist in sign-off's gate-level
 # check, before the grade has a layout. The check's item for the final
 # netlist fails for want of one, so the verdict is read, not required.
 GRADE_GATES_OUT ?= build/grade_gatesim
 
 .PHONY: grade-gates
 
-grade-gates: grade-src trial-synth signoff-views
-	printf 'include = ["$(GRADE_SIGNOFF_CONFIG)"]\n\n[files]\nsynth = "$(TRIAL_NETLIST)"\n' > $(GRADE_DIR)/gates.toml
+grade-gates: grade-src grade-synth signoff-views
+	printf 'include = ["$(GRADE_SIGNOFF_CONFIG)"]\n\n[files]\nsynth = "$(GRADE_NETLIST)"\n' > $(GRADE_DIR)/gates.toml
 	-signoff run $(GRADE_DIR)/gates.toml --only gatesim -j 4 --out $(GRADE_GATES_OUT)
 
 signoff-run: signoff-views
@@ -437,7 +439,7 @@ CLOCK_CORNER ?= SS
 check-clock-tree:
 	@mkdir -p $(OWNCHECK)
 	@for mode in func_full func_half scan_shift; do \
-	  MODE=$$mode MODE_SDC=constraints/$$mode.sdc STAGE_ODB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef \
+	  MODE=$$mode MODE_SDC=$(OWNCHECK_SDC)/$$mode.sdc STAGE_ODB=$(FINAL).odb STAGE_SPEF=$(FINAL).spef \
 	  LIBS="$(call owncheck_libs,$(CLOCK_CORNER))" ARRIVALS=$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.tsv \
 	  $(call layout_tcl,scripts/clock_arrivals.tcl,$(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.log) \
 	  || { tail -5 $(OWNCHECK)/arrivals_$(CLOCK_CORNER)_$$mode.log; exit 1; }; \
@@ -462,15 +464,15 @@ phase_report = MODE=$(1) CORNER=$(2) MODE_SDC=$(3) STAGE_ODB=$(FINAL).odb STAGE_
 lclk-phase-layout:
 	@mkdir -p $(PHASE_OUT)
 	@$(foreach corner,$(PHASE_CORNERS),$(foreach mode,func_full func_half,\
-	  $(call phase_report,$(mode),$(corner),constraints/$(mode).sdc,$(PHASE_OUT)) &&)) true
+	  $(call phase_report,$(mode),$(corner),$(OWNCHECK_SDC)/$(mode).sdc,$(PHASE_OUT)) &&)) true
 	python3 scripts/check_lclk_phase.py $(PHASE_REPORTS)
 
 # The check must fail on a copy of func_full whose lnk_clk_f is high for 40%
 # of the period, and on a report cut off before its pulse width section.
 test-lclk-phase-layout:
 	@mkdir -p $(PHASE_OUT)/bad
-	sed 's|^source constraints/common.sdc$$|source $(PHASE_OUT)/bad/common.sdc|' constraints/func_full.sdc > $(PHASE_OUT)/bad/func_full.sdc
-	sed 's|^\(create_clock -name lnk_clk_f -period 1000 \) |\1 -waveform {0 400} |' constraints/common.sdc > $(PHASE_OUT)/bad/common.sdc
+	sed 's|^source $(OWNCHECK_SDC)/common.sdc$$|source $(PHASE_OUT)/bad/common.sdc|' $(OWNCHECK_SDC)/func_full.sdc > $(PHASE_OUT)/bad/func_full.sdc
+	sed 's|^\(create_clock -name lnk_clk_f -period 1000 \) |\1 -waveform {0 400} |' $(OWNCHECK_SDC)/common.sdc > $(PHASE_OUT)/bad/common.sdc
 	grep -q 'waveform {0 400}' $(PHASE_OUT)/bad/common.sdc
 	$(call phase_report,func_full,SS,$(PHASE_OUT)/bad/func_full.sdc,$(PHASE_OUT)/bad)
 	! python3 scripts/check_lclk_phase.py $(PHASE_OUT)/bad/func_full_SS.tsv > $(PHASE_OUT)/bad/duty.log
@@ -494,14 +496,14 @@ gating_report = MODE=func_full CORNER=$(1) MODE_SDC=$(2) STAGE_ODB=$(FINAL).odb 
 .PHONY: clock-mux-gating test-clock-mux-gating
 clock-mux-gating:
 	@mkdir -p $(GATING_OUT)
-	@$(foreach corner,$(PHASE_CORNERS),$(call gating_report,$(corner),constraints/func_full.sdc,$(GATING_OUT)) &&) true
+	@$(foreach corner,$(PHASE_CORNERS),$(call gating_report,$(corner),$(OWNCHECK_SDC)/func_full.sdc,$(GATING_OUT)) &&) true
 	python3 scripts/check_clock_mux_gating.py $(foreach corner,$(PHASE_CORNERS),$(GATING_OUT)/func_full_$(corner).tsv)
 
 # The check must fail on the layout when a gating hold margin of 300 ps is
 # asked of the full-rate gate, more than its slack at SS.
 test-clock-mux-gating:
 	@mkdir -p $(GATING_OUT)/bad
-	{ cat constraints/func_full.sdc; echo 'set_clock_gating_check -hold 300 [get_cells u_link_clk_mux/u_gate0]'; } \
+	{ cat $(OWNCHECK_SDC)/func_full.sdc; echo 'set_clock_gating_check -hold 300 [get_cells u_link_clk_mux/u_gate0]'; } \
 	  > $(GATING_OUT)/bad/func_full.sdc
 	$(call gating_report,SS,$(GATING_OUT)/bad/func_full.sdc,$(GATING_OUT)/bad)
 	! python3 scripts/check_clock_mux_gating.py $(GATING_OUT)/bad/func_full_SS.tsv > $(GATING_OUT)/bad/margin.log
@@ -677,16 +679,41 @@ test-xprop: xprop
 	@echo "xprop: skipped reset failed as it must"
 
 # lclk phases through ten rate switches, and a forced short phase that must fail
+PHASE_PERIOD_NS ?= 1.111
+PHASE_ARGS      ?=
+
 lclk-phase:
 	@mkdir -p $(SIM_BUILD)
 	@printf '%s\n' --timescale 1ns/1ps $(addprefix -I,$(BENCH_INC)) $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/lclk_phase_tb.sv > $(SIM_BUILD)/phase.f
-	$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111,$(SIM_BUILD)/phase.log) \
+	$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=$(PHASE_PERIOD_NS) $(PHASE_ARGS),$(SIM_BUILD)/phase.log) \
 	  || { tail -5 $(SIM_BUILD)/phase.log; exit 1; }
 	@grep -E '^lclk phases' $(SIM_BUILD)/phase.log
 	@grep -q '^LCLK PHASE PASS' $(SIM_BUILD)/phase.log
 
+# The same run on a final netlist with the kit's cell models, without
+# delays, probed at the link mux's output gate
+PHASE_NETLIST   ?= $(GRADE_FINAL).v
+LINK_CLK_PIN    := \u_link_clk_mux/u_out .Y
+
+lclk-phase-netlist: scan-sim-models
+	@test -s $(PHASE_NETLIST) || { echo "lclk-phase-netlist: no $(PHASE_NETLIST)"; exit 1; }
+	@mkdir -p $(SIM_BUILD)
+	@printf '`define LINK_CLK_PIN %s\n' '$(LINK_CLK_PIN)' > $(SIM_BUILD)/phase_netlist_pin.sv
+	@printf '%s\n' --timescale 1ns/1ps $(addprefix -I,$(BENCH_INC)) $(CELL_MODELS) $(SCAN_SIM_DIR)/cells_lvt.v $(SIM_MODELS) \
+	  $(PHASE_NETLIST) $(BENCH_FILES) $(SIM_BUILD)/phase_netlist_pin.sv tests/lclk_phase_tb.sv > $(SIM_BUILD)/phase_netlist.f
+	$(call netlist_sim,$(SIM_BUILD)/phase_netlist.f,lclk_phase_tb,+test=rate_switch +period_ns=$(PHASE_PERIOD_NS) $(PHASE_ARGS),$(SIM_BUILD)/phase_netlist.log) \
+	  || { tail -5 $(SIM_BUILD)/phase_netlist.log; exit 1; }
+	@grep -E '^(lclk phases|BENCH)' $(SIM_BUILD)/phase_netlist.log
+	@grep -q '^LCLK PHASE PASS' $(SIM_BUILD)/phase_netlist.log
+	@grep -q '^BENCH PASS' $(SIM_BUILD)/phase_netlist.log
+
+test-lclk-phase-netlist:
+	-$(MAKE) --no-print-directory lclk-phase-netlist SIM_BUILD=$(SIM_BUILD)/bad PHASE_ARGS="$(PHASE_ARGS) +short_phase_at_ns=500.3"
+	grep -q '^LCLK PHASE FAIL' $(SIM_BUILD)/bad/phase_netlist.log
+	@echo "lclk-phase-netlist: forced short phase failed as it must"
+
 test-lclk-phase: lclk-phase
-	-$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=1.111 +short_phase_at_ns=500.3,$(SIM_BUILD)/phase_bad.log)
+	-$(call sim_four_state,$(SIM_BUILD)/phase.f,lclk_phase_tb,+test=rate_switch +period_ns=$(PHASE_PERIOD_NS) $(PHASE_ARGS) +short_phase_at_ns=500.3,$(SIM_BUILD)/phase_bad.log)
 	grep -q '^LCLK PHASE FAIL' $(SIM_BUILD)/phase_bad.log
 	@echo "lclk-phase: forced short phase failed as it must"
 
@@ -863,7 +890,7 @@ CI_BUILD := build/ci
 ci:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory grade-src
+	$(MAKE) --no-print-directory grade-src grade-sdc
 	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/eco_function \
@@ -874,6 +901,8 @@ ci:
 	$(MAKE) --no-print-directory equiv THREADS=4 && \
 	$(MAKE) --no-print-directory signoff-views && \
 	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
+	$(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g && \
 	$(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
 	wait $$eco_run; eco=$$?; cat $(CI_BUILD)/eco_function.log; \
@@ -891,7 +920,7 @@ help:
 	@echo "scan: scan-sim test-scan-sim"
 	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
 	@echo "sign-off: signoff grade-function grade-gates handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
-	@echo "1 GHz trial: trial-synth trial-floorplan trial-place trial-timing trial-slvt trial-check"
+	@echo "1 GHz grade: grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-gds grade-layout grade-timing grade-check"
 
-# the 1 GHz speed grade's trial through global placement
-include flow/trial.mk
+# layout of the 1 GHz speed grade
+include flow/grade.mk

@@ -4,6 +4,10 @@
 
 include = ["signoff/mse.limits.toml", "signoff/power.toml", "signoff/mse_common.toml"]
 design  = "design.json"
+
+[vars]
+constraints = "constraints"
+
 # ------------------------------------------------------------------------------
 # Build outputs
 # ------------------------------------------------------------------------------

@@ -1,22 +1,24 @@
 # ==============================================================================
-# mse_common.toml: sign-off settings shared by releases 1.0 and 1.1
+# mse_common.toml: sign-off settings shared by every release
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # Modes, main one first
 # ------------------------------------------------------------------------------
 
+# Each release names the folder of its constraints as the variable constraints.
+
 [[mode]]
 name = "func_full"
-sdc  = ["constraints/func_full.sdc"]
+sdc  = ["$constraints/func_full.sdc"]
 
 [[mode]]
 name = "func_half"
-sdc  = ["constraints/func_half.sdc"]
+sdc  = ["$constraints/func_half.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc  = ["constraints/scan_shift.sdc"]
+sdc  = ["$constraints/scan_shift.sdc"]
 
 # ------------------------------------------------------------------------------
 # Port drivers and loads, as the constraints set them

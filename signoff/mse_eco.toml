@@ -6,6 +6,9 @@ include = ["signoff/mse.limits.toml", "signoff/power.toml", "signoff/mse_common.
 name    = "mse-eco"
 design  = "eco/design.json"
 
+[vars]
+constraints = "constraints"
+
 # ------------------------------------------------------------------------------
 # Build outputs: the patched RTL synthesized, and the ECO layout
 # ------------------------------------------------------------------------------

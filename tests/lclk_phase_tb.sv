@@ -9,7 +9,14 @@ module lclk_phase_tb;
   // the rate-switch run of the top-level testbench drives the traffic
   mse_tb bench ();
 
-  wire link_clk = bench.dut.link_clk;
+  // A netlist has no net of that name, so the run names the mux output pin.
+`ifdef LINK_CLK_PIN
+  `define LINK_CLK bench.dut.`LINK_CLK_PIN
+`else
+  `define LINK_CLK bench.dut.link_clk
+`endif
+
+  wire link_clk = `LINK_CLK;
 
   // Bad input for the check itself: +short_phase_at_ns=T forces a 0.2 ns
   // phase onto the clock T ns after the check starts, which it must report.
@@ -20,10 +27,10 @@ module lclk_phase_tb;
     if ($value$plusargs("short_phase_at_ns=%f", short_phase_at)) begin
       wait (bench.link.checking);
       #(short_phase_at);
-      level_before = bench.dut.link_clk;
-      force bench.dut.link_clk = ~level_before;
+      level_before = `LINK_CLK;
+      force `LINK_CLK = ~level_before;
       #0.2;
-      release bench.dut.link_clk;
+      release `LINK_CLK;
     end
   end
 

@@ -1,14 +1,28 @@
 # ==============================================================================
-# trial_timing.tcl: slacks and failing endpoints of one mode
+# class_timing.tcl: slacks and failing endpoints of one mode
 # ==============================================================================
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
+
+# Behind a built tree the port budgets count from its mean arrival.
+set clocked [expr {[info exists ::env(CLOCKED)] && $::env(CLOCKED)}]
+if {$clocked} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(MODE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$clocked} {
+  set_wire_rc -clock -layer M5
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(STAGE_SPEF)] && [file exists $::env(STAGE_SPEF)]} {
+  read_spef $::env(STAGE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Summary and the worst paths in full
