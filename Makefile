@@ -367,7 +367,7 @@ ECO_CHECK_VARS      = FINAL=$(ECO_FINAL) OWNCHECK=$(ECO_DIR)/owncheck PHASE_OUT=
 # the bench at every fab_clk period, on both releases
 SIGNOFF_BENCH_CHECKS := bench-periods
 
-# the 1 GHz speed grade: function checks on its patched sources
+# the 1 GHz speed grade; its function checks alone run on its patched sources
 GRADE_SIGNOFF_CONFIG := signoff/mse_1g.toml
 GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 
@@ -377,12 +377,15 @@ GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 # simulation check whose target does not exist yet counts as failed. The ECO
 # of release 1.1 is built beside the 1.0 sign-off, and signed off beside the
 # 1.0 own checks; its own checks then run on its layout and patched sources.
+# The 1 GHz grade is built beside them and signed off beside the own checks
+# of both releases and its own.
 signoff: gds
-	@mkdir -p $(ECO_DIR)
+	@mkdir -p $(ECO_DIR) $(GRADE_FLOW)
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-gds eco-synth THREADS=$(ECO_THREADS) > $(ECO_DIR)/build.log 2>&1 & eco_build=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
 	wait $$eco_build; eco_status=$$?; tail -3 $(ECO_DIR)/build.log; \
+	$(MAKE) --no-print-directory grade-gds > $(GRADE_FLOW)/build.log 2>&1 & grade_build=$$!; \
 	if [ $$eco_status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	    > $(ECO_DIR)/signoff.log 2>&1 & eco_run=$$!; \
@@ -399,29 +402,31 @@ signoff: gds
 	if [ -n "$$eco_run" ]; then \
 	  wait $$eco_run; eco_status=$$?; cat $(ECO_DIR)/signoff.log; \
 	  test $$eco_status -eq 0 || failed="$$failed eco:signoff-run"; \
+	fi; \
+	wait $$grade_build; grade_status=$$?; tail -3 $(GRADE_FLOW)/build.log; \
+	if [ $$grade_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory grade-signoff-run > $(GRADE_FLOW)/signoff.log 2>&1 & grade_run=$$!; \
+	else \
+	  failed="$$failed grade-build"; grade_run=""; \
+	fi; \
+	if [ -n "$$eco_run" ]; then \
 	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed eco:$$check"; \
 	  done; \
-	  for check in eco-timing test-eco-timing grade-function; do \
+	  for check in eco-timing test-eco-timing; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
+	fi; \
+	if [ -n "$$grade_run" ]; then \
+	  $(MAKE) --no-print-directory grade-owncheck || failed="$$failed grade-owncheck"; \
+	  wait $$grade_run; grade_status=$$?; cat $(GRADE_FLOW)/signoff.log; \
+	  test $$grade_status -eq 0 || failed="$$failed grade:signoff-run"; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 grade-function: grade-src
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(GRADE_FUNCTION_OUT)
-
-# The grade's synthesized netlist in sign-off's gate-level
-# check, before the grade has a layout. The check's item for the final
-# netlist fails for want of one, so the verdict is read, not required.
-GRADE_GATES_OUT ?= build/grade_gatesim
-
-.PHONY: grade-gates
-
-grade-gates: grade-src grade-synth signoff-views
-	printf 'include = ["$(GRADE_SIGNOFF_CONFIG)"]\n\n[files]\nsynth = "$(GRADE_NETLIST)"\n' > $(GRADE_DIR)/gates.toml
-	-signoff run $(GRADE_DIR)/gates.toml --only gatesim -j 4 --out $(GRADE_GATES_OUT)
 
 signoff-run: signoff-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
@@ -919,7 +924,7 @@ help:
 	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture"
 	@echo "scan: scan-sim test-scan-sim"
 	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
-	@echo "sign-off: signoff grade-function grade-gates handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
+	@echo "sign-off: signoff grade-function grade-signoff-run grade-owncheck handoff handoff-compare grade-handoff; release 1.1: eco-bench eco-gds eco-timing"
 	@echo "1 GHz grade: grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-gds grade-layout grade-timing grade-check"
 
 # layout of the 1 GHz speed grade

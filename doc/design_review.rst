@@ -513,3 +513,84 @@ size and the ID. The RTL of both releases is unchanged.
        part of the rule stays untested.
      - ``make bench-periods``: every run but stride and half_miss again with
        the link at half rate, 396 runs on the three source sets.
+
+5. Layout of the 1 GHz grade
+============================
+
+The grade was laid out on the outline and pins of release 1.0 at a
+``fab_clk`` period of 1.000 ns. The findings are listed below. The RTL of
+the grade (``grade/rtl.patch``) and of both releases is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The floorplan stage writes its constraints after the scan swap, which
+       rebuilds every flip-flop, and the timer drops each exception that
+       named a pin of the old instances. The release flows keep 20 of 27
+       exception commands there, the bound on the ``csr_rdata`` crossing
+       among those lost, so placement and its repair ran without them until
+       the clock tree stage reads the constraints again. Sign-off and the own
+       checks read the mode files, so their figures are not affected.
+     - minor
+     - The grade's floorplan reads the constraints again after the swap, and
+       its placement repair reads them again once the lockup latches exist.
+       The release flows are unchanged, so that both releases rebuild byte
+       for byte, and the README lists the drop as a known issue of their
+       build.
+     - ``make grade-exceptions``: 27 commands at synthesis, floorplan and
+       placement, 29 with the lockup bounds from the clock tree on. It fails
+       on the stages of the release flow.
+   * - C2
+     - The release flow places the pins twice, in the floorplan and again
+       at placement, where they move within their sides towards their cells.
+       A plan on the 1.0 core therefore gives other pin places than the 1.0
+       layout. The trial's placed pins differed from those of the 1.0 layout
+       in 240 of 439, and the 1.0 floorplan's own in 438.
+     - minor
+     - The grade's floorplan places every signal pin where the placed 1.0
+       layout has it, with its layer and size, and the placement step keeps
+       pins placed that way.
+     - ``make grade-plan-check``: die, rows, every pin shape, supplies
+       included, and the macros against the final DEF of 1.0. It fails on a
+       copy with one pin moved by a track and one macro by a site.
+   * - C3
+     - At global placement the grade missed setup by 45.0 ps in the counter
+       loop and 28.3 ps in the tag loop, with the registers of both loops
+       spread over the east half of the core, from 56 um to 176 um high.
+     - serious for the grade
+     - The write-back registers and way choice of both loops stand in a
+       region in the lower tracker row between the counter macros of ways 1
+       and 2, halfway between the two channels that hold the ways' read
+       registers. The placement repair and the repair after the clock tree
+       size the loops' drivers, which the trial's figures at global
+       placement had left weak. No RTL change and no SLVT cell were needed.
+     - Sign-off's slack check of the grade: +44.0 ps of setup at SS with OCV
+       in every mode, the loops at +33.6 ps or more in the flow's final
+       timing.
+   * - C4
+     - The grade's netlist fills the 1.0 core to 55.35% at the floorplan,
+       above the 54% from which the outline was derived, since it holds 76
+       pending entries and is sized for 1 GHz (55,603 cells against 53,807).
+     - minor
+     - None. The grade keeps the outline of 1.0 by its limits, and it
+       places and routes with no overflow past the router's adjusted
+       capacity that lacks free tracks and no violation.
+     - The floorplan figures of ``make grade-floorplan``, sign-off's
+       placement and routing checks.
+   * - C5
+     - The ``lclk`` phases at the link mux output of the grade are 501.10 ps
+       high and 498.68 ps low at SS, and 500.69 ps and 499.12 ps at FF, from
+       the same mux as release 1.0.
+     - minor
+     - None. The phases add up to the period, so both reach 500 ps only if
+       the mux's rise and fall delays are equal at each corner. The item
+       stands in ``signoff/pending``.
+     - ``make lclk-phase-layout`` on the grade's layout. The rate-switch
+       simulation on the grade's final netlist gives no phase under 500 ps.

@@ -144,13 +144,17 @@ grade-plan-check:
 # track and one macro moved by one site.
 test-grade-plan-check:
 	@mkdir -p $(GRADE_FLOW)/bad
-	sed -e '/^    - req_data\[7\] /,/PLACED/s/^\(        + PLACED ( 42 \)\([0-9]*\)/echo "\1$$((\2 + 96))"/e' \
-	    -e 's/^\(    - u_pending\/g_body\[1\].u_body_rf\/u_macro fakeregfile_64x64 + FIXED ( \)\([0-9]*\)/echo "\1$$((\2 + 54))"/e' \
-	    $(GRADE_REFERENCE) > $(GRADE_FLOW)/bad/moved.def
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  pin = re.compile(r"(- req_data\[7\] .*?\+ PLACED \( \d+ )(\d+)", re.S); \
+	  text = pin.sub(lambda m: m.group(1) + str(int(m.group(2)) + 96), text, count=1); \
+	  macro = re.compile(r"(- u_pending\\?/u_body_rf_1\\?/u_macro fakeregfile_64x64 \+ FIXED \( )(\d+)"); \
+	  text, found = macro.subn(lambda m: m.group(1) + str(int(m.group(2)) + 54), text); \
+	  sys.exit("no body macro") if found != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(GRADE_REFERENCE) $(GRADE_FLOW)/bad/moved.def
 	! python3 scripts/check_reference_plan.py --def $(GRADE_FLOW)/bad/moved.def --reference $(GRADE_REFERENCE) \
 	  --macros $(MACRO_MASTERS) > $(GRADE_FLOW)/bad/moved.log
 	grep -q 'FAIL pin req_data\[7\]: M4 ' $(GRADE_FLOW)/bad/moved.log
-	grep -q 'FAIL macro u_pending/g_body\[1\].u_body_rf/u_macro: ' $(GRADE_FLOW)/bad/moved.log
+	grep -q 'FAIL macro u_pending/u_body_rf_1/u_macro: ' $(GRADE_FLOW)/bad/moved.log
 	@echo "grade-plan-check: moved pin and macro found as they must be"
 
 # ------------------------------------------------------------------------------

@@ -61,7 +61,7 @@ def read_plan(path, macro_masters):
     macros = {}
     for name, master, x, y, orient in COMPONENT.findall(section(text, "COMPONENTS")):
         if master in macro_masters:
-            macros[name] = (master, int(x), int(y), orient)
+            macros[name.replace("\\", "")] = (master, int(x), int(y), orient)
     return die, rows, pins, macros
 
 
