@@ -906,7 +906,7 @@ ci:
 	$(MAKE) --no-print-directory equiv THREADS=4 && \
 	$(MAKE) --no-print-directory signoff-views && \
 	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
-	$(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
+	$(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
 	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g && \
 	$(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
