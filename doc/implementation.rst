@@ -928,25 +928,79 @@ File                                     Target        Contents
 The worst setup and hold before and after the ECO, which ``make eco-timing``
 tables, and the run times are given in the run record ECO of release 1.1.
 
-11. Sources of the 1 GHz grade
-==============================
+11. The 1 GHz grade
+===================
+
+11.1 Sources and constraints
+----------------------------
 
 The 1 GHz grade has the RTL of release 1.1 with 76 pending entries and ID
 revision 0x03. Its change is ``grade/rtl.patch``, which make applies after
 both patches of release 1.1 to a copy of its own, so that ``rtl/`` and
-``eco/`` stay as they are. ``design_1g.json`` names that copy and states the
-entry count and the ID to the bench. The grade keeps the outline and pin plan
-of release 1.0, and its layout is not made yet. The targets are listed below.
+``eco/`` stay as they are. ``design_1g.json`` names that copy, the grade's
+flow settings and constraints, and states the entry count and the ID to the
+bench.
 
-==============  ===============================================================
-Target          Result
-==============  ===============================================================
-grade-src       ``build/grade/src``, rtl/ and tb/ with the three patches
-grade-function  sign-off's lock, design and bench checks of
-                ``signoff/mse_1g.toml`` at 1.000 ns
-grade-gates     sign-off's gate-level check on the trial's synthesized
-                netlist, whose final-netlist item fails for want of a layout
-trial-synth     the grade's netlist synthesized for 1.000 ns (``flow/trial.mk``)
-trial-place     that netlist on the 1.0 outline, through global placement
-trial-timing    timing of the placed trial at SS in every mode, by path class
-==============  ===============================================================
+The grade's constraints are the files of section 6 with the ``fab_clk``
+period as the one input. ``scripts/sdc_period.py`` writes the copies into the
+grade's build folder and changes exactly five figures: the period, the setup
+uncertainty of 3%, the crossing bound (one period of the fastest clock that a
+crossing joins, 1000 ps for both) and the probe and release budgets of 65%.
+Each figure must stand where it is expected and agree with the release's
+period, so a hand-edited file is not carried over unseen. The sign-off
+configurations name their constraint folder as the variable
+``constraints``, which is ``build/grade_flow/constraints`` for the grade.
+
+11.2 Floorplan and pins
+-----------------------
+
+The grade's flow (``flow/grade.mk``, ``flow/config_1g.mk``) runs the stages
+of section 7 in ``build/grade_flow`` at 8 threads. The plan is that of
+release 1.0 made on its core, so macros, channels and keep-outs stand where
+1.0 has them. The release flow places the pins a second time at placement,
+where they move towards their cells, so the grade's floorplan places every
+signal pin at the place, layer and size of the placed 1.0 layout, and
+placement keeps pins placed that way.
+
+The floorplan reads the constraints again after the scan swap, because the
+swap rebuilds every flip-flop and the timer drops each exception that named
+a pin of the old instances. The placement repair reads them again once the
+chains have brought their lockup latches. The release flows keep the drop,
+so that both releases rebuild byte for byte.
+
+11.3 Tracker loops
+------------------
+
+Both read-modify-write loops of the tracker compare the request with all four
+ways, and the ways' read registers sit in the two channels that the macros
+face. The write-back registers of both loops and the registered way choice
+are therefore placed in a region of the lower tracker row between the
+counter macros of ways 1 and 2, halfway between the channels and under the
+tag macros (``flow/tracker_region.tcl``, 99 flip-flops). The region is
+inclusive, so other cells may share it, and the loops' logic follows its
+registers by wire length.
+
+11.4 Targets
+------------
+
+The targets of the grade are listed below.
+
+=====================  ===============================================================
+Target                 Result
+=====================  ===============================================================
+grade-src              ``build/grade/src``, rtl/ and tb/ with the three patches
+grade-sdc              the constraints at a ``fab_clk`` period of 1000 ps
+grade-synth            the grade's netlist synthesized for 1.000 ns
+grade-floorplan        floorplan, scan swap and tracker region on the 1.0 core and pins
+grade-place to         each stage of the flow, with its database and DEF
+grade-gds
+grade-layout           the GDS, the exception count and the plan check
+grade-timing           SS timing of a stage in every mode, by path class
+grade-check            the placed-design checks of CI on the grade
+grade-plan-check       die, rows, pins and macros against the final DEF of 1.0
+grade-exceptions       exception commands of each stage's constraints
+grade-function         sign-off's lock, design and bench checks of the grade
+grade-signoff-run      the whole sign-off of ``signoff/mse_1g.toml``
+grade-owncheck         every own check on the grade's layout, sources and constraints
+grade-handoff          the grade's hand-off views, their checks and timing comparison
+=====================  ===============================================================

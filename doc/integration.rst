@@ -869,25 +869,39 @@ test row from the record Scan insertion, section Not run or still open.
 ========================
 
 The 1 GHz grade runs the function of release 1.1 at a ``fab_clk`` period of
-1.000 ns, on the outline and pin plan of release 1.0. Its RTL differs from
-release 1.1 only in the pending table, which has 76 entries, and in its ID,
-so that software can tell the two apart. The grade's layout and hand-off
-views are not made yet, so section 7 applies to releases 1.0 and 1.1 only.
-The table lists what an integrator sees differ from release 1.1.
+1.000 ns. Its RTL differs from release 1.1 only in the pending table, which
+has 76 entries, and in its ID, so that software can tell the two apart. It
+is laid out on its own, on the outline, pin places and power grid of
+release 1.0, so a parent floorplanned for 1.0 takes it unchanged. It is
+release 1.2. The table lists what an integrator sees differ from release
+1.1.
 
 ==================  ============================================  ============================
-Item                1 GHz grade                                   Release 1.1
+Item                1 GHz grade (release 1.2)                     Release 1.1
 ==================  ============================================  ============================
 ``fab_clk``         1.000 ns, so the probe and release budget     1.111 ns, budget 722 ps
-                    of 65% is 650 ps
+                    of 65% is 650 ps and the setup uncertainty
+                    30 ps
 ID register         0x4D534503                                    0x4D534502
 Live entries        ``STATUS[23:16]`` up to 76                    up to 72
 Request rate        One request a cycle at 1.000 ns in 100 of     999 per 1000 cycles at
                     100 seeds of the workload. At half rate the   1.000 ns with the workload's
                     link sets the rate, 0.70 of a request a       seed (known issue)
                     cycle.
-Synthesized cells   55,603 at 1.000 ns                            53,043 at 1.000 ns
+Outline, pins       those of release 1.0                          those of release 1.0
+Placed cells        63,226, fill and taps aside                   60,687
+Power, workload     51.2 mW at TT and 1 GHz                       48.5 mW at TT and 900 MHz
+Timing views        ``lib/mse_<mode>_<corner>.lib`` of the        the same names in the views
+                    grade's hand-off folder, at 1.000 ns          of release 1.1
+Constraints         ``sdc/mse_<mode>.sdc`` of the grade, with     the files of release 1.1
+                    ``fab_clk`` at 1000 ps
 ==================  ============================================  ============================
 
-The request rate comes from the record Function of the 1 GHz grade, and the
-cell counts from the synthesis of the 1 GHz trial (record 1 GHz trial).
+``make grade-handoff`` builds the grade's views as section 7 gives them for
+the releases, from the grade's final layout and its constraints, into the
+folder handoff_1g of the build folder, and checks them as in section 7.2.
+The views of the grade carry the same library and cell names as those of
+release 1.1, so a parent reads the views of one release only. Their port
+timing at a top was within 1.2 ps of the flat block's in 192 port paths at
+SS, TT and FF. Where the grade was built and signed off is given in the run
+records Layout and sign-off of the 1 GHz grade and Release.

@@ -9,6 +9,12 @@ Run record: function of the 1 GHz grade
 1. What was run
 ===============
 
+``make grade-gates`` and ``make trial-synth`` are targets of the commits
+given here. The grade's own flow replaced them after commit f5dd2c1, and
+sign-off's gate-level check of the grade now runs on its synthesized and
+final netlists in the whole sign-off (record Layout and sign-off of the 1 GHz
+grade).
+
 The 1 GHz grade is release 1.1 with 76 pending entries and ID 0x4D534503, as
 ``grade/rtl.patch`` on the 1.1 copy (``make grade-src``). Its bench is the
 bench of release 1.1, which now takes the table size and the ID from the run

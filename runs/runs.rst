@@ -47,6 +47,15 @@ clean clone of commit 35dd0b9, which rebuilt both layouts byte for byte again
 and signed off both. Run 26 is the same in a clean clone of commit 5e4f024,
 after the full-rate runs were repeated at half rate (``make bench-periods``,
 396 runs). The rows of runs 24 to 26 give the figures of release 1.1.
+Runs 27 to 29 are the 1 GHz grade (``grade_layout.rst``): run 27 its flow on
+the 1.0 outline and pins to the clock tree, run 28 the same with the tracker
+region to GDS, and run 29 the whole sign-off of run 28. Their slacks are at
+a ``fab_clk`` period of 1.000 ns. Run 27's WNS and TNS are at global
+placement and its hold at SS after the tree; run 28's WNS, TNS and hold are
+the flow's final timing at SS, and its overflow counts gcell edges over the
+router's adjusted capacity, all with free tracks. Run 29's hold is
+sign-off's at FF, and its area sign-off's cells and macros (10,407 and 6,134
+um2).
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -77,4 +86,7 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 24   1.1 ECO      grade bench, clone      +54.7     0         +5.8      not read             0           16,169
 25   1.1 ECO      grade bench, clone      +54.7     0         +5.8      not read             0           16,169
 26   1.1 ECO      half-rate runs, clone   +54.7     0         +5.8      not read             0           16,169
+27   grade 1 GHz  clock tree, no region   -45.0     -794.2    +34.4     not routed           not routed  not read
+28   grade 1 GHz  region, final, GDS      +33.6     0         +38.3     8, 3 after repair    0           16,705
+29   grade 1 GHz  whole sign-off of 28    +44.0     0         +13.6     not read             0           16,541
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

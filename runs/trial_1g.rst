@@ -9,6 +9,11 @@ Run record: 1 GHz trial through global placement
 1. What was run
 ===============
 
+The targets and scripts named here are those of the commits given. After
+commit f5dd2c1 the grade's own flow (``flow/grade.mk``, record Layout and
+sign-off of the 1 GHz grade) replaced ``flow/trial.mk``, its SLVT swap and
+its timing script, which became ``flow/class_timing.tcl``.
+
 The function of release 1.1 was synthesized at a fab_clk period of 1.000 ns
 and placed on the floorplan and outline of release 1.0, to show where the
 1 GHz speed grade starts. Nothing of this run is released. The sources are
