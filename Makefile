@@ -902,13 +902,15 @@ ci:
 	  > $(CI_BUILD)/eco_function.log 2>&1 & eco_run=$$!; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/grade_function \
 	  > $(CI_BUILD)/grade_function.log 2>&1 & grade_run=$$!; \
-	$(MAKE) --no-print-directory ci-flow THREADS=4 && \
-	$(MAKE) --no-print-directory equiv THREADS=4 && \
-	$(MAKE) --no-print-directory signoff-views && \
-	signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
-	$(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
-	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g && \
-	$(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
+	$(MAKE) --no-print-directory ci-flow signoff-views THREADS=4 && { \
+	  { $(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
+	    signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g; } \
+	    > $(CI_BUILD)/grade_flow.log 2>&1 & grade_flow=$$!; \
+	  $(MAKE) --no-print-directory equiv THREADS=4 && \
+	  signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
+	  $(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
+	  release_steps=$$?; wait $$grade_flow; grade_steps=$$?; cat $(CI_BUILD)/grade_flow.log; \
+	  test $$release_steps -eq 0 -a $$grade_steps -eq 0; }; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
 	wait $$eco_run; eco=$$?; cat $(CI_BUILD)/eco_function.log; \
 	wait $$grade_run; grade=$$?; cat $(CI_BUILD)/grade_function.log; \

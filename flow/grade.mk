@@ -190,7 +190,7 @@ grade-check: grade-place
 	@grep -E '^check_placed:' $(GRADE_FLOW)/check_placed.log
 	@! grep -E 'unconstrained endpoint|missing set_(input|output)_delay|not found|no matches' $(GRADE_FLOW)/check_placed.log
 	python3 scripts/check_floorplan.py --def $(GRADE_RESULTS)/3_3_place_gp.def --plan $(GRADE_PLAN)/floorplan.json \
-	  --config flow/config.mk --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(GRADE_FLOW)/scan/chains.json
+	  --config flow/config.mk --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(GRADE_FLOW)/scan/chains.json --fixed-outline
 	$(MAKE) --no-print-directory grade-plan-check GRADE_PLAN_DEF=$(GRADE_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory grade-exceptions
 

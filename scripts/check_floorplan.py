@@ -118,8 +118,12 @@ def check(args):
     # outline and utilization
     if abs(core_h / core_w - TARGET_ASPECT) > 0.02:
         faults.append(f"outline: height over width {core_h / core_w:.3f}, planned {TARGET_ASPECT}")
+    # An outline kept from a release is not sized from this netlist, so its
+    # starting utilization is reported beside the target and not judged.
     start = plan["start_utilization"]
-    if start > TARGET_UTILIZATION + 0.005 or start < TARGET_UTILIZATION - 0.04:
+    if args.fixed_outline:
+        notes.append(f"utilization {start:.3f} at the start on a fixed outline, target {TARGET_UTILIZATION} not judged")
+    elif start > TARGET_UTILIZATION + 0.005 or start < TARGET_UTILIZATION - 0.04:
         faults.append(f"utilization: {start:.3f} at the start, planned {TARGET_UTILIZATION}")
 
     unplaced = [c["name"] for c in components if c["status"] == "UNPLACED"]
@@ -248,6 +252,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--chains")
     parser.add_argument("--legalized", action="store_true")
+    parser.add_argument("--fixed-outline", action="store_true", help="outline kept from a release")
     args = parser.parse_args()
     faults, notes = check(args)
     for note in notes:
