@@ -123,13 +123,13 @@ grade-layout: grade-gds grade-exceptions grade-plan-check
 
 # Every stage must keep the exceptions that synthesis read; from the tree on,
 # the lockup bounds come in addition.
-GRADE_EXCEPTION_STAGES_BEFORE := 1_synth 2_floorplan 3_place
-GRADE_EXCEPTION_STAGES_AFTER  := 4_cts 5_route 6_final
+GRADE_EXCEPTION_STAGES_BEFORE ?= 1_synth 2_floorplan 3_place
+GRADE_EXCEPTION_STAGES_AFTER  ?= 4_cts 5_route 6_final
 
 grade-exceptions:
 	python3 scripts/sdc_exceptions.py \
 	  --before $(foreach stage,$(GRADE_EXCEPTION_STAGES_BEFORE),$(stage)=$(GRADE_RESULTS)/$(stage).sdc) \
-	  --after $(foreach stage,$(GRADE_EXCEPTION_STAGES_AFTER),$(if $(wildcard $(GRADE_RESULTS)/$(stage).sdc),$(stage)=$(GRADE_RESULTS)/$(stage).sdc))
+	  --after $(foreach stage,$(GRADE_EXCEPTION_STAGES_AFTER),$(stage)=$(GRADE_RESULTS)/$(stage).sdc)
 
 # ------------------------------------------------------------------------------
 # Outline, pins and macros against the final layout of release 1.0
@@ -192,7 +192,7 @@ grade-check: grade-place
 	python3 scripts/check_floorplan.py --def $(GRADE_RESULTS)/3_3_place_gp.def --plan $(GRADE_PLAN)/floorplan.json \
 	  --config flow/config.mk --lef $(CELL_LEFS) $(MACRO_LEFS) --chains $(GRADE_FLOW)/scan/chains.json --fixed-outline
 	$(MAKE) --no-print-directory grade-plan-check GRADE_PLAN_DEF=$(GRADE_RESULTS)/3_3_place_gp.def
-	$(MAKE) --no-print-directory grade-exceptions
+	$(MAKE) --no-print-directory grade-exceptions GRADE_EXCEPTION_STAGES_BEFORE="1_synth 2_floorplan" GRADE_EXCEPTION_STAGES_AFTER=
 
 # ==============================================================================
 # Sign-off, own checks and hand-off views of the grade
