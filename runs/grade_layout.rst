@@ -218,6 +218,11 @@ Coverage                        99.76% of lines, 98.14% of branches
 Mutants                         93.3% (28 of 30), control 90.0% (18 of 20)
 ==============================  ===============================================================
 
+Run 30, ``make signoff`` in a clean clone of commit 5130c4f (release 1.2,
+``release.rst``), rebuilt the grade's layout byte for byte (DEF sha256
+0251021e...) and gave SIGNOFF PASS with the same figures and the record
+check passing.
+
 The mutants are the draw of run 23 and ``grade_function.rst`` at the same
 places, with the same survivors (6, 29, 101 and 108, ``mutants.rst``
 section 4), since the grade's RTL did not change. Every path into or out of

@@ -1,15 +1,132 @@
 .. ==============================================================================
-.. release.rst: releases 1.1 and 1.0 of the mse block
+.. release.rst: releases 1.2, 1.1 and 1.0 of the mse block
 .. ==============================================================================
 
 =========================
 Run record: releases
 =========================
 
-1. Release 1.1
-==============
+1. Release 1.2, the 1 GHz grade
+===============================
 
 1.1 Release
+-----------
+
+Release 1.2 of the ``mse`` block is the 1 GHz speed grade, commit
+5130c4f. Its sources are those of release 1.1 with
+``grade/rtl.patch`` (76 pending entries, ID 0x4D534503), synthesized at a
+``fab_clk`` period of 1.000 ns and laid out by the grade's own flow on the
+outline, pins and power grid of release 1.0 (``grade_layout.rst``). The RTL
+and scripts of releases 1.0 and 1.1 are unchanged, and both rebuild byte for
+byte. Later commits add run records, the README and corrections to the
+documents, and change no file that the build or the sign-off reads.
+
+The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
+in the release run, and SIGNOFF PASS for ``mse_1g`` with ``--release``. The
+block is still **not signed off**, because one own check, the lclk phase at
+the link mux output, misses its target by under two picoseconds on each of
+the three layouts (section 1.5).
+
+1.2 Runs
+--------
+
+Each step below ran in a clean clone of commit 5130c4f (run 30), with its own
+empty build folder, in the order listed.
+
+=================================================  ==============  ===========================================================
+Step                                               Time            Verdict
+=================================================  ==============  ===========================================================
+``make signoff``                                   70 min 34 s     ``mse`` SIGNOFF PASS, 29 checks; ``mse-eco`` SIGNOFF PASS,
+                                                                   30 checks; ``mse_1g`` SIGNOFF PASS, 29 checks; own checks
+                                                                   on the three layouts all pass but ``lclk-phase-layout``,
+                                                                   so the target ends with ``signoff: failed:
+                                                                   lclk-phase-layout eco:lclk-phase-layout grade-owncheck``
+``signoff run signoff/mse_1g.toml --release``      27 min 32 s     SIGNOFF PASS, 29 checks
+``make grade-handoff``                             1 min 28 s      ``handoff_check: PASS``, each SDC PASS when read alone,
+                                                                   the six bad copies fail, 192 port paths compared
+=================================================  ==============  ===========================================================
+
+``make signoff`` rebuilt the three layouts, and their final DEFs equal those
+of the working build byte for byte: release 1.0 (run 15, sha256
+540ca8ca...), release 1.1 (run 20, e4c77c15...) and the grade (run 28,
+0251021e...). The grade was built from synthesis to GDS beside the sign-off
+of release 1.1, and its sign-off took 24 min 23 s on 8 jobs. The last lines
+of the grade's sign-off are::
+
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_accept_per_kcycle=1000 bench_update_drops=0 bench_outcome_drops=366
+            bench_held_requests=3122 bench_cycles=15133 synth_cells=55588 die_area_um2=30027
+            core_area_um2=28509 cell_area_um2=10407 wire_length_um=5.2066e+05 power_mw=51.194
+            period_ns=1 setup_slack_ns=0.043998 hold_slack_ns=0.013627 timed_endpoints=85435
+            exceptions=49 excepted_endpoints=2248 max_delays_ns=1
+   SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+1.3 Figures
+-----------
+
+The main figures of the grade in the release run are listed below beside
+those of release 1.1. The README's table of targets gives each against its
+limit.
+
+======================================  =============================  =============================
+Figure                                  Release 1.2 (``mse_1g``)       Release 1.1 (``mse-eco``)
+======================================  =============================  =============================
+``fab_clk`` period                      1.000 ns                       1.111 ns
+Worst setup, SS                         +44.0 ps                       +54.7 ps
+Worst setup, SS, scan_shift             +867.0 ps                      +864.0 ps
+Worst hold, FF                          +13.6 ps (func_full)           +5.8 ps (scan_shift)
+Placed cells, synthesized cells         63,226, 55,588                 60,687, 53,807
+Cell and macro area                     10,407 um2, 6,134 um2          10,035 um2, 6,134 um2
+Wire length                             520,658 um                     468,795 um
+Static drop                             1.65% at most                  1.68% at most
+Power, workload at TT                   51.2 mW                        48.8 mW
+Mutants, all and control                93.3% (28 of 30), 90.0%        93% (28 of 30), 90%
+                                        (18 of 20)                     (18 of 20)
+Coverage, lines and branches            99.76%, 98.14%                 99.8%, 98.1%
+Skew, SS (fab_clk, lclk, reg_clk)       35.6, 2.8, 1.3 ps              32.4, 3.8, 2.1 ps
+Insertion, SS (fab_clk, lclk)           300.8, 140.4 ps                296.6, 174.9 ps
+lclk phase at the mux output, routed    498.68 ps (low, SS),           499.36 ps (high, SS),
+                                        499.12 ps (low, FF)            499.53 ps (low, FF)
+Mux enables, least slack at the gates   +116.39 ps setup,              +169.14 ps setup,
+                                        +79.86 ps hold                 +80.79 ps hold
+lclk phase, simulation                  0.500 ns over 24 switches,     0.500 ns over 24 switches
+                                        on the RTL and the final
+                                        netlist
+Scan shift                              8 chains, 3,474 shifts,        8 chains, 3,374 shifts,
+                                        0 wrong bits                   0 wrong bits
+Outline and pins against 1.0            441 pins, 15 macros, as in     not applicable
+                                        1.0
+Exception commands at each stage        27, 29 from the tree on        20 at floorplan and placement
+======================================  =============================  =============================
+
+1.4 Hand-off views
+------------------
+
+``make grade-handoff`` wrote the views of release 1.2 from the grade's final
+results and constraints into the folder handoff_1g of the build folder: the
+GDS, the LEF abstract, nine Liberty views, the netlist, the SPEF and the three
+self-contained mode SDCs at ``fab_clk`` 1000 ps. Its check read each view back
+against the netlist's ports and the GDS top cell, whose box is (0, 0) to
+(137.808, 217.890) um as in release 1.0, and each SDC alone on the hand-off
+netlist and SPEF; the six bad copies of the check failed as they must. ``make
+handoff-compare`` timed 192 port paths from the views against the flat block
+at SS, TT and FF, and every top figure was within 1.2 ps of the flat timing.
+The views are built by make from the release commit and are not committed.
+
+1.5 Open
+--------
+
+The lclk phase at the link mux output from the routed timing is open on the
+grade's layout (``grade_lclk_phase_layout`` in ``signoff/pending``): low
+498.68 ps at SS and 499.12 ps at FF in func_full. The grade has the mux and
+tree structure of release 1.0, and the cause is that of ``lclk_phase_layout``
+(``signoff_release.rst``). The views of release 1.2 are released from the
+grade's layout with the item open.
+
+2. Release 1.1
+==============
+
+2.1 Release
 -----------
 
 Release 1.1 of the ``mse`` block is commit 2dc6ab2. It is the ECO of run 20
@@ -22,9 +139,9 @@ The sign-off command gave SIGNOFF PASS for both configurations in the
 release run, ``mse`` for release 1.0 and ``mse-eco`` for release 1.1, and
 for ``mse-eco`` with ``--release``. The block is still **not signed off**,
 because one own check, the lclk phase at the link mux output, misses its
-target by under a picosecond on both layouts (section 1.5).
+target by under a picosecond on both layouts (section 2.5).
 
-1.2 Runs
+2.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 2dc6ab2 (run 21), with its
@@ -60,7 +177,7 @@ ECO's final DEF equals that of run 20 in the working build byte for byte
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS mse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the release run are listed below for both releases. The
@@ -94,7 +211,7 @@ Scan shift                              8 chains, 3,374 shifts,        8 chains,
 ECO timing table, worst slacks          equal to 1.0 within 0.1 ps     not applicable
 ======================================  =============================  =============================
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of release 1.1 from the ECO's final
@@ -108,7 +225,7 @@ flat timing, as for release 1.0. The views of release 1.0 were built and
 checked again in the same clone from the flow's own results. The views are
 built by ``make handoff`` from the release commit and are not committed.
 
-1.5 Open
+2.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on
@@ -117,10 +234,10 @@ both layouts (``eco_lclk_phase_layout`` and ``lclk_phase_layout`` in
 ``signoff_release.rst``. The ECO did not touch the mux or its tree. The
 views of release 1.1 are released from the ECO's layout with the item open.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of the ``mse`` block is commit 3f2b2dd. Its layout is run 15 on
@@ -131,9 +248,9 @@ change no file that the build or the sign-off reads.
 The sign-off command gave SIGNOFF PASS in the release run and with
 ``--release``. The block is still **not signed off**, because one own check,
 the lclk phase at the link mux output from the routed timing, misses its
-target by under a picosecond (section 2.5).
+target by under a picosecond (section 3.5).
 
-2.2 Runs
+3.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 3f2b2dd, with its own empty
@@ -163,7 +280,7 @@ in nothing but their times. Their last lines are::
             exceptions=49 excepted_endpoints=2244 max_delays_ns=1
    SIGNOFF PASS mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the release run are listed below. The README's table of
@@ -193,7 +310,7 @@ Exceptions                              49, none without a path
 Scan shift                              8 chains, 3,374 shifts, 0 wrong bits
 ======================================  ===================================================
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views listed in section 9 of the implementation
@@ -208,7 +325,7 @@ with the flat block is the table of ``handoff.rst`` for run 15, which the
 release run gave again line for line. The views are built by ``make
 handoff`` from the release commit and are not committed.
 
-2.5 Open
+3.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing (499.37 ps at

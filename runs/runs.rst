@@ -56,6 +56,9 @@ the flow's final timing at SS, and its overflow counts gcell edges over the
 router's adjusted capacity, all with free tracks. Run 29's hold is
 sign-off's at FF, and its area sign-off's cells and macros (10,407 and 6,134
 um2).
+Run 30 is release 1.2: ``make signoff`` in a clean clone of commit 5130c4f,
+which rebuilt the layouts of runs 15, 20 and 28 byte for byte and signed off
+all three (``release.rst``); its row gives the figures of the grade.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -89,4 +92,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 27   grade 1 GHz  clock tree, no region   -45.0     -794.2    +34.4     not routed           not routed  not read
 28   grade 1 GHz  region, final, GDS      +33.6     0         +38.3     8, 3 after repair    0           16,705
 29   grade 1 GHz  whole sign-off of 28    +44.0     0         +13.6     not read             0           16,541
+30   grade 1 GHz  release, clean clone    +44.0     0         +13.6     8, 3 after repair    0           16,541
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
