@@ -540,8 +540,10 @@ The 1 GHz grade sets ``PENDING_ENTRIES`` to 76 (interface specification,
 section Releases). Synthesized for 1.000 ns, its sources give 55,603
 standard cells and 13,768 registers, against 53,043 and 13,372 for the
 72-entry sources at the same period, so each added entry takes about 640
-cells and 99 registers. The grade keeps the outline of release 1.0, and its
-utilization comes with its own layout.
+cells and 99 registers. The grade keeps the outline of release 1.0, which it
+fills to 55.35% at the floorplan with its scan flip-flops, above the 54% from
+which that outline was derived. Its layout places 63,226 cells, fill and
+taps aside.
 
 The RTL is frozen at 72 entries. Its synthesized netlist has 53,732 standard
 cells (8,324 um2) and the 15 macros (6,134 um2). With the 13,238 flip-flops
