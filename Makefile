@@ -140,10 +140,15 @@ timing:
 # cells still show, then scaled down (Debian's imagemagick)
 PICTURE_DEF ?= $(RESULTS)/3_3_place_gp.def
 PICTURE     ?= runs/placed.png
+# cells marked on the picture: a table with cell, x_um and y_um columns
+PICTURE_MARKS ?=
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(CURDIR)/$(BUILD)/picture_full.png \
 	  LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)" \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail $(BUILD)/picture.log; exit 1; }
+	$(if $(PICTURE_MARKS),python3 scripts/picture_marks.py --def $(PICTURE_DEF) --image $(BUILD)/picture_full.png \
+	  --marks $(PICTURE_MARKS) --out $(BUILD)/picture_marks.mvg && \
+	  /usr/bin/convert $(BUILD)/picture_full.png -draw "$$(cat $(BUILD)/picture_marks.mvg)" $(BUILD)/picture_full.png)
 	/usr/bin/convert $(BUILD)/picture_full.png -resize 400x -strip -colors 64 PNG8:$(PICTURE)
 
 # Shift through every chain of a netlist, with the kit's cell models. The
@@ -223,10 +228,10 @@ handoff_sdc = echo "handoff: mse_$(1).sdc" && \
               $(call layout_tcl,flow/handoff_sdc.tcl,$(HANDOFF)/logs/mse_$(1)_sdc.log) \
               || { tail -5 $(HANDOFF)/logs/mse_$(1)_sdc.log; exit 1; }
 
-# $(call handoff_sdc_check,SDC,LOG): an SDC read back alone on the hand-off
-# netlist and SPEF
-handoff_sdc_check = LIBS="$(call corner_libs,$(HANDOFF_SDC_CORNER))" NETLIST=$(HANDOFF)/mse.v SPEF=$(HANDOFF)/mse.spef \
-                    MODE_SDC=$(1) $(call layout_tcl,flow/handoff_sdc_check.tcl,$(2))
+# $(call handoff_sdc_check,SDC,LOG[,NETLIST,SPEF]): an SDC read back alone on
+# the hand-off netlist and SPEF
+handoff_sdc_check = LIBS="$(call corner_libs,$(HANDOFF_SDC_CORNER))" NETLIST=$(or $(3),$(HANDOFF)/mse.v) \
+                    SPEF=$(or $(4),$(HANDOFF)/mse.spef) MODE_SDC=$(1) $(call layout_tcl,flow/handoff_sdc_check.tcl,$(2))
 
 # $(call handoff_view,MODE,CORNER): one Liberty view in a session of its own
 handoff_view = echo "handoff: $(call view_name,$(1),$(2))" && \
@@ -236,7 +241,7 @@ handoff_view = echo "handoff: $(call view_name,$(1),$(2))" && \
                $(call layout_tcl,flow/handoff_model.tcl,$(HANDOFF)/logs/$(call view_name,$(1),$(2)).log) \
                || { tail -5 $(HANDOFF)/logs/$(call view_name,$(1),$(2)).log; exit 1; }
 
-.PHONY: handoff handoff-check test-handoff-check handoff-compare
+.PHONY: handoff handoff-check test-handoff-check test-handoff-spares test-handoff-sdc-spares handoff-compare
 
 # The flow's results are read, never rebuilt here.
 handoff:
@@ -309,6 +314,31 @@ test-handoff-check:
 	! grep -q '^handoff_check: PASS' $(HANDOFF_BAD)/check.log
 	@echo "handoff-check: bad LEF pin, missing Liberty pin, slow fast view, missing budget, unknown pin and sourced files found as they must be"
 
+# With spare cells, every check_setup warning on the hand-off netlist must
+# list only spare pins, and a flip-flop renamed out of the spare prefix must
+# fail as an unclocked register.
+test-handoff-spares:
+	@mkdir -p $(HANDOFF_BAD)
+	grep -q 'unclocked register/latch pins. all [0-9]* on spare cells, left out$$' $(HANDOFF)/logs/mse_func_full_sdc_check.log
+	sed 's/\bspare_c00_sdfh_0\b/extra_c00_sdfh_0/g' $(HANDOFF)/mse.v > $(HANDOFF_BAD)/mse_renamed.v
+	grep -q extra_c00_sdfh_0 $(HANDOFF_BAD)/mse_renamed.v
+	! THREADS=$(THREADS) $(call handoff_sdc_check,$(HANDOFF)/sdc/mse_func_full.sdc,$(HANDOFF_BAD)/sdc_check_renamed.log,$(HANDOFF_BAD)/mse_renamed.v)
+	grep -q 'FAIL mse_func_full.sdc check_setup: Warning: There are [0-9]* unclocked register/latch pins. 1 not on spare cells, first extra_c00_sdfh_0/CLK$$' \
+	  $(HANDOFF_BAD)/sdc_check_renamed.log
+	@echo "handoff-check: a tied flip-flop outside the spares found as it must be"
+
+# The same on the kept small case, which needs no layout: one spare cluster
+# passes, and a tied flip-flop without the spare prefix fails.
+HANDOFF_SPARE_CASE := tests/cases/handoff_spares
+test-handoff-sdc-spares:
+	@mkdir -p $(OWNCHECK)
+	THREADS=2 $(call handoff_sdc_check,$(HANDOFF_SPARE_CASE)/mse.sdc,$(OWNCHECK)/handoff_spares.log,$(HANDOFF_SPARE_CASE)/mse.v,$(HANDOFF_SPARE_CASE)/mse.spef)
+	grep -q 'There is 1 unclocked register/latch pin. all 1 on spare cells, left out$$' $(OWNCHECK)/handoff_spares.log
+	! THREADS=2 $(call handoff_sdc_check,$(HANDOFF_SPARE_CASE)/mse.sdc,$(OWNCHECK)/handoff_spares_bad.log,$(HANDOFF_SPARE_CASE)/mse_unclocked.v,$(HANDOFF_SPARE_CASE)/mse.spef)
+	grep -q 'FAIL mse.sdc check_setup: Warning: There are 2 unclocked register/latch pins. 1 not on spare cells, first extra_c00_sdfh_0/CLK$$' \
+	  $(OWNCHECK)/handoff_spares_bad.log
+	@echo "handoff-check: kept spare case passed and its unclocked flip-flop failed as they must"
+
 # Timing views against the block's flat timing, port by port, at each
 # corner: a data bit and the handshakes of each interface, as the view gives
 # them alone and at a top with the mode's derates and uncertainty
@@ -377,15 +407,16 @@ GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 # simulation check whose target does not exist yet counts as failed. The ECO
 # of release 1.1 is built beside the 1.0 sign-off, and signed off beside the
 # 1.0 own checks; its own checks then run on its layout and patched sources.
-# The 1 GHz grade is built beside them and signed off beside the own checks
-# of both releases and its own.
+# The 1 GHz grade (release 1.2) and its layout with spare cells (release 1.3)
+# are built beside them; 1.3 is signed off beside the own checks of both
+# releases and its own, and 1.2's layout is held to its release.
 signoff: gds
 	@mkdir -p $(ECO_DIR) $(GRADE_FLOW)
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-gds eco-synth THREADS=$(ECO_THREADS) > $(ECO_DIR)/build.log 2>&1 & eco_build=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
 	wait $$eco_build; eco_status=$$?; tail -3 $(ECO_DIR)/build.log; \
-	$(MAKE) --no-print-directory grade-gds > $(GRADE_FLOW)/build.log 2>&1 & grade_build=$$!; \
+	$(MAKE) --no-print-directory grade-gds spare-gds > $(GRADE_FLOW)/build.log 2>&1 & grade_build=$$!; \
 	if [ $$eco_status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
 	    > $(ECO_DIR)/signoff.log 2>&1 & eco_run=$$!; \
@@ -418,7 +449,7 @@ signoff: gds
 	  done; \
 	fi; \
 	if [ -n "$$grade_run" ]; then \
-	  $(MAKE) --no-print-directory grade-owncheck || failed="$$failed grade-owncheck"; \
+	  $(MAKE) --no-print-directory spare-owncheck || failed="$$failed spare-owncheck"; \
 	  wait $$grade_run; grade_status=$$?; cat $(GRADE_FLOW)/signoff.log; \
 	  test $$grade_status -eq 0 || failed="$$failed grade:signoff-run"; \
 	fi; \
@@ -545,6 +576,10 @@ test-owncheck:
 	grep -q 'FAIL scan_shift: scan_clk skew 103.4 ps on the link tree, over 80' $(OWNCHECK)/clock_tree_scan_bad.log
 	grep -q 'FAIL scan_shift: u_front/data_q.1./CLK carries fab_clk, not scan_clk' $(OWNCHECK)/clock_tree_scan_bad.log
 	grep -q 'FAIL scan_shift: no register on the register tree' $(OWNCHECK)/clock_tree_scan_bad.log
+	! python3 scripts/check_clock_tree.py func_full=tests/cases/clock_arrivals_spare_bad.tsv > $(OWNCHECK)/clock_tree_spare_bad.log
+	grep -q 'FAIL func_full: u_throttle/window_count_q.3./CLK carries 0 clocks (none)' $(OWNCHECK)/clock_tree_spare_bad.log
+	grep -q 'func_full  2 clock pins of memories, clock-mux selects and spares left out' $(OWNCHECK)/clock_tree_spare_bad.log
+	! grep -q 'FAIL.*spare_' $(OWNCHECK)/clock_tree_spare_bad.log
 	! python3 scripts/check_clock_mux_gating.py tests/cases/clock_mux_gating_bad.tsv > $(OWNCHECK)/gating_bad.log
 	grep -q "FAIL func_full SS: u_link_clk_mux/u_gate1 hold of the enable's fall: slack -12.40 ps" $(OWNCHECK)/gating_bad.log
 	grep -q "FAIL func_full SS: u_link_clk_mux/u_gate2 setup of the enable's rise: 0 paths, planned 1" $(OWNCHECK)/gating_bad.log
@@ -908,7 +943,8 @@ ci:
 	    > $(CI_BUILD)/grade_flow.log 2>&1 & grade_flow=$$!; \
 	  $(MAKE) --no-print-directory equiv THREADS=4 && \
 	  signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
-	  $(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model; \
+	  $(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model \
+	    test-spare-check-case test-handoff-sdc-spares; \
 	  release_steps=$$?; wait $$grade_flow; grade_steps=$$?; cat $(CI_BUILD)/grade_flow.log; \
 	  test $$release_steps -eq 0 -a $$grade_steps -eq 0; }; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
@@ -928,6 +964,10 @@ help:
 	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
 	@echo "sign-off: signoff grade-function grade-signoff-run grade-owncheck handoff handoff-compare grade-handoff; release 1.1: eco-bench eco-gds eco-timing"
 	@echo "1 GHz grade: grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-gds grade-layout grade-timing grade-check"
+	@echo "spare cells (release 1.3): spare-cells spare-route spare-final spare-gds spare-layout spare-check spare-owncheck spare-handoff"
 
 # layout of the 1 GHz speed grade
 include flow/grade.mk
+
+# spare cells in the grade's layout (release 1.3)
+include flow/spare.mk
