@@ -93,14 +93,39 @@ if {$commands == 0} {
 # Unconstrained endpoints and ports
 # ------------------------------------------------------------------------------
 
+# The spare flip-flops have their clock pins tied off, so a warning whose
+# every listed pin is on a spare cell is reported and left out.
+proc judge_warning {warning items} {
+  if {$warning eq ""} {
+    return
+  }
+  set others [lsearch -all -inline -not -glob $items spare_*]
+  if {[llength $items] == 0} {
+    fail "$::name check_setup: $warning"
+  } elseif {[llength $others] > 0} {
+    fail "$::name check_setup: $warning [llength $others] not on spare cells, first [lindex $others 0]"
+  } else {
+    puts "handoff_sdc_check:   $warning all [llength $items] on spare cells, left out"
+  }
+}
+
 with_output_to_variable report {check_setup -verbose}
+set warning ""
+set items {}
 foreach line [split [string trim $report] \n] {
   if {[string match Warning* $line]} {
-    fail "$name check_setup: $line"
+    judge_warning $warning $items
+    set warning $line
+    set items {}
+  } elseif {$warning ne "" && [string match "  *" $line]} {
+    lappend items [string trim $line]
   } elseif {[string trim $line] ne ""} {
+    judge_warning $warning $items
+    set warning ""
     puts "handoff_sdc_check:   [string trim $line]"
   }
 }
+judge_warning $warning $items
 
 # A path from or to a port that no constraint times shows in the group
 # unconstrained.

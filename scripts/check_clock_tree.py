@@ -18,6 +18,7 @@ DOMAINS = {
 # them through lockup latches, so its skew is judged on each tree. A register's
 # tree is the functional clock that it carries in func_full.
 TREES = {"fab_clk": "core tree", "lnk_clk_f": "link tree", "reg_clk": "register tree"}
+SPARE_PREFIX = "spare_"
 
 
 def read_arrivals(path):
@@ -34,13 +35,18 @@ def read_arrivals(path):
     return rows
 
 
+def left_out(pin, master):
+    # Memories are not registers here, the clock-mux select flip-flops sit on
+    # the raw sources ahead of the trees, with no data path into them, and the
+    # spare flip-flops have their clock pins tied off.
+    return "_ASAP7_75t_" not in master or "_clk_mux/" in pin or pin.startswith(SPARE_PREFIX)
+
+
 def tree_registers(path):
     registers = {}
     skipped = 0
     for pin, master, clocks, arrival in read_arrivals(path):
-        # Memories are not registers here, and the clock-mux select flip-flops
-        # sit on the raw sources ahead of the trees, with no data path into them.
-        if "_ASAP7_75t_" not in master or "_clk_mux/" in pin:
+        if left_out(pin, master):
             skipped += 1
             continue
         registers[pin] = (clocks, arrival)
@@ -81,7 +87,7 @@ def check_scan(corner, path, functional_path):
         every = [arrival for arrivals in trees.values() for arrival in arrivals]
         lines.append(f"{corner} scan_shift scan_clk   spread {max(every) - min(every):5.1f} ps across the trees, "
                      f"taken by the lockup latches")
-    lines.append(f"{corner} scan_shift {skipped} clock pins of memories and clock-mux selects left out")
+    lines.append(f"{corner} scan_shift {skipped} clock pins of memories, clock-mux selects and spares left out")
     return faults, lines
 
 
@@ -91,9 +97,7 @@ def check(mode, corner, path):
     domains = {}
     skipped = 0
     for pin, master, clocks, arrival in read_arrivals(path):
-        # Memories are not registers here, and the clock-mux select flip-flops
-        # sit on the raw sources ahead of the trees, with no data path into them.
-        if "_ASAP7_75t_" not in master or "_clk_mux/" in pin:
+        if left_out(pin, master):
             skipped += 1
             continue
         if len(clocks) != 1:
@@ -118,7 +122,7 @@ def check(mode, corner, path):
             faults.append(f"{mode}: {clock} insertion delay {insertion:.1f} ps, over {limit:.0f}")
     for clock in sorted(set(domains) - set(DOMAINS[mode])):
         faults.append(f"{mode}: {len(domains[clock])} registers on {clock}, which no tree carries in this mode")
-    lines.append(f"{corner} {mode:10s} {skipped} clock pins of memories and clock-mux selects left out")
+    lines.append(f"{corner} {mode:10s} {skipped} clock pins of memories, clock-mux selects and spares left out")
     return faults, lines
 
 
