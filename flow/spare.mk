@@ -157,3 +157,16 @@ SPARE_HANDOFF ?= build/handoff_1.3
 spare-handoff:
 	$(MAKE) --no-print-directory handoff test-handoff-check test-handoff-spares handoff-compare HANDOFF_FROM=$(SPARE_RESULTS) \
 	  HANDOFF=$(SPARE_HANDOFF) OWNCHECK_SDC=$(GRADE_SDC_DIR)
+
+# Global-route usage of the core and of each macro channel, in the grade's
+# layout and in the spare layout, for the run record
+.PHONY: route-usage
+route-usage:
+	@mkdir -p $(SPARE_FLOW)/route_usage
+	@for layout in $(GRADE_RESULTS):grade $(SPARE_RESULTS):spare; do \
+	  results=$${layout%%:*}; name=$${layout##*:}; \
+	  STAGE_ODB=$$results/5_1_grt.odb USAGE_TABLE=$(SPARE_FLOW)/route_usage/$$name.tsv \
+	  $(call layout_tcl,scripts/route_usage.tcl,$(SPARE_FLOW)/route_usage/$$name.log) || exit 1; \
+	  echo "$$name:"; python3 scripts/route_usage.py --table $(SPARE_FLOW)/route_usage/$$name.tsv \
+	    --channels $(SPARE_PLAN)/plan.json || exit 1; \
+	done

@@ -192,6 +192,17 @@ def main():
                                                "channels": [{"box": c["box"], "between": c["between"]}
                                                             for c in channel_list]}, indent=1) + "\n")
 
+    # cluster table of the implementation document
+    rows = [(c["name"], c["kind"], f"{c['x']:.1f}, {c['y']:.1f}", c["domain"], c["place"],
+             str(sum(spares.type_counts(c["kind"]).values()))) for c in clusters]
+    header = ("Cluster", "Kind", "Point (um)", "Domain", "Place", "Cells")
+    widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    table = [rule, "  ".join(v.ljust(w) for v, w in zip(header, widths)).rstrip(), rule]
+    table += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
+    table.append(rule)
+    (out / "clusters.rst").write_text("\n".join(table) + "\n")
+
     kinds = collections.Counter(c["kind"] for c in clusters)
     print(f"spare_plan: {len(clusters)} clusters ({kinds['full']} full, {kinds['core']} core set), {cell_count} cells, "
           f"{len(registers)} registers, {len(channel_list)} macro channels")
