@@ -594,3 +594,89 @@ the grade (``grade/rtl.patch``) and of both releases is unchanged.
        stands in ``signoff/pending``.
      - ``make lclk-phase-layout`` on the grade's layout. The rate-switch
        simulation on the grade's final netlist gives no phase under 500 ps.
+
+6. Spare cells of the 1 GHz grade
+=================================
+
+The plan for spare cells in the grade's layout (release 1.3) was read
+against its flow and checks before the work, and five faults were found
+(S1 to S5). The work itself found S6 and S7. The function, the RTL and the
+constraints of the grade are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The grade's tree stage runs the chain ordering, which destroys every
+       buffer or inverter whose output drives nothing. Spares added at
+       placement lose four of their types, and a dont_touch spare stops that
+       script, as a dont_touch flip-flop stops the tree builder.
+     - serious
+     - The spares enter after the tree and its hold repair, as the first
+       stage of a flow of their own, and are set dont_touch there.
+     - ``make spare-check``: all 852 spares of the plan in the final DEF and
+       netlist, by type and cluster.
+   * - S2
+     - The clock-tree check lists every register clock pin and fails on one
+       that carries no clock. The hand-off SDC check fails on any
+       ``check_setup`` warning. The 130 tied spare flip-flops are unclocked
+       register pins.
+     - serious
+     - Both checks leave out the spare prefix. A ``check_setup`` warning
+       passes only when every pin that it lists is on a spare cell.
+     - Kept cases in which an unclocked flip-flop that is not a spare still
+       fails (``make test-owncheck``, ``make test-handoff-sdc-spares``, both
+       in CI), and the 1.3 hand-off netlist with one spare renamed out of the
+       prefix (``make test-handoff-spares``).
+   * - S3
+     - The stage stamps skip a stage whose inputs are unchanged, and the flow
+       loads fixed file names. A spare stage left out of the grade's variant
+       would read a database that already holds spares, and a second run
+       would recreate existing spares and stop.
+     - serious
+     - The spare flow copies the grade's tree database into a folder of its
+       own. The grade's variant is untouched.
+     - ``make signoff`` compares the grade's final DEF with that of release
+       1.2 on every run (``make grade-release-def``).
+   * - S4
+     - Registers in the upper tracker channel of ways 0 and 1 are 84 um from
+       the standard-cell area below and 44 um from the next channel, so a
+       30 um reach cannot be met from the open area, and full clusters in
+       the channels would load the tightest channel.
+     - serious
+     - Every channel that holds registers gets a core-set cluster, and more
+       core-set clusters are added until every register is within 25 um of
+       a cluster. The 30 um reach applies to the core set, and the distance
+       to a full cluster is reported.
+     - ``make spare-check``: every register within 24.8 um of each core-set
+       type; the channel of ways 0 and 1 in the lower row routed with no
+       overflow past the adjusted capacity.
+   * - S5
+     - An ``[[allow]]`` entry for spares would match no finding, since the
+       structure check finds constant outputs and unread inputs on ports
+       only, and an entry that matches nothing fails.
+     - minor
+     - No entry for spares in the sign-off configuration.
+     - The sign-off run of ``signoff/mse_1g.toml`` on the 1.3 layout.
+   * - S6
+     - A tie net named as its tie cell (``spare_c00_tiehi_0``) stopped the
+       netlist reader of sign-off's structure, crossing and equivalence
+       checks, which take a net and a cell of one name as a clash.
+     - serious
+     - Tie nets are named for their level (``spare_c00_high_0``).
+     - The sign-off run on the 1.3 layout.
+   * - S7
+     - The ``lclk`` phases at the link mux output of the 1.3 layout are
+       501.07 ps high and 498.72 ps low at SS, and 500.66 ps and 499.16 ps at
+       FF, against 498.68 and 499.12 ps low in release 1.2.
+     - minor
+     - None, as for C5: the mux is unchanged and the phases add up to the
+       period.
+     - ``make lclk-phase-layout`` on the 1.3 layout, row
+       ``grade_lclk_phase_layout`` of ``signoff/pending``.

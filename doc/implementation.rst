@@ -1004,3 +1004,225 @@ grade-signoff-run      the whole sign-off of ``signoff/mse_1g.toml``
 grade-owncheck         every own check on the grade's layout, sources and constraints
 grade-handoff          the grade's hand-off views, their checks and timing comparison
 =====================  ===============================================================
+
+12. Spare cells of the 1 GHz grade
+==================================
+
+12.1 Flow
+---------
+
+Release 1.3 is the layout of the 1 GHz grade with spare cells, so that a
+small logic change can later be made in metal and via layers alone. The
+function, the sources and the constraints are those of release 1.2. The
+spares are inserted after the clock tree and its hold repair, where the
+placement is legal, as the first stage of a flow of its own
+(``flow/spare.mk``, ``flow/config_spare.mk``) in ``build/spare_flow``. The
+stage starts from a copy of the grade's tree database and constraints,
+writes a database with the spares, and routing, fill and GDS follow at the
+grade's settings and 8 threads. The grade's own variant is not touched, so
+it still builds the layout of release 1.2.
+
+Two earlier places do not work. The grade's tree stage runs the chain
+ordering, which destroys every buffer or inverter whose output drives
+nothing, and a dont_touch flip-flop stops the tree builder. A spare stage
+inside the grade's variant would make the stage stamps read a database that
+already holds spares on a second run.
+
+=================  ==============================================================
+Target             Result
+=================  ==============================================================
+spare-cells        the plan (``scripts/spare_plan.py``) and the placed spares
+                   (``flow/spare_cells.tcl``) on a copy of the grade's tree database
+spare-route to     each later stage of the flow, with its database and DEF
+spare-gds
+spare-layout       the GDS, the exception count and the plan check against 1.0
+spare-check        the spares of the final DEF and netlist against the plan
+spare-owncheck     every own check of the grade on the spare layout, the spare
+                   check and its bad inputs, and the 1.2 DEF against its release
+spare-handoff      the hand-off views of release 1.3, their checks and timing comparison
+=================  ==============================================================
+
+12.2 Mix
+--------
+
+The spares are cells that the flow allows and the grade's netlist uses, in
+RVT as most of its logic, with the tie cells in the LVT of the flow's own
+ties. The mix of a full cluster is given below, with the change that each
+type serves.
+
+=============  =====  ======================  ==================================================
+Type           Count  Cell                    Use
+=============  =====  ======================  ==================================================
+NAND2, NOR2    2, 2   NAND2x1, NOR2x1         a missed or extra term in a decode
+INV            2, 1   INVx1, INVx4            an inverted condition; the x4 for a longer net
+BUF            1, 1   BUFx2, BUFx4            a split load or a hold fix
+AOI21, OAI21   1, 1   AOI21x1, OAI21x1        an enable or a set term on a next-state input
+AOI22, OAI22   1, 1   AOI22x1, OAI22x1        a two-way select
+AND2, OR2      1, 1   AND2x2, OR2x2           an extra enable, a term in a sticky flag
+XOR2, XNOR2    1, 1   XOR2x2, XNOR2x2         a counter bit, a compare or a parity bit
+Scan flop      2      SDFHx1                  a register bit, an extra pipeline stage
+Flop           1      DFFHQNx1                a register outside the chains
+Falling flop   1      DFFLQNx1                a register on the falling edge, as the clock muxes use
+TIELO, TIEHI   2, 1   TIELOx1, TIEHIx1        the ties of the cluster's inputs, and constants
+=============  =====  ======================  ==================================================
+
+A full cluster holds 24 cells. A core-set cluster holds one NAND2, NOR2,
+INVx1, BUFx2, AOI21, OAI21, XOR2 and SDFHx1, a TIELO and a TIEHI, 10 cells.
+The RTL has no asynchronous reset, so no spare flip-flop has one.
+
+12.3 Clusters
+-------------
+
+Full clusters stand on a staggered grid over the open standard-cell area:
+rows 22 um apart and points 44 um apart, offset by 22 um from row to row,
+so no point of that area is more than 22 um (Manhattan) from a grid point,
+and 8 um of the 30 um reach are left for the spread of a cluster's cells.
+A grid point that falls in a macro, its halo or a macro channel moves along
+its row to the nearest open point within 11 um, or is dropped. One more full
+cluster stands at the registers of each block where small changes are most
+likely: the register port, the status and configuration registers, the
+throttle, the link issue and credit logic, the issue arbitration and the
+three clock muxes. The pending-table control is served by the grid point 4.5
+um from its registers' centre.
+
+Every macro channel that holds registers gets a core-set cluster at the
+median height of its registers, the pocket of the tracker loop region
+included, whose spares join the region's group. Core-set clusters are then
+added, each where it covers most registers, until every register is within
+25 um of a cluster; three of them stand in channels (second) and eight at
+the core's edges and beside macros (reach). A cluster's domain is that of
+most of the 24 registers nearest its point. The plan gives the
+clusters below (``build/spare_flow/spares/clusters.rst``, written by
+``scripts/spare_plan.py`` from the grade's tree DEF).
+
+=======  ====  ============  =======  ==================================  =====
+Cluster  Kind  Point (um)    Domain   Place                               Cells
+=======  ====  ============  =======  ==================================  =====
+c00      full  13.2, 13.2    fab_clk  grid row 0                          24
+c01      full  57.2, 13.2    fab_clk  grid row 0                          24
+c02      full  101.2, 13.2   fab_clk  grid row 0                          24
+c03      full  35.2, 35.2    fab_clk  grid row 1                          24
+c04      full  79.2, 35.2    fab_clk  grid row 1                          24
+c05      full  123.2, 35.2   fab_clk  grid row 1                          24
+c06      full  13.2, 57.2    fab_clk  grid row 2                          24
+c07      full  57.2, 57.2    fab_clk  grid row 2                          24
+c08      full  101.2, 57.2   fab_clk  grid row 2                          24
+c09      full  35.2, 79.2    fab_clk  grid row 3                          24
+c10      full  79.2, 79.2    fab_clk  grid row 3                          24
+c11      full  123.2, 79.2   fab_clk  grid row 3                          24
+c12      full  13.2, 101.2   fab_clk  grid row 4                          24
+c13      full  50.2, 101.2   fab_clk  grid row 4                          24
+c14      full  101.2, 101.2  fab_clk  grid row 4                          24
+c15      full  35.2, 123.2   fab_clk  grid row 5                          24
+c16      full  79.2, 123.2   fab_clk  grid row 5                          24
+c17      full  123.2, 123.2  fab_clk  grid row 5                          24
+c18      full  106.7, 189.2  fab_clk  grid row 8                          24
+c19      full  123.2, 211.2  fab_clk  grid row 9                          24
+c20      full  119.7, 4.7    reg_clk  register port                       24
+c21      full  115.7, 13.9   fab_clk  status and configuration registers  24
+c22      full  129.2, 21.2   fab_clk  throttle                            24
+c23      full  129.1, 58.7   lclk     link issue and credits              24
+c24      full  82.0, 14.4    fab_clk  issue arbitration                   24
+c25      full  35.7, 109.5   fab_clk  core clock mux                      24
+c26      full  126.4, 51.2   lclk     link clock mux                      24
+c27      full  107.7, 12.0   fab_clk  register clock mux                  24
+c28      core  22.7, 152.8   fab_clk  channel ctr 0 to ctr 1              10
+c29      core  51.7, 168.2   fab_clk  channel ctr 1 to ctr 2              10
+c30      core  76.6, 145.1   fab_clk  channel ctr 2 to ctr 3              10
+c31      core  97.3, 145.7   fab_clk  channel ctr 3 to hist 0             10
+c32      core  118.7, 159.7  fab_clk  channel hist 0 to hist 1            10
+c33      core  26.9, 190.5   fab_clk  channel tag 0 to tag 1              10
+c34      core  76.6, 191.8   fab_clk  channel tag 2 to tag 3              10
+c35      core  125.2, 178.9  fab_clk  reach                               10
+c36      core  7.4, 127.0    fab_clk  reach                               10
+c37      core  128.4, 100.6  fab_clk  reach                               10
+c38      core  9.1, 78.7     fab_clk  reach                               10
+c39      core  3.8, 32.5     fab_clk  reach                               10
+c40      core  80.0, 167.0   fab_clk  channel, second                     10
+c41      core  32.1, 4.7     fab_clk  reach                               10
+c42      core  66.0, 91.9    fab_clk  reach                               10
+c43      core  31.0, 212.9   fab_clk  channel, second                     10
+c44      core  57.5, 126.8   fab_clk  reach                               10
+c45      core  81.5, 213.7   fab_clk  channel, second                     10
+=======  ====  ============  =======  ==================================  =====
+
+12.4 Connection and placement
+-----------------------------
+
+Every spare input is tied to a tie cell of its cluster: NAND, AND, AOI,
+INV, BUF and XOR inputs and every flip-flop pin (clock, data, scan enable
+and scan input) low, NOR, OR, OAI and XNOR inputs high. Neither the
+constraints nor the kit's Liberty set a fanout limit, and the flow gives
+each functional tie load a tie cell of its own, so each spare tie cell
+drives at most 16 inputs of its own cluster. Every spare output is left
+unconnected. No spare is a clock-tree sink, a chain member or a load of a
+functional net. Names carry the prefix ``spare_``, then the cluster, the
+type and an index (``spare_c07_nand2_0``), and a tie net is named for its
+level (``spare_c07_tielo_0`` drives ``spare_c07_low_0``), since a net and a
+cell of one name stop the netlist readers of sign-off.
+
+``flow/spare_cells.tcl`` places each cell, widest first, at the free run of
+sites nearest its cluster's point, found from the rows and every placed
+cell, placement blockage and region of the database, with one free site on
+each side. The farthest cell stands 3.3 um from its point. The spares and
+their tie nets are dont_touch, so that no later repair sizes or removes
+them. ``check_placement`` must pass before the database is written.
+
+12.5 Checks
+-----------
+
+``make spare-check`` (``scripts/check_spares.py``) reads the final DEF and
+netlist with the plan. It counts the spares by type and cluster, holds every
+input to a tie net of its cluster within the fanout limit and every output
+unconnected, finds no spare on a clock net or in a chain, holds the spare
+count to 1 to 2% of the other placed cells and requires full clusters in
+both clock domains. It then measures, for every register, the Manhattan
+distance between cell centres to the nearest spare of each core-set type
+(at most 30 um) and to the nearest full cluster, as a table by region. It
+fails on a copy of the final layout with cluster c10 removed and the output
+of ``spare_c05_nand2_0`` on a functional net (``make test-spare-check``), and
+on a small kept case that CI runs (``make test-spare-check-case``).
+
+The clock-tree check and the hand-off SDC check leave out the spare prefix,
+because the tied spare flip-flops are unclocked registers. A ``check_setup``
+warning passes only when every pin that it lists is on a spare cell. Both
+fail on kept cases with an unclocked flip-flop that is not a spare (``make
+test-owncheck``, ``make test-handoff-sdc-spares``), and the hand-off check
+fails on the 1.3 netlist with one spare flip-flop renamed out of the prefix
+(``make test-handoff-spares``).
+
+12.6 Metal-only change with a spare
+-----------------------------------
+
+A spare is taken into use on the routed database of release 1.3 in a flow
+variant of its own, as the release 1.1 ECO of section 10 was made, and the
+cells of the base layers stay where they are.
+
+1. Choose the spares of the nearest cluster from ``build/spare_flow/spares/placed.tsv``.
+   Clear dont_touch on each spare and tie net that the change touches.
+2. Disconnect the spare's inputs from the tie net (``dbITerm disconnect``)
+   and connect them, and its output, to the functional nets. A spare
+   flip-flop's clock pin goes to the leaf net of its neighbours. A constant
+   input stays on the tie net, or takes the cluster's other tie net.
+3. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``)
+   between ``global_route -start_incremental`` and ``-end_incremental``, then
+   run ``detailed_route``. No cell is placed, moved or resized, and no fill
+   is removed, so the base layers stay unchanged.
+4. The router may also move wires of neighbouring nets and the clock trunks,
+   and FIXED wires or dont_touch do not stop it (``signoff help closing``,
+   ECOs). To hold all other wiring, route the changed nets in a scratch
+   session from the DEF with every other net made special and splice their
+   wiring into the patched DEF.
+5. The change's sign-off configuration carries a ``[frozen]`` table with the
+   1.3 final DEF as start and ``base_layers`` kept, which fails if any cell,
+   fill included, is added, removed or moved, so only metal and via layers
+   differ. ``placement`` and ``clock_tree`` can be kept too, with a used
+   spare flip-flop listed under ``except`` and its reason.
+
+No change has been made with the spares.
+
+12.7 Results
+------------
+
+The run record ``runs/spare_layout.rst`` gives release 1.2 against 1.3 and
+the reach table, and ``runs/release.rst`` the release run.
