@@ -905,3 +905,46 @@ release 1.1, so a parent reads the views of one release only. Their port
 timing at a top was within 1.2 ps of the flat block's in 192 port paths at
 SS, TT and FF. Where the grade was built and signed off is given in the run
 records Layout and sign-off of the 1 GHz grade and Release.
+
+10. Release 1.3: spare cells
+============================
+
+Release 1.3 replaces release 1.2. It is the 1 GHz grade with the same pins,
+outline, function, constraints and ID (0x4D534503), laid out again from the
+grade's clock tree with 852 spare cells, so that a later logic change can be
+made in metal and via layers alone. The spares are listed below by type.
+
+=============  ======================  =====
+Type           Cell                    Count
+=============  ======================  =====
+NAND2          NAND2x1_ASAP7_75t_R     74
+NOR2           NOR2x1_ASAP7_75t_R      74
+INV            INVx1_ASAP7_75t_R       74
+INV            INVx4_ASAP7_75t_R       28
+BUF            BUFx2_ASAP7_75t_R       46
+BUF            BUFx4_ASAP7_75t_R       28
+AOI21, OAI21   AOI21x1, OAI21x1 (R)    46, 46
+AOI22, OAI22   AOI22x1, OAI22x1 (R)    28, 28
+AND2, OR2      AND2x2, OR2x2 (R)       28, 28
+XOR2, XNOR2    XOR2x2, XNOR2x2 (R)     46, 28
+Scan flop      SDFHx1_ASAP7_75t_R      74
+Flop           DFFHQNx1_ASAP7_75t_R    28
+Falling flop   DFFLQNx1_ASAP7_75t_R    28
+TIELO, TIEHI   TIELOx1, TIEHIx1 (L)    74, 46
+=============  ======================  =====
+
+Every spare's name begins with ``spare_`` (``spare_c07_nand2_0``). Its
+inputs, the clock, data and scan pins of the flip-flops included, are tied
+off to the tie cells of its cluster, and its output drives nothing, so no
+spare is a clock sink, a chain member or a load of a functional net. The
+130 spare flip-flops show in a timer as unclocked register pins, and a
+parent's constraint check should leave out the prefix, as the hand-off SDC
+check does. The spares add 0.1% of cell area and no measurable power (51.17
+mW on the workload at TT, against 51.19 mW).
+
+The views of release 1.3 (``make spare-handoff``, folder handoff_1.3 of the
+build folder) carry the names of those of release 1.2. Against them, the
+port timing of the views moved by 1.7 ps on the mean over 192 port paths
+and at most 14.5 ps (the setup of ``req_valid`` at SS). A view at a top is
+within 1.2 ps of the flat block in every path. The run record Spare cells in
+the 1 GHz grade's layout gives the figures.
