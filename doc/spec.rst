@@ -543,7 +543,8 @@ standard cells and 13,768 registers, against 53,043 and 13,372 for the
 cells and 99 registers. The grade keeps the outline of release 1.0, which it
 fills to 55.35% at the floorplan with its scan flip-flops, above the 54% from
 which that outline was derived. Its layout places 63,226 cells, fill and
-taps aside.
+taps aside, and release 1.3 adds 852 spare cells to them (implementation
+document, section 12), which serve no function until a change uses them.
 
 The RTL is frozen at 72 entries. Its synthesized netlist has 53,732 standard
 cells (8,324 um2) and the 15 macros (6,134 um2). With the 13,238 flip-flops

@@ -19,6 +19,13 @@ views by ``make spare-handoff``, with the scripts of commit 22021a4, which
 rebuilt the same final DEF (sha256 ad35b68c...). Release 1.2 is run 28 (flow)
 and run 29 (sign-off) of ``grade_layout.rst``.
 
+The picture below is the routed layout of run 31 with every spare cell
+marked in magenta (``make picture`` with ``PICTURE_MARKS`` naming
+``build/spare_flow/spares/placed.tsv``).
+
+.. image:: layout_spares.png
+   :width: 260
+
 2. Plan and placement
 =====================
 
