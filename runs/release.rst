@@ -1,15 +1,124 @@
 .. ==============================================================================
-.. release.rst: releases 1.2, 1.1 and 1.0 of the mse block
+.. release.rst: releases 1.3, 1.2, 1.1 and 1.0 of the mse block
 .. ==============================================================================
 
 =========================
 Run record: releases
 =========================
 
-1. Release 1.2, the 1 GHz grade
-===============================
+1. Release 1.3, spare cells in the 1 GHz grade
+==============================================
 
 1.1 Release
+-----------
+
+Release 1.3 of the ``mse`` block is commit 3dd6615. It is the 1 GHz grade of
+release 1.2 with 852 spare cells in 46 clusters in its layout
+(``spare_layout.rst``), inserted after the clock tree by a flow of its own
+from a copy of the grade's tree database. The sources, constraints, pins,
+outline, function and ID (0x4D534503) are those of release 1.2, and
+releases 1.0, 1.1 and 1.2 rebuild byte for byte. Later commits add run
+records, the README, the tools' notes and corrections to the documents, and
+change no file that the build or the sign-off reads.
+
+The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
+(on the 1.3 layout) in the release run, and SIGNOFF PASS for ``mse_1g`` with
+``--release``. The block is still **not signed off**, because the lclk phase
+at the link mux output misses its target by under two picoseconds on each
+layout (section 1.5).
+
+1.2 Runs
+--------
+
+Each step below ran in a clean clone of commit 3dd6615 (run 32), with its own
+empty build folder, in the order listed.
+
+=================================================  ==============  ===========================================================
+Step                                               Time            Verdict
+=================================================  ==============  ===========================================================
+``make signoff``                                   77 min 2 s      ``mse`` SIGNOFF PASS, 29 checks; ``mse-eco`` SIGNOFF PASS,
+                                                                   30 checks; ``mse_1g`` SIGNOFF PASS on the 1.3 layout, 29
+                                                                   checks; own checks on the layouts all pass but
+                                                                   ``lclk-phase-layout``, so the target ends with ``signoff:
+                                                                   failed: lclk-phase-layout eco:lclk-phase-layout
+                                                                   spare-owncheck``
+``signoff run signoff/mse_1g.toml --release``      27 min 41 s     SIGNOFF PASS, 29 checks
+``make spare-handoff``                             1 min 41 s      ``handoff_check: PASS``, each SDC PASS when read alone,
+                                                                   the bad copies fail, the renamed spare included, 192
+                                                                   port paths compared
+=================================================  ==============  ===========================================================
+
+``make signoff`` rebuilt the four layouts, and their final DEFs equal those
+of the working build byte for byte: release 1.0 (run 15, sha256
+540ca8ca...), release 1.1 (run 20, e4c77c15...), release 1.2 (run 28,
+0251021e..., checked by ``make grade-release-def``) and release 1.3 (run 31,
+ad35b68c...). The last lines of the sign-off of release 1.3 are::
+
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_accept_per_kcycle=1000 bench_update_drops=0 bench_outcome_drops=366
+            bench_held_requests=3122 bench_cycles=15133 synth_cells=55588 die_area_um2=30027
+            core_area_um2=28509 cell_area_um2=10506 wire_length_um=5.2043e+05 power_mw=51.171
+            period_ns=1 setup_slack_ns=0.034933 hold_slack_ns=0.012839 timed_endpoints=85435
+            exceptions=49 excepted_endpoints=2248 max_delays_ns=1
+   SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+1.3 Figures
+-----------
+
+The main figures of release 1.3 in the release run are listed below beside
+those of release 1.2 (run 30). The README's table of targets gives each
+against its limit.
+
+======================================  =============================  =============================
+Figure                                  Release 1.3 (``mse_1g``)       Release 1.2 (``mse_1g``)
+======================================  =============================  =============================
+Worst setup, SS                         +34.9 ps                       +44.0 ps
+Worst setup, SS, scan_shift             +866.9 ps                      +867.0 ps
+Worst hold, FF                          +12.8 ps (scan_shift)          +13.6 ps (func_full)
+Placed cells, spares                    64,091, 852                    63,226, none
+Cell and macro area                     10,506 um2, 6,134 um2          10,407 um2, 6,134 um2
+Wire length                             520,429 um                     520,658 um
+Static drop                             1.69% at most                  1.65% at most
+Power, workload at TT                   51.17 mW                       51.19 mW
+Mutants, all and control                93.3%, 90.0%                   93.3%, 90.0%
+Coverage, lines and branches            99.76%, 98.14%                 99.76%, 98.14%
+Skew, SS (fab_clk, lclk, reg_clk)       35.5, 2.8, 1.3 ps              35.6, 2.8, 1.3 ps
+Insertion, SS (fab_clk, lclk)           301.6, 140.0 ps                300.8, 140.4 ps
+lclk phase at the mux output, routed    498.72 ps (low, SS),           498.68 ps (low, SS),
+                                        499.16 ps (low, FF)            499.12 ps (low, FF)
+Mux enables, least slack at the gates   +115.88 ps setup,              +116.39 ps setup,
+                                        +79.77 ps hold                 +79.86 ps hold
+Scan shift                              8 chains, 3,474 shifts,        the same
+                                        0 wrong bits
+Spare reach, core set                   24.8 um at worst               not applicable
+======================================  =============================  =============================
+
+1.4 Hand-off views
+------------------
+
+``make spare-handoff`` wrote the views of release 1.3 from the spare layout
+and the grade's constraints into the folder handoff_1.3 of the build folder:
+the GDS, the LEF abstract, nine Liberty views, the netlist, the SPEF and the
+three mode SDCs at ``fab_clk`` 1000 ps. Its checks passed as for release 1.2,
+the SDC check leaving out a warning whose 130 pins are all on spare
+flip-flops, and the bad copies failed, the netlist with one spare renamed out
+of the prefix included. ``make handoff-compare`` timed 192 port paths, and
+every top figure was within 1.2 ps of the flat timing. The views moved from
+those of release 1.2 by 1.7 ps on the mean and 14.5 ps at most.
+
+1.5 Open
+--------
+
+The lclk phase at the link mux output is open on the 1.3 layout
+(``grade_lclk_phase_layout`` in ``signoff/pending``): low 498.72 ps at SS
+and 499.16 ps at FF in func_full, with the cause of ``lclk_phase_layout``.
+No change has been made with the spares, so the procedure for a metal-only
+change (implementation document, section 12.6) has not been run.
+
+2. Release 1.2, the 1 GHz grade
+===============================
+
+2.1 Release
 -----------
 
 Release 1.2 of the ``mse`` block is the 1 GHz speed grade, commit
@@ -18,16 +127,19 @@ Release 1.2 of the ``mse`` block is the 1 GHz speed grade, commit
 ``fab_clk`` period of 1.000 ns and laid out by the grade's own flow on the
 outline, pins and power grid of release 1.0 (``grade_layout.rst``). The RTL
 and scripts of releases 1.0 and 1.1 are unchanged, and both rebuild byte for
-byte. Later commits add run records, the README and corrections to the
-documents, and change no file that the build or the sign-off reads.
+byte. Later commits up to release 1.3 add run records, the README and
+corrections to the documents, and change no file that the build or the
+sign-off reads. Release 1.3 points the grade's sign-off configuration at its
+spare layout, and ``make signoff`` still builds the layout of release 1.2 and
+compares its final DEF with that of run 28.
 
 The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
 in the release run, and SIGNOFF PASS for ``mse_1g`` with ``--release``. The
 block is still **not signed off**, because one own check, the lclk phase at
 the link mux output, misses its target by under two picoseconds on each of
-the three layouts (section 1.5).
+the three layouts (section 2.5).
 
-1.2 Runs
+2.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 5130c4f (run 30), with its own
@@ -61,7 +173,7 @@ of the grade's sign-off are::
             exceptions=49 excepted_endpoints=2248 max_delays_ns=1
    SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of the grade in the release run are listed below beside
@@ -99,7 +211,7 @@ Outline and pins against 1.0            441 pins, 15 macros, as in     not appli
 Exception commands at each stage        27, 29 from the tree on        20 at floorplan and placement
 ======================================  =============================  =============================
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make grade-handoff`` wrote the views of release 1.2 from the grade's final
@@ -113,7 +225,7 @@ handoff-compare`` timed 192 port paths from the views against the flat block
 at SS, TT and FF, and every top figure was within 1.2 ps of the flat timing.
 The views are built by make from the release commit and are not committed.
 
-1.5 Open
+2.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on the
@@ -123,10 +235,10 @@ tree structure of release 1.0, and the cause is that of ``lclk_phase_layout``
 (``signoff_release.rst``). The views of release 1.2 are released from the
 grade's layout with the item open.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 of the ``mse`` block is commit 2dc6ab2. It is the ECO of run 20
@@ -139,9 +251,9 @@ The sign-off command gave SIGNOFF PASS for both configurations in the
 release run, ``mse`` for release 1.0 and ``mse-eco`` for release 1.1, and
 for ``mse-eco`` with ``--release``. The block is still **not signed off**,
 because one own check, the lclk phase at the link mux output, misses its
-target by under a picosecond on both layouts (section 2.5).
+target by under a picosecond on both layouts (section 3.5).
 
-2.2 Runs
+3.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 2dc6ab2 (run 21), with its
@@ -177,7 +289,7 @@ ECO's final DEF equals that of run 20 in the working build byte for byte
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS mse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the release run are listed below for both releases. The
@@ -211,7 +323,7 @@ Scan shift                              8 chains, 3,374 shifts,        8 chains,
 ECO timing table, worst slacks          equal to 1.0 within 0.1 ps     not applicable
 ======================================  =============================  =============================
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of release 1.1 from the ECO's final
@@ -225,7 +337,7 @@ flat timing, as for release 1.0. The views of release 1.0 were built and
 checked again in the same clone from the flow's own results. The views are
 built by ``make handoff`` from the release commit and are not committed.
 
-2.5 Open
+3.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on
@@ -234,10 +346,10 @@ both layouts (``eco_lclk_phase_layout`` and ``lclk_phase_layout`` in
 ``signoff_release.rst``. The ECO did not touch the mux or its tree. The
 views of release 1.1 are released from the ECO's layout with the item open.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of the ``mse`` block is commit 3f2b2dd. Its layout is run 15 on
@@ -248,9 +360,9 @@ change no file that the build or the sign-off reads.
 The sign-off command gave SIGNOFF PASS in the release run and with
 ``--release``. The block is still **not signed off**, because one own check,
 the lclk phase at the link mux output from the routed timing, misses its
-target by under a picosecond (section 3.5).
+target by under a picosecond (section 4.5).
 
-3.2 Runs
+4.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 3f2b2dd, with its own empty
@@ -280,7 +392,7 @@ in nothing but their times. Their last lines are::
             exceptions=49 excepted_endpoints=2244 max_delays_ns=1
    SIGNOFF PASS mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the release run are listed below. The README's table of
@@ -310,7 +422,7 @@ Exceptions                              49, none without a path
 Scan shift                              8 chains, 3,374 shifts, 0 wrong bits
 ======================================  ===================================================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views listed in section 9 of the implementation
@@ -325,7 +437,7 @@ with the flat block is the table of ``handoff.rst`` for run 15, which the
 release run gave again line for line. The views are built by ``make
 handoff`` from the release commit and are not committed.
 
-3.5 Open
+4.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing (499.37 ps at

@@ -59,6 +59,15 @@ um2).
 Run 30 is release 1.2: ``make signoff`` in a clean clone of commit 5130c4f,
 which rebuilt the layouts of runs 15, 20 and 28 byte for byte and signed off
 all three (``release.rst``); its row gives the figures of the grade.
+Run 31 is the grade's layout with 852 spare cells, built from a copy of the
+tree database of run 28 and signed off in the working build
+(``spare_layout.rst``). Its WNS, TNS and hold are sign-off's (hold at FF),
+its overflow counts gcell edges over the router's adjusted capacity, all
+with free tracks, and its area is sign-off's cells and macros (10,506 and
+6,134 um2). Run 32 is release 1.3: ``make signoff`` in a clean clone of
+commit 3dd6615, which rebuilt the layouts of runs 15, 20, 28 and 31 byte for
+byte and signed off 1.0, 1.1 and 1.3 (``release.rst``); its row gives the
+figures of release 1.3.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -93,4 +102,6 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 28   grade 1 GHz  region, final, GDS      +33.6     0         +38.3     8, 3 after repair    0           16,705
 29   grade 1 GHz  whole sign-off of 28    +44.0     0         +13.6     not read             0           16,541
 30   grade 1 GHz  release, clean clone    +44.0     0         +13.6     8, 3 after repair    0           16,541
+31   grade+spare  spares, GDS, sign-off   +34.9     0         +12.8     8, 8 after repair    0           16,640
+32   grade+spare  release, clean clone    +34.9     0         +12.8     8, 8 after repair    0           16,640
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========

@@ -16,14 +16,19 @@ keeps credits for demand reads. It is one flat ASAP7 block with a 1 GHz or
 macros. Releases 1.0 and 1.1 run the core clock at 900 MHz with 72 pending
 entries (60,687 placed cells in 1.1). Release 1.2 is the 1 GHz speed grade,
 with 76 entries and 63,226 placed cells on the same outline and pins.
+Release 1.3 is the 1 GHz grade with 852 spare cells in its layout, so that a
+small logic change can be made in metal and via layers alone.
 
-<img src="runs/layout_1g.png" width="260" alt="routed layout of the 1 GHz grade of mse">
+<img src="runs/layout_spares.png" width="260" alt="routed layout of release 1.3 of mse, with its spare cells marked">
 
-The picture is the routed, scanned layout of the 1 GHz grade (`make picture`
-on its final DEF), with the tracker macros along the north edge, the
-request-body macros in the middle and the FIFO macros in the east strip. The
-dark pocket between the two counter macros in the middle of the lower
-tracker row holds the registers of the tracker's update loops.
+The picture is the routed, scanned layout of release 1.3 (`make picture` on
+its final DEF, with `PICTURE_MARKS` naming the placed spares), with the
+tracker macros along the north edge, the request-body macros in the middle
+and the FIFO macros in the east strip. The magenta marks are the spare
+cells: full clusters on a grid over the open area and at the logic where
+changes are most likely, and small clusters in the macro channels. The dark
+pocket between the two counter macros in the middle of the lower tracker
+row holds the registers of the tracker's update loops.
 
 ## Status
 
@@ -35,6 +40,7 @@ under two picoseconds in every layout. The releases are listed below.
 | 1.0 | 3f2b2dd | 72 pending entries, `fab_clk` 1.111 ns, layout of run 15 | SIGNOFF PASS (`mse`) |
 | 1.1 | 2dc6ab2 | ECO of 28 cells on the 1.0 layout: broken rate rule flagged in `STATUS[1]`, ID 0x4D534502 | SIGNOFF PASS (`mse-eco`, also with `--release`) |
 | 1.2 | 5130c4f | 1 GHz grade: 1.1 with 76 entries and ID 0x4D534503, own layout on the 1.0 outline and pins at `fab_clk` 1.000 ns | SIGNOFF PASS (`mse_1g`) |
+| 1.3 | 3dd6615 | 1.2 with 852 spare cells in 46 clusters, for metal-only changes; same pins, function and ID | SIGNOFF PASS (`mse_1g`, also with `--release`) |
 
 **Release 1.2, the 1 GHz grade.** The grade's sources are those of release
 1.1 with `grade/rtl.patch` (`make grade-src`), and `rtl/` and `eco/` are
@@ -59,10 +65,33 @@ for byte (those of runs 15, 20 and 28) and gave SIGNOFF PASS for `mse`,
 the three layouts. `signoff run signoff/mse_1g.toml --release` gave SIGNOFF
 PASS too (`runs/release.rst`).
 
+**Release 1.3, spare cells in the grade.** The grade's layout takes 852
+spare cells in 46 clusters, 1.35% of its other placed cells: 28 full
+clusters (NAND2, NOR2, inverters and buffers at two drives, AOI21, OAI21,
+AOI22, OAI22, AND2, OR2, XOR2, XNOR2, the design's three flip-flop types and
+tie cells) on a grid over the open area and at the register port, status
+registers, throttle, link issue logic, issue arbitration and clock muxes,
+and 18 clusters of a core set in the macro channels and wherever a register
+would be out of reach. Every input is tied to a tie cell of its cluster,
+every output is free, and every register is within 24.8 um of a spare of
+each core-set type, against the 30 um asked. The spares are inserted after
+the clock tree by a flow of its own from a copy of the grade's tree
+database (`make spare-layout`, `flow/spare.mk`), so the grade's flow still
+builds release 1.2 byte for byte. `make spare-check` counts and checks the
+spares in the final DEF and netlist, and the implementation document,
+section 12, gives the mix, the cluster table and how a spare is taken into
+use by a metal-only change. Sign-off gives **SIGNOFF PASS** for `mse_1g` on
+the 1.3 layout: setup +34.9 ps at SS with OCV (1.2: +44.0 ps), hold +12.8
+ps at FF, DRC and LVS clean (record `runs/spare_layout.rst`). In a clean
+clone of 3dd6615 (run 32), `make signoff` rebuilt 1.0, 1.1, 1.2 and 1.3,
+the first three byte for byte, and gave SIGNOFF PASS for `mse`, `mse-eco`
+and `mse_1g`; its only failures were the lclk phase rows of the layouts
+(`runs/release.rst`).
+
 **Open item.** The lclk phase at the link mux output, from the routed
 timing, is 499.36 ps at SS and 499.53 ps at FF in release 1.1 (1.0: 499.37
-and 499.53 ps) and 498.68 ps at SS and 499.12 ps at FF in the grade, against
-500 ps. The two phases of a period add up to 1000 ps, so both reach 500 ps
+and 499.53 ps) and 498.68 ps at SS and 499.12 ps at FF in the grade (1.3: 498.72 and
+499.16 ps), against 500 ps. The two phases of a period add up to 1000 ps, so both reach 500 ps
 only if the mux's rise and fall delays are equal at each corner. The item
 stands in `signoff/pending` for the three layouts with its cause. The
 rate-switch simulation gives no phase under 500 ps and no request lost or
@@ -108,44 +137,49 @@ Runs are described in `runs/`, and `runs/runs.rst` holds the table of layout
 runs. Release 1.1's figures come from run 21, `make signoff` in a clean clone
 of commit 2dc6ab2, whose layouts later clean-clone runs rebuilt byte for
 byte, and from run 26 (commit 5e4f024) for the bench; release 1.0's differ
-only where noted. The grade's figures come from run 30, `make signoff` in a clean clone
-of commit 5130c4f, at a `fab_clk` period of 1.000 ns. Limits are the specification's; the grade's are in
+only where noted. The grade's figures are those of release 1.3, from run 32,
+`make signoff` in a clean clone of commit 3dd6615, at a `fab_clk` period of
+1.000 ns; release 1.2's (run 30, commit 5130c4f) follow in parentheses where
+they differ. Limits are the specification's; the grade's are in
 `signoff/mse_1g.limits.toml`.
 
-| Target (specification) | Limit | Release 1.1 | 1 GHz grade, release 1.2 | Runs | State |
+| Target (specification) | Limit | Release 1.1 | 1 GHz grade, release 1.3 | Runs | State |
 |---|---|---|---|---|---|
-| Setup, func_full and func_half, SS with 5% OCV | >= 0 | +54.7 ps (1.0: +54.6 ps) | +44.0 ps | 21; 30 | met |
-| Setup, scan_shift, SS | >= 0 | +864.0 ps | +867.0 ps | 21; 30 | met |
-| Hold, every mode, at FF (and SS, TT) | >= 0 | +5.8 ps at FF in scan_shift (1.0: +6.3 ps) | +13.6 ps at FF, +24.0 ps at TT, +38.2 ps at SS | 21; 30 | met |
-| Setup uncertainty 3% of each period, hold 8 ps | in every mode | as specified in the SDC; sdc check passes | 30 ps on fab_clk; sdc check passes | 21; 30 | met |
-| Clock skew per domain | <= 80 ps | SS: fab_clk 32.4, lclk 3.8, reg_clk 2.1 ps | SS: fab_clk 35.6, lclk 2.8, reg_clk 1.3 ps; the same on scan_clk | own check `make check-clock-tree`, 21; 30 | met |
-| Insertion delay, fab_clk and lclk | <= 350 ps | latest register at SS: 296.6 ps, 174.9 ps | 300.8 ps, 140.4 ps | own check, 21; 30 | met |
-| SLVT share | <= 25% | 0% of 60,687 cells | 0% of 63,226 cells | own check, 21; 30 | met |
-| Starting utilization | 54% | 54.15% | 55.35% on the 1.0 core | own check, 21; `make grade-floorplan`, 30 | 1.1 met; grade above, outline fixed by its limits |
-| Outline height / width | 1.6 | 1.5999 | 1.5999 | 21; 30 | met |
-| Die area | <= 30,030 um2 | 30,027 um2 | 30,027 um2 | 21; 30 | met |
-| Outline and pins of 1.0 (grade) | every pin and macro as in 1.0 | not applicable | 441 pins and 15 macros as in the 1.0 layout | own check `make grade-plan-check`, 30 | met |
-| Exceptions kept at every stage (grade) | all | 20 of 27 at floorplan and placement (known issue) | 27 from synthesis, 29 from the tree | own check `make grade-exceptions`, 30 | met for the grade |
-| Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | the same | 21; 30 | met |
-| Static IR drop per rail | <= 3% | 1.68% | 1.65% | 21; 30 | met |
-| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 24 switches, 88,266 phases (1.0: 10 switches) | 0.500 ns over 24 switches on the RTL and on the final netlist (82,587 and 82,671 phases) | own checks `make lclk-phase`, `make lclk-phase-netlist`, 26; 30 | met |
-| Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37, 499.53 ps | 498.68 ps (low, SS), 499.12 ps (low, FF) | own check `make lclk-phase-layout`, 21; 30 | open, in `signoff/pending` |
-| Ten rate switches: mux enables change while the source is low | no phase cut short | least +169.14 ps setup, +80.79 ps hold over seven gates | least +116.39 ps setup, +79.86 ps hold | own check `make clock-mux-gating`, 21; 30 | met |
-| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists | the same | 26; 30 | met |
-| Broken rate rule flagged | STATUS[1] | every breach of the bench flagged, none that the engine can't see | the same RTL, the same runs | bench test=rate_switch, 26; 30 | met |
-| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 396 of 396 on 1.0, 1.1 and grade sources; four misstated runs fail | included | `make bench-periods`, 30, 5130c4f | met |
-| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | 1000; 100 of 100 seeds at 1.000 ns | bench test=workload, 26; 30; `runs/grade_function.rst` | met; 1.1 without margin (known issue) |
-| Placed cells | about 48,000 | 60,687 (53,800 synthesized at 72 entries) | 63,226 (55,603 synthesized at 76 entries) | 21; 30 | planned size corrected, design specification section 10 |
-| Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | the same | 21; 30 | met |
-| Mutants | 85% all, 70% control | 93.3% (28 of 30), 90.0% (18 of 20) | 93.3%, 90.0%, the same survivors 6, 29, 101, 108 | 26; 30 | met |
-| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | 99.76%, 98.14% | 26; 30 | met |
-| DRC, LVS | clean | 0 violations, pass | 0 violations, pass | 21; 30 | met |
-| Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | 8 chains, 3,474 shifts, 0 wrong | own check `make scan-sim`, 21; 30 | met |
-| No unknown control output after reset | none | none in 400 cycles | none in 400 cycles | own check `make xprop`, 21; 30 | met |
-| Equivalence with the RTL | proved | final netlist against the resynthesized RTL; `make equiv` of the 1.0 placed netlist in CI | sign-off's equivalence of the final netlist to the synthesized one and of that to the RTL | 21; 30; CI | met |
+| Setup, func_full and func_half, SS with 5% OCV | >= 0 | +54.7 ps (1.0: +54.6 ps) | +34.9 ps (1.2: +44.0 ps) | 21; 32 | met |
+| Setup, scan_shift, SS | >= 0 | +864.0 ps | +866.9 ps | 21; 32 | met |
+| Hold, every mode, at FF (and SS, TT) | >= 0 | +5.8 ps at FF in scan_shift (1.0: +6.3 ps) | +12.8 ps at FF, +23.3 ps at TT, +31.0 ps at SS (1.2: +13.6 ps at FF) | 21; 32 | met |
+| Setup uncertainty 3% of each period, hold 8 ps | in every mode | as specified in the SDC; sdc check passes | 30 ps on fab_clk; sdc check passes | 21; 32 | met |
+| Clock skew per domain | <= 80 ps | SS: fab_clk 32.4, lclk 3.8, reg_clk 2.1 ps | SS: fab_clk 35.5, lclk 2.8, reg_clk 1.3 ps; the same on scan_clk | own check `make check-clock-tree`, 21; 32 | met |
+| Insertion delay, fab_clk and lclk | <= 350 ps | latest register at SS: 296.6 ps, 174.9 ps | 301.6 ps, 140.0 ps | own check, 21; 32 | met |
+| SLVT share | <= 25% | 0% of 60,687 cells | 0% of 64,091 cells | own check, 21; 32 | met |
+| Starting utilization | 54% | 54.15% | 55.35% on the 1.0 core, before the spares | own check, 21; `make grade-floorplan`, 32 | 1.1 met; grade above, outline fixed by its limits |
+| Outline height / width | 1.6 | 1.5999 | 1.5999 | 21; 32 | met |
+| Die area | <= 30,030 um2 | 30,027 um2 | 30,027 um2 | 21; 32 | met |
+| Outline and pins of 1.0 (grade) | every pin and macro as in 1.0 | not applicable | 441 pins and 15 macros as in the 1.0 layout | own check `make spare-plan-check`, 32 | met |
+| Exceptions kept at every stage (grade) | all | 20 of 27 at floorplan and placement (known issue) | 27 from synthesis, 29 from the tree | own check `make spare-exceptions`, 32 | met for the grade |
+| Signals M1 to M7, power M8 and M9 | layers | no net above M7; supply straps on M8 and M9, pins on M9 | the same | 21; 32 | met |
+| Static IR drop per rail | <= 3% | 1.68% | 1.69% (1.2: 1.65%) | 21; 32 | met |
+| Ten rate switches: lclk phase, simulation | >= 500 ps | shortest 0.500 ns over 24 switches, 88,266 phases (1.0: 10 switches) | 0.500 ns over 24 switches on the RTL and on the final netlist (82,587 and 82,671 phases) | own checks `make lclk-phase`, `make lclk-phase-netlist`, 26; 32 | met |
+| Ten rate switches: lclk phase at the mux output, routed timing | >= 500 ps | 499.36 ps (high, SS), 499.53 ps (low, FF); 1.0: 499.37, 499.53 ps | 498.72 ps (low, SS), 499.16 ps (low, FF) (1.2: 498.68, 499.12 ps) | own check `make lclk-phase-layout`, 21; 32 | open, in `signoff/pending` |
+| Ten rate switches: mux enables change while the source is low | no phase cut short | least +169.14 ps setup, +80.79 ps hold over seven gates | least +115.88 ps setup, +79.77 ps hold | own check `make clock-mux-gating`, 21; 32 | met |
+| Ten rate switches: no request lost or duplicated | none | bench test=rate_switch passes on the RTL and on the synthesized and final netlists | the same, on the 1.3 final netlist | 26; 32 | met |
+| Broken rate rule flagged | STATUS[1] | every breach of the bench flagged, none that the engine can't see | the same RTL, the same runs | bench test=rate_switch, 26; 32 | met |
+| Bench at fab_clk 1.000 to 2.000 ns (own) | every run passes | 396 of 396 on 1.0, 1.1 and grade sources; four misstated runs fail | included | `make bench-periods`, 32, 3dd6615 | met |
+| Throughput | 1000 per 1000 cycles | 1000 with the workload's seed; 999 in 2 of 100 seeds at 900 MHz | 1000; 100 of 100 seeds at 1.000 ns | bench test=workload, 26; 32; `runs/grade_function.rst` | met; 1.1 without margin (known issue) |
+| Placed cells | about 48,000 | 60,687 (53,800 synthesized at 72 entries) | 64,091 with 852 spares (1.2: 63,226; 55,603 synthesized at 76 entries) | 21; 32 | planned size corrected, design specification section 10 |
+| Timing constraints complete | every crossing bounded, no idle exception | every crossing bounded; 0 of 49 exceptions match no path | the same | 21; 32 | met |
+| Mutants | 85% all, 70% control | 93.3% (28 of 30), 90.0% (18 of 20) | 93.3%, 90.0%, the same survivors 6, 29, 101, 108 | 26; 32 | met |
+| Coverage | 90% lines and branches | 99.75%, 97.5% (1.1 sources: 99.76%, 98.1%) | 99.76%, 98.14% | 26; 32 | met |
+| DRC, LVS | clean | 0 violations, pass | 0 violations, pass | 21; 32 | met |
+| Scan shift through every chain | all bits | 8 chains, 3,374 shifts, 0 wrong | 8 chains, 3,474 shifts, 0 wrong | own check `make scan-sim`, 21; 32 | met |
+| No unknown control output after reset | none | none in 400 cycles | none in 400 cycles | own check `make xprop`, 21; 32 | met |
+| Equivalence with the RTL | proved | final netlist against the resynthesized RTL; `make equiv` of the 1.0 placed netlist in CI | sign-off's equivalence of the final netlist to the synthesized one and of that to the RTL | 21; 32; CI | met |
 | ECO: frozen ports, pins, outline, placement; rerouted nets (1.1) | unchanged; <= 500 | 28 cells added, none removed, resized or moved; 438 nets | not applicable | 21 | met |
-| Hand-off views checked | every view | read back, 192 port paths within 1.3 ps of flat timing | read back, 192 port paths within 1.2 ps | `make handoff`, `make grade-handoff`; 30 | met |
-| Power (workload, TT) | none given | 48.5 mW, 26.6 mW in the memories | 51.2 mW at 1 GHz | 26; 30 | reported |
+| Spare cells (1.3) | 1 to 2% of placed cells | not applicable | 852 in 46 clusters, 1.35%; inputs tied, outputs free, none on a clock net or chain | own check `make spare-check`, 32 | met |
+| Spare reach (1.3) | every register within 30 um of each core-set type | not applicable | 24.8 um at worst; full clusters 99.0 um at worst (channel of tags 0 and 1) | own check `make spare-check`, 32 | met |
+| Release 1.2 rebuilt (1.3) | DEF as in run 30 | not applicable | sha256 0251021e... | `make grade-release-def`, 32 | met |
+| Hand-off views checked | every view | read back, 192 port paths within 1.3 ps of flat timing | read back, 192 port paths within 1.2 ps; views moved from 1.2 by 1.7 ps on the mean, 14.5 ps at most | `make handoff`, `make spare-handoff`; 31; 32 | met |
+| Power (workload, TT) | none given | 48.5 mW, 26.6 mW in the memories | 51.2 mW at 1 GHz | 26; 32 | reported |
 
 The block is flat, so sign-off's own timing is its flat timing. Paths into
 or out of a memory rest on its typical view with a 10% derate, and are
@@ -154,17 +188,19 @@ estimates.
 ## Hand-off
 
 `make handoff` builds the hand-off views of release 1.1 from the ECO's final
-results (`HANDOFF_FROM` and `HANDOFF` give those of release 1.0), and `make
-grade-handoff` those of the 1 GHz grade from its own layout and constraints
-into `build/handoff_1g`: the GDS, the LEF abstract, nine Liberty views
+results (`HANDOFF_FROM` and `HANDOFF` give those of release 1.0), `make
+spare-handoff` those of release 1.3 from the spare layout and the grade's
+constraints into `build/handoff_1.3`, and `make grade-handoff` those of
+release 1.2 into `build/handoff_1g`: the GDS, the LEF abstract, nine Liberty views
 (func_full, func_half and scan_shift at SS, TT and FF), the netlist, the SPEF
 and three self-contained mode SDCs. Each view is read back against the
 netlist's ports and the GDS top cell, and each SDC alone on the hand-off
-netlist and SPEF. `make handoff-compare` (part of `make grade-handoff`) times
+netlist and SPEF, where a check warning that lists only spare pins is left
+out. `make handoff-compare` (part of both grade targets) times
 a data bit and the handshakes of each interface from the views against the
 flat block at SS, TT and FF. The integration notes in `doc/integration.rst`
-are the datasheet for the integrator, and section 9 gives what differs in
-the grade. `runs/handoff.rst` records the views of run 15, and
+are the datasheet for the integrator, section 9 gives what differs in
+the grade and section 10 lists the spare cells of release 1.3. `runs/handoff.rst` records the views of run 15, and
 `runs/release.rst` those of each release.
 
 ## Build and test
@@ -181,18 +217,23 @@ the placed-design checks, the equivalence check of the placed netlist against
 the RTL, the sign-off command's early check on the placed DEF, the grade's
 flow through global placement with its placed-design, plan and exception
 checks and the early check on its placed DEF, and the project's own checks
-on their bad inputs. `.ci/run` gives each run a new, empty build folder.
+on their bad inputs, the kept spare cases of the spare check and the
+hand-off SDC check included. `.ci/run` gives each run a new, empty build folder.
 A run took 9 min 10 s before the grade's flow was added (clean clone of
-5e4f024) and 8 min 4 s with it (clean clone of 5130c4f), on this machine.
+5e4f024), 8 min 4 s with it (clean clone of 5130c4f) and 9 min 2 s with the
+spare checks (clean clone of 22021a4), on this machine.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and runs the
 whole sign-off and every own check, at 8 threads, at which the layouts
 repeat exactly. It builds release 1.0, then release 1.1: the patched copy of
 the RTL and bench (`make eco-src`, patches in `eco/`), its synthesis for the
 equivalence proof, and the ECO on the routed 1.0 database (`eco/layout.tcl`,
-`make eco-gds`). It then builds the 1 GHz grade (`make grade-gds`) and runs
-the sign-off of `signoff/mse_eco.toml` and `signoff/mse_1g.toml`, every own
-check on each layout and its sources (`make grade-owncheck` for the grade),
+`make eco-gds`). It then builds the 1 GHz grade (`make grade-gds`, release
+1.2) and its spare layout (`make spare-gds`, release 1.3) and runs the
+sign-off of `signoff/mse_eco.toml` and of `signoff/mse_1g.toml` on the spare
+layout, every own check on each layout and its sources (`make
+spare-owncheck` for release 1.3, which also holds the grade's final DEF to
+that of release 1.2),
 the ECO timing table (`make eco-timing`) and the bench at six fab_clk
 periods on both releases and the grade (`make bench-periods`). Other
 targets: `make bench`, `make bench-four-state`, `make model` (protocol
@@ -201,7 +242,9 @@ scan-sim`, `make xprop`, `make lclk-phase`, `make lclk-phase-layout`, `make
 clock-mux-gating`, `make equiv`, `make handoff`, `make handoff-compare`,
 `make power-sources`, and for the grade `make grade-layout`, `make
 grade-timing`, `make grade-function`, `make grade-signoff-run` and `make
-grade-handoff` (`make help` lists them).
+grade-handoff`, and for release 1.3 `make spare-layout`, `make spare-check`,
+`make spare-owncheck`, `make spare-handoff` and `make route-usage` (`make
+help` lists them).
 
 The project needs these installed tools:
 
