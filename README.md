@@ -83,10 +83,13 @@ section 12, gives the mix, the cluster table and how a spare is taken into
 use by a metal-only change. Sign-off gives **SIGNOFF PASS** for `mse_1g` on
 the 1.3 layout: setup +34.9 ps at SS with OCV (1.2: +44.0 ps), hold +12.8
 ps at FF, DRC and LVS clean (record `runs/spare_layout.rst`). In a clean
-clone of 3dd6615 (run 32), `make signoff` rebuilt 1.0, 1.1, 1.2 and 1.3,
-the first three byte for byte, and gave SIGNOFF PASS for `mse`, `mse-eco`
-and `mse_1g`; its only failures were the lclk phase rows of the layouts
-(`runs/release.rst`).
+clone of 3dd6615 (run 32), `make signoff` rebuilt 1.0, 1.1, 1.2 and 1.3
+byte for byte (the layouts of runs 15, 20, 28 and 31) and gave SIGNOFF PASS
+for `mse`, `mse-eco` and `mse_1g`; its only failures were the lclk phase
+rows of the layouts. `signoff run signoff/mse_1g.toml --release` on the 1.3
+layout gave SIGNOFF PASS too (`runs/release.rst`). `signoff/mse_1g.toml`
+now names the 1.3 layout, and release 1.2 is rebuilt and compared, not
+signed off again.
 
 **Open item.** The lclk phase at the link mux output, from the routed
 timing, is 499.36 ps at SS and 499.53 ps at FF in release 1.1 (1.0: 499.37
