@@ -57,18 +57,18 @@ macros (x 66 to 68 um, y 161 to 174 um) and at the east edge of counter 3
 the global-route usage, summed over M2 to M7, of the core and of each
 channel, and of the fullest window of 8 by 8 gcells (4.6 um square) in it.
 
-========================  ===============  ==============  ===============  ==============
-Region                    Mean, 1.2 (%)    Window, 1.2 (%) Mean, 1.3 (%)    Window, 1.3 (%)
-========================  ===============  ==============  ===============  ==============
-core                      58.0             88.0            58.0             88.7
-channel ctr 0 to ctr 1    57.7             77.7            57.7             77.5
-channel ctr 1 to ctr 2    43.5             59.5            43.6             59.9
-channel ctr 2 to ctr 3    55.8             73.8            55.8             74.9
-channel ctr 3 to hist 0   53.5             63.3            53.7             63.4
-channel hist 0 to hist 1  47.8             60.4            47.7             60.7
-channel tag 0 to tag 1    49.3             67.2            49.3             66.0
-channel tag 2 to tag 3    55.7             69.0            55.6             68.8
-========================  ===============  ==============  ===============  ==============
+========================  ===============  ===============  ===============  ===============
+Region                    Mean, 1.2 (%)    Window, 1.2 (%)  Mean, 1.3 (%)    Window, 1.3 (%)
+========================  ===============  ===============  ===============  ===============
+core                      58.0             88.0             58.0             88.7
+channel ctr 0 to ctr 1    57.7             77.7             57.7             77.5
+channel ctr 1 to ctr 2    43.5             59.5             43.6             59.9
+channel ctr 2 to ctr 3    55.8             73.8             55.8             74.9
+channel ctr 3 to hist 0   53.5             63.3             53.7             63.4
+channel hist 0 to hist 1  47.8             60.4             47.7             60.7
+channel tag 0 to tag 1    49.3             67.2             49.3             66.0
+channel tag 2 to tag 3    55.7             69.0             55.6             68.8
+========================  ===============  ===============  ===============  ===============
 
 The core's fullest window is in the pending table beside the body macros
 (55 um, 81 um) in both layouts. The core-set cluster c28 in the channel of
@@ -119,7 +119,7 @@ Figure                             Release 1.2 (runs 28, 29)   Spare layout (run
 Setup WNS at SS with OCV           +44.0 ps                    +34.9 ps
 Setup TNS at SS                    0                           0
 Hold at FF                         +13.6 ps                    +13.5 ps (+12.8 ps in scan_shift)
-Flow's final setup, own extraction +33.6 ps                    +27.8 ps
+Flow's final setup, own RC         +33.6 ps                    +27.8 ps
 Placed cells, taps and fill aside  63,226                      64,091, of them 852 spares
 Utilization after the tree         46.90% of the free core     47.39% (+109 um2 of spares)
 Utilization of the final layout    47.24%                      47.69%
