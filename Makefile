@@ -971,3 +971,6 @@ include flow/grade.mk
 
 # spare cells in the grade's layout (release 1.3)
 include flow/spare.mk
+
+# metal-only change of the 1.3 layout (release 1.4)
+include flow/metal.mk

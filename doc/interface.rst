@@ -631,3 +631,23 @@ STATUS[23:16]  0 to 76 live pending entries                 0 to 72
 Request rate   one request per cycle at 1.000 ns, with X    999 per 1000 cycles in the
                up to 4 (section 3.9)                        workload at 1.000 ns
 =============  ===========================================  ===========================
+
+Release 1.3 is the layout of the 1 GHz grade with spare cells added, and its
+function is that of the grade. Release 1.4 is a change of 1.3 in metal and
+via layers alone. It differs from release 1.3 in the items below, and is
+otherwise the same at every port and register.
+
+==================  ===========================================  ===========================
+Item                Release 1.4                                  Release 1.3
+==================  ===========================================  ===========================
+ID                  0x4D534504                                   0x4D534503
+CONTROL reset       0x00000004: speculation enable [0] = 0,      0x00000005
+                    threshold [3:1] = 2
+==================  ===========================================  ===========================
+
+From the end of ``fab_rst_n`` until software writes ``CONTROL[0]`` = 1, no
+request is speculated, so every request is held until its probe misses
+(section 3.3) and no speculative flit leaves. The tracker learns and counts
+outcomes as in section 5 in this interval. Each later ``fab_rst_n`` clears
+``CONTROL[0]`` again. A read of ``CONTROL`` in the first cycle after
+``fab_rst_n`` ends returns 0x00000004.
