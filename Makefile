@@ -642,14 +642,15 @@ bench-run:
 	  else echo "bench $(BENCH_PERIOD) $$args: FAIL ($$log)"; failed=1; fi; \
 	done; exit $$failed
 
-# Every run at six fab_clk periods, on the RTL and bench of 1.0, of 1.1 and
-# of the 1 GHz grade.
+# Every run at six fab_clk periods, on the RTL and bench of 1.0, of 1.1, of
+# the 1 GHz grade and of release 1.4.
 # fab_clk is asynchronous to both link clocks. At 1.042 ns the ratio to the
 # link clock (521:500) repeats only after 500 cycles, so the crossings pass
 # through many phases.
 BENCH_PERIODS    := 1.000 1.042 1.111 1.250 1.600 2.000
 BENCH_PERIOD_DIR := build/bench_periods
-BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json 1g:$(BENCH_PERIOD_DIR)/design_1g.json
+BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json 1g:$(BENCH_PERIOD_DIR)/design_1g.json \
+                    1.4:$(BENCH_PERIOD_DIR)/design_1.4.json
 
 # Every other run is also repeated with the link at half rate from power-up.
 # half_miss already runs there, and the stride vectors give the decisions of
@@ -666,6 +667,15 @@ bench-periods:
 	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/grade_src ECO_PATCHES="$(GRADE_PATCHES)"
 	sed 's|"$(GRADE_SRC)/|"$(BENCH_PERIOD_DIR)/grade_src/|' design_1g.json > $(BENCH_PERIOD_DIR)/design_1g.json
 	! grep -q '"$(GRADE_SRC)/' $(BENCH_PERIOD_DIR)/design_1g.json
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/metal_src ECO_PATCHES="$(METAL_PATCHES)"
+	sed 's|"$(METAL_SRC)/|"$(BENCH_PERIOD_DIR)/metal_src/|' $(METAL_DESIGN) > $(BENCH_PERIOD_DIR)/design_1.4.json
+	! grep -q '"$(METAL_SRC)/' $(BENCH_PERIOD_DIR)/design_1.4.json
+	@# the grade's sources with the 1.4 bench, for its misstated run below
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/grade_bench_1.4_src ECO_PATCHES="$(GRADE_PATCHES) eco/metal/tb.patch"
+	sed 's|"$(GRADE_SRC)/|"$(BENCH_PERIOD_DIR)/grade_bench_1.4_src/|' design_1g.json > $(BENCH_PERIOD_DIR)/design_1g_bench_1.4.json
+	$(MAKE) --no-print-directory bench-build DESIGN=$(BENCH_PERIOD_DIR)/design_1g_bench_1.4.json \
+	  SIM_BUILD=$(BENCH_PERIOD_DIR)/1g_bench_1.4 > $(BENCH_PERIOD_DIR)/build_1g_bench_1.4.log 2>&1 \
+	  || { tail -5 $(BENCH_PERIOD_DIR)/build_1g_bench_1.4.log; exit 1; }
 	@mkdir -p $(BENCH_PERIOD_DIR); pids=""; for release in $(BENCH_RELEASES); do \
 	  $(MAKE) --no-print-directory bench-build DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} \
 	    > $(BENCH_PERIOD_DIR)/build_$${release%%:*}.log 2>&1 & pids="$$pids $$!"; done; \
@@ -688,10 +698,16 @@ bench-periods:
 	expected=$$(( ($$runs + $$half) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
 	passed=$$(grep -c ': pass$$' $(BENCH_PERIOD_DIR)/verdicts.txt); \
 	echo "bench-periods: $$passed of $$expected runs passed"; test $$passed -eq $$expected
-	@# a run that misstates the size or the ID must fail
-	@for case in "1.1 +pending_entries=76 live" "1.1 +id=4D534503 ID" "1g +pending_entries=72,+id=4D534503 live" \
-	  "1g +pending_entries=76,+id=4D534502 ID"; do set -- $$case; log=$(BENCH_PERIOD_DIR)/misstated_$$1_$$(echo $$2 | tr -d '+' | tr '=,' '__').log; \
-	  $(BENCH_PERIOD_DIR)/$$1/obj/mse_tb +test=stress +seed=1 $$(echo $$2 | tr ',' ' ') +period_ns=1.111 > "$$log" 2>&1; \
+	@# A run that misstates the size, the ID or the reset value of CONTROL must
+	@# fail. The grade's sources run as 1.4 must fail on the check that no
+	@# speculative flit leaves before software sets CONTROL[0].
+	@for case in "1.1 +test=stress,+seed=1,+pending_entries=76 live" "1.1 +test=stress,+seed=1,+id=4D534503 ID" \
+	  "1g +test=stress,+seed=1,+pending_entries=72,+id=4D534503 live" "1g +test=stress,+seed=1,+pending_entries=76,+id=4D534502 ID" \
+	  "1.4 +test=stress,+seed=1,+pending_entries=76,+id=4D534503,+control_reset=4 ID" \
+	  "1.4 +test=reset_fab,+pending_entries=76,+id=4D534504 CONTROL.*the.reset.value.is.0x5" \
+	  "1g_bench_1.4 +test=reset_fab,+pending_entries=76,+id=4D534503,+control_reset=4 speculative.flits.left.the.link.port"; do \
+	  set -- $$case; log=$(BENCH_PERIOD_DIR)/misstated_$$1_$$(echo $$2 | tr -d '+' | tr '=,' '__').log; \
+	  $(BENCH_PERIOD_DIR)/$$1/obj/mse_tb $$(echo $$2 | tr ',' ' ') +period_ns=1.111 > "$$log" 2>&1; \
 	  if grep -q '^BENCH FAIL' "$$log" && grep -q "BENCH ERROR.*$$3" "$$log"; then echo "bench-periods: $$1 $$2 failed as it must"; \
 	  else echo "bench-periods: $$1 $$2 did not fail on its $$3 check ($$log)"; exit 1; fi; done
 

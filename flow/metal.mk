@@ -11,11 +11,118 @@ METAL_SRC     := $(METAL_DIR)/src
 METAL_DESIGN  := eco/metal/design.json
 METAL_PATCHES := $(GRADE_PATCHES) eco/metal/tb.patch eco/metal/rtl.patch
 
-.PHONY: metal-src metal-bench
+.PHONY: metal-src metal-synth metal-synth-run metal-bench
 
 metal-src:
 	$(MAKE) --no-print-directory eco-src ECO_SRC=$(METAL_SRC) ECO_PATCHES="$(METAL_PATCHES)"
 
+# The 1.4 sources synthesized at the grade's period, as its layout was, for
+# the equivalence proof of the change. The appended SYNTH_SDC replaces the
+# flow's constraints for this run alone.
+metal-synth: metal-src grade-sdc
+	$(MAKE) --no-print-directory metal-synth-run DESIGN=$(METAL_DESIGN) SYNTH_DIR=$(METAL_DIR)/synth
+
+metal-synth-run: SYNTH_ENV += SYNTH_SDC=$(GRADE_SDC_DIR)/flow.sdc
+metal-synth-run:
+	@mkdir -p $(SYNTH_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	$(SYNTH_RUN)
+	@grep -E '^(cells|registers|area)' $(SYNTH_DIR)/results.rpt
+
 # every run of the 1.4 bench at one fab_clk period
 metal-bench: metal-src
 	$(MAKE) --no-print-directory bench DESIGN=$(METAL_DESIGN) SIM_BUILD=$(METAL_DIR)/sim BENCH_PERIOD=1.000
+
+# ==============================================================================
+# Layout: the change in metal on a copy of the routed 1.3 database
+# ==============================================================================
+
+METAL_FLOW    := build/metal_flow
+METAL_VARIANT := metal
+METAL_THREADS := 8
+METAL_RESULTS := $(METAL_FLOW)/orfs/results/asap7/mse/$(METAL_VARIANT)
+METAL_LOGS    := $(METAL_FLOW)/orfs/logs/asap7/mse/$(METAL_VARIANT)
+METAL_FINAL   := $(METAL_RESULTS)/6_final
+METAL_ECO     := $(METAL_FLOW)/eco
+METAL_USED    := $(METAL_ECO)/used_spares.tsv
+METAL_STAGE   := python3 flow/stage.py --stamps $(METAL_FLOW)/stamps
+
+# The final report and GDS of the spare layout's settings, in a variant of
+# its own; 1.3's folder is read and never written.
+METAL_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/config_spare.mk FLOW_VARIANT=$(METAL_VARIANT) \
+             MSE_BUILD=$(CURDIR)/$(GRADE_FLOW) SDC_FILE=$(CURDIR)/$(GRADE_SDC_DIR)/flow.sdc \
+             MSE_SDC=$(CURDIR)/$(GRADE_SDC_DIR)/flow.sdc
+
+metal-%: ORFS_DIR = $(METAL_FLOW)/orfs
+metal-eco metal-final metal-gds: THREADS = $(METAL_THREADS)
+
+.PHONY: metal-eco metal-final metal-gds
+
+metal-eco: spare-final
+	@mkdir -p $(METAL_RESULTS) $(METAL_LOGS) $(METAL_ECO)
+	$(METAL_STAGE) eco --inputs $(SPARE_FINAL).odb $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/5_route.sdc eco/metal/layout.tcl \
+	  --settings "$(METAL_THREADS)" --outputs $(METAL_RESULTS)/6_1_fill.odb $(METAL_USED) -- \
+	  'cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/5_route.sdc $(METAL_RESULTS)/ \
+	   && START_ODB=$(SPARE_FINAL).odb ECO_ODB=$(METAL_RESULTS)/6_1_fill.odb ECO_DIR=$(METAL_ECO) USED_SPARES=$(METAL_USED) \
+	      THREADS=$(METAL_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      $(call layout_tcl,eco/metal/layout.tcl,$(METAL_LOGS)/metal_eco.log) \
+	   || { grep -E "^metal_eco:|ERROR|Error" $(METAL_LOGS)/metal_eco.log | tail -20; exit 1; }'
+	@grep -E '^metal_eco: [0-9]' $(METAL_LOGS)/metal_eco.log
+
+metal-final: metal-eco
+	$(METAL_STAGE) final --inputs $(METAL_RESULTS)/6_1_fill.odb flow/config.mk flow/config_1g.mk flow/config_spare.mk \
+	  flow/layer_rc.tcl $(GRADE_SDC_FILES) \
+	  --outputs $(METAL_FINAL).odb $(METAL_FINAL).def $(METAL_FINAL).v $(METAL_FINAL).spef -- \
+	  '$(METAL_ORFS) do-6_final.sdc do-6_report \
+	   && STAGE_ODB=$(METAL_FINAL).odb STAGE_DEF=$(METAL_FINAL).def $(call layout_tcl,flow/write_def.tcl,$(METAL_LOGS)/6_final.def.log)'
+
+metal-gds: metal-final
+	$(METAL_STAGE) gds --inputs $(METAL_FINAL).odb --outputs $(METAL_FINAL).gds -- '$(METAL_ORFS) do-gds'
+
+# ------------------------------------------------------------------------------
+# Timing of the change, before and after, from the flow's parasitics
+# ------------------------------------------------------------------------------
+
+# worst setup and hold of every mode at each corner, and the slack at the
+# registers whose inputs the change moves; one session a mode and corner
+METAL_TIMING    := $(METAL_FLOW)/timing
+METAL_ENDPOINTS := u_csr/cfg_spec_enable?_DFFE_PP_/D u_csr/csr_rdata?0??_DFFE_PP_/D u_csr/csr_rdata?1??_DFFE_PP_/D \
+                   u_csr/csr_rdata?2??_DFFE_PP_/D
+
+# $(call metal_timing_report,LAYOUT,NAME,MODE,CORNER)
+metal_timing_report = MODE=$(3) MODE_SDC=$(GRADE_SDC_DIR)/$(3).sdc STAGE_ODB=$(1).odb STAGE_SPEF=$(1).spef \
+                      PLATFORM_DIR=$(PLATFORM_DIR) PLACED=1 CLOCKED=1 LIBS="$(call owncheck_libs,$(4))" \
+                      ENDPOINTS="$(METAL_ENDPOINTS)" THREADS=$(METAL_THREADS) \
+                      $(call layout_tcl,flow/report_timing.tcl,$(METAL_TIMING)/$(2)_$(3)_$(4).rpt) \
+                      || { tail -5 $(METAL_TIMING)/$(2)_$(3)_$(4).rpt; exit 1; }
+
+.PHONY: metal-timing
+metal-timing:
+	@mkdir -p $(METAL_TIMING)
+	@$(foreach corner,$(ECO_TIMING_CORNERS),$(foreach mode,$(MODES),\
+	  $(call metal_timing_report,$(SPARE_FINAL),before,$(mode),$(corner)) && \
+	  $(call metal_timing_report,$(METAL_FINAL),after,$(mode),$(corner)) &&)) true
+	python3 scripts/eco_timing_table.py --modes $(MODES) --corners $(ECO_TIMING_CORNERS) --dir $(METAL_TIMING)
+
+# ------------------------------------------------------------------------------
+# What the change alters: wiring by net and layer, and masks
+# ------------------------------------------------------------------------------
+
+# The altered layers come from the DEFs; the [frozen] table of the sign-off
+# lists every other one.
+.PHONY: metal-wire-diff metal-masks
+
+metal-wire-diff:
+	@mkdir -p $(METAL_ECO)
+	python3 scripts/def_wire_diff.py --old $(SPARE_FINAL).def --new $(METAL_FINAL).def --tech-lef $(TECH_LEF) \
+	  --table $(METAL_ECO)/rerouted.rst > $(METAL_ECO)/wire_diff.log || { tail -3 $(METAL_ECO)/wire_diff.log; exit 1; }
+	@grep '^def_wire_diff:' $(METAL_ECO)/wire_diff.log
+
+# Masks for the order: each GDS layer flattened, through the via cells, and
+# compared with 1.3's. A report, not a check.
+metal-masks:
+	@mkdir -p $(METAL_ECO)
+	python3 scripts/gds_layer_xor.py --old $(SPARE_FINAL).gds --new $(METAL_FINAL).gds \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --table $(METAL_ECO)/masks.rst > $(METAL_ECO)/masks.log \
+	  || { tail -3 $(METAL_ECO)/masks.log; exit 1; }
+	@cat $(METAL_ECO)/masks.log
