@@ -409,9 +409,11 @@ GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 # 1.0 own checks; its own checks then run on its layout and patched sources.
 # The 1 GHz grade (release 1.2) and its layout with spare cells (release 1.3)
 # are built beside them; 1.3 is signed off beside the own checks of both
-# releases and its own, and 1.2's layout is held to its release.
+# releases and its own, and 1.2's layout is held to its release. The change
+# in metal (release 1.4) is built beside the 1.3 sign-off and signed off
+# after it, beside its own checks; 1.3's layout is held to its release.
 signoff: gds
-	@mkdir -p $(ECO_DIR) $(GRADE_FLOW)
+	@mkdir -p $(ECO_DIR) $(GRADE_FLOW) $(METAL_FLOW)
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-gds eco-synth THREADS=$(ECO_THREADS) > $(ECO_DIR)/build.log 2>&1 & eco_build=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
@@ -437,8 +439,9 @@ signoff: gds
 	wait $$grade_build; grade_status=$$?; tail -3 $(GRADE_FLOW)/build.log; \
 	if [ $$grade_status -eq 0 ]; then \
 	  $(MAKE) --no-print-directory grade-signoff-run > $(GRADE_FLOW)/signoff.log 2>&1 & grade_run=$$!; \
+	  $(MAKE) --no-print-directory metal-gds metal-synth > $(METAL_FLOW)/build.log 2>&1 & metal_build=$$!; \
 	else \
-	  failed="$$failed grade-build"; grade_run=""; \
+	  failed="$$failed grade-build"; grade_run=""; metal_build=""; \
 	fi; \
 	if [ -n "$$eco_run" ]; then \
 	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
@@ -452,6 +455,18 @@ signoff: gds
 	  $(MAKE) --no-print-directory spare-owncheck || failed="$$failed spare-owncheck"; \
 	  wait $$grade_run; grade_status=$$?; cat $(GRADE_FLOW)/signoff.log; \
 	  test $$grade_status -eq 0 || failed="$$failed grade:signoff-run"; \
+	fi; \
+	if [ -n "$$metal_build" ]; then \
+	  wait $$metal_build; metal_status=$$?; tail -3 $(METAL_FLOW)/build.log; \
+	  if [ $$metal_status -eq 0 ]; then \
+	    $(MAKE) --no-print-directory metal-signoff-run > $(METAL_FLOW)/signoff.log 2>&1 & metal_run=$$!; \
+	    $(MAKE) --no-print-directory metal-owncheck || failed="$$failed metal-owncheck"; \
+	    $(MAKE) --no-print-directory metal-wire-diff metal-masks || failed="$$failed metal-reports"; \
+	    wait $$metal_run; metal_status=$$?; cat $(METAL_FLOW)/signoff.log; \
+	    test $$metal_status -eq 0 || failed="$$failed metal:signoff-run"; \
+	  else \
+	    failed="$$failed metal-build"; \
+	  fi; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
@@ -942,17 +957,20 @@ test-eco-timing:
 
 CI_BUILD := build/ci
 
-# The function checks of both releases run beside the flow; every step must pass.
+# The function checks of the releases run beside the flow; every step must pass.
 ci:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory grade-src grade-sdc
+	$(MAKE) --no-print-directory metal-src
 	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/eco_function \
 	  > $(CI_BUILD)/eco_function.log 2>&1 & eco_run=$$!; \
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/grade_function \
 	  > $(CI_BUILD)/grade_function.log 2>&1 & grade_run=$$!; \
+	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/metal_function \
+	  > $(CI_BUILD)/metal_function.log 2>&1 & metal_run=$$!; \
 	$(MAKE) --no-print-directory ci-flow signoff-views THREADS=4 && { \
 	  { $(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
 	    signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g; } \
@@ -960,13 +978,14 @@ ci:
 	  $(MAKE) --no-print-directory equiv THREADS=4 && \
 	  signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
 	  $(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model \
-	    test-spare-check-case test-handoff-sdc-spares; \
+	    test-spare-check-case test-spare-check-used-case test-handoff-sdc-spares; \
 	  release_steps=$$?; wait $$grade_flow; grade_steps=$$?; cat $(CI_BUILD)/grade_flow.log; \
 	  test $$release_steps -eq 0 -a $$grade_steps -eq 0; }; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
 	wait $$eco_run; eco=$$?; cat $(CI_BUILD)/eco_function.log; \
 	wait $$grade_run; grade=$$?; cat $(CI_BUILD)/grade_function.log; \
-	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0 -a $$grade -eq 0
+	wait $$metal_run; metal=$$?; cat $(CI_BUILD)/metal_function.log; \
+	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0 -a $$grade -eq 0 -a $$metal -eq 0
 	@echo "ci: 1 passed, 0 failed"
 
 
@@ -981,6 +1000,7 @@ help:
 	@echo "sign-off: signoff grade-function grade-signoff-run grade-owncheck handoff handoff-compare grade-handoff; release 1.1: eco-bench eco-gds eco-timing"
 	@echo "1 GHz grade: grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-gds grade-layout grade-timing grade-check"
 	@echo "spare cells (release 1.3): spare-cells spare-route spare-final spare-gds spare-layout spare-check spare-owncheck spare-handoff"
+	@echo "metal change (release 1.4): metal-src metal-bench metal-synth metal-eco metal-final metal-gds metal-timing metal-wire-diff metal-masks metal-spare-check metal-owncheck metal-signoff-run metal-handoff"
 
 # layout of the 1 GHz speed grade
 include flow/grade.mk

@@ -126,3 +126,101 @@ metal-masks:
 	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --table $(METAL_ECO)/masks.rst > $(METAL_ECO)/masks.log \
 	  || { tail -3 $(METAL_ECO)/masks.log; exit 1; }
 	@cat $(METAL_ECO)/masks.log
+
+# ------------------------------------------------------------------------------
+# Spare check with the change's list of used spares
+# ------------------------------------------------------------------------------
+
+METAL_SPARE_CHECK_OUT := $(METAL_FLOW)/spare_check
+
+.PHONY: metal-spare-check test-metal-spare-check test-spare-check-used-case
+
+metal-spare-check:
+	@mkdir -p $(METAL_SPARE_CHECK_OUT)
+	$(call spare_check,$(METAL_FINAL).def,$(METAL_FINAL).v,$(SPARE_PLAN),$(GRADE_FLOW)/scan/chains.json,$(METAL_SPARE_CHECK_OUT)/check.log) \
+	  --used $(METAL_USED) --table $(METAL_SPARE_CHECK_OUT)/reach.rst \
+	  || { grep -E 'FAIL' $(METAL_SPARE_CHECK_OUT)/check.log | head -20; exit 1; }
+	@grep -E '^check_spares: ([0-9]+ spare|used|cluster c21|left|reach|PASS)' $(METAL_SPARE_CHECK_OUT)/check.log
+
+# The check must fail on a copy of the 1.4 layout and netlist with one more
+# spare output on a functional net, which the list leaves out, and with an
+# input of a listed spare back on its tie net.
+test-metal-spare-check:
+	@mkdir -p $(METAL_SPARE_CHECK_OUT)/bad
+	python3 scripts/spare_bad_copy.py --def $(METAL_FINAL).def --netlist $(METAL_FINAL).v --connect spare_c21_xor2_0/Y \
+	  --net _000001_ --tie spare_c21_nor2_0/A --tie-net spare_c21_high_0 --out $(METAL_SPARE_CHECK_OUT)/bad
+	! $(call spare_check,$(METAL_SPARE_CHECK_OUT)/bad/layout.def,$(METAL_SPARE_CHECK_OUT)/bad/layout.v,$(SPARE_PLAN),$(GRADE_FLOW)/scan/chains.json,$(METAL_SPARE_CHECK_OUT)/bad/check.log) \
+	  --used $(METAL_USED)
+	grep -q '^FAIL spare_c21_xor2_0 is connected but not in the list of used spares$$' $(METAL_SPARE_CHECK_OUT)/bad/check.log
+	grep -q '^FAIL spare_c21_nor2_0/A is on tie net spare_c21_high_0, listed on net9107$$' $(METAL_SPARE_CHECK_OUT)/bad/check.log
+	@echo "metal-spare-check: unlisted spare and tied listed spare found as they must be"
+
+# The same two faults on the kept small case, which needs no layout
+SPARE_USED_CASE := tests/cases/spares_used_bad
+test-spare-check-used-case:
+	@mkdir -p $(METAL_SPARE_CHECK_OUT)
+	! $(call spare_check,$(SPARE_USED_CASE)/layout.def,$(SPARE_USED_CASE)/layout.v,$(SPARE_USED_CASE),$(SPARE_USED_CASE)/chains.json,$(METAL_SPARE_CHECK_OUT)/case.log) \
+	  --used $(SPARE_USED_CASE)/used_spares.tsv
+	grep -q '^FAIL spare_c00_nand2_0 is connected but not in the list of used spares$$' $(METAL_SPARE_CHECK_OUT)/case.log
+	grep -q '^FAIL spare_c00_nor2_0/A is on tie net spare_c00_high_0, listed on _000001_$$' $(METAL_SPARE_CHECK_OUT)/case.log
+	! grep -q '^FAIL spare_c00_xor2_0' $(METAL_SPARE_CHECK_OUT)/case.log
+	@echo "spare-check: kept case of a change failed as it must"
+
+# ==============================================================================
+# Own checks, hand-off and releases 1.2 and 1.3 against 1.4
+# ==============================================================================
+
+# the own checks pointed at the 1.4 layout, sources and constraints
+METAL_CHECK_VARS = FINAL=$(METAL_FINAL) OWNCHECK=$(METAL_FLOW)/owncheck OWNCHECK_SDC=$(GRADE_SDC_DIR) \
+                   PHASE_OUT=$(METAL_FLOW)/owncheck_clock/phase GATING_OUT=$(METAL_FLOW)/owncheck_clock/gating \
+                   SCAN_NETLIST=$(METAL_FINAL).v SCAN_CHAINS=$(GRADE_FLOW)/scan/chains.rpt SCAN_SIM_DIR=$(METAL_FLOW)/scan_sim \
+                   PHASE_NETLIST=$(METAL_FINAL).v DESIGN=$(METAL_DESIGN) SIM_BUILD=$(METAL_FLOW)/sim PHASE_PERIOD_NS=1.000 \
+                   PHASE_ARGS="+pending_entries=76 +id=4D534504 +control_reset=4"
+
+METAL_LAYOUT_CHECKS := metal-plan-check test-grade-plan-check metal-exceptions test-grade-exceptions metal-spare-check \
+                       test-metal-spare-check test-spare-check-used-case spare-release-def grade-release-def metal-timing
+
+# The spare flow must still build the layout of release 1.3.
+SPARE_RELEASE_DEF_SHA256 := ad35b68c6b7fe8557a02b7818fcb12aa94b0ddb1dfbd7670af5e0dba1eea46f7
+
+.PHONY: metal-plan-check metal-exceptions spare-release-def metal-owncheck metal-handoff
+
+metal-plan-check:
+	$(MAKE) --no-print-directory grade-plan-check GRADE_PLAN_DEF=$(METAL_FINAL).def
+
+# The stages up to the tree are the grade's, then the spare flow's; the
+# change copies the constraints of 1.3's final stage.
+metal-exceptions:
+	python3 scripts/sdc_exceptions.py \
+	  --before $(foreach stage,1_synth 2_floorplan 3_place,$(stage)=$(GRADE_RESULTS)/$(stage).sdc) \
+	  --after $(foreach stage,4_cts 5_route,$(stage)=$(SPARE_RESULTS)/$(stage).sdc) 6_final=$(METAL_FINAL).sdc
+
+spare-release-def:
+	@echo "$(SPARE_RELEASE_DEF_SHA256)  $(SPARE_FINAL).def" | sha256sum --check --strict
+
+# every check runs; the target fails at the end if any failed
+metal-owncheck:
+	@failed=""; \
+	for check in $(METAL_LAYOUT_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for check in $(GRADE_OWN_CHECKS); do $(MAKE) --no-print-directory $$check $(METAL_CHECK_VARS) || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "metal-owncheck: failed:$$failed"; exit 1; fi; \
+	echo "metal-owncheck: every check passed"
+
+METAL_HANDOFF ?= build/handoff_1.4
+
+# views and their checks, as for the releases, from the 1.4 layout
+metal-handoff:
+	$(MAKE) --no-print-directory handoff test-handoff-check test-handoff-spares handoff-compare HANDOFF_FROM=$(METAL_RESULTS) \
+	  HANDOFF=$(METAL_HANDOFF) OWNCHECK_SDC=$(GRADE_SDC_DIR)
+
+# ------------------------------------------------------------------------------
+# Sign-off of release 1.4
+# ------------------------------------------------------------------------------
+
+METAL_SIGNOFF_CONFIG := signoff/mse_1g_eco.toml
+METAL_SIGNOFF_OUT    ?= build/signoff_1g_eco
+
+.PHONY: metal-signoff-run
+
+metal-signoff-run: signoff-views grade-sdc
+	signoff run $(METAL_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF_OUT)

@@ -129,6 +129,7 @@ test-spare-check-case:
 SPARE_CHECK_VARS = FINAL=$(SPARE_FINAL) OWNCHECK=$(SPARE_FLOW)/owncheck OWNCHECK_SDC=$(GRADE_SDC_DIR) \
                    PHASE_OUT=$(SPARE_FLOW)/owncheck_clock/phase GATING_OUT=$(SPARE_FLOW)/owncheck_clock/gating \
                    SCAN_NETLIST=$(SPARE_FINAL).v SCAN_CHAINS=$(GRADE_FLOW)/scan/chains.rpt SCAN_SIM_DIR=$(SPARE_FLOW)/scan_sim \
+                   PHASE_NETLIST=$(SPARE_FINAL).v \
                    DESIGN=$(GRADE_DESIGN) SIM_BUILD=$(SPARE_FLOW)/sim PHASE_PERIOD_NS=1.000 \
                    PHASE_ARGS="+pending_entries=76 +id=4D534503"
 

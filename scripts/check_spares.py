@@ -36,6 +36,22 @@ def read_plan(path):
     return clusters, cells
 
 
+def read_used(path):
+    """Spares taken into use: name -> {"term": text, "pins": {pin: net}}."""
+    used = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7 or not fields[0].startswith(spares.PREFIX):
+            raise ValueError(f"{path}: line not understood: {line}")
+        pins = dict(item.split("=", 1) for item in fields[4].split())
+        used[fields[0]] = {"term": fields[3], "pins": pins}
+    if not used:
+        raise ValueError(f"{path}: no used spare")
+    return used
+
+
 def read_netlist(path):
     """Spare instances of a Verilog netlist: name -> (master, {pin: net})."""
     text = Path(path).read_text()
@@ -68,6 +84,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--table", help="reach by region, as reStructuredText")
+    parser.add_argument("--used", help="spares taken into use by a change, with their connections")
     args = parser.parse_args()
 
     failures = []
@@ -82,6 +99,7 @@ def main():
         layout = spares.Layout(args.def_path, spares.read_lef_sizes(args.lef))
         netlist = read_netlist(args.netlist)
         chains = json.loads(Path(args.chains).read_text())
+        used = read_used(args.used) if args.used else {}
     except (OSError, ValueError, KeyError, AttributeError) as error:
         print(f"FAIL can't judge: {error}")
         sys.exit(1)
@@ -114,14 +132,52 @@ def main():
     # Connection: inputs on their cluster's tie nets, outputs free
     # ------------------------------------------------------------------------
 
+    # A used spare is connected as its list says; its other inputs stay on
+    # their tie nets and its other outputs stay free.
+    def check_used(name, cell, listed):
+        _, inputs, _ = spares.CELL_TYPES[cell["type"]]
+        for pin, net in listed.items():
+            actual = net_of[name].get(pin)
+            if actual is None:
+                fail(f"{name}/{pin} is unconnected, listed on {net}")
+            elif actual != net and is_tie(actual):
+                fail(f"{name}/{pin} is on tie net {actual}, listed on {net}")
+            elif actual != net:
+                fail(f"{name}/{pin} is on net {actual}, listed on {net}")
+        for pin, net in net_of[name].items():
+            if pin in ("VDD", "VSS") or pin in listed:
+                continue
+            if pin not in inputs:
+                fail(f"{name}/{pin} drives net {net}, not listed")
+            elif net != spares.tie_net_name(cell["ties"].get(pin, "")):
+                fail(f"{name}/{pin} is on net {net}, not listed and planned on {cell['ties'].get(pin)}")
+        for pin in inputs:
+            if pin not in net_of[name] and pin not in listed:
+                fail(f"{name}/{pin} is unconnected, planned on {cell['ties'].get(pin)}")
+        if name in netlist:
+            for pin, net in netlist[name][1].items():
+                wanted = listed.get(pin, spares.tie_net_name(cell["ties"].get(pin, "")) if pin in inputs else "")
+                if net != wanted:
+                    fail(f"{name}/{pin} is on {net or 'nothing'} in the netlist, expected {wanted or 'nothing'}")
+        print(f"check_spares: used {name}: {' '.join(f'{pin}={net}' for pin, net in listed.items())} ({used[name]['term']})")
+
     pin_net = layout.pin_nets()
     net_of = collections.defaultdict(dict)
     for (inst, pin), net in pin_net.items():
         if inst.startswith(spares.PREFIX):
             net_of[inst][pin] = net
 
+    for name in sorted(set(used) - (in_layout & set(planned))):
+        fail(f"{name} is listed as used but is no planned spare of the layout")
+
+    def is_tie(net):
+        return any(other in ("H", "L") for _, other in layout.nets.get(net, {"pins": []})["pins"])
+
     for name in sorted(in_layout & set(planned)):
         cell = planned[name]
+        if name in used:
+            check_used(name, cell, used[name]["pins"])
+            continue
         if cell["type"] in spares.TIE_MASTERS:
             output = "H" if cell["type"] == "tiehi" else "L"
             net = net_of[name].get(output)
@@ -137,6 +193,10 @@ def main():
             continue
 
         master, inputs, _ = spares.CELL_TYPES[cell["type"]]
+        if args.used and any(
+                (pin not in inputs and pin not in ("VDD", "VSS")) or (pin in inputs and not is_tie(net))
+                for pin, net in net_of[name].items()):
+            fail(f"{name} is connected but not in the list of used spares")
         for pin, net in net_of[name].items():
             if pin in ("VDD", "VSS"):
                 continue
@@ -185,11 +245,24 @@ def main():
     # Reach of every register
     # ------------------------------------------------------------------------
 
+    # Only spares still free count from here: after a change, what is left.
+    free = (in_layout & set(planned)) - set(used)
+    if args.used:
+        print(f"check_spares: {len(used)} spares used, {len(free)} left")
+        left_by_type = collections.Counter(planned[name]["type"] for name in free)
+        print("check_spares: left by type " + ", ".join(f"{key} {value}" for key, value in sorted(left_by_type.items())))
+        for cluster in sorted(clusters):
+            members = [name for name in planned if planned[name]["cluster"] == cluster and name in in_layout]
+            taken = collections.Counter(planned[name]["type"] for name in members if name in used)
+            note = f", used {', '.join(f'{key} {value}' for key, value in sorted(taken.items()))}" if taken else ""
+            print(f"check_spares: cluster {cluster} ({clusters[cluster]['kind']}): "
+                  f"{sum(1 for name in members if name in free)} of {len(members)} left{note}")
+
     points = collections.defaultdict(list)
-    for name in in_layout & set(planned):
+    for name in free:
         points[planned[name]["type"]].append(layout.centre(name))
     full_points = collections.defaultdict(list)
-    for name in in_layout & set(planned):
+    for name in free:
         full_points[planned[name]["cluster"]].append(layout.centre(name))
     full_centres = [(sum(p[0] for p in ps) / len(ps), sum(p[1] for p in ps) / len(ps))
                     for cluster, ps in full_points.items() if clusters[cluster]["kind"] == "full"]
@@ -221,6 +294,10 @@ def main():
 
     for cell_type, (value, name) in worst.items():
         print(f"check_spares: reach of {cell_type:6s} {value:6.2f} um at worst ({name})")
+        # The reach limit is the plan's; after a change the reach of the
+        # spares that are left is reported.
+        if args.used:
+            continue
         if value > spares.REACH_UM:
             fail(f"register {name} is {value:.2f} um from the nearest {cell_type} spare, over {spares.REACH_UM:.0f}")
 

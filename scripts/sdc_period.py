@@ -87,7 +87,11 @@ def main():
                                 flags=re.M)
         banner_end = text.find("\n", text.find("\n", text.find("\n") + 1) + 1) + 1
         note = (f"\n# Written by scripts/sdc_period.py from {source}/{name} with fab_clk at {figure(args.period)} ps\n")
-        (out / name).write_text(text[:banner_end] + note + text[banner_end:])
+        # An unchanged file is left as it is, because sign-off runs may be
+        # reading it while another target writes the copies again.
+        written = text[:banner_end] + note + text[banner_end:]
+        if not (out / name).is_file() or (out / name).read_text() != written:
+            (out / name).write_text(written)
         print(f"sdc_period: {out / name}, {sourced} sourced files redirected")
 
 
