@@ -680,3 +680,98 @@ constraints of the grade are unchanged.
        period.
      - ``make lclk-phase-layout`` on the 1.3 layout, row
        ``grade_lclk_phase_layout`` of ``signoff/pending``.
+
+7. Metal-only change of the 1 GHz grade
+=======================================
+
+The plan for release 1.4, the first change made with the spare cells
+(``CONTROL`` resetting to 0x4 with speculation off, and ``ID`` 0x4D534504, in
+metal and via layers on the routed 1.3 layout), was read against its flow,
+its bench and its checks before the work. Five faults were found (F1 to
+F5), and the plan was fixed before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The changed spare check fails on a used spare missing from the list
+       or a listed spare still on its tie net, but both faults can only be
+       shown on a layout with used spares, which needs the grade and spare
+       flows to GDS and the change. CI stops at global placement.
+     - serious
+     - A small kept case (``tests/cases/spares_used_bad``) with a list of
+       used spares, one spare wired but not listed and one listed but still
+       tied. The bad copies of the 1.4 final layout run in ``make signoff``
+       only.
+     - ``make test-spare-check-used-case`` in CI and
+       ``make test-metal-spare-check`` in ``make signoff``: both faults
+       found on their own messages.
+   * - F2
+     - A change fed from a trunk net reroutes it across the block. The 1.1
+       ECO took its reset from the core reset synchronizer's output, the
+       root of the synchronous reset of about 13,000 registers. Rewiring
+       that net for a spare beside the configuration registers destroys and
+       reroutes all of it, changes wires on many layers, and moves the
+       timing of every reset path.
+     - serious
+     - Each input of the change comes from the nearest leaf net that
+       carries the signal: the reset input of the ``CONTROL`` select gate
+       (15 pins), the write data after its hold buffers, the read load's
+       inverter and the address registers' outputs. The altered layers are
+       read from a DEF comparison of old and new wires.
+     - ``make metal-wire-diff``: 17 nets rerouted, M1 to M5 and V1 to V4
+       altered; the ``[frozen]`` layers and goals of
+       ``signoff/mse_1g_eco.toml``; the mask list of the release record.
+   * - F3
+     - With every other net held, the dense register logic beside the
+       clusters may not route. The 1.1 ECO met 40 M2 shorts in the same
+       logic, and its router rerouted 387 neighbouring nets. The plan held
+       all neighbours and capped the rerouted nets at the touched count.
+     - serious
+     - Route with every other net held first. If violations remain, free
+       only the nets with wires in a small window around them, on layers
+       that the change already alters, and set the ``nets_rerouted`` bound
+       from that count.
+     - The held route ended with no violation, so no net was freed:
+       ``nets_rerouted`` is 17 of at most 17, and the routing and frozen
+       checks pass.
+   * - F4
+     - The lock does not cover a bench patch that must edit locked checks:
+       the locked bench checks the reset value 0x5 of ``CONTROL`` in three
+       places, a patch that dropped a check would still pass the lock, and
+       one written with the RTL patch breaks the rule that the bench has
+       another author.
+     - serious
+     - The bench patch (``eco/metal/tb.patch``) is written first, from the
+       1.4 differences of the interface specification, by another author
+       than the RTL patch, and committed before it. It fails on the grade's
+       sources run as 1.4, changes only the reset value that it takes from
+       the run, and removes no check. It is locked after the release.
+     - ``make bench-periods``: the grade's sources with the 1.4 bench run as
+       1.4 fail on the flit check's own message, and the 1.4 sources run as
+       1.3 fail on ``CONTROL``; the run record ``runs/metal_bench.rst`` lists
+       every changed line with its reason.
+   * - F5
+     - A new reset value in the register table would misstate releases 1.0
+       to 1.3, which are still built and signed off with ``CONTROL`` at 0x5.
+     - minor
+     - The register table keeps the values of release 1.1, and release 1.4
+       gets its own table of differences from 1.3 in the release section
+       of the interface specification.
+     - The interface specification, section 9, read after the change.
+
+Three minor points were settled in the plan as well. The sign-off record
+needs rows of the new configuration before a clean-checkout run, so they
+come from a working-build run with ``--record``. A check that no speculative
+flit leaves after ``fab_rst_n`` proves nothing unless a stream that would be
+speculated runs inside the interval, since the tracker starts empty and a
+new stream is held for its first requests, so the grade's sources run as 1.4
+must fail on that check's own message. A GDS comparison must flatten each
+layer through the via cells, since a count of top-cell shapes misses the
+vias.

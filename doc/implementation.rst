@@ -1194,35 +1194,125 @@ fails on the 1.3 netlist with one spare flip-flop renamed out of the prefix
 12.6 Metal-only change with a spare
 -----------------------------------
 
-A spare is taken into use on the routed database of release 1.3 in a flow
-variant of its own, as the release 1.1 ECO of section 10 was made, and the
-cells of the base layers stay where they are.
+A spare is taken into use on a copy of the routed database of release 1.3,
+in a flow variant of its own, and the cells of the base layers stay where
+they are. Section 13 gives the first such change.
 
 1. Choose the spares of the nearest cluster from ``build/spare_flow/spares/placed.tsv``.
-   Clear dont_touch on each spare and tie net that the change touches.
-2. Disconnect the spare's inputs from the tie net (``dbITerm disconnect``)
-   and connect them, and its output, to the functional nets. A spare
-   flip-flop's clock pin goes to the leaf net of its neighbours. A constant
-   input stays on the tie net, or takes the cluster's other tie net.
+   Clear dont_touch on each spare and tie net that the change touches, and
+   set it again after the edit.
+2. Disconnect the spare's used inputs from the tie net (``dbITerm disconnect``)
+   and connect them, and its output, to the functional nets. Take each
+   input from the nearest leaf net that carries the signal, never from a
+   trunk such as a reset synchronizer's output. Unused inputs stay tied. A
+   spare flip-flop's clock pin goes to the leaf net of its neighbours.
 3. Destroy the wires of every net whose pins changed (``odb::dbWire_destroy``)
-   between ``global_route -start_incremental`` and ``-end_incremental``, then
-   run ``detailed_route``. No cell is placed, moved or resized, and no fill
-   is removed, so the base layers stay unchanged.
-4. The router may also move wires of neighbouring nets and the clock trunks,
-   and FIXED wires or dont_touch do not stop it (``signoff help closing``,
-   ECOs). To hold all other wiring, route the changed nets in a scratch
-   session from the DEF with every other net made special and splice their
-   wiring into the patched DEF.
-5. The change's sign-off configuration carries a ``[frozen]`` table with the
-   1.3 final DEF as start and ``base_layers`` kept, which fails if any cell,
-   fill included, is added, removed or moved, so only metal and via layers
-   differ. ``placement`` and ``clock_tree`` can be kept too, with a used
-   spare flip-flop listed under ``except`` and its reason.
-
-No change has been made with the spares.
+   between ``global_route -start_incremental`` and ``-end_incremental``.
+4. Make every other signal net special for the detailed route
+   (``dbNet setSpecial``) and regular again after it. The router reads a
+   special net's wires as fixed shapes, so its repair passes cannot move
+   the wires of neighbouring nets or of the clock tree, as they did in the
+   1.1 ECO. If violations remain, free only the nets with wires in a small
+   window around them, on layers that the change already alters, and route
+   again.
+5. List the altered layers from a DEF comparison with 1.3
+   (``scripts/def_wire_diff.py``). The change's sign-off configuration
+   carries a ``[frozen]`` table with the 1.3 final DEF as start,
+   ``base_layers`` kept and every unaltered layer listed, and goals of no
+   cell added, removed, moved or resized. A used spare flip-flop needs
+   ``clock_tree`` dropped or an ``except`` entry with its reason.
+6. Write the list of used spares with their connections, for the spare
+   check (``--used``).
 
 12.7 Results
 ------------
 
 The run record ``runs/spare_layout.rst`` gives release 1.2 against 1.3 and
 the reach table, and ``runs/release.rst`` the release run.
+
+13. Release 1.4: a change in metal
+==================================
+
+Release 1.4 is release 1.3 with ``CONTROL`` resetting to 0x4, so that
+speculation is off until software enables it, and ``ID`` 0x4D534504. The
+change is made with five spare gates of cluster c21, beside the status and
+configuration registers, in metal and via layers alone. The RTL and bench
+changes are patches of their own (``eco/metal/rtl.patch`` and
+``eco/metal/tb.patch``), applied after the grade's to a copy
+(``make metal-src``).
+
+13.1 Flow
+---------
+
+The flow runs in ``build/metal_flow`` at 8 threads and never writes the
+folders of 1.2 or 1.3.
+
+=========================  ======================================================
+Target                     Step
+=========================  ======================================================
+``make metal-synth``       1.4 sources synthesized at 1.000 ns, for the
+                           equivalence proof
+``make metal-eco``         ``eco/metal/layout.tcl`` on a copy of the 1.3 final
+                           database, written as the fill stage of variant
+                           ``metal``, with the list of used spares
+``make metal-final``       final report, SPEF and DEF of the variant
+``make metal-gds``         GDS
+``make metal-timing``      worst slacks of each mode and corner before and after,
+                           and the slack at the four changed register inputs
+``make metal-wire-diff``   rerouted nets and altered layers against 1.3
+``make metal-masks``       per-layer XOR of the flattened GDS against 1.3
+``make metal-owncheck``    the grade's own checks on the 1.4 layout, the spare
+                           check with the used list, and the release DEFs of 1.2
+                           and 1.3
+``make metal-handoff``     views of release 1.4 and their checks
+=========================  ======================================================
+
+13.2 Logic
+----------
+
+The script finds each gate by query from its register, checks its cell
+type, and traces each input net back through buffers and inverters to the
+register that drives it, with the parity of the inversions, before it
+changes anything. The table lists the spares and what each term does.
+
+=====================  ==========================================  =============================================
+Spare                  Term                                        Inputs
+=====================  ==========================================  =============================================
+``spare_c21_nor2_0``   ``CONTROL[0]`` data: wdata[0], not reset    write data after its hold buffers, reset input
+                                                                   of the ``CONTROL`` select gate
+``spare_c21_and2_0``   address bits 3 and 2 zero                   ``csr_addr[2]`` and ``csr_addr[3]`` outputs
+``spare_c21_aoi21_0``  read load of a word other than ``ID``       address bits 11 to 4 zero (an existing gate),
+                                                                   bits 3 and 2 zero, inverted read load
+``spare_c21_nor2_1``   read load of ``ID``                         inverted read load, the term above
+``spare_c21_or2_0``    read data bit 2: old next value or ``ID``   the old D net of ``csr_rdata[2]``, the term
+                       load                                        above
+=====================  ==========================================  =============================================
+
+``CONTROL[0]`` loads on a write of ``CONTROL`` or the core reset. The data
+gate of 1.3 gives wdata[0] or reset. Its two pins move to the NOR2, which
+gives wdata[0] and not reset, so the bit resets to 0. The read data gates of
+bits 0 and 1 take the load of a word other than ``ID`` in place of the read
+load, so a read of ``ID`` clears both bits, and bit 2 is set on a read of
+``ID``. Every input is a leaf net: the reset net has 15 pins after the
+change, against the 13,000 registers of the reset synchronizer's output.
+
+13.3 Routing
+------------
+
+The 17 nets whose pins changed are routed with every other net held as a
+fixed shape (section 12.6, step 4): 5 new nets, 9 nets that gain or lose a
+pin and the 3 tie nets that the used inputs leave. The router ended with no
+violation, so no neighbour was freed. One note of the router says that the
+double spacing of a clock net's non-default rule is not kept at one place
+beside a new wire; the kit's rules are met there, and the design rule check
+of sign-off passes. The new wires lie on M2 to M5, and their vias to the
+pins draw on M1, so M1 to M5 and V1 to V4 are altered; V5 and above, and
+V0, are listed as frozen.
+
+13.4 Results
+------------
+
+The run record ``runs/metal_layout.rst`` gives the timing of the changed
+paths, the rerouted nets and the masks, and ``runs/release.rst`` the release
+run.
+

@@ -948,3 +948,39 @@ port timing of the views moved by 1.7 ps on the mean over 192 port paths
 and at most 14.5 ps (the setup of ``req_valid`` at SS). A view at a top is
 within 1.2 ps of the flat block in every path. The run record Spare cells in
 the 1 GHz grade's layout gives the figures.
+
+11. Release 1.4: speculation off at reset
+=========================================
+
+Release 1.4 replaces release 1.3 with the same pins, outline, constraints
+and views. It differs only in two register values, made in metal and via
+layers on the 1.3 layout with five spare gates, so the base layers are those
+of 1.3.
+
+=================  ===========  ===========
+Register           Release 1.4  Release 1.3
+=================  ===========  ===========
+``ID``             0x4D534504   0x4D534503
+``CONTROL`` reset  0x00000004   0x00000005
+=================  ===========  ===========
+
+After ``fab_rst_n``, speculation is off: every request is held until its
+probe misses, and no speculative flit leaves. Software must set ``WINDOW``
+and ``RESERVE`` for its link, and then write ``CONTROL`` with bit 0 set
+(0x00000005 keeps the default threshold of 2) before any request is
+speculated. Each later ``fab_rst_n`` clears the bit again, so the write is
+repeated after every core reset. The tracker learns while speculation is
+off, so a stream that was running is speculated from the first request
+after the write that meets the rules of the interface specification,
+section 5. The ``lnk_rst_n`` and ``reg_rst_n`` resets leave ``CONTROL`` as
+it is.
+
+The views of release 1.4 (``make metal-handoff``, folder handoff_1.4 of the
+build folder) carry the names of those of release 1.3. Against them, the
+port timing of the views moved by 0.1 ps on the mean over 192 port paths
+and at most 0.6 ps (the clock-to-output of ``reg_ack`` in scan_shift at
+SS), since only 17 nets beside the configuration registers were routed
+again (``make metal-view-shift``). A view at a top is within 1.2 ps of the
+flat block in every path. The 847 spares left are those of section 10 less
+two NOR2, one AND2, one AOI21 and one OR2 of cluster c21; the run record
+Change in metal of release 1.4 lists them.

@@ -213,6 +213,11 @@ metal-handoff:
 	$(MAKE) --no-print-directory handoff test-handoff-check test-handoff-spares handoff-compare HANDOFF_FROM=$(METAL_RESULTS) \
 	  HANDOFF=$(METAL_HANDOFF) OWNCHECK_SDC=$(GRADE_SDC_DIR)
 
+# port timing of the 1.4 views against those of 1.3 (make spare-handoff)
+.PHONY: metal-view-shift
+metal-view-shift:
+	python3 scripts/view_shift.py --old $(SPARE_HANDOFF)/compare/table.rst --new $(METAL_HANDOFF)/compare/table.rst
+
 # ------------------------------------------------------------------------------
 # Sign-off of release 1.4
 # ------------------------------------------------------------------------------
