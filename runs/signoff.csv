@@ -53,3 +53,21 @@ mse_1g,setup_slack_ns,0.043998
 mse_1g,synth_cells,55588
 mse_1g,timed_endpoints,85435
 mse_1g,wire_length_um,520658
+mse_1g-eco,bench_accept_per_kcycle,1000
+mse_1g-eco,bench_cycles,15223
+mse_1g-eco,bench_held_requests,3077
+mse_1g-eco,bench_outcome_drops,417
+mse_1g-eco,bench_update_drops,0
+mse_1g-eco,cell_area_um2,10506.1
+mse_1g-eco,core_area_um2,28509
+mse_1g-eco,die_area_um2,30027
+mse_1g-eco,excepted_endpoints,2248
+mse_1g-eco,exceptions,49
+mse_1g-eco,hold_slack_ns,0.013381
+mse_1g-eco,max_delays_ns,1
+mse_1g-eco,period_ns,1
+mse_1g-eco,power_mw,51.1829
+mse_1g-eco,setup_slack_ns,0.034933
+mse_1g-eco,synth_cells,55417
+mse_1g-eco,timed_endpoints,85435
+mse_1g-eco,wire_length_um,520600
