@@ -161,12 +161,31 @@ that writes 0x4 to ``CONTROL`` in the sweep before the stream, on the grade's
 sources with ``+control_reset=4``. The stream then left 13 demand flits and
 no speculative flit, and only the two reads of the reset value failed.
 
-5. Not run
-==========
+5. Runs on the 1.4 sources
+==========================
 
-The sources of release 1.4 do not exist yet, so the bench was not run on
-them, neither as 1.4 nor misstated as 1.3 (``+control_reset=5
-+id=4D534503``), where the reads of the reset value are expected to fail.
-Whether the 12 runs pass on them is therefore unchecked. The runs at half
-rate from power-up, at the other periods of ``make bench-periods``, in four
-states and on netlists were not made.
+The RTL patch (``eco/metal/rtl.patch``) was committed after the bench patch,
+and ``make bench-periods`` in the working build (targets of commit 563b843) ran
+every run of the four source sets at the six periods, at full rate and
+again at half rate from power-up: 528 of 528 runs passed, the 132 of the
+1.4 set among them. ``test=workload`` accepts 1000 requests in 1000 cycles
+at 1.000 ns on the 1.4 sources (700 at half rate, against 701 on the
+grade's). The misstated runs of the same target fail on their own checks:
+
+::
+
+   bench-periods: 1.4 +test=stress,+seed=1,+pending_entries=76,+id=4D534503,+control_reset=4 failed as it must
+   bench-periods: 1.4 +test=reset_fab,+pending_entries=76,+id=4D534504 failed as it must
+   bench-periods: 1g_bench_1.4 +test=reset_fab,+pending_entries=76,+id=4D534503,+control_reset=4 failed as it must
+
+The second is the 1.4 sources run as 1.3, which fails on the reset value
+(``[4 CONTROL] a read during fab_rst_n returned 0x00000004, the reset value
+is 0x5``). The third is the grade's sources with the 1.4 bench run as 1.4,
+which fails on the flit check's own message (``[9 CONTROL reset] 13
+speculative flits left the link port between the end of fab_rst_n and the
+write that sets CONTROL[0]``). The sign-off of ``mse_1g-eco`` ran the twelve
+runs on the synthesized and final netlists of 1.4 from four start states
+each, and all passed (run 33, ``metal_layout.rst``).
+
+Not run: the runs in four states (``make bench-four-state``) on the 1.4
+sources.

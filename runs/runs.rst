@@ -67,7 +67,10 @@ with free tracks, and its area is sign-off's cells and macros (10,506 and
 6,134 um2). Run 32 is release 1.3: ``make signoff`` in a clean clone of
 commit 3dd6615, which rebuilt the layouts of runs 15, 20, 28 and 31 byte for
 byte and signed off 1.0, 1.1 and 1.3 (``release.rst``); its row gives the
-figures of release 1.3.
+figures of release 1.3. Run 33 is the change in metal of release 1.4 on a
+copy of the layout of run 31, routed with every other net held and signed
+off in the working build (``metal_layout.rst``); it has no global route of
+its own, and its figures are sign-off's.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -104,4 +107,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 30   grade 1 GHz  release, clean clone    +44.0     0         +13.6     8, 3 after repair    0           16,541
 31   grade+spare  spares, GDS, sign-off   +34.9     0         +12.8     8, 8 after repair    0           16,640
 32   grade+spare  release, clean clone    +34.9     0         +12.8     8, 8 after repair    0           16,640
+33   1.4 metal    change, GDS, sign-off   +34.9     0         +13.4     not routed globally  0           16,640
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
