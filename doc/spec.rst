@@ -597,3 +597,10 @@ STATUS    [0] ``rate_applied``, [1] ``rate_broken_q``, [15:8]     [1] reads 0
           reserve R (``reserve_now``), [23:16] live pending
           entries (``live_entries``), other bits 0
 ========  ======================================================  ====================
+
+Release 1.4 changes two values of the 1 GHz grade in metal, with spare gates
+beside these registers (implementation document, section 13). ``ID`` reads
+0x4D534504, and ``cfg_spec_enable`` loads 0 on ``core_rst``, so ``CONTROL``
+resets to 0x4 and speculation stays off until software writes
+``CONTROL[0]`` = 1. The tracker, the pending table and the throttle work as
+with speculation turned off by a write.
