@@ -688,7 +688,8 @@ bench-periods:
 	@# the grade's sources with the 1.4 bench, for its misstated run below
 	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/grade_bench_1.4_src ECO_PATCHES="$(GRADE_PATCHES) eco/metal/tb.patch"
 	sed 's|"$(GRADE_SRC)/|"$(BENCH_PERIOD_DIR)/grade_bench_1.4_src/|' design_1g.json > $(BENCH_PERIOD_DIR)/design_1g_bench_1.4.json
-	$(MAKE) --no-print-directory bench-build DESIGN=$(BENCH_PERIOD_DIR)/design_1g_bench_1.4.json \
+	@# one line with the sub-make, so that make -n, which runs it, has its folder
+	mkdir -p $(BENCH_PERIOD_DIR) && $(MAKE) --no-print-directory bench-build DESIGN=$(BENCH_PERIOD_DIR)/design_1g_bench_1.4.json \
 	  SIM_BUILD=$(BENCH_PERIOD_DIR)/1g_bench_1.4 > $(BENCH_PERIOD_DIR)/build_1g_bench_1.4.log 2>&1 \
 	  || { tail -5 $(BENCH_PERIOD_DIR)/build_1g_bench_1.4.log; exit 1; }
 	@mkdir -p $(BENCH_PERIOD_DIR); pids=""; for release in $(BENCH_RELEASES); do \
