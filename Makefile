@@ -410,8 +410,9 @@ GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 # The 1 GHz grade (release 1.2) and its layout with spare cells (release 1.3)
 # are built beside them; 1.3 is signed off beside the own checks of both
 # releases and its own, and 1.2's layout is held to its release. The change
-# in metal (release 1.4) is built beside the 1.3 sign-off and signed off
-# after it, beside its own checks; 1.3's layout is held to its release.
+# in metal (release 1.4) is built before the 1.3 sign-off starts, because
+# its build runs the grade's source copy again, and signed off after it,
+# beside its own checks; 1.3's layout is held to its release.
 signoff: gds
 	@mkdir -p $(ECO_DIR) $(GRADE_FLOW) $(METAL_FLOW)
 	@failed=""; \
@@ -438,10 +439,10 @@ signoff: gds
 	fi; \
 	wait $$grade_build; grade_status=$$?; tail -3 $(GRADE_FLOW)/build.log; \
 	if [ $$grade_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory metal-gds metal-synth > $(METAL_FLOW)/build.log 2>&1; metal_status=$$?; \
 	  $(MAKE) --no-print-directory grade-signoff-run > $(GRADE_FLOW)/signoff.log 2>&1 & grade_run=$$!; \
-	  $(MAKE) --no-print-directory metal-gds metal-synth > $(METAL_FLOW)/build.log 2>&1 & metal_build=$$!; \
 	else \
-	  failed="$$failed grade-build"; grade_run=""; metal_build=""; \
+	  failed="$$failed grade-build"; grade_run=""; metal_status=""; \
 	fi; \
 	if [ -n "$$eco_run" ]; then \
 	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
@@ -456,8 +457,8 @@ signoff: gds
 	  wait $$grade_run; grade_status=$$?; cat $(GRADE_FLOW)/signoff.log; \
 	  test $$grade_status -eq 0 || failed="$$failed grade:signoff-run"; \
 	fi; \
-	if [ -n "$$metal_build" ]; then \
-	  wait $$metal_build; metal_status=$$?; tail -3 $(METAL_FLOW)/build.log; \
+	if [ -n "$$metal_status" ]; then \
+	  tail -3 $(METAL_FLOW)/build.log; \
 	  if [ $$metal_status -eq 0 ]; then \
 	    $(MAKE) --no-print-directory metal-signoff-run > $(METAL_FLOW)/signoff.log 2>&1 & metal_run=$$!; \
 	    $(MAKE) --no-print-directory metal-owncheck || failed="$$failed metal-owncheck"; \
