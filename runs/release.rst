@@ -1,15 +1,155 @@
 .. ==============================================================================
-.. release.rst: releases 1.3, 1.2, 1.1 and 1.0 of the mse block
+.. release.rst: releases 1.4, 1.3, 1.2, 1.1 and 1.0 of the mse block
 .. ==============================================================================
 
 =========================
 Run record: releases
 =========================
 
-1. Release 1.3, spare cells in the 1 GHz grade
-==============================================
+1. Release 1.4, a change in metal
+=================================
 
 1.1 Release
+-----------
+
+Release 1.4 of the ``mse`` block is commit a1a796c. It is release 1.3 with
+``CONTROL`` resetting to 0x4, so that speculation is off until software
+enables it, and ``ID`` 0x4D534504, made in metal and via layers on a copy of
+the routed 1.3 layout with five spare gates (``metal_layout.rst``). The RTL
+and bench changes are the patches ``eco/metal/rtl.patch`` and
+``eco/metal/tb.patch`` (``metal_bench.rst``); ``rtl/``, ``tb/``, the patches of
+releases 1.1 and 1.2 are unchanged, and releases 1.0 to 1.3 rebuild byte for byte.
+Later commits add run records, the README, the tools' notes and corrections
+to the documents, and change no file that the build or the sign-off reads.
+
+The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco``, ``mse_1g``
+(on the 1.3 layout) and ``mse_1g-eco`` (on the 1.4 layout) in the release
+run, and SIGNOFF PASS for ``mse_1g-eco`` with ``--release``. The block is
+still **not signed off**, because the lclk phase at the link mux output
+misses its target by under two picoseconds on each layout (section 1.5).
+
+1.2 Runs
+--------
+
+Each step below ran in a clean clone of commit a1a796c (run 34), with its own
+empty build folder, in the order listed. Continuous integration ran in a
+clean clone of commit 520a59e at the same time.
+
+==================================================  ==============  ===========================================================
+Step                                                Time            Verdict
+==================================================  ==============  ===========================================================
+``make signoff``                                    94 min 55 s     ``mse`` SIGNOFF PASS, 29 checks; ``mse-eco`` SIGNOFF PASS,
+                                                                    30 checks; ``mse_1g`` SIGNOFF PASS on the 1.3 layout, 29
+                                                                    checks; ``mse_1g-eco`` SIGNOFF PASS on the 1.4 layout,
+                                                                    30 checks; own checks on the layouts all pass but
+                                                                    ``lclk-phase-layout``, so the target ends with ``signoff:
+                                                                    failed: lclk-phase-layout eco:lclk-phase-layout
+                                                                    spare-owncheck metal-owncheck``
+``signoff run signoff/mse_1g_eco.toml --release``   23 min 22 s     SIGNOFF PASS, 30 checks
+``make spare-handoff metal-handoff``                3 min 24 s      ``handoff_check: PASS`` for 1.3 and 1.4, each SDC PASS
+                                                                    when read alone, the bad copies fail, 192 port paths
+                                                                    compared for each; ``make metal-view-shift`` ran after
+==================================================  ==============  ===========================================================
+
+``make signoff`` rebuilt the five layouts, and their final DEFs equal those
+of the working build byte for byte: release 1.0 (run 15, sha256
+540ca8ca...), release 1.1 (run 20, e4c77c15...), release 1.2 (run 28,
+0251021e..., checked by ``make grade-release-def``), release 1.3 (run 31,
+ad35b68c..., checked by ``make spare-release-def``) and release 1.4 (run 33,
+3ec817da...). ``make bench-periods`` passed 528 of 528 runs, and its seven
+misstated runs failed on their own checks. The last lines of the sign-off of
+release 1.4 are::
+
+   PASS  frozen       17 of 17 items passed, 143 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_accept_per_kcycle=1000 bench_update_drops=0 bench_outcome_drops=417
+            bench_held_requests=3077 bench_cycles=15223 synth_cells=55417 die_area_um2=30027
+            core_area_um2=28509 cell_area_um2=10506 wire_length_um=5.206e+05 power_mw=51.183
+            period_ns=1 setup_slack_ns=0.034933 hold_slack_ns=0.013381 ...
+   SIGNOFF PASS mse_1g-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Two earlier clean-checkout runs were stopped. In the first, of commit
+331bb8a, the loop of ``make signoff`` took ``bench-periods`` as a missing
+target: it tests each target with ``make -n``, which runs sub-make lines,
+and a new line wrote its log into a folder that a clean checkout did not
+have yet (fixed in 3c5f0ad). In the second, the 1.4 build ran beside the 1.3
+sign-off and made the grade's source copy again, which removed the files
+that sign-off was reading, so ``mse_1g`` failed its design, bench, coverage,
+mutant, gate-level, power and IR checks (fixed in a1a796c, which builds 1.4
+first). ``mse`` and ``mse-eco`` had passed in that run.
+
+1.3 Masks
+---------
+
+The per-layer XOR of the flattened GDS files of 1.3 and 1.4 (``make
+metal-masks``) lists the masks that change, for the mask order. It is a
+report, not a check.
+
+=======  ====================  =====  ==========  =======  ===========
+Layer    Name                  Added  Added um2   Removed  Removed um2
+=======  ====================  =====  ==========  =======  ===========
+20/0     M2 drawing              122       1.205       55        0.230
+21/0     V1 drawing               52       0.017       45        0.015
+25/0     V2 drawing              188       0.061       79        0.026
+30/0     M3 drawing              123       2.374       47        0.610
+35/0     V3 drawing               78       0.034       37        0.016
+40/0     M4 drawing               40       1.251       19        0.632
+45/0     V4 drawing                6       0.003        5        0.003
+50/0     M5 drawing                3       0.034        2        0.097
+=======  ====================  =====  ==========  =======  ===========
+
+M1 does not change although the DEF gives the new vias an M1 shape, because
+each lies within a cell's pin. No layer of the base (wells, diffusion, poly,
+contacts) and no layer above M5 changes.
+
+1.4 Figures and views
+---------------------
+
+The main figures of release 1.4 in the release run are listed below beside
+those of release 1.3 (run 32). The README's table of targets gives each
+against its limit.
+
+======================================  =============================  =============================
+Figure                                  Release 1.4 (``mse_1g-eco``)   Release 1.3 (``mse_1g``)
+======================================  =============================  =============================
+Worst setup, SS                         +34.9 ps                       +34.9 ps
+Worst setup, SS, scan_shift             +866.9 ps                      +866.9 ps
+Worst hold, FF                          +13.4 ps (scan_shift)          +12.8 ps (scan_shift)
+Cells changed, nets rerouted            none, 17                       not applicable
+Spares in use                           5 of 852                       none
+Wire length                             520,600 um                     520,429 um
+Static drop                             1.69% at most                  1.69% at most
+Power, workload at TT                   51.18 mW                       51.17 mW
+Mutants, all and control                93.3%, 90.0%                   93.3%, 90.0%
+Coverage, lines and branches            99.76%, 98.14%                 99.76%, 98.14%
+lclk phase at the mux output, routed    498.72 ps (low, SS),           the same
+                                        499.16 ps (low, FF)
+Masks changed against 1.3               8 (M2 to M5, V1 to V4)         not applicable
+======================================  =============================  =============================
+
+``make metal-handoff`` wrote the views of release 1.4 from the 1.4 layout
+and the grade's constraints into the folder handoff_1.4 of the build folder,
+with the names of those of release 1.3. Every one of 192 port paths of a
+view at a top lies within 1.2 ps of the flat block, and ``make
+metal-view-shift`` finds the views moved from those of 1.3 by 0.1 ps on the
+mean and 0.6 ps at most (the clock-to-output of ``reg_ack`` in scan_shift at
+SS).
+
+1.5 Open
+--------
+
+The lclk phase at the link mux output is open on the 1.4 layout as on 1.3
+(``metal_lclk_phase_layout`` in ``signoff/pending``): low 498.72 ps at SS
+and 499.16 ps at FF in func_full, with the cause of ``lclk_phase_layout``.
+No spare flip-flop was used, so that step of the procedure for a metal-only
+change (implementation document, section 12.6) has not been run. The bench
+patch of 1.4 is not yet in the lock.
+
+2. Release 1.3, spare cells in the 1 GHz grade
+==============================================
+
+2.1 Release
 -----------
 
 Release 1.3 of the ``mse`` block is commit 3dd6615. It is the 1 GHz grade of
@@ -25,9 +165,9 @@ The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
 (on the 1.3 layout) in the release run, and SIGNOFF PASS for ``mse_1g`` with
 ``--release``. The block is still **not signed off**, because the lclk phase
 at the link mux output misses its target by under two picoseconds on each
-layout (section 1.5).
+layout (section 2.5).
 
-1.2 Runs
+2.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 3dd6615 (run 32), with its own
@@ -62,7 +202,7 @@ ad35b68c...). The last lines of the sign-off of release 1.3 are::
             exceptions=49 excepted_endpoints=2248 max_delays_ns=1
    SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The main figures of release 1.3 in the release run are listed below beside
@@ -93,7 +233,7 @@ Scan shift                              8 chains, 3,474 shifts,        the same
 Spare reach, core set                   24.8 um at worst               not applicable
 ======================================  =============================  =============================
 
-1.4 Hand-off views
+2.4 Hand-off views
 ------------------
 
 ``make spare-handoff`` wrote the views of release 1.3 from the spare layout
@@ -106,7 +246,7 @@ of the prefix included. ``make handoff-compare`` timed 192 port paths, and
 every top figure was within 1.2 ps of the flat timing. The views moved from
 those of release 1.2 by 1.7 ps on the mean and 14.5 ps at most.
 
-1.5 Open
+2.5 Open
 --------
 
 The lclk phase at the link mux output is open on the 1.3 layout
@@ -115,10 +255,10 @@ and 499.16 ps at FF in func_full, with the cause of ``lclk_phase_layout``.
 No change has been made with the spares, so the procedure for a metal-only
 change (implementation document, section 12.6) has not been run.
 
-2. Release 1.2, the 1 GHz grade
+3. Release 1.2, the 1 GHz grade
 ===============================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 of the ``mse`` block is the 1 GHz speed grade, commit
@@ -137,9 +277,9 @@ The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
 in the release run, and SIGNOFF PASS for ``mse_1g`` with ``--release``. The
 block is still **not signed off**, because one own check, the lclk phase at
 the link mux output, misses its target by under two picoseconds on each of
-the three layouts (section 2.5).
+the three layouts (section 3.5).
 
-2.2 Runs
+3.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 5130c4f (run 30), with its own
@@ -173,7 +313,7 @@ of the grade's sign-off are::
             exceptions=49 excepted_endpoints=2248 max_delays_ns=1
    SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of the grade in the release run are listed below beside
@@ -211,7 +351,7 @@ Outline and pins against 1.0            441 pins, 15 macros, as in     not appli
 Exception commands at each stage        27, 29 from the tree on        20 at floorplan and placement
 ======================================  =============================  =============================
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make grade-handoff`` wrote the views of release 1.2 from the grade's final
@@ -225,7 +365,7 @@ handoff-compare`` timed 192 port paths from the views against the flat block
 at SS, TT and FF, and every top figure was within 1.2 ps of the flat timing.
 The views are built by make from the release commit and are not committed.
 
-2.5 Open
+3.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on the
@@ -235,10 +375,10 @@ tree structure of release 1.0, and the cause is that of ``lclk_phase_layout``
 (``signoff_release.rst``). The views of release 1.2 are released from the
 grade's layout with the item open.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 of the ``mse`` block is commit 2dc6ab2. It is the ECO of run 20
@@ -251,9 +391,9 @@ The sign-off command gave SIGNOFF PASS for both configurations in the
 release run, ``mse`` for release 1.0 and ``mse-eco`` for release 1.1, and
 for ``mse-eco`` with ``--release``. The block is still **not signed off**,
 because one own check, the lclk phase at the link mux output, misses its
-target by under a picosecond on both layouts (section 3.5).
+target by under a picosecond on both layouts (section 4.5).
 
-3.2 Runs
+4.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 2dc6ab2 (run 21), with its
@@ -289,7 +429,7 @@ ECO's final DEF equals that of run 20 in the working build byte for byte
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS mse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the release run are listed below for both releases. The
@@ -323,7 +463,7 @@ Scan shift                              8 chains, 3,374 shifts,        8 chains,
 ECO timing table, worst slacks          equal to 1.0 within 0.1 ps     not applicable
 ======================================  =============================  =============================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of release 1.1 from the ECO's final
@@ -337,7 +477,7 @@ flat timing, as for release 1.0. The views of release 1.0 were built and
 checked again in the same clone from the flow's own results. The views are
 built by ``make handoff`` from the release commit and are not committed.
 
-3.5 Open
+4.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on
@@ -346,10 +486,10 @@ both layouts (``eco_lclk_phase_layout`` and ``lclk_phase_layout`` in
 ``signoff_release.rst``. The ECO did not touch the mux or its tree. The
 views of release 1.1 are released from the ECO's layout with the item open.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of the ``mse`` block is commit 3f2b2dd. Its layout is run 15 on
@@ -360,9 +500,9 @@ change no file that the build or the sign-off reads.
 The sign-off command gave SIGNOFF PASS in the release run and with
 ``--release``. The block is still **not signed off**, because one own check,
 the lclk phase at the link mux output from the routed timing, misses its
-target by under a picosecond (section 4.5).
+target by under a picosecond (section 5.5).
 
-4.2 Runs
+5.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 3f2b2dd, with its own empty
@@ -392,7 +532,7 @@ in nothing but their times. Their last lines are::
             exceptions=49 excepted_endpoints=2244 max_delays_ns=1
    SIGNOFF PASS mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of the release run are listed below. The README's table of
@@ -422,7 +562,7 @@ Exceptions                              49, none without a path
 Scan shift                              8 chains, 3,374 shifts, 0 wrong bits
 ======================================  ===================================================
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views listed in section 9 of the implementation
@@ -437,7 +577,7 @@ with the flat block is the table of ``handoff.rst`` for run 15, which the
 release run gave again line for line. The views are built by ``make
 handoff`` from the release commit and are not committed.
 
-4.5 Open
+5.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing (499.37 ps at

@@ -70,7 +70,10 @@ byte and signed off 1.0, 1.1 and 1.3 (``release.rst``); its row gives the
 figures of release 1.3. Run 33 is the change in metal of release 1.4 on a
 copy of the layout of run 31, routed with every other net held and signed
 off in the working build (``metal_layout.rst``); it has no global route of
-its own, and its figures are sign-off's.
+its own, and its figures are sign-off's. Run 34 is release 1.4: ``make
+signoff`` in a clean clone of commit a1a796c, which rebuilt the layouts of
+runs 15, 20, 28, 31 and 33 byte for byte and signed off 1.0, 1.1, 1.3 and
+1.4 (``release.rst``); its row gives the figures of release 1.4.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -108,4 +111,5 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 31   grade+spare  spares, GDS, sign-off   +34.9     0         +12.8     8, 8 after repair    0           16,640
 32   grade+spare  release, clean clone    +34.9     0         +12.8     8, 8 after repair    0           16,640
 33   1.4 metal    change, GDS, sign-off   +34.9     0         +13.4     not routed globally  0           16,640
+34   1.4 metal    release, clean clone    +34.9     0         +13.4     not routed globally  0           16,640
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
