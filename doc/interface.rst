@@ -156,14 +156,15 @@ release and the link agree. The speculative flit is written to the speculative
 FIFO at edge 6.
 
 A row of the speculative FIFO reaches the holding register of the link side
-within 3 T_lclk after edge 6. Its place is free again for the first write at
-a ``fab_clk`` edge at least T_lclk + 3 T_fab after the start of the ``lclk``
-cycle in which it is sent. The FIFO has room at edge 6 when fewer than eight
+within 3 T_lclk after edge 6. Its place is free again for the write at the
+third ``fab_clk`` edge after the end of the ``lclk`` cycle in which it is
+sent, or the fourth when the first synchronizer stage misses the change. The
+FIFO has room at edge 6 when fewer than eight
 earlier rows still hold their places by this rule. The link sends one flit per
 ``lclk`` cycle, demand flits first (section 3.4), so a row waits longer while
 demand flits leave. A stream of one speculated request per ``fab_clk`` cycle,
 with no demand flit sent in the meantime, always finds room when
-T_lclk <= T_fab, because 4 T_lclk + 3 T_fab is then at most 8 T_fab.
+T_lclk <= T_fab, because 4 T_lclk + 4 T_fab is then at most 8 T_fab.
 
 3.4 Flits
 ---------
@@ -198,14 +199,14 @@ M       largest value of C since the last link reset, this cycle's included
 
 Every flit needs C >= 1. The speculative head is eligible when C >= 1 and
 either C > R or C = M. Its passed-over count steps by one in each cycle in
-which the head is eligible and a demand flit is sent instead. These cycles are
+which a speculative flit is held and a demand flit is sent. These cycles are
 summed, not consecutive. The count stops at 16 and holds through a retrain and
 a rate switch. It clears when the head is sent or when no speculative flit is
 held, which includes every reset of the link side or of the core. The flit is
 chosen as follows:
 
-1. When the passed-over count is 16 and the speculative head is eligible, the
-   speculative head is sent.
+1. When the passed-over count is 16 and C >= 1, the speculative head is
+   sent.
 2. Otherwise, when a demand flit is held and C >= 1, the demand flit is sent.
 3. Otherwise, when the speculative head is eligible, it is sent.
 
@@ -237,15 +238,15 @@ The engine sums the bytes of the headers that it takes over a window of
 ``WINDOW`` ``fab_clk`` cycles. At the end of each window the reserve R is set to
 the sum shifted right by ``RESERVE.shift``, clamped to the range
 ``RESERVE.min`` to ``RESERVE.max``, and sent to the link side. A speculative
-flit leaves only when C >= 1 and either C > R or C = M (section 3.4). M never
-exceeds the link controller's pool of credits, so the second condition lets
-the head leave when R is at or above the pool. A speculative head therefore
-leaves once every credit is back and no demand flit is held, or in the first
-cycle in which it is eligible after its passed-over count has reached 16.
-While it is not eligible, its wait has no bound in cycles.
+head leaves once it is eligible (section 3.4) and no demand flit is held, and
+at the latest in the first cycle with a credit after 16 demand flits have been
+sent while it was held. M never exceeds the link controller's pool of credits,
+so C = M lets the head leave when R is at or above the pool.
 
 With headers of B bytes every P ``lclk`` cycles, a window takes n headers,
 where ceil(x) - 1 <= n <= floor(x) + 1 and x = ``WINDOW`` T_fab / (P T_lclk).
+The core takes at most one header per ``fab_clk`` cycle, so the formula holds
+for P T_lclk >= T_fab; faster headers fill the back FIFO.
 The reserve is then R = min(``RESERVE.max``, max(``RESERVE.min``,
 min(255, (n B) >> ``RESERVE.shift``))). For example, 64 bytes every 8 cycles
 of a full-rate ``lclk`` over a window of 256 cycles give n = 35 or 36 at
@@ -347,9 +348,13 @@ Addresses are byte addresses of 32-bit registers; bits [1:0] are ignored.
 --------------------------
 
 Every accepted request holds a pending entry from edge 1 until its probe
-result has been looked up. An entry whose request owes a demand flit stays
-live until that flit has been driven and the FIFO's commit pointer has come
-back to the core. Because ``req_ready`` falls while fewer than two entries are
+result has been looked up. An entry whose request owes a flit, speculative or
+demand, stays live until that flit has been driven and the FIFO's commit
+pointer has come back to the core. Up to two entries of each queue are freed
+in a ``fab_clk`` cycle. After a stall of the link, once the flits queued in it
+have left, the entries that they held are therefore freed within E + 4
+cycles, and the live count falls back to its value before the stall while one
+request per cycle goes on. Because ``req_ready`` falls while fewer than two entries are
 free (section 3.1), one request is accepted in every ``fab_clk`` cycle only
 while D + L_d + X + 3 <= E holds in every cycle. E is the number of pending
 entries (72, and 76 in the 1 GHz grade of section 9), and D is the edge of the
@@ -422,7 +427,8 @@ Address  Name                Type  Reset        Contents
 
 RC means read, and cleared by a write. ``HEADER_DROPS`` is counted on ``lclk``
 and reaches the register within 10 ``fab_clk`` cycles. A write of 0 to the
-threshold field is taken as 1, and a window below 16 as 16.
+threshold field is taken as 1, and a window below 16 as 16, and a read
+returns the value taken.
 
 5. Speculation decision
 =======================
@@ -445,16 +451,16 @@ For each request, in acceptance order:
   C is at least the threshold, H <= M, and speculation is enabled.
 - Miss: with f = set[1:0] xor set[3:2] xor set[5:4] xor set[7:6], the first
   invalid way in the order f, f+1, f+2, f+3 (modulo 4) is allocated, else the way named by a
-  two-bit counter that starts at 0 after reset and steps at each such
-  eviction. The evicted stream's tag, S and C
+  two-bit counter, one for the whole tracker, that starts at 0 and steps at
+  each such eviction. The evicted stream's tag, S and C
   move to the region history of the set, in history way tag[0]. The new stream
-  starts with L = o, M = H = 0, and S and C from the history when one of the
-  two history ways holds tag[23:0], else 0. A new stream's request is not
+  starts with L = o, M = H = 0, and S and C from the history as it stood
+  before this miss when one of the two history ways holds tag[23:0], else 0. A new stream's request is not
   speculated.
 - Outcome: when a release is sent, M or H of the request's stream is
-  incremented, if that way still holds the stream. A request whose probe
-  result was sampled at edges 1 to 4 gives no outcome. When one counter reaches
-  255, both are halved.
+  incremented, if that way still holds a stream with the same tag bits [5:0].
+  A request whose probe result was sampled at edges 1 to 4 gives no outcome.
+  When one counter reaches 255, both are halved.
 
 A request that matches the line of a live pending entry is never speculated
 (section 6). Neither is a request held because an eviction took its way's
@@ -468,7 +474,13 @@ decisions are exactly those above, as long as the speculative FIFO has room
 (the link keeps up with the flits, section 3.3). When both history ways hold
 the tag, way 0 is used. A hit with d = 0 changes nothing. With a unit-stride
 stream at one request per cycle, the request at offset k (k >= 3 from a new
-stream with no history) is speculated at the default threshold of 2.
+stream with no history) is speculated at the default threshold of 2, until an
+outcome makes H > M.
+
+With one stream at up to one request per cycle, an outcome counts by
+acceptance edge. When the release is driven from edge R, its outcome is seen
+by every later request of the stream accepted at edge R - 2 or later, and by
+none accepted at edge R - 3 or earlier.
 
 6. Collisions and order
 =======================
@@ -482,8 +494,8 @@ Two requests for one line, any gap     The younger is never speculated while
                                        the older holds its entry (section
                                        3.9): when accepted at or before the
                                        edge that samples the older's probe
-                                       result, or later while the older owes
-                                       a demand flit that has not been driven.
+                                       result, or later while the older's
+                                       flit has not been driven.
                                        Its demand flit, if any, leaves after
                                        the flit of every older request of that
                                        line has been driven.
@@ -494,8 +506,9 @@ request's acceptance or release
 Transaction id reused after release    The new request is matched only by
                                        probe results after its acceptance.
 Demand and speculative flits ready     Section 3.4.
-Credits below the reserve              Speculative flits wait; demand flits
-                                       leave while a credit is left.
+Credits below the reserve              Speculative flits wait for at most 16
+                                       demand flits; demand flits leave while
+                                       a credit is left.
 Register access during any reset       Section 7.
 =====================================  ======================================
 
@@ -561,7 +574,8 @@ fab_rst_n   ``rel_valid``                   can carry a release
 fab_rst_n   ``reg_ack``                     can rise on the first 3 ``reg_clk``
                                             edges, for an access that the core
                                             completed before its reset took
-                                            effect
+                                            effect, with the read data of that
+                                            access
 lnk_rst_n   ``lnk_flit_valid``              a flit can be sampled on the first
                                             3 ``lclk`` edges
 lnk_rst_n   ``lnk_credit_valid``,           credits and headers can still be
@@ -608,8 +622,11 @@ are not on a chain.
 9. Releases
 ===========
 
-This document describes release 1.1. The table lists what differs from
-release 1.0, which is otherwise the same at every port and register.
+The register table of section 4 gives the ID and reset values of release
+1.1, and sections 3, 5, 6 and 7 give the rules of release 1.5. Releases 1.0
+to 1.4 break four of these rules, as the last table of this section lists.
+The table below gives what differs from release 1.1 in release 1.0, which is
+otherwise the same at every port and register.
 
 =========  ===========================================  ===========================
 Item       Release 1.1                                  Release 1.0
@@ -651,3 +668,25 @@ request is speculated, so every request is held until its probe misses
 outcomes as in section 5 in this interval. Each later ``fab_rst_n`` clears
 ``CONTROL[0]`` again. A read of ``CONTROL`` in the first cycle after
 ``fab_rst_n`` ends returns 0x00000004.
+
+Release 1.5 is release 1.4 with four repairs, on a layout of its own. Its
+ports, registers, reset values and ID are those of release 1.4, so software
+cannot tell the two apart by ``ID``. The table lists the four rules that
+releases 1.0 to 1.4 break and release 1.5 meets.
+
+=====================  ===============  ==============================================
+Case                   Rule             Releases 1.0 to 1.4
+=====================  ===============  ==============================================
+Read across            Section 7,       A read acknowledged in the window after the
+``fab_rst_n``          ``reg_ack``      fall of ``fab_rst_n`` can return 0
+Stream requested in    Section 5,       The requests go on using the M and H that the
+every cycle            Outcome          stream had when the run began, so they stay
+                                        speculated after H > M
+Speculative flit       Sections 3.4     The passed-over count steps only while the
+below the reserve      and 3.6          head is eligible, so the head waits without
+                                        bound while C <= R and C < M
+Entries after a        Section 3.9      One entry per queue is freed in a cycle, so
+stall of the link                       after a stall the live count stays near E - 4
+                                        while one request per cycle goes on, and a
+                                        younger request of a line is held
+=====================  ===============  ==============================================

@@ -80,8 +80,10 @@ Edge  Step
 3-4   The counter macro of the chosen way alone is read. Its output is
       registered at edge 4.
 4-5   Decision stage. The counter write-back register of the request just
-      ahead is taken when set and way match, stride and confidence are
-      updated and the decision is made. The decision and the request are
+      ahead is taken when set and way match, with its M, H and partial tag
+      from the buffer when the buffer holds the set and the register's word
+      is not a new stream's. Stride and confidence are updated and the
+      decision is made. The decision and the request are
       registered at edge 5 (``d5_*``).
 5-6   The speculative flit is written to the speculative FIFO at edge 6,
       unless a probe result for the request was looked up by edge 5, the
@@ -99,6 +101,14 @@ tag loop runs from the tag write-back register through the tag compare back
 into that register. The counter loop does the same in the decision stage. All
 other inputs of both stages come from registers. The counter loop lies behind
 the 218 ps macro read only through the edge-4 register.
+
+Outcomes merge into the counter buffer and never into the write-back
+register, whose post changes only S and C of a buffered entry. The decision
+stage therefore takes bits [31:10] of the word (M, H and the partial tag) from
+the buffer whenever the buffer holds the set, also when the request just
+ahead supplies S and C, unless that request started a new stream. An outcome
+merges at the second edge after its release is driven, so it is seen by the
+requests accepted from two edges before that release on.
 
 3.3 Tracker macros and write-back buffers
 -----------------------------------------
@@ -295,7 +305,9 @@ the write to the pending table combinationally in the same cycle
 Demand flits are written to the demand FIFO. The issue unit remembers which
 entry wrote each FIFO row, follows the synchronized commit pointer of each FIFO
 (the rows whose flits have been driven on the link), and reports each flit
-that has left (``retire_*``), one per FIFO per cycle.
+that has left (``retire_*``), up to two per FIFO per cycle. A backlog of rows
+that the commit pointer passed during a stall therefore drains while a new
+row joins it in every cycle.
 
 5.2 FIFOs
 ---------
@@ -325,10 +337,11 @@ at edge 6 until the commit pointer that passes it has crossed back. The write
 pointer reaches the read side on the second ``lclk`` edge after the write, and
 the row is fetched into the holding register on the next edge. The commit
 pointer steps on the edge that ends the cycle in which the flit is sent, and
-reaches ``wr_full`` on the second core-clock edge after that, for the write at
-the following edge. With no wait on the link a row therefore keeps its place
-for at most 4 T_lclk + 3 T_fab, which is at most 7 T_fab while
-T_lclk <= T_fab, so eight rows carry one write per core-clock cycle. Every
+reaches ``wr_full`` on the second core-clock edge after that, or the third
+when the first synchronizer stage misses the change, for the write at the
+following edge. With no wait on the link a row therefore keeps its place for
+at most 4 T_lclk + 4 T_fab, which is at most 8 T_fab while T_lclk <= T_fab,
+so eight rows carry one write per core-clock cycle. Every
 demand flit that the link sends in the meantime delays the rows behind it by
 one ``lclk`` cycle. At T_lclk = T_fab the link has no cycle to spare for it,
 and a stream of one speculated request per cycle then finds the FIFO full
@@ -341,15 +354,19 @@ The link side holds the head of each FIFO in a holding register and sends at
 most one flit per ``lclk`` cycle, by the rule in the interface specification,
 section Flits. A held flit still counts as queued. Both holding registers are
 emptied while the link side sees either of its resets (``link_rst`` or
-``link_fab_rst``). The passed-over count of the speculative head clears
-whenever its holding register is empty, so it starts from 0 after either
-reset. The credit count is updated and compared with the reserve, and with
+``link_fab_rst``). The passed-over count of the speculative head steps with
+every demand flit sent while the head is held, and at 16 the head is sent at
+the next credit. The count clears whenever the holding register is empty, so
+it starts from 0 after either reset. The credit count is updated and compared with the reserve, and with
 the largest count held since the link reset, in one ``lclk`` cycle. Headers
 are registered at the port and written to the back FIFO in the next cycle; one
 that finds it full is dropped and counted in an 8-bit Gray counter that the
 CSR unit synchronizes. The reserve reaches
 ``lclk`` by a toggle handshake (``thr_req``, ``thr_ack``), with the value held
-stable from the toggle until the acknowledge.
+stable from the toggle until the acknowledge. ``thr_reserve`` is loaded only
+with a toggle and is never reset, so a core reset does not change it while
+the link side may still sample it. ``STATUS`` reads R as 0 until the first
+publish after the reset.
 
 6. Clocks, rate switch and resets
 =================================
@@ -561,7 +578,10 @@ specification lists in section Registers, on the core clock. An access starts
 when the synchronized ``reg_req`` is set, ``csr_ack`` is clear and the core is
 out of reset. On that edge ``csr_ack`` is set, a write updates the register
 that it addresses, and a read registers the word in ``csr_rdata``, which the
-register port returns on ``reg_rdata``. ``csr_ack`` clears once the
+register port returns on ``reg_rdata``. ``csr_rdata`` is loaded only by a
+read and is never reset, because the register port can still load
+``reg_rdata`` from it on the first ``reg_clk`` edges after a core reset
+begins. ``csr_ack`` clears once the
 synchronized request has fallen. The command (``csr_write``, ``csr_addr`` and
 ``csr_wdata``) is sampled without synchronizers, because the register port
 holds it from the request until the acknowledge. The configuration registers
@@ -604,3 +624,12 @@ beside these registers (implementation document, section 13). ``ID`` reads
 resets to 0x4 and speculation stays off until software writes
 ``CONTROL[0]`` = 1. The tracker, the pending table and the throttle work as
 with speculation turned off by a write.
+
+Release 1.5 is release 1.4 with four repairs, and keeps its ID and reset
+values. The decision stage takes M and H from the counter buffer behind the
+loop (section 3.2), the issue unit retires up to two rows per FIFO and cycle
+(section 5.1), the passed-over count steps with every demand flit sent while
+a speculative head is held (section 5.3), and ``csr_rdata`` and
+``thr_reserve`` are never reset (sections 5.3 and 11). Releases 1.0 to 1.4
+lack these repairs, with the effects that the interface specification lists
+in section Releases.
