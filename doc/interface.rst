@@ -575,7 +575,9 @@ fab_rst_n   ``reg_ack``                     can rise on the first 3 ``reg_clk``
                                             edges, for an access that the core
                                             completed before its reset took
                                             effect, with the read data of that
-                                            access
+                                            access; a later acknowledge comes
+                                            after the core's reset, and the
+                                            access is performed again then
 lnk_rst_n   ``lnk_flit_valid``              a flit can be sampled on the first
                                             3 ``lclk`` edges
 lnk_rst_n   ``lnk_credit_valid``,           credits and headers can still be
@@ -678,7 +680,9 @@ releases 1.0 to 1.4 break and release 1.5 meets.
 Case                   Rule             Releases 1.0 to 1.4
 =====================  ===============  ==============================================
 Read across            Section 7,       A read acknowledged in the window after the
-``fab_rst_n``          ``reg_ack``      fall of ``fab_rst_n`` can return 0
+``fab_rst_n``          ``reg_ack``      fall of ``fab_rst_n`` can return 0, and
+                                        ``reg_ack`` can rise one ``reg_clk`` edge
+                                        after the window
 Stream requested in    Section 5,       The requests go on using the M and H that the
 every cycle            Outcome          stream had when the run began, so they stay
                                         speculated after H > M

@@ -452,13 +452,20 @@ link_fab_rst    lclk        read side of the demand and speculative FIFOs,
                             blocks flit output
 link_rst        lclk        link side (``lnk_rst_n`` or ``link_hold``)
 regs_rst        reg         register-port handshake
+regs_fab_rst    reg         none; the register port ends no access while it
+                            is set (release 1.5)
 ==============  ==========  ===================================================
 
 The registers behind each copy are reset synchronously from it, so a domain
 acts on a reset at the third edge of its clock after the fall. What the ports
 do until then is given in the interface specification, section Resets. The
-register port has no copy of ``fab_rst_n``, because the core side of the
-handshake gives no acknowledge while it is in reset.
+core side of the handshake gives no acknowledge while it is in reset, but an
+acknowledge given just before can still stand in the register port's
+synchronizer for two edges. Releases 1.0 to 1.4 have no copy of
+``fab_rst_n`` in the register clock, so their port can end such an access on
+the third ``reg_clk`` edge after the fall. Release 1.5 holds the end of every
+access while ``regs_fab_rst`` is set, and the core performs the access again
+when it leaves reset.
 
 The minimum lengths in the interface specification follow from these paths.
 ``fab_rst_n`` must reach ``lclk`` (two cycles of up to 2 ns, plus up to 20 core
@@ -581,7 +588,11 @@ that it addresses, and a read registers the word in ``csr_rdata``, which the
 register port returns on ``reg_rdata``. ``csr_rdata`` is loaded only by a
 read and is never reset, because the register port can still load
 ``reg_rdata`` from it on the first ``reg_clk`` edges after a core reset
-begins. ``csr_ack`` clears once the
+begins. The register port also takes ``fab_rst_n`` through a synchronizer
+of its own (``u_regs_fab_rst_sync``) and ends no access while it sees the
+core in reset, because its acknowledge synchronizer can hold a stale
+``csr_ack`` for two edges into the reset. ``reg_rdata`` loads only at the
+end of a read. ``csr_ack`` clears once the
 synchronized request has fallen. The command (``csr_write``, ``csr_addr`` and
 ``csr_wdata``) is sampled without synchronizers, because the register port
 holds it from the request until the acknowledge. The configuration registers
@@ -630,6 +641,7 @@ values. The decision stage takes M and H from the counter buffer behind the
 loop (section 3.2), the issue unit retires up to two rows per FIFO and cycle
 (section 5.1), the passed-over count steps with every demand flit sent while
 a speculative head is held (section 5.3), and ``csr_rdata`` and
-``thr_reserve`` are never reset (sections 5.3 and 11). Releases 1.0 to 1.4
+``thr_reserve`` are never reset, and the register port ends no access while
+it sees the core in reset (sections 5.3 and 11). Releases 1.0 to 1.4
 lack these repairs, with the effects that the interface specification lists
 in section Releases.
