@@ -405,18 +405,16 @@ GRADE_FUNCTION_OUT   ?= build/signoff_1g_function
 
 # Every step runs, and the target fails at the end if any of them failed. A
 # simulation check whose target does not exist yet counts as failed. The ECO
-# of release 1.1 is built beside the 1.0 sign-off, and signed off beside the
-# 1.0 own checks; its own checks then run on its layout and patched sources.
-# The 1 GHz grade (release 1.2) and its layout with spare cells (release 1.3)
-# are built beside them; 1.3 is signed off beside the own checks of both
-# releases and its own, and 1.2's layout is held to its release. The change
-# in metal (release 1.4) is built before the 1.3 sign-off starts, because
-# its build runs the grade's source copy again, and signed off after it,
-# beside its own checks; 1.3's layout is held to its release.
+# of release 1.1 and the layout of release 1.5 are built beside the 1.0
+# sign-off. Release 1.1 is signed off beside the 1.0 own checks, and its own
+# checks then run on its layout and patched sources. Release 1.5 is signed
+# off beside its own checks and hand-off views. The layouts of releases 1.2
+# and 1.3 are rebuilt beside them and held to their release runs.
 signoff: gds
-	@mkdir -p $(ECO_DIR) $(GRADE_FLOW) $(METAL_FLOW)
+	@mkdir -p $(ECO_DIR) $(REPAIR_FLOW) $(GRADE_FLOW)
 	@failed=""; \
 	$(MAKE) --no-print-directory eco-gds eco-synth THREADS=$(ECO_THREADS) > $(ECO_DIR)/build.log 2>&1 & eco_build=$$!; \
+	$(MAKE) --no-print-directory repair-layout > $(REPAIR_FLOW)/build.log 2>&1 & repair_build=$$!; \
 	$(MAKE) --no-print-directory signoff-run || failed="$$failed signoff-run"; \
 	wait $$eco_build; eco_status=$$?; tail -3 $(ECO_DIR)/build.log; \
 	$(MAKE) --no-print-directory grade-gds spare-gds > $(GRADE_FLOW)/build.log 2>&1 & grade_build=$$!; \
@@ -437,12 +435,11 @@ signoff: gds
 	  wait $$eco_run; eco_status=$$?; cat $(ECO_DIR)/signoff.log; \
 	  test $$eco_status -eq 0 || failed="$$failed eco:signoff-run"; \
 	fi; \
-	wait $$grade_build; grade_status=$$?; tail -3 $(GRADE_FLOW)/build.log; \
-	if [ $$grade_status -eq 0 ]; then \
-	  $(MAKE) --no-print-directory metal-gds metal-synth > $(METAL_FLOW)/build.log 2>&1; metal_status=$$?; \
-	  $(MAKE) --no-print-directory grade-signoff-run > $(GRADE_FLOW)/signoff.log 2>&1 & grade_run=$$!; \
+	wait $$repair_build; repair_status=$$?; tail -3 $(REPAIR_FLOW)/build.log; \
+	if [ $$repair_status -eq 0 ]; then \
+	  $(MAKE) --no-print-directory repair-signoff-run > $(REPAIR_FLOW)/signoff.log 2>&1 & repair_run=$$!; \
 	else \
-	  failed="$$failed grade-build"; grade_run=""; metal_status=""; \
+	  failed="$$failed repair-build"; repair_run=""; \
 	fi; \
 	if [ -n "$$eco_run" ]; then \
 	  for check in $(OWN_CHECKS) $(SIGNOFF_SIM_CHECKS) $(OWN_CHECK_TESTS); do \
@@ -452,27 +449,21 @@ signoff: gds
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
 	fi; \
-	if [ -n "$$grade_run" ]; then \
-	  $(MAKE) --no-print-directory spare-owncheck || failed="$$failed spare-owncheck"; \
-	  wait $$grade_run; grade_status=$$?; cat $(GRADE_FLOW)/signoff.log; \
-	  test $$grade_status -eq 0 || failed="$$failed grade:signoff-run"; \
+	if [ -n "$$repair_run" ]; then \
+	  $(MAKE) --no-print-directory repair-owncheck || failed="$$failed repair-owncheck"; \
+	  $(MAKE) --no-print-directory repair-handoff || failed="$$failed repair-handoff"; \
+	  wait $$repair_run; repair_status=$$?; cat $(REPAIR_FLOW)/signoff.log; \
+	  test $$repair_status -eq 0 || failed="$$failed repair:signoff-run"; \
 	fi; \
-	if [ -n "$$metal_status" ]; then \
-	  tail -3 $(METAL_FLOW)/build.log; \
-	  if [ $$metal_status -eq 0 ]; then \
-	    $(MAKE) --no-print-directory metal-signoff-run > $(METAL_FLOW)/signoff.log 2>&1 & metal_run=$$!; \
-	    $(MAKE) --no-print-directory metal-owncheck || failed="$$failed metal-owncheck"; \
-	    $(MAKE) --no-print-directory metal-wire-diff metal-masks || failed="$$failed metal-reports"; \
-	    wait $$metal_run; metal_status=$$?; cat $(METAL_FLOW)/signoff.log; \
-	    test $$metal_status -eq 0 || failed="$$failed metal:signoff-run"; \
-	  else \
-	    failed="$$failed metal-build"; \
-	  fi; \
-	fi; \
+	wait $$grade_build; grade_status=$$?; tail -3 $(GRADE_FLOW)/build.log; \
+	test $$grade_status -eq 0 || failed="$$failed grade-build"; \
+	for check in grade-release-def spare-release-def; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-grade-function: grade-src
+grade-function: repair-src repair-sdc
 	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(GRADE_FUNCTION_OUT)
 
 signoff-run: signoff-views
@@ -659,14 +650,14 @@ bench-run:
 	done; exit $$failed
 
 # Every run at six fab_clk periods, on the RTL and bench of 1.0, of 1.1, of
-# the 1 GHz grade and of release 1.4.
+# the 1 GHz grade, of release 1.4 and of release 1.5.
 # fab_clk is asynchronous to both link clocks. At 1.042 ns the ratio to the
 # link clock (521:500) repeats only after 500 cycles, so the crossings pass
 # through many phases.
 BENCH_PERIODS    := 1.000 1.042 1.111 1.250 1.600 2.000
 BENCH_PERIOD_DIR := build/bench_periods
 BENCH_RELEASES   := 1.0:design.json 1.1:$(BENCH_PERIOD_DIR)/design_1.1.json 1g:$(BENCH_PERIOD_DIR)/design_1g.json \
-                    1.4:$(BENCH_PERIOD_DIR)/design_1.4.json
+                    1.4:$(BENCH_PERIOD_DIR)/design_1.4.json 1.5:$(BENCH_PERIOD_DIR)/design_1.5.json
 
 # Every other run is also repeated with the link at half rate from power-up.
 # half_miss already runs there, and the stride vectors give the decisions of
@@ -693,6 +684,16 @@ bench-periods:
 	mkdir -p $(BENCH_PERIOD_DIR) && $(MAKE) --no-print-directory bench-build DESIGN=$(BENCH_PERIOD_DIR)/design_1g_bench_1.4.json \
 	  SIM_BUILD=$(BENCH_PERIOD_DIR)/1g_bench_1.4 > $(BENCH_PERIOD_DIR)/build_1g_bench_1.4.log 2>&1 \
 	  || { tail -5 $(BENCH_PERIOD_DIR)/build_1g_bench_1.4.log; exit 1; }
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/repair_src ECO_PATCHES="$(REPAIR_PATCHES)"
+	sed 's|"$(REPAIR_SRC)/|"$(BENCH_PERIOD_DIR)/repair_src/|' $(REPAIR_DESIGN) > $(BENCH_PERIOD_DIR)/design_1.5.json
+	! grep -q '"$(REPAIR_SRC)/' $(BENCH_PERIOD_DIR)/design_1.5.json
+	@# the 1.4 sources with the 1.5 bench, for its misstated runs below
+	$(MAKE) --no-print-directory eco-src ECO_SRC=$(BENCH_PERIOD_DIR)/metal_bench_1.5_src \
+	  ECO_PATCHES="$(filter-out repair/rtl.patch,$(REPAIR_PATCHES))"
+	sed 's|"$(REPAIR_SRC)/|"$(BENCH_PERIOD_DIR)/metal_bench_1.5_src/|' $(REPAIR_DESIGN) > $(BENCH_PERIOD_DIR)/design_1.4_bench_1.5.json
+	mkdir -p $(BENCH_PERIOD_DIR) && $(MAKE) --no-print-directory bench-build DESIGN=$(BENCH_PERIOD_DIR)/design_1.4_bench_1.5.json \
+	  SIM_BUILD=$(BENCH_PERIOD_DIR)/1.4_bench_1.5 > $(BENCH_PERIOD_DIR)/build_1.4_bench_1.5.log 2>&1 \
+	  || { tail -5 $(BENCH_PERIOD_DIR)/build_1.4_bench_1.5.log; exit 1; }
 	@mkdir -p $(BENCH_PERIOD_DIR); pids=""; for release in $(BENCH_RELEASES); do \
 	  $(MAKE) --no-print-directory bench-build DESIGN=$${release#*:} SIM_BUILD=$(BENCH_PERIOD_DIR)/$${release%%:*} \
 	    > $(BENCH_PERIOD_DIR)/build_$${release%%:*}.log 2>&1 & pids="$$pids $$!"; done; \
@@ -711,18 +712,26 @@ bench-periods:
 	done; for pid in $$pids; do wait $$pid; done; pids=""; done
 	@cat $(BENCH_PERIOD_DIR)/verdicts_*.txt > $(BENCH_PERIOD_DIR)/verdicts.txt
 	@cat $(BENCH_PERIOD_DIR)/verdicts.txt
-	@runs=$(words $(BENCH_RUNS)); half=$(words $(filter-out $(foreach skip,$(BENCH_FULL_RATE_ONLY),$(skip)%),$(BENCH_RUNS))); \
-	expected=$$(( ($$runs + $$half) * $(words $(BENCH_PERIODS)) * $(words $(BENCH_RELEASES)) )); \
+	@expected=$$(python3 -c 'import json, sys; skip = sys.argv[1].split(); \
+	  runs = [run for design in sys.argv[2:] for run in json.load(open(design))["bench"]["plusargs"]]; \
+	  print(len(runs) + sum(not any(run.replace(" ", ",").startswith(s) for s in skip) for run in runs))' \
+	  "$(BENCH_FULL_RATE_ONLY)" $(foreach release,$(BENCH_RELEASES),$(lastword $(subst :, ,$(release))))); \
+	expected=$$(( $$expected * $(words $(BENCH_PERIODS)) )); \
 	passed=$$(grep -c ': pass$$' $(BENCH_PERIOD_DIR)/verdicts.txt); \
 	echo "bench-periods: $$passed of $$expected runs passed"; test $$passed -eq $$expected
 	@# A run that misstates the size, the ID or the reset value of CONTROL must
 	@# fail. The grade's sources run as 1.4 must fail on the check that no
-	@# speculative flit leaves before software sets CONTROL[0].
+	@# speculative flit leaves before software sets CONTROL[0], and the 1.4
+	@# sources with the 1.5 bench on each rule that 1.5 repairs.
 	@for case in "1.1 +test=stress,+seed=1,+pending_entries=76 live" "1.1 +test=stress,+seed=1,+id=4D534503 ID" \
 	  "1g +test=stress,+seed=1,+pending_entries=72,+id=4D534503 live" "1g +test=stress,+seed=1,+pending_entries=76,+id=4D534502 ID" \
 	  "1.4 +test=stress,+seed=1,+pending_entries=76,+id=4D534503,+control_reset=4 ID" \
 	  "1.4 +test=reset_fab,+pending_entries=76,+id=4D534504 CONTROL.*the.reset.value.is.0x5" \
-	  "1g_bench_1.4 +test=reset_fab,+pending_entries=76,+id=4D534503,+control_reset=4 speculative.flits.left.the.link.port"; do \
+	  "1g_bench_1.4 +test=reset_fab,+pending_entries=76,+id=4D534503,+control_reset=4 speculative.flits.left.the.link.port" \
+	  "1.4_bench_1.5 +test=credit_starve,+pending_entries=76,+id=4D534504,+control_reset=4 .3\.4.passed-over.count..passed_over_reserve" \
+	  "1.4_bench_1.5 +test=read_across_reset,+pending_entries=76,+id=4D534504,+control_reset=4 .7.read.across.fab_rst_n..ID" \
+	  "1.4_bench_1.5 +test=stream_every_cycle,+pending_entries=76,+id=4D534504,+control_reset=4 .5.outcome..all_hits" \
+	  "1.4_bench_1.5 +test=stall_entries,+pending_entries=76,+id=4D534504,+control_reset=4 .3\.9.entries.after.a.stall..credits.withheld"; do \
 	  set -- $$case; log=$(BENCH_PERIOD_DIR)/misstated_$$1_$$(echo $$2 | tr -d '+' | tr '=,' '__').log; \
 	  $(BENCH_PERIOD_DIR)/$$1/obj/mse_tb $$(echo $$2 | tr ',' ' ') +period_ns=1.111 > "$$log" 2>&1; \
 	  if grep -q '^BENCH FAIL' "$$log" && grep -q "BENCH ERROR.*$$3" "$$log"; then echo "bench-periods: $$1 $$2 failed as it must"; \
@@ -963,31 +972,27 @@ CI_BUILD := build/ci
 ci:
 	@mkdir -p $(CI_BUILD)
 	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory grade-src grade-sdc
-	$(MAKE) --no-print-directory metal-src
+	$(MAKE) --no-print-directory repair-src repair-sdc
 	signoff run signoff/mse.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_BUILD)/function \
 	  > $(CI_BUILD)/function.log 2>&1 & function_run=$$!; \
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/eco_function \
 	  > $(CI_BUILD)/eco_function.log 2>&1 & eco_run=$$!; \
-	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/grade_function \
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design,bench -j 3 --out $(CI_BUILD)/grade_function \
 	  > $(CI_BUILD)/grade_function.log 2>&1 & grade_run=$$!; \
-	signoff run $(METAL_SIGNOFF_CONFIG) --only lock,design,bench -j 2 --out $(CI_BUILD)/metal_function \
-	  > $(CI_BUILD)/metal_function.log 2>&1 & metal_run=$$!; \
 	$(MAKE) --no-print-directory ci-flow signoff-views THREADS=4 && { \
-	  { $(MAKE) --no-print-directory grade-check test-grade-plan-check GRADE_THREADS=4 THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
-	    signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g; } \
+	  { $(MAKE) --no-print-directory repair-check test-grade-plan-check GRADE_THREADS=4 THREADS=4 GRADE_REFERENCE=$(RESULTS)/3_3_place_gp.def && \
+	    signoff run $(GRADE_SIGNOFF_CONFIG) --early $(REPAIR_TREE)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early_1g; } \
 	    > $(CI_BUILD)/grade_flow.log 2>&1 & grade_flow=$$!; \
 	  $(MAKE) --no-print-directory equiv THREADS=4 && \
 	  signoff run signoff/mse.toml --early $(RESULTS)/3_3_place_gp.def -j 4 --out $(CI_BUILD)/early && \
 	  $(MAKE) --no-print-directory test-check-floorplan test-owncheck test-xprop test-lclk-phase test-ref-model \
-	    test-spare-check-case test-spare-check-used-case test-handoff-sdc-spares; \
+	    test-spare-check-case test-handoff-sdc-spares; \
 	  release_steps=$$?; wait $$grade_flow; grade_steps=$$?; cat $(CI_BUILD)/grade_flow.log; \
 	  test $$release_steps -eq 0 -a $$grade_steps -eq 0; }; \
 	steps=$$?; wait $$function_run; function=$$?; cat $(CI_BUILD)/function.log; \
 	wait $$eco_run; eco=$$?; cat $(CI_BUILD)/eco_function.log; \
 	wait $$grade_run; grade=$$?; cat $(CI_BUILD)/grade_function.log; \
-	wait $$metal_run; metal=$$?; cat $(CI_BUILD)/metal_function.log; \
-	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0 -a $$grade -eq 0 -a $$metal -eq 0
+	test $$steps -eq 0 -a $$function -eq 0 -a $$eco -eq 0 -a $$grade -eq 0
 	@echo "ci: 1 passed, 0 failed"
 
 
@@ -999,10 +1004,11 @@ help:
 	@echo "flow: synth floorplan place cts route final gds ci-flow check-floorplan test-check-floorplan test-check-placed timing picture"
 	@echo "scan: scan-sim test-scan-sim"
 	@echo "bench: bench bench-periods bench-four-state xprop lclk-phase ref-model"
-	@echo "sign-off: signoff grade-function grade-signoff-run grade-owncheck handoff handoff-compare grade-handoff; release 1.1: eco-bench eco-gds eco-timing"
-	@echo "1 GHz grade: grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-gds grade-layout grade-timing grade-check"
+	@echo "sign-off: signoff grade-function handoff handoff-compare; release 1.1: eco-bench eco-gds eco-timing"
+	@echo "1 GHz grade (release 1.2): grade-synth grade-floorplan grade-place grade-cts grade-route grade-final grade-gds grade-layout grade-timing grade-check grade-owncheck grade-handoff"
 	@echo "spare cells (release 1.3): spare-cells spare-route spare-final spare-gds spare-layout spare-check spare-owncheck spare-handoff"
-	@echo "metal change (release 1.4): metal-src metal-bench metal-synth metal-eco metal-final metal-gds metal-timing metal-wire-diff metal-masks metal-spare-check metal-owncheck metal-signoff-run metal-handoff"
+	@echo "release 1.4 sources: metal-src metal-bench"
+	@echo "release 1.5: repair-src repair-sdc repair-bench repair-synth repair-place repair-cts repair-spares repair-route repair-final repair-gds repair-layout repair-timing repair-check repair-spare-check repair-owncheck repair-handoff repair-signoff-run"
 
 # layout of the 1 GHz speed grade
 include flow/grade.mk
@@ -1010,5 +1016,9 @@ include flow/grade.mk
 # spare cells in the grade's layout (release 1.3)
 include flow/spare.mk
 
-# metal-only change of the 1.3 layout (release 1.4)
+# sources of the metal-only change (release 1.4); its layout steps stand in
+# flow/metal_layout.mk, outside the build
 include flow/metal.mk
+
+# release 1.5: the grade with four repairs, laid out again
+include flow/repair.mk

@@ -38,12 +38,17 @@ grade-sdc:
 # Synthesis
 # ------------------------------------------------------------------------------
 
+# The targets that write the sources and constraints; a later release of
+# the grade names its own.
+GRADE_SRC_TARGET ?= grade-src
+GRADE_SDC_TARGET ?= grade-sdc
+
 # The shell takes the last of two assignments to one name, so the appended
 # SYNTH_SDC replaces the flow's constraints for this run alone.
 grade-synth: SYNTH_DIR      = $(GRADE_FLOW)/synth
 grade-synth: RTL_INCLUDES   = $(call grade_design,inc)
 grade-synth: SYNTH_ENV     += SYNTH_SDC=$(GRADE_SDC_DIR)/flow.sdc
-grade-synth: grade-src grade-sdc
+grade-synth: $(GRADE_SRC_TARGET) $(GRADE_SDC_TARGET)
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(call grade_design,files) > $(SYNTH_DIR)/files.f
 	$(GRADE_STAGE) synth --inputs $(GRADE_DESIGN) $(call grade_design,files) $(SYNTH_SCRIPT) $(GRADE_SDC_FILES) tools/tools.mk \
@@ -216,10 +221,7 @@ GRADE_OWN_CHECKS := check-clock-tree check-slvt check-supply-layers check-power-
                     test-owncheck test-lclk-phase-layout test-clock-mux-gating test-scan-sim test-lclk-phase-netlist
 GRADE_LAYOUT_CHECKS := grade-plan-check test-grade-plan-check grade-exceptions test-grade-exceptions
 
-.PHONY: grade-signoff-run grade-owncheck grade-handoff test-grade-exceptions
-
-grade-signoff-run: signoff-views grade-sdc
-	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT)
+.PHONY: grade-owncheck grade-handoff test-grade-exceptions
 
 # every check runs; the target fails at the end if any failed
 grade-owncheck:

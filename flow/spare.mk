@@ -136,13 +136,18 @@ SPARE_CHECK_VARS = FINAL=$(SPARE_FINAL) OWNCHECK=$(SPARE_FLOW)/owncheck OWNCHECK
 SPARE_LAYOUT_CHECKS := spare-plan-check test-grade-plan-check spare-exceptions test-grade-exceptions spare-check \
                        test-spare-check test-spare-check-case test-handoff-sdc-spares grade-release-def
 
-# The grade's variant must still build the layout of release 1.2.
+# The grade's variant and the spare flow must still build the layouts of
+# releases 1.2 and 1.3.
 GRADE_RELEASE_DEF_SHA256 := 0251021ed325a4d2560d193c070988ad20f5ec0c0117462027d824938a2a50eb
+SPARE_RELEASE_DEF_SHA256 := ad35b68c6b7fe8557a02b7818fcb12aa94b0ddb1dfbd7670af5e0dba1eea46f7
 
-.PHONY: spare-owncheck spare-handoff grade-release-def
+.PHONY: spare-owncheck spare-handoff grade-release-def spare-release-def
 
 grade-release-def:
 	@echo "$(GRADE_RELEASE_DEF_SHA256)  $(GRADE_FINAL).def" | sha256sum --check --strict
+
+spare-release-def:
+	@echo "$(SPARE_RELEASE_DEF_SHA256)  $(SPARE_FINAL).def" | sha256sum --check --strict
 
 # every check runs; the target fails at the end if any failed
 spare-owncheck:
