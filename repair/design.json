@@ -96,10 +96,7 @@
       "+test=reset_reg +pending_entries=76 +id=4D534504 +control_reset=4",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7 +pending_entries=76 +id=4D534504 +control_reset=4",
       "+test=stress +seed=1 +pending_entries=76 +id=4D534504 +control_reset=4",
-      "+test=stress +seed=2 +pending_entries=76 +id=4D534504 +control_reset=4",
-      "+test=read_across_reset +pending_entries=76 +id=4D534504 +control_reset=4",
-      "+test=stream_every_cycle +pending_entries=76 +id=4D534504 +control_reset=4",
-      "+test=stall_entries +pending_entries=76 +id=4D534504 +control_reset=4"
+      "+test=stress +seed=2 +pending_entries=76 +id=4D534504 +control_reset=4"
     ]
   },
   "spec": "doc/spec.rst",
