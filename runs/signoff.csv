@@ -36,23 +36,23 @@ mse-eco,synth_cells,53807
 mse-eco,timed_endpoints,83032
 mse-eco,wire_length_um,468795
 mse_1g,bench_accept_per_kcycle,1000
-mse_1g,bench_cycles,15133
-mse_1g,bench_held_requests,3122
-mse_1g,bench_outcome_drops,366
+mse_1g,bench_cycles,15223
+mse_1g,bench_held_requests,3103
+mse_1g,bench_outcome_drops,424
 mse_1g,bench_update_drops,0
-mse_1g,cell_area_um2,10407.1
+mse_1g,cell_area_um2,10574
 mse_1g,core_area_um2,28509
 mse_1g,die_area_um2,30027
-mse_1g,excepted_endpoints,2248
+mse_1g,excepted_endpoints,2260
 mse_1g,exceptions,49
-mse_1g,hold_slack_ns,0.013627
+mse_1g,hold_slack_ns,0.012916
 mse_1g,max_delays_ns,1
 mse_1g,period_ns,1
-mse_1g,power_mw,51.194
-mse_1g,setup_slack_ns,0.043998
-mse_1g,synth_cells,55588
-mse_1g,timed_endpoints,85435
-mse_1g,wire_length_um,520658
+mse_1g,power_mw,51.2285
+mse_1g,setup_slack_ns,0.0275
+mse_1g,synth_cells,56292
+mse_1g,timed_endpoints,85543
+mse_1g,wire_length_um,501471
 mse_1g-eco,bench_accept_per_kcycle,1000
 mse_1g-eco,bench_cycles,15223
 mse_1g-eco,bench_held_requests,3077
