@@ -1194,11 +1194,13 @@ fails on the 1.3 netlist with one spare flip-flop renamed out of the prefix
 12.6 Metal-only change with a spare
 -----------------------------------
 
-A spare is taken into use on a copy of the routed database of release 1.3,
-in a flow variant of its own, and the cells of the base layers stay where
-they are. Section 13 gives the first such change.
+A spare is taken into use on a copy of the routed database of the release
+to be changed, in a flow variant of its own, and the cells of the base
+layers stay where they are. Section 13 gives the first such change, on
+release 1.3.
 
-1. Choose the spares of the nearest cluster from ``build/spare_flow/spares/placed.tsv``.
+1. Choose the spares of the nearest cluster from the list of placed spares
+   (``build/repair_flow/spare/spares/placed.tsv`` for release 1.5).
    Clear dont_touch on each spare and tie net that the change touches, and
    set it again after the edit.
 2. Disconnect the spare's used inputs from the tie net (``dbITerm disconnect``)
@@ -1245,7 +1247,11 @@ changes are patches of their own (``eco/metal/rtl.patch`` and
 ---------
 
 The flow runs in ``build/metal_flow`` at 8 threads and never writes the
-folders of 1.2 or 1.3.
+folders of 1.2 or 1.3. Release 1.5 is laid out anew and does not need the
+change, so its targets other than ``make metal-src`` and ``make
+metal-bench`` stand in ``flow/metal_layout.mk``, which the build no longer
+includes. They run as part of ``flow/metal.mk`` at commit a1a796c (tag
+v1.4).
 
 =========================  ======================================================
 Target                     Step
@@ -1315,4 +1321,54 @@ V0, are listed as frozen.
 The run record ``runs/metal_layout.rst`` gives the timing of the changed
 paths, the rerouted nets and the masks, and ``runs/release.rst`` the release
 run.
+
+14. Release 1.5: four repairs, laid out again
+=============================================
+
+Release 1.5 is release 1.4 with four repairs of its RTL (design
+specification, section 11). The changes reach many registers of the
+tracker, the issue unit and the pending table, so the release has a layout
+of its own, made by the grade's flow and the spare flow on the outline, pins,
+power grid and floorplan of release 1.0, and is signed off as ``mse_1g``.
+
+14.1 Sources and flow
+---------------------
+
+The sources are those of release 1.4 with ``repair/rtl.patch``, and the
+bench is the 1.4 bench with ``tb/passed_over.patch`` and
+``repair/tb.patch`` (``make repair-src``). The copy is written beside the
+old one and replaces it only when it differs, so the layout's targets, which
+make the copy first, never change the sources under a running sign-off. The
+constraints are the release files with ``repair/constraints.patch``, which
+gives the two held words that are no longer reset (``csr_rdata`` and
+``thr_reserve``) their true reasons, at the grade's period (``make
+repair-sdc``).
+
+The targets below run the grade's and the spare flow's stages with their
+folders, sources and constraints pointed at ``build/repair_flow``, at 8
+threads, so the folders of releases 1.2 and 1.3 are never written and both
+still build as released.
+
+===========================  ====================================================
+Target                       Step
+===========================  ====================================================
+``make repair-synth``        1.5 sources synthesized at 1.000 ns
+``make repair-place``        floorplan of 1.0 with its pins, placement, chains
+``make repair-cts``          clock trees and repair
+``make repair-spares``       spare plan from the tree's placement, and the spares
+``make repair-gds``          routing, final report and GDS
+``make repair-layout``       the above, with the exception and plan checks
+``make repair-owncheck``     the grade's own checks and the spare check on 1.5
+``make repair-handoff``      views of release 1.5 and their checks
+``make repair-signoff-run``  sign-off of ``signoff/mse_1g.toml``
+===========================  ====================================================
+
+14.2 Spare cells
+----------------
+
+The spare plan is made again from the placement of release 1.5, by the rules
+of section 12. It gives 872 spare cells in 48 clusters (28 full clusters and
+20 of the core set), 1.36% of the other placed cells, and every register is
+within 25.6 um of a spare of each core-set type (30 um asked). The list of
+placed spares is ``build/repair_flow/spare/spares/placed.tsv``.
 

@@ -984,3 +984,50 @@ again (``make metal-view-shift``). A view at a top is within 1.2 ps of the
 flat block in every path. The 847 spares left are those of section 10 less
 two NOR2, one AND2, one AOI21 and one OR2 of cluster c21; the run record
 Change in metal of release 1.4 lists them.
+
+12. Release 1.5: four repairs
+=============================
+
+Release 1.5 replaces release 1.4 with the same pins, outline, power grid,
+register map, reset values and ID, so software cannot tell the two apart by
+``ID``. It repairs four rules of the interface specification that releases
+1.0 to 1.4 break (section Releases there), and has a layout of its own on
+the outline and pin places of release 1.0, with spare cells. The table gives
+what an integrator sees change at the ports.
+
+=========================  ===================================================
+Case                       Release 1.5, against 1.4
+=========================  ===================================================
+Read across ``fab_rst_n``  A read acknowledged in the first three ``reg_clk``
+                           edges of a core reset returns its own data, not 0.
+                           An access that the core completes later is
+                           acknowledged after the core leaves reset, and is
+                           performed again then.
+One stream in every cycle  Outcomes count for requests accepted from two
+                           edges before the release is driven, so a stream
+                           whose probes hit stops being speculated.
+Speculative flit below     It leaves after at most 16 demand flits, at the
+the reserve                next credit, also while demand traffic keeps the
+                           credit count at or below the reserve.
+Entries after a stall      Entries are freed at up to two per queue and
+                           cycle, so after a stall of the link the live count
+                           falls back and younger requests of a line are
+                           speculated again.
+=========================  ===================================================
+
+Software written for 1.4 runs unchanged, with the writes after each
+``fab_rst_n`` that section 11 gives. The link controller may see speculative
+flits leave while its credit count is at or below the reserve, one after
+each 16 demand flits at most; its pool of credits must allow for them.
+
+The views of release 1.5 (``make repair-handoff``, folder handoff_1.5 of the
+build folder) carry the names of those of release 1.4. Its layout is new, so
+a parent must take its views again: against those of release 1.3, which 1.4
+moved by 0.6 ps at most, the port timing moved by 14.3 ps on the mean over
+192 port paths and by 52.0 ps at most (the clock-to-output of
+``lnk_rate_ack`` in scan_shift at SS), as ``make repair-view-shift`` gives.
+A view at a top is within 0.7 ps of the flat block in every path. The 872
+spare cells of release 1.5 stand in 48 clusters of the same mix as section
+10 gives, at places made again from its placement; the list is
+``build/repair_flow/spare/spares/placed.tsv``.
+
