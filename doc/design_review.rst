@@ -711,7 +711,8 @@ F5), and the plan was fixed before the work began.
        only.
      - ``make test-spare-check-used-case`` in CI and
        ``make test-metal-spare-check`` in ``make signoff``: both faults
-       found on their own messages.
+       found on their own messages. Both ran up to release 1.4 (commit
+       a1a796c) and left the build with the change's layout steps.
    * - F2
      - A change fed from a trunk net reroutes it across the block. The 1.1
        ECO took its reset from the core reset synchronizer's output, the

@@ -1000,7 +1000,6 @@ grade-check            the placed-design checks of CI on the grade
 grade-plan-check       die, rows, pins and macros against the final DEF of 1.0
 grade-exceptions       exception commands of each stage's constraints
 grade-function         sign-off's lock, design and bench checks of the grade
-grade-signoff-run      the whole sign-off of ``signoff/mse_1g.toml``
 grade-owncheck         every own check on the grade's layout, sources and constraints
 grade-handoff          the grade's hand-off views, their checks and timing comparison
 =====================  ===============================================================

@@ -1,15 +1,114 @@
 .. ==============================================================================
-.. release.rst: releases 1.4, 1.3, 1.2, 1.1 and 1.0 of the mse block
+.. release.rst: releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 of the mse block
 .. ==============================================================================
 
 =========================
 Run record: releases
 =========================
 
-1. Release 1.4, a change in metal
-=================================
+1. Release 1.5, four repairs
+============================
 
 1.1 Release
+-----------
+
+Release 1.5 of the ``mse`` block is commit dd01b81. It is release 1.4 with
+four functional defects repaired in the RTL (``repair/rtl.patch``), on a
+layout of its own made by the grade's and the spare flow
+(``repair_layout.rst``), with its bench extended by the locked
+``tb/passed_over.patch`` and by ``repair/tb.patch`` (``repair_bench.rst``).
+Its ports, registers, reset values and ID are those of release 1.4.
+``rtl/``, ``tb/`` and the patches of releases 1.1 to 1.4 are unchanged, and
+releases 1.0 to 1.3 rebuild byte for byte. Release 1.4's change in metal is
+no longer built; it builds at commit a1a796c (tag v1.4). Later commits add
+run records, the README and corrections to the documents, and change no
+file that the build or the sign-off reads.
+
+The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and
+``mse_1g`` (on the 1.5 layout) in the release run, and SIGNOFF PASS for
+``mse_1g`` with ``--release``. The block is still **not signed off**,
+because the lclk phase at the link mux output misses its target by under
+two picoseconds on each layout (section 1.4).
+
+1.2 Runs
+--------
+
+Each step below ran in a clean clone of commit dd01b81 (run 39), with its own
+empty build folder, in the order listed. Continuous integration ran in a
+clean clone of commit fb01212 at the same time and passed in 16 min 4 s.
+
+==================================================  ==============  ===========================================================
+Step                                                Time            Verdict
+==================================================  ==============  ===========================================================
+``make signoff``                                    111 min 32 s    ``mse`` SIGNOFF PASS, 29 checks; ``mse-eco`` SIGNOFF PASS,
+                                                                    30 checks; ``mse_1g`` SIGNOFF PASS on the 1.5 layout, 29
+                                                                    checks; own checks on the layouts all pass but
+                                                                    ``lclk-phase-layout``, so the target ends with ``signoff:
+                                                                    failed: lclk-phase-layout eco:lclk-phase-layout
+                                                                    repair-owncheck``
+``signoff run signoff/mse_1g.toml --release``       41 min 28 s     SIGNOFF PASS, 29 checks
+==================================================  ==============  ===========================================================
+
+``make signoff`` built the layouts of releases 1.0, 1.1 and 1.5 and rebuilt
+those of 1.2 and 1.3, and their final DEFs equal those of the working build
+byte for byte: release 1.0 (run 15, sha256 540ca8ca...), release 1.1 (run
+20, e4c77c15...), release 1.2 (run 28, 0251021e..., checked by ``make
+grade-release-def``), release 1.3 (run 31, ad35b68c..., checked by ``make
+spare-release-def``) and release 1.5 (run 38, d0f587d0...). ``make
+bench-periods`` passed 660 of 660 runs, and its eleven misstated runs failed
+on their own checks, among them the 1.4 sources with the 1.5 bench on each
+of the four rules. ``make repair-owncheck`` passed every check but the lclk
+phase, and ``make repair-handoff`` built and checked the views (192 port
+paths, a top within 0.7 ps of the flat block). The last lines of the
+sign-off of release 1.5 are::
+
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_accept_per_kcycle=1000 bench_update_drops=0 bench_outcome_drops=424
+            bench_held_requests=3103 bench_cycles=15223 synth_cells=56292 die_area_um2=30027
+            core_area_um2=28509 cell_area_um2=10574 wire_length_um=5.0147e+05 power_mw=51.228
+            period_ns=1 setup_slack_ns=0.0275 hold_slack_ns=0.0129 ...
+   SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutant draw of the release run caught 28 of 30 (93.3%) and 18 of 20
+(90.0%). Its survivors are numbers 7, 30, 101 and 108, of the same kinds
+as the four of release 1.3 (``mutants.rst``); the survivor of the first
+1.5 sign-off is caught by the phase added for it (``repair_bench.rst``).
+
+A first clean-checkout run, of commit 925ab3b, was stopped when the bench
+phase for that survivor was added.
+
+1.3 Figures
+-----------
+
+The figures of release 1.5 against 1.4 are listed below, from run 39 and
+run 34.
+
+=====================================  ================  ================
+Figure (sign-off)                      Release 1.4       Release 1.5
+=====================================  ================  ================
+Setup, func_full, SS with OCV          +34.9 ps          +27.5 ps
+Hold at FF                             +13.4 ps          +12.9 ps
+Static drop                            1.69%             1.48%
+Power, workload at TT                  51.18 mW          51.23 mW
+Placed cells                           64,091            64,987
+Spare cells                            847 free          872
+Wire length                            520,600 um        501,471 um
+Coverage, lines and branches           99.76%, 98.14%    99.76%, 98.77%
+Mutants, all and control               93.3%, 90.0%      93.3%, 90.0%
+=====================================  ================  ================
+
+1.4 Open
+--------
+
+The lclk phase at the link mux output is 498.37 ps (low) at SS and 499.40 ps
+(low) at FF on the 1.5 layout, against 500 ps, and stands in
+``signoff/pending`` as row ``repair_lclk_phase_layout`` with the cause of
+the rows before it.
+
+2. Release 1.4, a change in metal
+=================================
+
+2.1 Release
 -----------
 
 Release 1.4 of the ``mse`` block is commit a1a796c. It is release 1.3 with
@@ -26,9 +125,9 @@ The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco``, ``mse_1g``
 (on the 1.3 layout) and ``mse_1g-eco`` (on the 1.4 layout) in the release
 run, and SIGNOFF PASS for ``mse_1g-eco`` with ``--release``. The block is
 still **not signed off**, because the lclk phase at the link mux output
-misses its target by under two picoseconds on each layout (section 1.5).
+misses its target by under two picoseconds on each layout (section 2.5).
 
-1.2 Runs
+2.2 Runs
 --------
 
 Each step below ran in a clean clone of commit a1a796c (run 34), with its own
@@ -79,7 +178,7 @@ that sign-off was reading, so ``mse_1g`` failed its design, bench, coverage,
 mutant, gate-level, power and IR checks (fixed in a1a796c, which builds 1.4
 first). ``mse`` and ``mse-eco`` had passed in that run.
 
-1.3 Masks
+2.3 Masks
 ---------
 
 The per-layer XOR of the flattened GDS files of 1.3 and 1.4 (``make
@@ -103,7 +202,7 @@ M1 does not change although the DEF gives the new vias an M1 shape, because
 each lies within a cell's pin. No layer of the base (wells, diffusion, poly,
 contacts) and no layer above M5 changes.
 
-1.4 Figures and views
+2.4 Figures and views
 ---------------------
 
 The main figures of release 1.4 in the release run are listed below beside
@@ -136,7 +235,7 @@ metal-view-shift`` finds the views moved from those of 1.3 by 0.1 ps on the
 mean and 0.6 ps at most (the clock-to-output of ``reg_ack`` in scan_shift at
 SS).
 
-1.5 Open
+2.5 Open
 --------
 
 The lclk phase at the link mux output is open on the 1.4 layout as on 1.3
@@ -146,10 +245,10 @@ No spare flip-flop was used, so that step of the procedure for a metal-only
 change (implementation document, section 12.6) has not been run. The bench
 patch of 1.4 is not yet in the lock.
 
-2. Release 1.3, spare cells in the 1 GHz grade
+3. Release 1.3, spare cells in the 1 GHz grade
 ==============================================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 of the ``mse`` block is commit 3dd6615. It is the 1 GHz grade of
@@ -165,9 +264,9 @@ The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
 (on the 1.3 layout) in the release run, and SIGNOFF PASS for ``mse_1g`` with
 ``--release``. The block is still **not signed off**, because the lclk phase
 at the link mux output misses its target by under two picoseconds on each
-layout (section 2.5).
+layout (section 3.5).
 
-2.2 Runs
+3.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 3dd6615 (run 32), with its own
@@ -202,7 +301,7 @@ ad35b68c...). The last lines of the sign-off of release 1.3 are::
             exceptions=49 excepted_endpoints=2248 max_delays_ns=1
    SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The main figures of release 1.3 in the release run are listed below beside
@@ -233,7 +332,7 @@ Scan shift                              8 chains, 3,474 shifts,        the same
 Spare reach, core set                   24.8 um at worst               not applicable
 ======================================  =============================  =============================
 
-2.4 Hand-off views
+3.4 Hand-off views
 ------------------
 
 ``make spare-handoff`` wrote the views of release 1.3 from the spare layout
@@ -246,7 +345,7 @@ of the prefix included. ``make handoff-compare`` timed 192 port paths, and
 every top figure was within 1.2 ps of the flat timing. The views moved from
 those of release 1.2 by 1.7 ps on the mean and 14.5 ps at most.
 
-2.5 Open
+3.5 Open
 --------
 
 The lclk phase at the link mux output is open on the 1.3 layout
@@ -255,10 +354,10 @@ and 499.16 ps at FF in func_full, with the cause of ``lclk_phase_layout``.
 No change has been made with the spares, so the procedure for a metal-only
 change (implementation document, section 12.6) has not been run.
 
-3. Release 1.2, the 1 GHz grade
+4. Release 1.2, the 1 GHz grade
 ===============================
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 of the ``mse`` block is the 1 GHz speed grade, commit
@@ -277,9 +376,9 @@ The sign-off command gave SIGNOFF PASS for ``mse``, ``mse-eco`` and ``mse_1g``
 in the release run, and SIGNOFF PASS for ``mse_1g`` with ``--release``. The
 block is still **not signed off**, because one own check, the lclk phase at
 the link mux output, misses its target by under two picoseconds on each of
-the three layouts (section 3.5).
+the three layouts (section 4.5).
 
-3.2 Runs
+4.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 5130c4f (run 30), with its own
@@ -313,7 +412,7 @@ of the grade's sign-off are::
             exceptions=49 excepted_endpoints=2248 max_delays_ns=1
    SIGNOFF PASS mse_1g: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The main figures of the grade in the release run are listed below beside
@@ -351,7 +450,7 @@ Outline and pins against 1.0            441 pins, 15 macros, as in     not appli
 Exception commands at each stage        27, 29 from the tree on        20 at floorplan and placement
 ======================================  =============================  =============================
 
-3.4 Hand-off views
+4.4 Hand-off views
 ------------------
 
 ``make grade-handoff`` wrote the views of release 1.2 from the grade's final
@@ -365,7 +464,7 @@ handoff-compare`` timed 192 port paths from the views against the flat block
 at SS, TT and FF, and every top figure was within 1.2 ps of the flat timing.
 The views are built by make from the release commit and are not committed.
 
-3.5 Open
+4.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on the
@@ -375,10 +474,10 @@ tree structure of release 1.0, and the cause is that of ``lclk_phase_layout``
 (``signoff_release.rst``). The views of release 1.2 are released from the
 grade's layout with the item open.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 of the ``mse`` block is commit 2dc6ab2. It is the ECO of run 20
@@ -391,9 +490,9 @@ The sign-off command gave SIGNOFF PASS for both configurations in the
 release run, ``mse`` for release 1.0 and ``mse-eco`` for release 1.1, and
 for ``mse-eco`` with ``--release``. The block is still **not signed off**,
 because one own check, the lclk phase at the link mux output, misses its
-target by under a picosecond on both layouts (section 4.5).
+target by under a picosecond on both layouts (section 5.5).
 
-4.2 Runs
+5.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 2dc6ab2 (run 21), with its
@@ -429,7 +528,7 @@ ECO's final DEF equals that of run 20 in the working build byte for byte
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS mse-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The main figures of the release run are listed below for both releases. The
@@ -463,7 +562,7 @@ Scan shift                              8 chains, 3,374 shifts,        8 chains,
 ECO timing table, worst slacks          equal to 1.0 within 0.1 ps     not applicable
 ======================================  =============================  =============================
 
-4.4 Hand-off views
+5.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of release 1.1 from the ECO's final
@@ -477,7 +576,7 @@ flat timing, as for release 1.0. The views of release 1.0 were built and
 checked again in the same clone from the flow's own results. The views are
 built by ``make handoff`` from the release commit and are not committed.
 
-4.5 Open
+5.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing is open on
@@ -486,10 +585,10 @@ both layouts (``eco_lclk_phase_layout`` and ``lclk_phase_layout`` in
 ``signoff_release.rst``. The ECO did not touch the mux or its tree. The
 views of release 1.1 are released from the ECO's layout with the item open.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 of the ``mse`` block is commit 3f2b2dd. Its layout is run 15 on
@@ -500,9 +599,9 @@ change no file that the build or the sign-off reads.
 The sign-off command gave SIGNOFF PASS in the release run and with
 ``--release``. The block is still **not signed off**, because one own check,
 the lclk phase at the link mux output from the routed timing, misses its
-target by under a picosecond (section 5.5).
+target by under a picosecond (section 6.5).
 
-5.2 Runs
+6.2 Runs
 --------
 
 Each step below ran in a clean clone of commit 3f2b2dd, with its own empty
@@ -532,7 +631,7 @@ in nothing but their times. Their last lines are::
             exceptions=49 excepted_endpoints=2244 max_delays_ns=1
    SIGNOFF PASS mse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The main figures of the release run are listed below. The README's table of
@@ -562,7 +661,7 @@ Exceptions                              49, none without a path
 Scan shift                              8 chains, 3,374 shifts, 0 wrong bits
 ======================================  ===================================================
 
-5.4 Hand-off views
+6.4 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views listed in section 9 of the implementation
@@ -577,7 +676,7 @@ with the flat block is the table of ``handoff.rst`` for run 15, which the
 release run gave again line for line. The views are built by ``make
 handoff`` from the release commit and are not committed.
 
-5.5 Open
+6.5 Open
 --------
 
 The lclk phase at the link mux output from the routed timing (499.37 ps at

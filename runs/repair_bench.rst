@@ -60,8 +60,10 @@ design check.
 On the 1.5 sources every run passes at the six periods of ``make
 bench-periods`` (1.000 to 2.000 ns), and every run but ``stride`` and
 ``half_miss`` also at half rate. The runs of their own pass at every period
-and both rates. On the 1.4 sources with this bench, the new checks fail as
-the table gives.
+and both rates. ``make bench-four-state DESIGN=repair/design.json`` ran the
+twelve runs in four states at 1.111 ns on the sources of commit dd01b81, and
+all passed. On the 1.4 sources with this bench, the new checks fail as the
+table gives.
 
 =======================  ========================================  ====================
 Test on 1.4 sources      Full rate                                 Half rate
@@ -155,5 +157,3 @@ they are.
   shares its tag bit 0, where the history as it stood before the miss
   decides. It passes on the 1.4 sources too, since they lack the repaired
   logic.
-- The four-state runs (``make bench-four-state``) were not made on the 1.5
-  sources.

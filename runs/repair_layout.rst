@@ -81,8 +81,8 @@ flow's repair ended at +17.3 ps with no failing endpoint. The spare plan,
 made again from this placement, placed 872 spare cells in 48 clusters
 (28 full, 20 of the core set), 1.36% of the other placed cells, and every
 register is within 25.6 um of a spare of each core-set type. Global routing
-left 48 gcell edges over the router's adjusted capacity, all with free
-tracks, and detailed routing ended with no violation. The 27 exceptions of
+left 30 gcell edges over the router's adjusted capacity after its repair,
+all with free tracks, and detailed routing ended with no violation. The 27 exceptions of
 synthesis were kept at every stage, and 29 from the tree on.
 
 The picture is the routed layout of run 38, with the spare cells marked in

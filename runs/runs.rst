@@ -74,6 +74,19 @@ its own, and its figures are sign-off's. Run 34 is release 1.4: ``make
 signoff`` in a clean clone of commit a1a796c, which rebuilt the layouts of
 runs 15, 20, 28, 31 and 33 byte for byte and signed off 1.0, 1.1, 1.3 and
 1.4 (``release.rst``); its row gives the figures of release 1.4.
+Runs 35 to 38 are the layouts of release 1.5, made by the grade's and the
+spare flow on the 1.5 sources (``repair_layout.rst``). Their WNS and TNS are
+the flow's final timing at SS, at the period that their constraints gave
+``fab_clk``: runs 35 and 36 read the release constraint files, at 1.111 ns,
+by a fault of the constraint copies. Run 35's hold is sign-off's at its
+period, from a slack check alone. Run 38's WNS and hold are those of its
+whole sign-off in the working build (hold at FF), its overflow counts gcell
+edges over the router's adjusted capacity after repair, all with free
+tracks, and its area is sign-off's cells and macros (10,574 and 6,134 um2).
+Run 39 is release 1.5: ``make signoff`` in a clean clone of commit dd01b81,
+which rebuilt the layouts of runs 15, 20, 28, 31 and 38 byte for byte and
+signed off 1.0, 1.1 and 1.5 (``release.rst``); its row gives the figures of
+release 1.5.
 
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
 Run  RTL          Stage reached           WNS       TNS       Hold      Overflow (tracks)    Violations  Area (um2)
@@ -112,4 +125,9 @@ Run  RTL          Stage reached           WNS       TNS       Hold      Overflow
 32   grade+spare  release, clean clone    +34.9     0         +12.8     8, 8 after repair    0           16,640
 33   1.4 metal    change, GDS, sign-off   +34.9     0         +13.4     not routed globally  0           16,640
 34   1.4 metal    release, clean clone    +34.9     0         +13.4     not routed globally  0           16,640
+35   1.5 repairs  GDS, 1.111 ns by fault  +15.5     0         +11.1     not read             0           not read
+36   1.5 repairs  GDS, 1.111 ns by fault  +34.7     0         not read  not read             not read    not read
+37   1.5 repairs  SDC fixed, GDS          +23.8     0         not read  not read             not read    not read
+38   1.5 repairs  reg port fix, sign-off  +27.5     0         +12.9     30, all free tracks  0           16,708
+39   1.5 repairs  release, clean clone    +27.5     0         +12.9     30, all free tracks  0           16,708
 ===  ===========  ======================  ========  ========  ========  ===================  ==========  ===========
