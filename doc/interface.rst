@@ -477,10 +477,10 @@ stream at one request per cycle, the request at offset k (k >= 3 from a new
 stream with no history) is speculated at the default threshold of 2, until an
 outcome makes H > M.
 
-With one stream at up to one request per cycle, an outcome counts by
-acceptance edge. When the release is driven from edge R, its outcome is seen
-by every later request of the stream accepted at edge R - 2 or later, and by
-none accepted at edge R - 3 or earlier.
+Under the conditions above, an outcome counts by acceptance edge. When the
+release is driven from edge R, its outcome is seen by every later request of
+the stream accepted at edge R - 2 or later, and by none accepted at
+edge R - 3 or earlier.
 
 6. Collisions and order
 =======================

@@ -154,18 +154,15 @@ on the outline, pins and power grid of release 1.0 at `fab_clk` 1.000 ns.
 Its constraints are the grade's with the reasons of the two held words
 that lost their reset (`repair/constraints.patch`). The spare plan, made
 again from the new placement, gives 872 spares in 48 clusters, every
-register within 25.6 um of each core-set type. Three earlier layouts were
-rejected (`runs/repair_layout.rst`): one own check found `reg_rdata`
-unknown after a write, the constraint copies had sourced the release files
-at 1.111 ns, and the new read test found `reg_ack` rising on the fourth
-edge of a core reset. Sign-off gives **SIGNOFF PASS** for `mse_1g` on the
-1.5 layout: setup +27.5 ps at SS, hold +12.9 ps at FF, static drop 1.48%,
-DRC and LVS clean. The ID and the reset values are those of 1.4, so
-software cannot tell the two apart by `ID`. In a clean clone
-of dd01b81 (run 39), `make signoff` rebuilt 1.0, 1.1, 1.2, 1.3 and 1.5 byte
-for byte (the layouts of runs 15, 20, 28, 31 and 38), gave SIGNOFF PASS for
-`mse`, `mse-eco` and `mse_1g` (on 1.5), passed 660 of 660 period runs, and
-its only failures were the lclk phase rows of the layouts (1 h 52 min).
+register within 25.6 um of each core-set type. Sign-off gives **SIGNOFF
+PASS** for `mse_1g` on the 1.5 layout: setup +27.5 ps at SS, hold +12.9 ps
+at FF, static drop 1.48%, DRC and LVS clean. The ID and the reset values
+are those of 1.4, so software cannot tell the two apart by `ID`. In a
+clean clone of dd01b81 (run 39), `make signoff` rebuilt 1.0, 1.1, 1.2, 1.3
+and 1.5 byte for byte (the layouts of runs 15, 20, 28, 31 and 38), gave
+SIGNOFF PASS for `mse`, `mse-eco` and `mse_1g` (on 1.5), passed 660 of 660
+period runs, and its only failures were the lclk phase rows of the layouts
+(1 h 52 min).
 `signoff run signoff/mse_1g.toml --release` on the 1.5 layout gave SIGNOFF
 PASS too (`runs/release.rst`).
 
